@@ -1,0 +1,536 @@
+.. ==============================================================================
+.. spec.rst
+.. Ibiza-GNN block specification
+.. ==============================================================================
+
+=========================================
+Ibiza-GNN event classifier: specification
+=========================================
+
+1 Design
+========
+
+Ibiza-GNN is the event classifier of a Cherenkov camera trigger processor. It
+receives the cleaned pixels of each camera event on a 64-bit AXI4-Stream at
+its west edge, builds a hexagonal-neighbor graph of the pixels, runs a
+three-layer message-passing graph neural network over it, and returns two
+class scores and a trigger bit on a 64-bit AXI4-Stream at its east edge. Every
+decision leaves exactly ``LATENCY`` cycles after the last beat of its event,
+whatever the pixel count, because the readout behind the block holds waveforms
+for a fixed depth (Atlas TGC paper "Strategy for timing adjustment of ATLAS
+end-cap/forward muon trigger system", section 3; LHCb technical note "Timing
+and Fast Control", section 2). The 48-bit event tag travels with the event so
+that the readout can match each decision to its buffered waveforms.
+
+The block is one flat ASAP7 level, ``ibiza_gnn``, with one clock ``clk`` at
+1.41 GHz (709 ps) at the SS corner and 16 SRAM macros. Its size parameter is
+``LANES``, the number of node lanes, in the range 2 to 5. The chosen value is
+4, and every figure below is for 4 unless stated.
+
+The main figures are given in the following table.
+
+======================================  ===================================
+Item                                    Value
+======================================  ===================================
+Clock period, SS 0.63 V 100 C           709 ps
+Node lanes (``LANES``)                  4
+Nodes per event                         0 to 128
+Features per node (F)                   16, int8
+Message-passing layers                  3
+Fixed latency (``LATENCY``)             36,000 / ``LANES`` = 9,000 cycles
+Worst-case compute (``CMAX``)           7,900 cycles (section 7.3)
+Sustained rate, 128-pixel events        about one event per 8,000 cycles
+Required rate                           60,000 events/s = 23,500 cycles
+Conflict-free gather latency            5 rising edges
+Decisions waiting, at most              4 (``QUEUE_DEPTH``)
+======================================  ===================================
+
+2 Network and arithmetic
+========================
+
+2.1 Requantization
+------------------
+
+Requantization to ``w`` bits with shift ``s`` (0 to 31) is written
+``rq_w(x, s)``. For ``s > 0`` it adds 2^(s-1) to the signed integer ``x``,
+shifts right arithmetically by ``s`` and saturates to the signed ``w``-bit
+range. For ``s = 0`` it only saturates. Rounding is therefore half up, toward
+positive infinity (``rq8(-3, 1) = -1``, ``rq8(3, 1) = 2``).
+
+2.2 Input features
+------------------
+
+Each stored pixel becomes one node with 16 int8 input features, as listed in
+the following table.
+
+=======  ==========================================
+Feature  Value
+=======  ==========================================
+0        ``rq8(charge, in_shift)`` (charge unsigned)
+1        peak time minus 128
+2        q minus 32
+3        r minus 32
+4 to 15  0
+=======  ==========================================
+
+2.3 Layers
+----------
+
+Each layer ``l`` = 1, 2, 3 has its own weights and shifts. For every node
+``i`` with features ``h_i`` (16 int8) and neighbor set ``N(i)``, it computes
+the values below, where products are int8 by int8, sums are exact, and ``o``
+runs over the 16 output channels.
+
+- projection ``n_i[o] = rq16(sum_k W_n[o][k] h_i[k], shift_n)``
+- own term ``s_i[o] = rq16(sum_k W_s[o][k] h_i[k] + b_s[o], shift_s)``
+- message ``m_i[o] = rq8(sum_{j in N(i)} ReLU(n_j[o] + s_i[o]), shift_m)``
+- update ``h'_i[o] = ReLU(rq8(sum_k W_u[o][k] h_i[k] + sum_k W_u[o][16+k] m_i[k] + b_u[o], shift_u))``
+
+A node without neighbors has ``m_i = 0``. The biases ``b_s`` and ``b_u`` are
+int16.
+
+2.4 Readout
+-----------
+
+After layer 3 the features are pooled over all nodes into a 32-entry int8
+vector ``p``. For ``o`` from 0 to 15, ``p[o] = rq8(sum_i h_i[o], shift_pool)``
+and ``p[16+o] = max_i h_i[o]``, which is 0 for an event with no nodes. The
+scores are ``score[c] = rq16(sum_k W_o[c][k] p[k] + b_o[c], shift_out)`` for
+``c`` = 0, 1, with int8 weights ``W_o`` and int16 biases ``b_o``. The trigger
+bit is 1 when ``score[1] - score[0]`` (17-bit signed) is greater than or equal
+to the int16 ``threshold``.
+
+2.5 Accumulator widths
+----------------------
+
+No sum saturates before requantization, so the order of accumulation is free
+and the RTL matches the reference model bit for bit. The widths are derived in
+the following table from the largest magnitudes of the operands.
+
+===================  ================================  ======
+Sum                  Largest magnitude                 Bits
+===================  ================================  ======
+W_n h, W_s h + b     16 x 2^14 + 2^15                  20
+W_u [h; m] + b       32 x 2^14 + 2^15                  21
+Gather, 6 terms      6 x (2^15 + 2^15)                 20
+Pool sum, 128 nodes  128 x 127                         15
+W_o p + b            32 x 2^14 + 2^15                  21
+===================  ================================  ======
+
+The lane accumulators are 22 bits wide, one bit above the largest need.
+
+3 Reference model
+=================
+
+The reference model (``model/ibiza_model.py``) implements sections 2, 4.1 and
+6 of this specification in plain integer Python, with no dependence on the
+RTL. It reads an input stream of beats and writes the decisions that the block
+must return, with their flags, and is the source of every expected decision in
+the testbench. The cycle timing of the block is not modelled. Latency, rate
+and gather figures are measured by the testbench against sections 6 and 7.
+
+4 Graph construction
+====================
+
+4.1 Pixels and nodes
+--------------------
+
+Pixels are numbered in arrival order. A pixel is stored as node ``i``, the
+count of nodes stored before it, unless one of the following applies, in which
+case it is dropped and the event is flagged.
+
+- 128 nodes are already stored (flag ``overflow``).
+- Its q or r is above 63 (flag ``dropped``).
+- A node with the same (q, r) is already stored in this event (flag
+  ``dropped``). The first pixel at a position is kept.
+
+4.2 Neighbors
+-------------
+
+Coordinates are axial. The six neighbor slots of a node at (q, r) are given in
+the following table. A slot is empty when its position lies outside 0 to 63 or
+holds no node of the event.
+
+====  ============
+Slot  Position
+====  ============
+0     (q+1, r)
+1     (q+1, r-1)
+2     (q, r-1)
+3     (q-1, r)
+4     (q-1, r+1)
+5     (q, r+1)
+====  ============
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The block holds 16 macros, listed in the following table. A pair marked
+"per copy" alternates between events, so that one event is read in while the
+previous one is computed.
+
+=================  ===================  =====  ==========  =================
+Use                Macro                Count  Words x b   Owner
+=================  ===================  =====  ==========  =================
+Projection banks   ``fakeram7_64x256``  8      64 x 256    compute
+Node features      ``fakeram_256x128``  2      256 x 128   per copy
+Pixel map          ``fakeram_256x128``  2      256 x 128   per copy
+Neighbor lists     ``fakeram7_128x64``  2      128 x 64    per copy
+Weights            ``fakeram_256x128``  2      256 x 128   per set
+=================  ===================  =====  ==========  =================
+
+Every macro sits behind a wrapper whose address, write-enable, chip-enable and
+write-data inputs are registered by scan flops and whose read data is
+registered before use. A read presented at the wrapper in cycle ``t`` returns
+its word from the wrapper's output register in cycle ``t + 3``. The macros have
+no write mask.
+
+The shipped simulation view of ``fakeram_256x128`` ORs each write into the old
+word, and the other two macros ship none. The project's own models
+(``rtl/models/``) replace the word on a write, return the read word one cycle
+after the address is sampled, and return X when not enabled.
+
+5.2 Word formats
+----------------
+
+The word of each memory is laid out as in the following table.
+
+================  ===================  ==========================================
+Memory            Address              Word
+================  ===================  ==========================================
+Projection bank   region x 16 + j / 8  ``n_j[o]`` in bits 16o+15:16o
+Node features     region x 128 + i     ``h_i[o]`` in bits 8o+7:8o
+Pixel map         r x 4 + q / 16       entry for q mod 16 in bits 8e+7:8e
+Neighbor list     i                    slot s in bits 8s+7:8s, q in 53:48,
+                                       r in 61:56
+Weights           see 5.3              int8 or int16 fields
+================  ===================  ==========================================
+
+A map entry and a neighbor slot are 8 bits: bit 7 is valid and bits 6:0 hold a
+node index. Node ``j`` lives in bank ``j mod 8``. Layer ``l`` writes and reads
+bank region ``l - 1``, so a layer's reads never meet the next layer's writes.
+Node features use region 0 for the input features and layers 2 and 3's
+outputs alternate: layer 1 reads region 0 and writes region 1, layer 2 reads 1
+and writes 0, layer 3 reads 0 and writes 1.
+
+5.3 Weight memory
+-----------------
+
+Each weight word holds one column of a matrix, so that a single read feeds one
+weight to each of the 16 MACs of every lane. The map is given in the following
+table, for layer ``l`` = 1, 2, 3 and base ``B = 64 (l - 1)``.
+
+=================  ==================================================
+Word address       Contents
+=================  ==================================================
+B + k              ``W_n[o][k]`` in byte o, k = 0 to 15
+B + 16 + k         ``W_s[o][k]`` in byte o
+B + 32 + k         ``W_u[o][k]`` in byte o, k = 0 to 31
+192 + 4 (l - 1)    ``b_s[o]``, o = 0 to 7, int16 in bits 16o+15:16o
+193 + 4 (l - 1)    ``b_s[o]``, o = 8 to 15
+194 + 4 (l - 1)    ``b_u[o]``, o = 0 to 7
+195 + 4 (l - 1)    ``b_u[o]``, o = 8 to 15
+204 + k            ``W_o[0][k]`` in byte 0, ``W_o[1][k]`` in byte 1,
+                   k = 0 to 31, other bytes ignored
+236                ``b_o[0]`` in bits 15:0, ``b_o[1]`` in bits 31:16
+=================  ==================================================
+
+Words 0 to 236 make one complete set (``WEIGHT_WORDS`` = 237). Words 237 to
+255 are not written and not read.
+
+6 Configuration
+===============
+
+Weights, shifts and the threshold form one configuration set. Two sets exist.
+The set in force is the one that new event headers take, and the shadow set is
+the one being loaded. Configuration packets (interface, section 4) write
+weight words into the shadow weight memory and write the shift and threshold
+registers into the shadow register set.
+
+A commit makes the shadow set the set in force, provided that every weight word
+0 to 236 and the register packet have been written since the previous accepted
+commit or since reset. Otherwise the commit is dropped and the configuration
+error flag is raised. Each event takes the index of the set in force when its
+header is accepted and uses that set from its input requantization to its
+trigger compare.
+
+After an accepted commit the previous set is still used by every event accepted
+before the commit. The two sets swap roles (the old set's memory and registers
+become the shadow) in the first cycle in which no accepted event still uses the
+old set, whether or not a new event has arrived. From a commit until that swap,
+the first beat of a configuration packet is held off (``s_axis_tready`` low),
+while event packets flow normally. A configuration sent straight after a commit
+therefore waits only for the events in flight, never for a later event.
+
+Events whose header is accepted before the first accepted commit after reset
+are not computed. Their decision carries scores of 0, trigger 0 and the flag
+``unconfigured``.
+
+7 Units and pipeline
+====================
+
+7.1 Units
+---------
+
+The units are listed in the following table, one module per file.
+
+======================  =====================================================
+Unit                    Function
+======================  =====================================================
+``stream_in``           west handshake, packet parsing, admission, flags
+``config_loader``       shadow weight writes, register sets, commit and swap
+``graph_builder``       pixel map, input features, neighbor lists, map clear
+``sequencer``           layer and phase schedule, lane groups, gather issue
+``weight_broadcast``    weight memory reads and broadcast register pipeline
+``node_lane``           16 MACs, operands, own terms, update, per lane
+``mac``                 int8 multiply with product register, accumulator
+``requant``             shift, round half up, saturate
+``gather_arbiter``      one address per bank per cycle, same-node merge
+``gather_crossbar``     8 banks to ``LANES`` lanes, 256 bits each
+``gather_accumulate``   own term added, ReLU, sum per destination
+``bank_write``          projection writes from the lanes into the banks
+``pool``                sum and max over nodes
+``output_head``         output layer and trigger compare
+``result_queue``        decisions waiting for their release time
+``stream_out``          east handshake, two-beat decisions, late flag
+``sram_64x256``         wrapper of ``fakeram7_64x256``
+``sram_256x128``        wrapper of ``fakeram_256x128``
+``sram_128x64``         wrapper of ``fakeram7_128x64``
+``clock_gate``          wrapper of the ICG cell
+``reset_sync``          two-flop reset synchronizer and fan-out register
+======================  =====================================================
+
+7.2 Lane schedule
+-----------------
+
+The lanes run in lockstep. Group ``g`` holds nodes ``g LANES`` to
+``g LANES + LANES - 1``, and lane ``k`` takes node ``g LANES + k``. An event
+with ``N`` nodes has ``ceil(N / LANES)`` groups. A lane whose node index is
+``N`` or above computes nothing that is written or pooled.
+
+The weight memory delivers one column per cycle. It is registered at the west
+end of the broadcast and again in one register per channel column at the edge
+of the lane strips, and reaches every lane's 16 MACs together. Each column of
+each lane keeps its own copy of the lane's operand register. The MAC registers
+its product before the accumulator, because an 8 x 8 multiply and a 22-bit
+accumulate after the broadcast do not fit one period at SS. The column issued
+by the sequencer in cycle ``c`` reaches the accumulators at edge ``c + 6``.
+
+Each layer has two phases, with every group of the event in each.
+
+- Phase A: 16 columns of ``W_n`` per group, back to back (16 cycles a group).
+  The projection ``n_i`` is written to bank ``i mod 8``. The lanes of one group
+  write to different banks for any ``LANES`` up to 8.
+- Phase B: per group, 16 columns of ``W_s`` (cycles 0 to 15), 16 columns of
+  ``W_u`` for ``h`` (cycles 16 to 31) while the gather runs, and 16 columns of
+  ``W_u`` for ``m`` from cycle ``M``. The next group's cycle 0 is cycle
+  ``M + 16``.
+
+Phase B of layer 1 also waits for the neighbor lists of the event to be built.
+Between phases and layers the sequencer waits until every write of the
+previous phase has reached its memory.
+
+7.3 Gather
+----------
+
+A group's gather starts in its phase-B cycle ``R0`` = 18. Each lane presents
+its node's non-empty neighbor slots in slot order, one request at a time, and
+keeps presenting a request until it is granted. In each cycle each bank grants
+the request of the lowest-numbered lane presenting to it, and also every other
+lane presenting the same node there (the read is shared). A lane takes at most
+one word per cycle. Every cycle with a request pending grants at least one,
+so a group of ``LANES`` lanes finishes issuing within ``6 LANES`` cycles.
+
+A request granted in cycle ``t`` is added into the lane's gather sum at rising
+edge ``t + 5``, counting the edge that ends cycle ``t`` as edge 1. The five
+stages are given in the following table.
+
+====  ==============================================================
+Edge  Work
+====  ==============================================================
+1     arbitration into the bank's wrapper address register
+2     the macro samples the address
+3     read word into the bank's wrapper output register
+4     8:1 crossbar per lane and bit into the lane's gather register
+5     own term added, ReLU, and accumulate per destination
+====  ==============================================================
+
+If the group's last request is granted in cycle ``t_last`` (phase-B cycles),
+the ``m`` columns start at ``M = max(32, t_last + 3)``. A group with no
+request has ``M = 32``. A conflict-free group, with at most six requests a lane
+and no two lanes in one bank at once, is granted by cycle 23 and so never
+stalls. A group whose requests all go to distinct nodes of one bank stalls
+``M - 32 = 18 + 6 LANES - 1 + 3 - 32`` cycles, which is 12 at four lanes.
+
+The worst case compute (``CMAX``) is derived in the following table for 128
+nodes at four lanes, with every group stalling 12 cycles in every layer and
+the neighbor build delaying layer 1's phase B.
+
+==============================================  ======
+Item                                            Cycles
+==============================================  ======
+Neighbor build beyond layer 1 phase A            300
+Phase A, 3 x 32 x 16                            1,536
+Phase B, 3 x 32 x 48                            4,608
+Gather stalls, 3 x 32 x 12                      1,152
+Phase and layer drains, 6 x 30                    180
+Readout and queue write                            60
+Margin                                             64
+Total (``CMAX``)                                7,900
+==============================================  ======
+
+7.4 Compute cycles
+------------------
+
+The sequencer counts the cycles from the start of an event's compute (its
+first column issue, or its readout where it computes no layer) to the cycle
+in which its scores enter the result queue. The count, saturated at 65,535, is
+returned with the decision (interface, section 5). Two events with the same
+node count and the same number of non-empty neighbor slots per node differ in
+this count only by their gather stalls, which lets the testbench measure the
+gather latency from the ports.
+
+7.5 Fixed latency and admission
+-------------------------------
+
+If an event's last beat transfers in cycle ``t``, its decision's first beat is
+presented (``m_axis_tvalid`` high) from cycle ``t + LATENCY``. To guarantee
+this, an event header is accepted only when all of the following hold.
+
+- The memory copy that the event will use is free: the previous event in that
+  copy has finished its compute and its map clear.
+- A result queue entry is free. The entry is reserved when the header is
+  accepted and freed when the decision's second beat transfers.
+- No accepted event is waiting to start its compute.
+- The compute is idle, or the event in compute has run at least
+  ``ADMIT_AFTER = 2 CMAX + 40 - LATENCY`` = 6,840 cycles.
+
+An admitted event starts its compute by ``CMAX`` cycles after its last beat
+plus the remaining time of the event ahead of it, and the last rule bounds
+that sum by ``LATENCY - 40`` cycles. The 40 cycles cover the result queue
+write and the output register.
+
+The sustained rate of back-to-back 128-pixel events is set by the compute,
+about 7,800 cycles an event with no stalls, against 23,500 cycles for 60,000
+events per second.
+
+7.6 Front end and core
+----------------------
+
+The compute units sit in one structural module, ``gnn_core``, and the input,
+configuration and output units around it in the top. They meet at the signals
+listed in the following table. ``gnn_core`` holds the eight projection banks,
+and the top holds the other twelve macros and selects each copy's or set's
+memory port by the owner of that copy or set.
+
+=========================  ====  ========================================================
+Signal                     Dir   Meaning (direction seen from ``gnn_core``)
+=========================  ====  ========================================================
+``event_valid``            in    an admitted event's input features are written
+``event_ready``            out   the core starts that event in this cycle
+``event_copy``             in    memory copy of the event
+``event_nodes[7:0]``       in    node count, 0 to 128
+``event_set``              in    configuration set of the event
+``event_configured``       in    0 for an event accepted before the first commit
+``lists_ready[1:0]``       in    the copy's neighbor lists are complete for its event
+``cfg_set0/1[90:0]``       in    register sets, packed as in ``ibiza_gnn_defs.vh``
+``core_admit``             out   the core is idle or past ``ADMIT_AFTER``
+``core_active``            out   the core owns ``core_copy`` and reads ``core_set``
+``core_copy/set``          out   copy and set of the event in compute
+``feat_*``                 out   feature memory port of ``core_copy`` (ce, we, addr,
+                                 wdata; ``feat_rdata`` in)
+``nbr_*``                  out   neighbor list read port of ``core_copy``
+``wgt_*``                  out   weight memory read port of ``core_set``
+``result_valid``           out   scores, trigger and compute cycles of the event are
+                                 valid; the event's copy is released in this cycle
+``result_score0/1[15:0]``  out   scores
+``result_trigger``         out   trigger bit
+``result_cycles[15:0]``    out   compute cycles
+=========================  ====  ========================================================
+
+8 Clocking, reset, modes and test
+=================================
+
+8.1 Clock
+---------
+
+The block has one clock domain, ``clk``. The clock tree starts at the south
+pin and includes the 16 macro clock pins. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, with the test enable on ``scan_en``. They stop the lane
+register groups, the gather registers and the configuration registers when
+idle.
+
+8.2 Reset
+---------
+
+``rst_n`` is active low and asynchronous at the port. It is synchronized by two
+flops and distributed through a registered fan-out stage, and the internal
+reset then acts synchronously on every register. ASAP7's scan flops have no
+asynchronous reset. The internal reset is ORed into every clock-gate enable,
+because a synchronous reset never reaches a register whose clock is stopped.
+
+``rst_n`` must be held low for at least 8 clock cycles (``RESET_MIN``). The
+internal reset asserts 3 cycles after ``rst_n`` falls and releases 3 cycles
+after it rises, so 8 cycles hold the internal reset for at least 5 cycles,
+enough for the clock-gate latch and for every pipeline register. SRAM contents
+are not reset. After the internal reset releases, both pixel maps are cleared
+(256 cycles), and only then may ``s_axis_tready`` rise. The effect of reset on
+each port is given in the interface specification, section 7.
+
+8.3 Modes
+---------
+
+The modes are listed in the following table.
+
+=========  ===========  ==========  =========================================
+Mode       ``scan_en``  Period      Use
+=========  ===========  ==========  =========================================
+``func``   0            709 ps      operation
+``shift``  1            10 ns       scan load and unload through 16 chains
+=========  ===========  ==========  =========================================
+
+Every register, the macro wrappers' registers included, is a scan flop on one
+of 16 chains of similar length, stitched by location after global placement.
+The macros' inputs are driven by scan flops and their outputs are registered
+before use. No chain ends on the first stage of the reset synchronizer.
+
+9 Floorplan
+===========
+
+The figures of this section are refined at the first full pass and frozen
+then. The core is twice as wide as it is tall, and its area is the cell area
+plus the macro area over the starting utilization of 0.63. The macro area is
+8 x 1,556.1 + 6 x 1,404.5 + 2 x 361.2 = 21,598 um2.
+
+The zones follow the data flow from west to east, as given in the following
+table.
+
+====================  ==========================================================
+Zone                  Contents
+====================  ==========================================================
+West, north           pixel maps and neighbor lists, ``graph_builder``
+West, south           feature and weight memories, ``config_loader``, west end
+                      of the weight broadcast
+West edge, middle     ``s_axis_`` pins and ``stream_in``
+Centre                lane strips, west to east, channel ``c`` in column ``c``
+Centre, north/south   four projection banks each, in facing pairs
+East                  ``pool``, ``output_head``, ``result_queue``,
+                      ``stream_out``, ``m_axis_`` pins
+South edge            ``clk``, ``rst_n``, ``scan_`` pins
+====================  ==========================================================
+
+Each lane's accumulator and operand registers are placed in bit slices by a
+script, in columns ordered by channel, and every scripted register must end
+within 2 um of its slot after the final optimization.
+
+10 Power and threshold voltage
+==============================
+
+Signals use M1 to M7. Standard-cell rails on M1 and M2 connect through straps
+to an M8 and M9 mesh, with the block's supply pins on M9. Each macro's M4
+supply pins reach the grid through straps over the macro. The static IR drop
+must stay at or below 3% per rail with 3 mW per macro. SLVT cells may be at
+most 35% of all cells, and LVT cells are free.
