@@ -1,0 +1,155 @@
+# ==============================================================================
+# Makefile
+# Build targets of the ibiza_gnn block
+# ==============================================================================
+
+SHELL := /bin/bash
+include tools/tools.mk
+
+.PHONY: all
+all: place
+
+# ==============================================================================
+# Physical flow
+# ==============================================================================
+# Every stage keeps a hash of its inputs in STAGE.hash, which is rewritten only
+# when that hash changes. Outputs depend on the hash file, so a stage reruns
+# when the content of its inputs changes, not when a file is merely touched.
+
+FLOW        := build/flow
+FLOW_LOGS   := $(FLOW)/logs
+RTL_SOURCES := rtl/files.f $(wildcard rtl/*.v rtl/*.vh rtl/*.sv)
+SETTINGS    := flow/settings.tcl
+NETLIST     := $(FLOW)/synth/ibiza_gnn.v
+
+export FLOW_BUILD := $(FLOW)
+export NETLIST
+
+# hash OUTPUT, INPUTS: records the hash of the inputs' names and contents
+define hash
+	@mkdir -p $(dir $(1)) $(FLOW_LOGS)
+	@for file in $(2); do echo "$$file"; cat "$$file"; done | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# stage NAME: runs flow/NAME.tcl and keeps its log
+define stage
+	@echo "flow: $(1)"
+	@$(PNR) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(FLOW)/synth.hash: FORCE
+	$(call hash,$@,$(RTL_SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(NETLIST): $(FLOW)/synth.hash
+	@echo "flow: synthesis"
+	@mkdir -p $(FLOW)/synth
+	@$(SYNTH) rtl/files.f constraints/func.sdc $(FLOW)/synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ------------------------------------------------------------------------------
+
+.PHONY: floorplan
+floorplan: $(FLOW)/2_3_pdn.odb
+
+$(FLOW)/2_1_floorplan.hash: $(FLOW)/synth.hash FORCE
+	$(call hash,$@,$< $(SETTINGS) flow/floorplan.tcl constraints/func.sdc)
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.hash | $(NETLIST)
+	$(call stage,floorplan)
+
+$(FLOW)/2_2_scan.hash: $(FLOW)/2_1_floorplan.hash FORCE
+	$(call hash,$@,$< flow/scan_swap.tcl)
+$(FLOW)/2_2_scan.odb: $(FLOW)/2_2_scan.hash $(FLOW)/2_1_floorplan.odb
+	$(call stage,scan_swap)
+
+$(FLOW)/2_3_pdn.hash: $(FLOW)/2_2_scan.hash FORCE
+	$(call hash,$@,$< flow/pdn.tcl)
+$(FLOW)/2_3_pdn.odb: $(FLOW)/2_3_pdn.hash $(FLOW)/2_2_scan.odb
+	$(call stage,pdn)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+.PHONY: place
+place: $(FLOW)/3_place.odb
+
+$(FLOW)/3_1_slices.hash: $(FLOW)/2_3_pdn.hash FORCE
+	$(call hash,$@,$< flow/slices.tcl)
+$(FLOW)/3_1_slices.odb: $(FLOW)/3_1_slices.hash $(FLOW)/2_3_pdn.odb
+	$(call stage,slices)
+
+$(FLOW)/3_2_global.hash: $(FLOW)/3_1_slices.hash FORCE
+	$(call hash,$@,$< flow/global_place.tcl)
+$(FLOW)/3_2_global.odb: $(FLOW)/3_2_global.hash $(FLOW)/3_1_slices.odb
+	$(call stage,global_place)
+
+$(FLOW)/3_3_scan.hash: $(FLOW)/3_2_global.hash FORCE
+	$(call hash,$@,$< flow/scan_stitch.tcl)
+$(FLOW)/3_3_scan.odb: $(FLOW)/3_3_scan.hash $(FLOW)/3_2_global.odb
+	$(call stage,scan_stitch)
+
+$(FLOW)/3_place.hash: $(FLOW)/3_3_scan.hash FORCE
+	$(call hash,$@,$< flow/detail_place.tcl)
+$(FLOW)/3_place.odb: $(FLOW)/3_place.hash $(FLOW)/3_3_scan.odb
+	$(call stage,detail_place)
+
+# ------------------------------------------------------------------------------
+# Layout files and picture
+# ------------------------------------------------------------------------------
+
+# DEF of any saved stage, for the checks and for the picture
+$(FLOW)/%.def: $(FLOW)/%.odb
+	@DB=$< DEF=$@ $(PNR) flow/write_def.tcl > $(FLOW_LOGS)/$*.def.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$*.def.log; exit 1; }
+
+PICTURE_STAGE ?= 3_place
+
+.PHONY: picture
+picture: $(FLOW)/$(PICTURE_STAGE).def
+	@DEF=$< PICTURE=$(FLOW)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	@echo "picture: $(FLOW)/$(PICTURE_STAGE).png"
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-slvt check-slots check-cases
+
+check-floorplan: $(FLOW)/3_place.def $(NETLIST)
+	python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS)
+
+check-slvt: $(NETLIST) $(FLOW)/3_place.def
+	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/3_place.def
+
+check-slots: $(FLOW)/3_place.def
+	python3 checks/slots.py --def $< --slots $(FLOW)/slots.tsv
+
+# Each own check must fail on its bad case.
+check-cases:
+	@! python3 checks/slvt_share.py tests/cases/slvt_heavy.v
+	@! python3 checks/slots.py --def tests/cases/slots_moved.def --slots tests/cases/slots_moved.tsv
+	@! python3 checks/floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS)
+	@echo "check-cases: every own check failed on its bad case"
+
+# ==============================================================================
+# Housekeeping
+# ==============================================================================
+
+.PHONY: tool-versions clean-flow
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,165 @@
+# ==============================================================================
+# floorplan.tcl
+# Die, rows, macro and pin placement
+# ==============================================================================
+
+source flow/settings.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $sdc_func
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Core height snaps to 2.16 um, the common step of the rows (0.27) and the
+# macro pin tracks (0.048), and the width to 0.432 (sites and M5 tracks).
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area * $aspect) / 2.16) * 2.16}]
+set core_width  [expr {round($core_height / $aspect / 0.432) * 0.432}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Macros are found by master and by the wrapper instance that holds them,
+# numbered in name order.
+proc find_macros {master wrapper} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match "*${wrapper}*" [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    set found [lsort -dictionary $found]
+    if {[llength $found] != 2 && $wrapper ne "u_bank"} {
+        error "floorplan: expected two $master macros under $wrapper, found [llength $found]"
+    }
+    return $found
+}
+
+# Places two macros with their pin edges facing across a channel, the left
+# one mirrored. Positions are core coordinates of the pair's lower left.
+proc place_pair {names x y width channel} {
+    lassign $names left right
+    set y [expr {$::core_margin + $y}]
+    place_macro -macro_name $left  -orientation MY \
+        -location [list [expr {$::core_margin + $x}] $y] -exact
+    place_macro -macro_name $right -orientation R0 \
+        -location [list [expr {$::core_margin + $x + $width + $channel}] $y] -exact
+}
+
+proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+set map_names       [find_macros fakeram_256x128 u_map]
+set neighbor_names  [find_macros fakeram7_128x64 u_neighbors]
+set feature_names   [find_macros fakeram_256x128 u_features]
+set weight_names    [find_macros fakeram_256x128 u_weights]
+set bank_names      [find_macros fakeram7_64x256 u_bank]
+if {[llength $bank_names] != 8} { error "floorplan: expected eight projection banks, found [llength $bank_names]" }
+
+set tall_width   16.72
+set tall_height  84.0
+set small_height 21.6
+set bank_width   33.25
+set bank_height  46.8
+set west_channel $pin_channel
+set bank_channel $pin_channel
+
+# Neighbouring pairs share one halo width of space, since halos may overlap.
+set west_pair    [snap [expr {2 * $tall_width + $west_channel + $halo + 0.431}] 0.432]
+set bank_pair    [snap [expr {2 * $bank_width + $bank_channel + $halo + 0.431}] 0.432]
+set top_tall     [snap [expr {$core_height - $tall_height}] 2.16]
+set top_small    [snap [expr {$core_height - $small_height}] 2.16]
+set top_bank     [snap [expr {$core_height - $bank_height}] 2.16]
+
+# West, north part: pixel maps at the west edge, neighbor lists beside them
+place_pair $map_names      0                      $top_tall  $tall_width $west_channel
+place_pair $neighbor_names $west_pair             $top_small $tall_width $west_channel
+
+# West, south part: node features under the neighbor lists, then weights
+place_pair $feature_names  $west_pair             0          $tall_width $west_channel
+place_pair $weight_names   [expr {2 * $west_pair}] 0         $tall_width $west_channel
+
+# Centre: four projection banks in the north row and four in the south row
+set centre_left  [expr {3 * $west_pair}]
+set centre_right [expr {$centre_left + 2 * $bank_pair - $halo}]
+if {$centre_right + $halo > $core_width} {
+    error "floorplan: the macros need [format %.1f $centre_right] um of the [format %.1f $core_width] um core width"
+}
+place_pair [lrange $bank_names 0 1] $centre_left                   $top_bank $bank_width $bank_channel
+place_pair [lrange $bank_names 2 3] [expr {$centre_left + $bank_pair}] $top_bank $bank_width $bank_channel
+place_pair [lrange $bank_names 4 5] $centre_left                   0         $bank_width $bank_channel
+place_pair [lrange $bank_names 6 7] [expr {$centre_left + $bank_pair}] 0         $bank_width $bank_channel
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Lane band between the bank rows in die coordinates, read by the slice script
+set lane_band [lmap value [list $centre_left [expr {$bank_height + $halo}] $centre_right [expr {$top_bank - $halo}]] {
+    expr {$value + $core_margin}
+}]
+set band_file [open $build/lane_band.tcl w]
+puts $band_file "set lane_band {$lane_band}"
+close $band_file
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+
+# The macro halo is kept by cutting the rows, so no cell can enter it.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set middle [expr {$die_height / 2}]
+set west_pins  [lmap port [$block getBTerms] { expr {[string match s_axis_* [$port getName]] ? [$port getName] : [continue]} }]
+set east_pins  [lmap port [$block getBTerms] { expr {[string match m_axis_* [$port getName]] ? [$port getName] : [continue]} }]
+set scan_pins  [lmap port [$block getBTerms] { expr {[string match scan_* [$port getName]] ? [$port getName] : [continue]} }]
+set south_mid  [expr {$die_width / 2}]
+
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$middle - 30}]-[expr {$middle + 10}]
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$south_mid - 4}]-[expr {$south_mid + 4}]
+set_io_pin_constraint -pin_names $scan_pins -region bottom:*
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# ------------------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------------------
+
+report_design_area
+write_db $build/2_1_floorplan.odb

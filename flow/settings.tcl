@@ -1,0 +1,104 @@
+# ==============================================================================
+# settings.tcl
+# Kit views and stage settings of the ibiza_gnn flow
+# ==============================================================================
+
+set design   ibiza_gnn
+set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
+set flavours      {L R SL}
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour $flavours { string cat $platform/lef/asap7sc7p5t_28_ ${flavour} _1x_220121a.lef }]
+set macro_lefs [lmap macro $macro_masters { string cat $platform/lef/ $macro .lef }]
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach flavour {LVT RVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            lappend libs [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]
+        }
+    }
+    foreach macro $::macro_masters {
+        lappend libs $::platform/lib/NLDM/$macro.lib
+    }
+    return $libs
+}
+
+# Reads the views that every stage needs ahead of its database.
+proc read_views {{corners {SS FF}}} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib [corner_libs [lindex $corners 0]] { read_liberty $lib }
+    }
+}
+
+proc load_stage {name {corners {SS FF}}} {
+    read_views $corners
+    read_db $::build/$name.odb
+    read_sdc $::sdc_func
+    source $::platform/setRC.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
+set site        asap7sc7p5t
+set tap_master  TAPCELL_ASAP7_75t_L
+set tie_high    {TIEHIx1_ASAP7_75t_L H}
+set tie_low     {TIELOx1_ASAP7_75t_L L}
+set fillers     {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                 DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization  0.63
+set aspect       0.5
+set core_margin  2.16
+set halo         5.0
+set pin_channel  10.0
+set tap_distance 25
+set row_halo     1.0
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set pin_layer_h     M4
+set pin_layer_v     M5
+set supply_pin_layer M9
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density   0.70
+set scan_chains     16
+set slot_tolerance  2.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffer     BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set max_skew         25
