@@ -38,3 +38,12 @@ localparam CFG_IN        = 0;
 localparam CFG_POOL      = 65;
 localparam CFG_OUT       = 70;
 localparam CFG_THRESHOLD = 75;
+
+// ------------------------------------------------------------------------------
+// Layer shift fields of cfg_set
+// ------------------------------------------------------------------------------
+
+// Layer l holds shift_n, shift_s, shift_m and shift_u, five bits each, from bit
+// CFG_LAYER + CFG_LAYER_STEP (l - 1).
+localparam CFG_LAYER      = 5;
+localparam CFG_LAYER_STEP = 20;
