@@ -1,0 +1,816 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py
+# Testbench input streams and expected decisions
+# ==============================================================================
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import ibiza_model as model  # noqa: E402
+
+CASES_DIR = os.path.join(HERE, "cases")
+LATENCY = 9000
+RESET_MIN = 8
+
+# Stream operations, bits 79:72 of an input word
+OP_BEAT = 0x00
+OP_RESET = 0x01
+OP_SYNC = 0x02
+OP_IDLE = 0x03
+OP_SOURCE = 0x04
+OP_SINK = 0x05
+OP_WAIT_OUTPUT = 0x06
+OP_END = 0x07
+
+# Beat flags, bits 71:64
+FLAG_TLAST = 0x01
+FLAG_TUSER = 0x02
+FLAG_EVENT_END = 0x04
+FLAG_EVENT_HEADER = 0x08
+FLAG_PIXEL = 0x10
+FLAG_STEADY = 0x20
+FLAG_NO_GAP = 0x40
+
+# Expected decision kinds, bits 135:128
+KIND_PARTIAL = 0x01
+KIND_GATHER_FREE = 0x02
+KIND_GATHER_CONFLICT = 0x04
+
+SINK_READY = 0
+SINK_RANDOM = 1
+SINK_LOW = 2
+
+
+# ==============================================================================
+# Configuration sets
+# ==============================================================================
+
+def pack(values, width):
+    word = 0
+    for index, value in enumerate(values):
+        word |= (value & ((1 << width) - 1)) << (width * index)
+    return word
+
+
+class WeightSet:
+    """Weight words and registers of one configuration set."""
+
+    def __init__(self, rng, weight_max=64, bias_max=3000):
+        self.words = [0] * model.WEIGHT_WORDS
+        for layer in range(model.LAYERS):
+            base = 64 * layer
+            for k in range(64):
+                self.words[base + k] = pack([rng.randint(-weight_max, weight_max)
+                                             for _ in range(16)], 8)
+            for j in range(4):
+                self.words[192 + 4 * layer + j] = pack([rng.randint(-bias_max, bias_max)
+                                                        for _ in range(8)], 16)
+        for k in range(32):
+            self.words[204 + k] = pack([rng.randint(-100, 100) for _ in range(2)], 8)
+            self.words[204 + k] |= rng.getrandbits(112) << 16
+        self.words[236] = pack([rng.randint(-3000, 3000) for _ in range(2)], 16)
+        self.words[236] |= rng.getrandbits(96) << 32
+        self.registers = {"in_shift": rng.randint(7, 9), "shift_pool": rng.randint(3, 6),
+                          "shift_out": rng.randint(0, 3), "threshold": 0}
+        for layer in range(1, 4):
+            self.registers["shift_n%d" % layer] = rng.randint(3, 5)
+            self.registers["shift_s%d" % layer] = rng.randint(3, 5)
+            self.registers["shift_m%d" % layer] = rng.randint(6, 8)
+            self.registers["shift_u%d" % layer] = rng.randint(6, 7)
+
+    def config(self):
+        return model.ConfigSet(self.words, self.registers)
+
+
+def lively_set(rng, sample_pixels):
+    """A random set whose features stay alive through the layers, with the
+    threshold placed near the sample's score difference."""
+    best = None
+    for _ in range(12):
+        weights = WeightSet(rng)
+        config = weights.config()
+        positions = [(q, r) for _, _, q, r in sample_pixels]
+        neighbors = model.neighbor_lists(positions)
+        features = [model.input_features(p, config.shift("in_shift")) for p in sample_pixels]
+        alive = []
+        for layer in range(model.LAYERS):
+            features = model.run_layer(features, neighbors, config.layers[layer], config, layer)
+            flat = [x for h in features for x in h]
+            alive.append(sum(1 for x in flat if x > 0) / max(1, len(flat)))
+        score = min(alive)
+        if best is None or score > best[0]:
+            best = (score, weights)
+        if score > 0.25:
+            break
+    weights = best[1]
+    score0, score1, _ = model.classify(sample_pixels, weights.config())
+    weights.registers["threshold"] = max(-32768, min(32767,
+                                         score1 - score0 + rng.randint(-200, 200)))
+    return weights
+
+
+# ==============================================================================
+# Pixels
+# ==============================================================================
+
+def pixel_word(rng, charge, peak, q, r):
+    return charge | peak << 16 | q << 24 | r << 32 | rng.getrandbits(24) << 40
+
+
+def random_pixel_values(rng):
+    charge = rng.choice((rng.randint(0, 600), rng.randint(0, 8000), rng.randint(0, 65535)))
+    return charge, rng.randint(0, 255)
+
+
+def cluster_positions(rng, count, spread=1):
+    """Distinct in-range positions grown from a random seed position."""
+    centre = (rng.randint(8, 55), rng.randint(8, 55))
+    positions = [centre]
+    taken = {centre}
+    while len(positions) < count:
+        q, r = rng.choice(positions)
+        dq, dr = rng.choice(model.NEIGHBOR_OFFSETS)
+        step = rng.randint(1, spread)
+        candidate = (q + dq * step, r + dr * step)
+        if 0 <= candidate[0] <= 63 and 0 <= candidate[1] <= 63 and candidate not in taken:
+            taken.add(candidate)
+            positions.append(candidate)
+    return positions
+
+
+def random_event_pixels(rng, count, bad_rate=0.0, repeat_rate=0.0, pair_rate=0.0):
+    """Pixel words of one event with dropped pixels mixed in. Once 128 nodes
+    are stored only fresh in-range positions follow, so that a pixel is never
+    dropped for two reasons at once."""
+    pool = cluster_positions(rng, min(count + 8, 400), spread=rng.choice((1, 1, 2, 3)))
+    rng.shuffle(pool)
+    words, stored = [], []
+    while len(words) < count:
+        full = len(stored) >= model.MAX_NODES
+        roll = rng.random()
+        if not full and stored and roll < repeat_rate:
+            back = rng.choice((1, 1, 2, 3, len(stored)))
+            positions = [stored[-min(back, len(stored))]]
+        elif not full and roll < repeat_rate + bad_rate:
+            positions = [rng.choice(((rng.randint(64, 255), rng.randint(0, 63)),
+                                     (rng.randint(0, 63), rng.randint(64, 255)),
+                                     (rng.randint(64, 255), rng.randint(64, 255))))]
+        elif len(stored) <= 126 and roll < repeat_rate + bad_rate + pair_rate \
+                and len(words) + 2 <= count:
+            r = rng.randint(0, 63)
+            q = 16 * rng.randint(0, 3) + rng.randint(0, 14)
+            positions = [(q, r), (q + 1, r)]
+        else:
+            fresh = [p for p in pool if p not in stored]
+            while not fresh:
+                candidate = (rng.randint(0, 63), rng.randint(0, 63))
+                fresh = [candidate] if candidate not in stored else []
+            positions = fresh[:1]
+
+        for q, r in positions:
+            charge, peak = random_pixel_values(rng)
+            words.append(pixel_word(rng, charge, peak, q, r))
+            if q <= 63 and r <= 63 and (q, r) not in stored and len(stored) < model.MAX_NODES:
+                stored.append((q, r))
+    return words
+
+
+def pixels_of(words):
+    """Stored pixels of an event whose pixels are all fresh and in range."""
+    return [(w & 0xFFFF, (w >> 16) & 0xFF, (w >> 24) & 0xFF, (w >> 32) & 0xFF) for w in words]
+
+
+# ==============================================================================
+# Gather twins
+# ==============================================================================
+
+def gather_last_grant(requests):
+    """Phase-B cycle of a group's last grant under the specified arbitration,
+    or None for a group with no request."""
+    pending = [list(lane) for lane in requests]
+    cycle, last = 18, None
+    while any(pending):
+        heads = {}
+        for lane, queue in enumerate(pending):
+            if queue:
+                heads.setdefault(queue[0] % 8, []).append((lane, queue[0]))
+        for presented in heads.values():
+            winner = presented[0][1]
+            for lane, node in presented:
+                if node == winner:
+                    pending[lane].pop(0)
+        last = cycle
+        cycle += 1
+    return last
+
+
+def group_stalls(positions, lanes=4):
+    neighbors = model.neighbor_lists(positions)
+    stalls = []
+    for group in range(0, len(positions), lanes):
+        last = gather_last_grant(neighbors[group:group + lanes])
+        stalls.append(0 if last is None else max(0, last + 3 - 32))
+    return stalls, neighbors
+
+
+def gather_twins(rng):
+    """Two 128-node events with equal neighbor counts per node. In the first
+    no group meets a bank conflict; in the second the hubs of group 0 request
+    fifteen distinct nodes of bank 0."""
+    hubs = [(6 + 8 * index, 6 + 10 * (index % 2)) for index in range(6)]
+    rings = [[(q + dq, r + dr) for dq, dr in model.NEIGHBOR_OFFSETS[:5]] for q, r in hubs]
+    flower_nodes = set(hubs) | {p for ring in rings for p in ring}
+    lattice = [(q, r) for r in range(30, 64, 2) for q in range(0, 64, 2)]
+    isolated = [p for p in lattice if p not in flower_nodes][:128 - 36]
+
+    hub_index = [0, 1, 2, 52, 61, 70]
+    bank0 = [8 * k for k in range(1, 16)]
+    spread = [[8 * k + 4 + flower for k in range(1, 6)] for flower in range(3)]
+
+    def layout(ring_indices):
+        slots = [None] * 128
+        for flower in range(6):
+            slots[hub_index[flower]] = hubs[flower]
+            for slot, index in enumerate(ring_indices[flower]):
+                slots[index] = rings[flower][slot]
+        free = iter(isolated)
+        return [p if p is not None else next(free) for p in slots]
+
+    conflict = layout([bank0[0:5], bank0[5:10], bank0[10:15]] + spread)
+    free = layout(spread + [bank0[0:5], bank0[5:10], bank0[10:15]])
+
+    free_stalls, free_neighbors = group_stalls(free)
+    conflict_stalls, conflict_neighbors = group_stalls(conflict)
+    assert [len(n) for n in free_neighbors] == [len(n) for n in conflict_neighbors]
+    assert sum(free_stalls) == 0 and conflict_stalls[0] == 3 and sum(conflict_stalls) == 3
+    for group in range(32):
+        last = gather_last_grant(free_neighbors[4 * group:4 * group + 4])
+        assert last is None or last <= 24
+
+    values = [random_pixel_values(rng) for _ in range(128)]
+    return ([pixel_word(rng, c, p, q, r) for (c, p), (q, r) in zip(values, free)],
+            [pixel_word(rng, c, p, q, r) for (c, p), (q, r) in zip(values, conflict)])
+
+
+# ==============================================================================
+# Case builder
+# ==============================================================================
+
+class Case:
+    def __init__(self, name, seed, banner):
+        self.name = name
+        self.seed = seed
+        self.banner = banner
+        self.rng = random.Random(seed)
+        self.items = []
+        self.tag = (seed << 24) & model.TAG_MASK
+        self.cycles = 0
+
+    # ---- stream operations -----------------------------------------------------
+
+    def beat(self, tuser, tlast, data, flags=0, kind=0):
+        self.items.append(["beat", tuser, tlast, data, flags, kind])
+
+    def reset(self, cycles=RESET_MIN, running=False):
+        self.items.append(["reset", cycles, running])
+        self.cycles += cycles + 300
+
+    def sync(self):
+        self.items.append(["sync"])
+
+    def idle(self, cycles):
+        self.items.append(["idle", cycles])
+        self.cycles += cycles
+
+    def source(self, gap_percent, gap_max=4):
+        self.items.append(["source", gap_percent, gap_max])
+
+    def sink(self, mode, percent=100, hold=0):
+        self.items.append(["sink", mode, percent, hold])
+
+    def wait_output(self, partial=False):
+        self.items.append(["wait", partial])
+
+    def clean_start(self, beats=1):
+        """Beats that a source sends after reset, discarded through tlast."""
+        for index in range(beats):
+            tuser = self.rng.getrandbits(1)
+            self.beat(tuser, index == beats - 1, self.rng.getrandbits(64))
+
+    # ---- packets ---------------------------------------------------------------
+
+    def next_tag(self):
+        self.tag = (self.tag + self.rng.randint(1, 1000)) & model.TAG_MASK
+        return self.tag
+
+    def event(self, pixels, steady=False, full_rate=False, kind=0):
+        header = self.next_tag() | self.rng.getrandbits(16) << 48
+        flags = (FLAG_STEADY if steady else 0) | (FLAG_NO_GAP if full_rate else 0)
+        self.beat(0, not pixels, header, flags, kind)
+        for index, word in enumerate(pixels):
+            self.beat(0, index == len(pixels) - 1, word, FLAG_NO_GAP if full_rate else 0)
+        self.cycles += 2 * len(pixels) + 400 + 3 * 66 * ((len(pixels) + 3) // 4)
+
+    def weights(self, start, words, tlast_at=None, extra=None):
+        """One weights packet. tlast_at moves tlast to that beat (1-based
+        after the first), and extra beats follow when tlast is missing."""
+        beats = [model.OP_WEIGHTS << 56 | len(words) << 16 | start]
+        for word in words:
+            beats += [word & ((1 << 64) - 1), word >> 64]
+        if tlast_at is not None:
+            beats = beats[:tlast_at + 1]
+        self.packet(beats, extra)
+
+    def registers(self, registers, tlast_at=None, extra=None):
+        second = [registers[name] | self.rng.getrandbits(3) << 5 for name in model.REGISTER_BEAT2]
+        third = [registers[name] | self.rng.getrandbits(3) << 5 if name else
+                 self.rng.getrandbits(8) for name in model.REGISTER_BEAT3]
+        beats = [model.OP_REGISTERS << 56 | registers["threshold"] & 0xFFFF,
+                 pack(second, 8), pack(third, 8)]
+        if tlast_at is not None:
+            beats = beats[:tlast_at + 1]
+        self.packet(beats, extra)
+
+    def commit(self, extra=None):
+        self.packet([model.OP_COMMIT << 56], extra)
+
+    def packet(self, beats, extra=None):
+        beats = list(beats) + list(extra or [])
+        for index, data in enumerate(beats):
+            self.beat(1 if index == 0 else self.rng.getrandbits(1),
+                      index == len(beats) - 1, data)
+        self.cycles += 2 * len(beats)
+
+    def load(self, weights, order=None, chunk_max=40):
+        """Every weight word in random packets, then the registers."""
+        words = list(range(model.WEIGHT_WORDS)) if order is None else order
+        runs, start = [], None
+        for index, word in enumerate(words):
+            if start is None:
+                start = index
+            last = index + 1 == len(words) or words[index + 1] != word + 1 \
+                or index + 1 - start >= chunk_max
+            if last or self.rng.random() < 0.05:
+                runs.append(words[start:index + 1])
+                start = None
+        self.rng.shuffle(runs)
+        for run in runs:
+            self.weights(run[0], [weights.words[w] for w in run])
+        self.registers(weights.registers)
+
+    def configure(self, weights):
+        self.load(weights)
+        self.commit()
+
+    # ---- output ----------------------------------------------------------------
+
+    def write(self):
+        items = [("beat", i[1], i[2], i[3]) if i[0] == "beat" else (i[0],)
+                 for i in self.items if i[0] in ("beat", "reset", "sync")]
+        decisions, roles = model.run(items)
+
+        # Decisions of events that ended since the last sync are lost at a
+        # reset, except one whose beat 0 was let through before it.
+        lines, expected = [], []
+        role_iter = iter(roles)
+        decision_index, synced = 0, 0
+        partial_armed = False
+        for item in self.items:
+            if item[0] == "beat":
+                role = next(role_iter)
+                flags = item[4] | (FLAG_TLAST if item[2] else 0) | (FLAG_TUSER if item[1] else 0)
+                if role.startswith("header"):
+                    flags |= FLAG_EVENT_HEADER
+                if role.startswith("pixel"):
+                    flags |= FLAG_PIXEL
+                if role.endswith("end"):
+                    flags |= FLAG_EVENT_END
+                    decision = decisions[decision_index]
+                    decision.kind = item[5]
+                    decision_index += 1
+                    if not decision.lost:
+                        expected.append(decision)
+                lines.append((OP_BEAT, flags, item[3]))
+            elif item[0] == "reset":
+                next(role_iter)
+                lost = [d for d in decisions[synced:decision_index] if d.lost]
+                if partial_armed and lost:
+                    lost[0].kind |= KIND_PARTIAL
+                    expected.append(lost[0])
+                partial_armed = False
+                synced = decision_index
+                lines.append((OP_RESET, 0, item[1] | (1 << 16 if item[2] else 0)
+                              | len(expected) << 32))
+            elif item[0] == "sync":
+                next(role_iter)
+                synced = decision_index
+                lines.append((OP_SYNC, 0, len(expected)))
+            elif item[0] == "idle":
+                lines.append((OP_IDLE, 0, item[1]))
+            elif item[0] == "source":
+                lines.append((OP_SOURCE, 0, item[1] | item[2] << 8))
+            elif item[0] == "sink":
+                lines.append((OP_SINK, 0, item[1] | item[2] << 8 | item[3] << 16))
+            elif item[0] == "wait":
+                partial_armed = item[1]
+                lines.append((OP_WAIT_OUTPUT, 0, 1 if item[1] else 0))
+        limit = 2 * (self.cycles + LATENCY) + 40000
+        lines.append((OP_END, 0, len(expected) | limit << 32))
+
+        base = os.path.join(CASES_DIR, self.name)
+        with open(base + ".in.hex", "w") as handle:
+            handle.write("// Generated by tests/gen_cases.py, seed %d: %s\n"
+                         % (self.seed, self.banner))
+            for op, flags, data in lines:
+                handle.write("%02x%02x%016x\n" % (op, flags, data))
+        with open(base + ".exp.hex", "w") as handle:
+            handle.write("// Generated by tests/gen_cases.py with the reference model, "
+                         "seed %d: expected decisions of %s\n" % (self.seed, self.name))
+            for decision in expected:
+                handle.write("%02x%016x%016x\n" % (getattr(decision, "kind", 0),
+                                                   decision.beat1(), decision.beat0()))
+        return decisions, expected
+
+
+# ==============================================================================
+# Cases
+# ==============================================================================
+
+def sample_event(rng, count=48):
+    return pixels_of([pixel_word(rng, *random_pixel_values(rng), q, r)
+                      for q, r in cluster_positions(rng, count)])
+
+
+def case_smoke():
+    case = Case("smoke", 11, "short configured run")
+    rng = case.rng
+    case.reset()
+    case.clean_start()
+    case.source(30, 3)
+    case.sink(SINK_RANDOM, 70)
+    case.event(random_event_pixels(rng, 2))
+    case.configure(lively_set(rng, sample_event(rng)))
+    for count in (0, 5, 20):
+        case.event(random_event_pixels(rng, count))
+    return case
+
+
+def case_workload():
+    case = Case("workload", 21, "back-to-back 128-pixel events and gather twins")
+    rng = case.rng
+    case.reset()
+    case.clean_start()
+    case.source(0)
+    case.sink(SINK_RANDOM, 90)
+    case.configure(lively_set(rng, sample_event(rng, 128)))
+    for index in range(6):
+        words = [pixel_word(rng, *random_pixel_values(rng), q, r)
+                 for q, r in cluster_positions(rng, 128, spread=1 + index % 2)]
+        case.event(words, steady=index >= 2)
+    free, conflict = gather_twins(rng)
+    case.event(free, steady=True, kind=KIND_GATHER_FREE)
+    case.event(conflict, steady=True, kind=KIND_GATHER_CONFLICT)
+    return case
+
+
+def case_random(seed):
+    case = Case("random_%d" % seed, 100 + seed, "random events against the model")
+    rng = case.rng
+
+    def some_events(count):
+        for _ in range(count):
+            size = rng.choice((0, 1, rng.randint(2, 40), rng.randint(2, 130), 129, 130)
+                              if rng.random() < 0.5 else (rng.randint(0, 70),))
+            case.event(random_event_pixels(rng, size, bad_rate=0.04, repeat_rate=0.05,
+                                           pair_rate=0.08),
+                       full_rate=rng.random() < 0.3)
+
+    case.reset()
+    case.clean_start(rng.randint(1, 3))
+    case.source(30, 5)
+    case.sink(SINK_RANDOM, 70)
+    some_events(2)
+    case.configure(lively_set(rng, sample_event(rng)))
+    some_events(7)
+    case.load(lively_set(rng, sample_event(rng)))
+    some_events(2)
+    case.commit()
+    some_events(4)
+    return case
+
+
+def case_config():
+    case = Case("config", 31, "commit timing and malformed configuration packets")
+    rng = case.rng
+    sets = [lively_set(rng, sample_event(rng)) for _ in range(7)]
+
+    def small_event():
+        case.event(random_event_pixels(rng, rng.randint(0, 12)))
+
+    case.reset()
+    case.clean_start()
+    case.source(20, 3)
+    case.sink(SINK_RANDOM, 80)
+
+    # Rejected packets before any set is written
+    case.commit()
+    small_event()
+    case.packet([0x00 << 56])
+    case.packet([0x7F << 56, rng.getrandbits(64), rng.getrandbits(64)])
+    small_event()
+    case.packet([model.OP_WEIGHTS << 56 | 0 << 16 | 5, rng.getrandbits(64)])
+    small_event()
+    case.weights(230, sets[0].words[230:237] + [0])
+    small_event()
+    case.weights(240, [1])
+    case.packet([0xFF << 56 | rng.getrandbits(56)])
+    small_event()
+
+    # Set 0 through truncated and overlong packets
+    first = sets[0]
+    case.weights(10, first.words[10:14], tlast_at=5)
+    case.weights(100, first.words[100:102],
+                 extra=[model.OP_COMMIT << 56, rng.getrandbits(64)])
+    case.weights(20, first.words[20:22], tlast_at=0)
+    case.registers(first.registers, tlast_at=1)
+    case.registers(first.registers, tlast_at=0)
+    rest = [w for w in range(model.WEIGHT_WORDS) if not 10 <= w <= 13 and w not in (100, 101)]
+    case.load(first, order=rest)
+    case.commit()
+    small_event()
+    case.registers(sets[1].registers, tlast_at=1)
+    case.commit()
+    small_event()
+    case.weights(12, first.words[12:13])
+    changed = dict(first.registers, threshold=first.registers["threshold"] ^ 0x55)
+    case.registers(changed, extra=[rng.getrandbits(64), rng.getrandbits(64)])
+    case.commit()
+    small_event()
+    case.registers(first.registers)
+    case.weights(12, first.words[12:14])
+    case.commit()
+    small_event()
+
+    # Commit just before a header
+    case.load(sets[1])
+    case.commit()
+    small_event()
+
+    # Commit while an event computes, and the next set straight after it
+    case.load(sets[2])
+    case.event(random_event_pixels(rng, 128))
+    case.commit()
+    case.load(sets[3])
+    small_event()
+    case.commit()
+    case.event(random_event_pixels(rng, 60))
+
+    # Commit after every decision is out
+    case.load(sets[4])
+    case.sync()
+    case.commit()
+    small_event()
+
+    # Commit of an incomplete set, then of the completed one
+    partial = [w for w in range(model.WEIGHT_WORDS) if w != 236]
+    case.load(sets[5], order=partial)
+    case.commit()
+    small_event()
+    case.commit()
+    case.weights(236, sets[5].words[236:237])
+    case.commit()
+    small_event()
+
+    # Commit without tlast on its beat
+    case.load(sets[6])
+    case.commit(extra=[rng.getrandbits(64)])
+    small_event()
+    case.commit()
+    small_event()
+
+    # A commit straight after a commit, and a set right after it with no event
+    case.load(sets[0])
+    case.commit()
+    case.commit()
+    case.load(sets[1])
+    case.commit()
+    small_event()
+    return case
+
+
+def case_output():
+    case = Case("output", 41, "output stalls, late decisions and a full result queue")
+    rng = case.rng
+    case.reset()
+    case.clean_start()
+    case.source(0)
+    case.sink(SINK_READY)
+    case.configure(lively_set(rng, sample_event(rng)))
+
+    # Decisions due while the sink holds off
+    case.sink(SINK_READY, hold=12000)
+    for count in (3, 0, 1, 7):
+        case.event(random_event_pixels(rng, count))
+    case.sync()
+
+    # Header-only and one-pixel bursts against a full result queue
+    case.sink(SINK_READY, hold=16000)
+    for index in range(10):
+        case.event(random_event_pixels(rng, index % 2), full_rate=True)
+    case.sync()
+
+    # Bursts against a random sink
+    case.sink(SINK_RANDOM, 40)
+    for index in range(8):
+        case.event(random_event_pixels(rng, rng.choice((0, 0, 1, 2))), full_rate=True)
+    case.sync()
+    case.sink(SINK_READY)
+    return case
+
+
+def case_reset():
+    case = Case("reset", 51, "resets in every state")
+    rng = case.rng
+    always = lively_set(rng, sample_event(rng))
+    always.registers["threshold"] = -32768
+
+    def small_event():
+        case.event(random_event_pixels(rng, rng.randint(0, 10)))
+
+    case.reset()
+    case.clean_start(3)
+    case.source(10, 2)
+    case.sink(SINK_READY)
+    small_event()
+    case.configure(always)
+    small_event()
+    case.sync()
+
+    # Minimum reset alone: the set is gone and no trigger follows
+    case.reset(RESET_MIN)
+    case.clean_start()
+    small_event()
+    case.sync()
+
+    # Reset inside a weights packet, and words written before it no longer count
+    case.weights(0, always.words[0:100])
+    case.items = case.items[:-120]
+    case.reset(RESET_MIN + 3)
+    case.clean_start(2)
+    case.load(always, order=list(range(100, model.WEIGHT_WORDS)))
+    case.commit()
+    small_event()
+    case.configure(always)
+    small_event()
+    case.sync()
+
+    # Reset after pixel 50 of 100 with the source running on
+    words = random_event_pixels(rng, 100)
+    case.event(words)
+    beats = case.items[-50:]
+    case.items = case.items[:-50]
+    case.reset(RESET_MIN, running=True)
+    case.items += beats
+    small_event()
+    case.sync()
+
+    # Reset while a decision is presented and held
+    case.configure(always)
+    case.sink(SINK_LOW)
+    small_event()
+    case.wait_output()
+    case.reset(RESET_MIN + 1)
+    case.sink(SINK_READY)
+    case.clean_start()
+    small_event()
+    case.sync()
+
+    # Reset between the two beats of a decision
+    case.configure(always)
+    case.sink(SINK_LOW)
+    small_event()
+    case.wait_output(partial=True)
+    case.reset(RESET_MIN)
+    case.sink(SINK_READY)
+    case.clean_start()
+    case.sync()
+
+    # Reset with events computing and decisions waiting
+    case.configure(always)
+    for count in (40, 0, 3):
+        case.event(random_event_pixels(rng, count))
+    case.idle(3000)
+    case.reset(20)
+    case.clean_start()
+    small_event()
+    case.configure(always)
+    small_event()
+    return case
+
+
+def case_review():
+    case = Case("review", 61, "map forwarding, commit timing, release spacing and rewrites")
+    rng = case.rng
+    base = lively_set(rng, sample_event(rng, 64))
+    case.reset()
+    case.clean_start()
+    case.source(0)
+    case.sink(SINK_READY)
+    case.configure(base)
+
+    # Adjacent q in one map word and repeated positions at full input rate
+    positions = [(16 + q, 7) for q in range(16)] + [(20, 8), (21, 8), (20, 8), (22, 8),
+                                                     (22, 8), (23, 8), (21, 8)]
+    positions += [(q, 9) for q in (48, 49, 48, 50, 49, 51, 63, 62)]
+    words = [pixel_word(rng, *random_pixel_values(rng), q, r) for q, r in positions]
+    case.event(words, full_rate=True)
+    stored = []
+    for q, r in positions:
+        if (q, r) not in stored:
+            stored.append((q, r))
+    pixels = pixels_of([w for w in words])
+    unique = [pixels[positions.index(p)] for p in stored]
+    config = base.config()
+    assert model.classify(unique, config) != model.classify(
+        [pixels[i] for i in range(len(positions))], config)
+    for _ in range(3):
+        case.event(random_event_pixels(rng, rng.randint(20, 60), repeat_rate=0.2,
+                                       pair_rate=0.3), full_rate=True)
+    case.sync()
+
+    # Commits just before, during and just after an event
+    second = lively_set(rng, sample_event(rng))
+    third = lively_set(rng, sample_event(rng))
+    case.load(second)
+    case.commit()
+    case.event(random_event_pixels(rng, 30), full_rate=True)
+    case.load(third)
+    case.event(random_event_pixels(rng, 90))
+    case.commit()
+    case.event(random_event_pixels(rng, 20))
+    case.sync()
+    case.load(base)
+    case.commit()
+    case.event(random_event_pixels(rng, 10))
+
+    # Header-only events back to back, and a short event between two full ones
+    for _ in range(6):
+        case.event([], full_rate=True)
+    case.event(random_event_pixels(rng, 128), full_rate=True)
+    case.event(random_event_pixels(rng, 3), full_rate=True)
+    case.event(random_event_pixels(rng, 128), full_rate=True)
+    case.sync()
+
+    # A weight set rewritten into the same memory with fewer ones
+    fewer = WeightSet(rng)
+    fewer.words = list(base.words)
+    fewer.registers = dict(base.registers)
+    fewer.words[236] &= 0xF0F0_70F0
+    fewer.words[64 + 3] &= rng.getrandbits(128)
+    sample = random_event_pixels(rng, 40)
+    case.load(second)
+    case.commit()
+    case.event(sample)
+    case.load(fewer)
+    case.commit()
+    case.event(sample)
+    stored = pixels_of(sample)
+    assert model.classify(stored, fewer.config()) != model.classify(stored, base.config())
+    return case
+
+
+def bad_expected(smoke_expected):
+    """Copy of the smoke case's expected decisions with one score bit flipped."""
+    path = os.path.join(CASES_DIR, "bad_expected_smoke.hex")
+    with open(path, "w") as handle:
+        handle.write("// Generated by tests/gen_cases.py: smoke decisions with score 1 "
+                     "of the third decision changed, for a run that must fail\n")
+        for index, decision in enumerate(smoke_expected):
+            beat1 = decision.beat1() ^ (1 << 20 if index == 2 else 0)
+            handle.write("%02x%016x%016x\n" % (decision.kind, beat1, decision.beat0()))
+
+
+def main():
+    os.makedirs(CASES_DIR, exist_ok=True)
+    cases = [case_smoke(), case_workload(), case_random(1), case_random(2),
+             case_random(3), case_config(), case_output(), case_reset(), case_review()]
+    for case in cases:
+        decisions, expected = case.write()
+        flags = sum(1 for d in expected if d.overflow or d.dropped or d.config_error)
+        triggers = sum(d.trigger for d in expected)
+        print("%-10s %4d beats %3d decisions (%d lost), %d flagged, %d triggered, "
+              "about %d cycles" % (case.name, sum(1 for i in case.items if i[0] == "beat"),
+                                   len(expected), sum(d.lost for d in decisions),
+                                   flags, triggers, case.cycles + LATENCY))
+        if case.name == "smoke":
+            bad_expected(expected)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
