@@ -254,7 +254,8 @@ module graph_builder (
             end
             if (overflow3) begin
                 flag_overflow <= 1'b1;
-            end else if (!in_range3 || taken3) begin
+            end
+            if (!in_range3 || taken3) begin
                 flag_dropped <= 1'b1;
             end
         end
@@ -294,7 +295,7 @@ module graph_builder (
     always @(posedge clk) begin
         if (last3) begin
             tail_overflow <= flag_overflow | (valid3 & overflow3);
-            tail_dropped <= flag_dropped | (valid3 & ~overflow3 & (~in_range3 | taken3));
+            tail_dropped <= flag_dropped | (valid3 & (~in_range3 | taken3));
         end
     end
 
@@ -575,10 +576,11 @@ module graph_builder (
     // Memory ports per copy
     // ------------------------------------------------------------------------------
 
-    // Front engine
+    // Front engine. Pixel beats keep the parity of their header, so the stage 0
+    // reads and the stage 3 writes of the map never fall in one cycle.
     wire         front_map_ce = pixel_read | store3 | build_lookup;
     wire         front_map_we = store3;
-    wire [7:0]   front_map_addr = store3 ? word3 : (front_build ? build_lookup_word : pixel_word);
+    wire [7:0]   front_map_addr = valid3 ? word3 : (front_build ? build_lookup_word : pixel_word);
     wire         front_nbr_ce = store4 | build_fetch | build_store;
     wire         front_nbr_we = store4 | build_store;
     wire [6:0]   front_nbr_addr = store4 ? node4 : (build_store ? store_node : build_index[6:0]);

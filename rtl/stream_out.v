@@ -24,8 +24,6 @@ module stream_out (
     // Candidates
     // ------------------------------------------------------------------------------
 
-    // Every candidate comes from registers, so m_axis_tready only selects
-    // between holding the output and taking the next beat.
     reg  [1:0]  head;
     wire [1:0]  head_next = head + 2'd1;
 
@@ -44,25 +42,28 @@ module stream_out (
     wire        taken_last  = ~m_axis_tlast;
     wire [63:0] taken_data  = ~m_axis_tlast ? scores_now : (ready_next ? head_after : 64'd0);
 
+    wire [65:0] idle_beat  = {idle_valid, 1'b0, idle_data};
+    wire [65:0] taken_beat = {taken_valid, taken_last, taken_data};
+    wire [65:0] offer      = m_axis_tvalid ? taken_beat : idle_beat;
+
     // ------------------------------------------------------------------------------
     // Output registers
     // ------------------------------------------------------------------------------
 
-    wire        leaving = m_axis_tvalid & m_axis_tlast & m_axis_tready;
+    // m_axis_tready arrives late in the cycle, so it only enables the output
+    // registers, which load a beat prepared without it.
+    wire        load_output = ~m_axis_tvalid | m_axis_tready;
+    wire        leaving     = m_axis_tvalid & m_axis_tlast & m_axis_tready;
 
     always @(posedge clk) begin
         if (reset) begin
             m_axis_tvalid <= 1'b0;
             m_axis_tlast <= 1'b0;
             m_axis_tdata <= 64'd0;
-        end else if (!m_axis_tvalid) begin
-            m_axis_tvalid <= idle_valid;
-            m_axis_tlast <= 1'b0;
-            m_axis_tdata <= idle_data;
-        end else if (m_axis_tready) begin
-            m_axis_tvalid <= taken_valid;
-            m_axis_tlast <= taken_last & taken_valid;
-            m_axis_tdata <= taken_data;
+        end else if (load_output) begin
+            m_axis_tvalid <= offer[65];
+            m_axis_tlast <= offer[64];
+            m_axis_tdata <= offer[63:0];
         end
     end
 
