@@ -380,18 +380,20 @@ class Case:
         role_iter = iter(roles)
         decision_index, synced = 0, 0
         partial_armed = False
+        kind = 0
         for item in self.items:
             if item[0] == "beat":
                 role = next(role_iter)
                 flags = item[4] | (FLAG_TLAST if item[2] else 0) | (FLAG_TUSER if item[1] else 0)
                 if role.startswith("header"):
                     flags |= FLAG_EVENT_HEADER
+                    kind = item[5]
                 if role.startswith("pixel"):
                     flags |= FLAG_PIXEL
                 if role.endswith("end"):
                     flags |= FLAG_EVENT_END
                     decision = decisions[decision_index]
-                    decision.kind = item[5]
+                    decision.kind = kind
                     decision_index += 1
                     if not decision.lost:
                         expected.append(decision)
