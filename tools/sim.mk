@@ -1,0 +1,56 @@
+# ==============================================================================
+# sim.mk
+# Simulator runs of the testbench beside sign-off
+# ==============================================================================
+
+SIM            ?= poppy sim
+SIM_LIST       := tests/xcheck/bench.f
+SIM_TOP        := ibiza_gnn_tb
+SIM_PERIOD     := +period_ns=0.709
+SIM_OUT        := build/tb/sim
+SIM_START_SEED ?= 7
+
+# bench_passes LOG: the run passed only if its last line is BENCH PASS
+bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
+
+.PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected
+sim-checks: sim-xcheck sim-random-start sim-bad-expected
+
+# ------------------------------------------------------------------------------
+# Four-state start, minimum reset, short configured run
+# ------------------------------------------------------------------------------
+
+sim-xcheck:
+	@mkdir -p $(SIM_OUT)
+	@$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=smoke $(SIM_PERIOD) > $(SIM_OUT)/xcheck.log 2>&1; \
+	  $(call bench_passes,$(SIM_OUT)/xcheck.log) \
+	  && echo "sim-xcheck: pass" \
+	  || { tail -n 20 $(SIM_OUT)/xcheck.log; echo "sim-xcheck: FAIL"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Random two-state start of the design
+# ------------------------------------------------------------------------------
+
+sim-random-start:
+	@mkdir -p $(SIM_OUT)
+	@$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=smoke $(SIM_PERIOD) \
+	    --two-state=random:$(SIM_START_SEED) --two-state-module ibiza_gnn \
+	    > $(SIM_OUT)/random_start.log 2>&1; \
+	  $(call bench_passes,$(SIM_OUT)/random_start.log) \
+	  && echo "sim-random-start: pass" \
+	  || { tail -n 20 $(SIM_OUT)/random_start.log; echo "sim-random-start: FAIL"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Wrong expected decisions must fail the bench
+# ------------------------------------------------------------------------------
+
+sim-bad-expected:
+	@mkdir -p $(SIM_OUT)
+	@$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=smoke $(SIM_PERIOD) \
+	    +expected=tests/cases/bad_expected_smoke.hex > $(SIM_OUT)/bad_expected.log 2>&1; \
+	  if grep -q "^BENCH FAIL: .*decision 2 beat 1" $(SIM_OUT)/bad_expected.log \
+	      && ! $(call bench_passes,$(SIM_OUT)/bad_expected.log); then \
+	    echo "sim-bad-expected: pass (the bench failed on the wrong decision)"; \
+	  else \
+	    tail -n 20 $(SIM_OUT)/bad_expected.log; echo "sim-bad-expected: FAIL"; exit 1; \
+	  fi
