@@ -107,10 +107,16 @@ def lively_set(rng, sample_pixels):
             best = (score, weights)
         if score > 0.25:
             break
+    # The threshold sits at the median score difference of a few event sizes,
+    # so that both trigger values occur.
     weights = best[1]
-    score0, score1, _ = model.classify(sample_pixels, weights.config())
-    weights.registers["threshold"] = max(-32768, min(32767,
-                                         score1 - score0 + rng.randint(-200, 200)))
+    config = weights.config()
+    differences = []
+    for size in (0, 2, 6, 20, len(sample_pixels)):
+        score0, score1, _ = model.classify(sample_pixels[:size], config)
+        differences.append(score1 - score0)
+    middle = sorted(differences)[len(differences) // 2]
+    weights.registers["threshold"] = max(-32768, min(32767, middle + rng.randint(-50, 50)))
     return weights
 
 
@@ -506,6 +512,57 @@ def case_random(seed):
     return case
 
 
+def case_mixed(seed):
+    case = Case("mixed_%d" % seed, 200 + seed,
+                "events, configuration and stalls in random order")
+    rng = case.rng
+    sets = [lively_set(rng, sample_event(rng)) for _ in range(3)]
+
+    def malformed():
+        choice = rng.randrange(6)
+        if choice == 0:
+            case.packet([rng.choice((0x00, 0x04, 0x80, 0xFF)) << 56]
+                        + [rng.getrandbits(64) for _ in range(rng.randint(0, 3))])
+        elif choice == 1:
+            start = rng.randint(0, 236)
+            case.weights(start, [rng.getrandbits(128)
+                                 for _ in range(model.WEIGHT_WORDS - start + rng.randint(1, 3))])
+        elif choice == 2:
+            start = rng.randint(0, 230)
+            words = sets[0].words[start:start + rng.randint(1, 6)]
+            case.weights(start, words, tlast_at=rng.randint(0, 2 * len(words) - 1))
+        elif choice == 3:
+            case.registers(sets[1].registers, tlast_at=rng.randint(0, 1))
+        elif choice == 4:
+            case.registers(sets[2].registers, extra=[rng.getrandbits(64)])
+        else:
+            case.commit(extra=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))])
+
+    case.reset()
+    case.clean_start(rng.randint(1, 4))
+    case.source(25, 6)
+    case.sink(SINK_RANDOM, 60)
+    for _ in range(36):
+        roll = rng.random()
+        if roll < 0.55:
+            size = rng.choice((0, 0, 1, 2, rng.randint(3, 20), rng.randint(3, 60),
+                               rng.randint(100, 130)))
+            case.event(random_event_pixels(rng, size, bad_rate=0.05, repeat_rate=0.05,
+                                           pair_rate=0.1), full_rate=rng.random() < 0.3)
+        elif roll < 0.65:
+            case.load(rng.choice(sets))
+        elif roll < 0.72:
+            case.load(rng.choice(sets), order=rng.sample(range(model.WEIGHT_WORDS), 200))
+        elif roll < 0.82:
+            case.commit()
+        elif roll < 0.92:
+            malformed()
+        else:
+            case.sink(rng.choice((SINK_READY, SINK_RANDOM)), rng.randint(10, 90),
+                      hold=rng.choice((50, 500, 4000, 11000)))
+    return case
+
+
 def case_config():
     case = Case("config", 31, "commit timing and malformed configuration packets")
     rng = case.rng
@@ -800,7 +857,8 @@ def bad_expected(smoke_expected):
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     cases = [case_smoke(), case_workload(), case_random(1), case_random(2),
-             case_random(3), case_config(), case_output(), case_reset(), case_review()]
+             case_random(3), case_mixed(1), case_mixed(2), case_config(), case_output(),
+             case_reset(), case_review()]
     for case in cases:
         decisions, expected = case.write()
         flags = sum(1 for d in expected if d.overflow or d.dropped or d.config_error)
