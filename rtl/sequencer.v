@@ -92,7 +92,6 @@ module sequencer #(
     localparam [3:0] A_GROUP    = 4'd2;
     localparam [3:0] A_DRAIN    = 4'd3;
     localparam [3:0] B_LISTS    = 4'd4;
-    localparam [3:0] B_PREFETCH = 4'd5;
     localparam [3:0] B_GROUP    = 4'd6;
     localparam [3:0] B_MESSAGE  = 4'd7;
     localparam [3:0] B_DRAIN    = 4'd8;
@@ -110,11 +109,17 @@ module sequencer #(
     localparam [5:0] MESSAGE_FIRST  = 6'd34;
     localparam [5:0] PREFETCH_B     = 6'd20;
 
-    // Prefetch: LANES reads, a 3-cycle port and the load into the lane.
+    // The lanes take a group's features at the end of its cycle 2, when the
+    // last column of the group before has selected its operand.
+    localparam [5:0] SWAP           = 6'd2;
+
+    // Prefetch: LANES reads, a 3-cycle port and the load into the lane, done
+    // by the swap of the first group. Phase B's first group is read during the
+    // phase A drain, which writes only the banks.
     // Drains: the result register, then the bank wrapper (phase A), or the
     // feature write-out, its port register and the wrapper (phase B).
     localparam [7:0]  LANE_COUNT    = LANES[7:0];
-    localparam [5:0]  PREFETCH_LAST = LANE_COUNT[5:0] + 6'd3;
+    localparam [5:0]  PREFETCH_LAST = LANE_COUNT[5:0] + 6'd1;
     localparam [5:0]  DRAIN_A_LAST  = 6'd8;
     localparam [5:0]  DRAIN_B_LAST  = LANE_COUNT[5:0] + 6'd8;
 
@@ -197,20 +202,16 @@ module sequencer #(
                     if (count_q == DRAIN_A_LAST) begin
                         count_q <= 6'd0;
                         group_q <= 7'd0;
-                        state_q <= (layer_q == 2'd0) ? B_LISTS : B_PREFETCH;
+                        if (layer_q == 2'd0 && !lists_ready[copy_q]) begin
+                            state_q <= B_LISTS;
+                        end else begin
+                            state_q <= B_GROUP;
+                        end
                     end
                 end
 
                 B_LISTS: begin
                     if (lists_ready[copy_q]) begin
-                        state_q <= B_PREFETCH;
-                    end
-                end
-
-                B_PREFETCH: begin
-                    count_q <= count_q + 6'd1;
-                    if (count_q == PREFETCH_LAST) begin
-                        count_q <= 6'd0;
                         state_q <= B_GROUP;
                     end
                 end
@@ -276,7 +277,11 @@ module sequencer #(
     end
 
     always @(posedge clk) begin
-        if (take) begin
+        if (reset) begin
+            copy_q  <= 1'b0;
+            set_q   <= 1'b0;
+            nodes_q <= 8'd0;
+        end else if (take) begin
             copy_q  <= event_copy;
             set_q   <= event_set;
             nodes_q <= event_nodes;
@@ -388,7 +393,7 @@ module sequencer #(
     // ------------------------------------------------------------------------------
 
     // Each group's features are read during the group before it and swapped
-    // into the lanes at the group's cycle 0.
+    // into the lanes at the group's cycle 2.
     reg          read_request;
     reg  [2:0]   read_lane;
     reg  [7:0]   read_base;
@@ -398,7 +403,7 @@ module sequencer #(
         read_lane    = 3'd0;
         read_base    = next_base;
         case (state_q)
-            A_PREFETCH, B_PREFETCH: begin
+            A_PREFETCH, A_DRAIN: begin
                 read_request = (count_q < LANE_COUNT[5:0]);
                 read_lane    = count_q[2:0];
                 read_base    = 8'd0;
@@ -504,7 +509,7 @@ module sequencer #(
         end
     endgenerate
 
-    assign feature_swap = ((state_q == A_GROUP) | (state_q == B_GROUP)) & (count_q == 6'd0);
+    assign feature_swap = ((state_q == A_GROUP) | (state_q == B_GROUP)) & (count_q == SWAP);
 
     // ------------------------------------------------------------------------------
     // Neighbor lists and gather
