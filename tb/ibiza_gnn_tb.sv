@@ -56,6 +56,7 @@ module ibiza_gnn_tb;
   localparam int KIND_PARTIAL         = 0;
   localparam int KIND_GATHER_FREE     = 1;
   localparam int KIND_GATHER_CONFLICT = 2;
+  localparam int KIND_HELD            = 3;
 
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
@@ -255,10 +256,12 @@ module ibiza_gnn_tb;
     rst_n = !(reset_fall >= 0 && cycle >= reset_fall && cycle < reset_rise);
   endtask
 
-  // Scoreboard state is dropped once the internal reset has acted.
+  // Scoreboard state is dropped once the internal reset has acted. A
+  // decision left presented by a wait before the reset is lost with it.
   task automatic reset_scoreboard();
-    if (output_phase == 1 && expected_index < expected_count &&
-        expected[expected_index][128 + KIND_PARTIAL])
+    if (expected_index < expected_count &&
+        ((output_phase == 1 && expected[expected_index][128 + KIND_PARTIAL]) ||
+         (presented && expected[expected_index][128 + KIND_HELD])))
       expected_index++;
     if (checking && expected_index != reset_count_due)
       fail($sformatf("%0d decisions had arrived at the reset, %0d expected",
@@ -598,6 +601,8 @@ module ibiza_gnn_tb;
 
     if (output_phase == 0) begin
       check_beat0(entry);
+      if (transfer && entry[128 + KIND_HELD])
+        fail($sformatf("decision %0d transferred while the sink was held", expected_index));
       if (transfer) begin
         output_phase = 1;
         beat0_cycle = cycle;

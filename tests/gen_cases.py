@@ -40,6 +40,7 @@ FLAG_NO_GAP = 0x40
 KIND_PARTIAL = 0x01
 KIND_GATHER_FREE = 0x02
 KIND_GATHER_CONFLICT = 0x04
+KIND_HELD = 0x08
 
 SINK_READY = 0
 SINK_RANDOM = 1
@@ -381,11 +382,12 @@ class Case:
         decisions, roles = model.run(items)
 
         # Decisions of events that ended since the last sync are lost at a
-        # reset, except one whose beat 0 was let through before it.
+        # reset. The one that a wait left presented is still expected, with
+        # its beat 0 only or both beats seen before the reset.
         lines, expected = [], []
         role_iter = iter(roles)
         decision_index, synced = 0, 0
-        partial_armed = False
+        wait_armed = None
         kind = 0
         for item in self.items:
             if item[0] == "beat":
@@ -407,10 +409,10 @@ class Case:
             elif item[0] == "reset":
                 next(role_iter)
                 lost = [d for d in decisions[synced:decision_index] if d.lost]
-                if partial_armed and lost:
-                    lost[0].kind |= KIND_PARTIAL
+                if wait_armed is not None and lost:
+                    lost[0].kind |= KIND_PARTIAL if wait_armed else KIND_HELD
                     expected.append(lost[0])
-                partial_armed = False
+                wait_armed = None
                 synced = decision_index
                 lines.append((OP_RESET, 0, item[1] | (1 << 16 if item[2] else 0)
                               | len(expected) << 32))
@@ -425,7 +427,7 @@ class Case:
             elif item[0] == "sink":
                 lines.append((OP_SINK, 0, item[1] | item[2] << 8 | item[3] << 16))
             elif item[0] == "wait":
-                partial_armed = item[1]
+                wait_armed = item[1]
                 lines.append((OP_WAIT_OUTPUT, 0, 1 if item[1] else 0))
         limit = 2 * (self.cycles + LATENCY) + 40000
         lines.append((OP_END, 0, len(expected) | limit << 32))
