@@ -70,16 +70,29 @@ module config_loader #(
     wire [7:0] opcode     = config_data[63:56];
     wire [7:0] start_word = config_data[7:0];
     wire [7:0] word_count = config_data[23:16];
-    wire [8:0] end_word   = {1'b0, start_word} + {1'b0, word_count};
-    wire       range_ok   = (word_count != 8'd0) && (end_word <= WEIGHT_WORDS);
 
     wire first = config_valid & config_first;
     wire body  = config_valid & ~config_first;
 
-    wire weights_start   = first & (opcode == OP_WEIGHTS) & range_ok & ~config_last;
+    wire weights_start   = first & (opcode == OP_WEIGHTS) & ~config_last;
     wire registers_start = first & (opcode == OP_REGISTERS) & ~config_last;
     wire commit_request  = first & (opcode == OP_COMMIT) & config_last;
     wire first_error     = first & ~weights_start & ~registers_start & ~commit_request;
+
+    // The word range of a weights packet is checked in the cycle after its
+    // first beat, from the loaded start and count, to keep the sum off the
+    // decode path. No beat of the packet can arrive in that cycle.
+    reg        range_check;
+    wire [8:0] end_word    = {1'b0, word_address} + {1'b0, words_left};
+    wire       range_error = range_check & ((words_left == 8'd0) | (end_word > WEIGHT_WORDS));
+
+    always @(posedge clk) begin
+        if (reset) begin
+            range_check <= 1'b0;
+        end else begin
+            range_check <= weights_start;
+        end
+    end
 
     // ------------------------------------------------------------------------------
     // Body beats
@@ -110,7 +123,7 @@ module config_loader #(
         end else if (registers_start) begin
             mode <= MODE_REGISTERS;
             third_beat <= 1'b0;
-        end else if (first) begin
+        end else if (first || range_error) begin
             mode <= MODE_DISCARD;
         end else if (weight_low) begin
             high_half <= 1'b1;
@@ -165,7 +178,7 @@ module config_loader #(
         if (reset) begin
             config_error <= 1'b0;
         end else begin
-            config_error <= first_error | weights_error | registers_error | commit_error;
+            config_error <= first_error | range_error | weights_error | registers_error | commit_error;
         end
     end
 

@@ -221,7 +221,9 @@ module graph_builder (
         end
     end
 
-    // Stage 3: decide and write the map word back
+    // Stage 3: decide and write the map word back. The read of a pixel two
+    // cycles behind the previous one does not see that pixel's write, so the
+    // last written word replaces the read word whenever the addresses match.
     wire [127:0] base_word3 = use_forward3 ? forward_word : front_map_rdata;
     wire         taken3 = use_forward3 ? forward_entry3 : front_map_rdata[{q3[3:0], 3'd7}];
     wire         store3 = valid3 & in_range3 & ~overflow3 & ~taken3;
