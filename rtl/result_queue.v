@@ -92,13 +92,6 @@ module result_queue #(
     // Entries
     // ------------------------------------------------------------------------------
 
-    reg  [47:0] tag        [0:3];
-    reg  [3:0]  flags      [0:3];
-    reg  [15:0] launch     [0:3];
-    reg  [15:0] score0     [0:3];
-    reg  [15:0] score1     [0:3];
-    reg         trigger    [0:3];
-    reg  [15:0] cycles     [0:3];
     reg  [3:0]  tail_seen;
     reg  [3:0]  result_seen;
     reg  [3:0]  launch_hit;
@@ -107,6 +100,14 @@ module result_queue #(
     genvar e;
     generate
         for (e = 0; e < 4; e = e + 1) begin : g_entry
+            reg  [47:0] tag;
+            reg  [3:0]  flags;
+            reg  [15:0] launch;
+            reg  [15:0] score0;
+            reg  [15:0] score1;
+            reg         trigger;
+            reg  [15:0] cycles;
+
             wire reserve_here = reserve & (reserve_pointer == e);
             wire tail_here    = tail_valid & (tail_pointer == e);
             wire result_here  = result_valid & (result_pointer == e);
@@ -114,18 +115,18 @@ module result_queue #(
 
             always @(posedge clk) begin
                 if (reserve_here) begin
-                    tag[e] <= reserve_tag;
-                    flags[e][3:2] <= {reserve_error, reserve_unconfigured};
+                    tag <= reserve_tag;
+                    flags[3:2] <= {reserve_error, reserve_unconfigured};
                 end
                 if (tail_here) begin
-                    flags[e][1:0] <= {tail_dropped, tail_overflow};
-                    launch[e] <= cycle + LAUNCH_OFFSET;
+                    flags[1:0] <= {tail_dropped, tail_overflow};
+                    launch <= cycle + LAUNCH_OFFSET;
                 end
                 if (result_here) begin
-                    score0[e] <= result_score0;
-                    score1[e] <= result_score1;
-                    trigger[e] <= result_trigger;
-                    cycles[e] <= result_cycles;
+                    score0 <= result_score0;
+                    score1 <= result_score1;
+                    trigger <= result_trigger;
+                    cycles <= result_cycles;
                 end
             end
 
@@ -142,15 +143,15 @@ module result_queue #(
                     if (result_here) begin
                         result_seen[e] <= 1'b1;
                     end
-                    launch_hit[e] <= tail_seen[e] & ~due[e] & ~launch_hit[e] & (cycle == launch[e]);
+                    launch_hit[e] <= tail_seen[e] & ~due[e] & ~launch_hit[e] & (cycle == launch);
                     due[e] <= due[e] | launch_hit[e];
                 end
             end
 
             assign entry_ready[e] = (launch_hit[e] | due[e]) & result_seen[e];
             assign entry_late[e]  = due[e];
-            assign entry_head[64*e +: 64] = {11'd0, flags[e][3:2], 1'b0, flags[e][1:0], tag[e]};
-            assign entry_scores[64*e +: 64] = {cycles[e], 15'd0, trigger[e], score1[e], score0[e]};
+            assign entry_head[64*e +: 64] = {11'd0, flags[3:2], 1'b0, flags[1:0], tag};
+            assign entry_scores[64*e +: 64] = {cycles, 15'd0, trigger, score1, score0};
         end
     endgenerate
 
