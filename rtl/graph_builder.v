@@ -225,7 +225,9 @@ module graph_builder (
     // cycles behind the previous one does not see that pixel's write, so the
     // last written word replaces the read word whenever the addresses match.
     wire [127:0] base_word3 = use_forward3 ? forward_word : front_map_rdata;
-    wire         taken3 = use_forward3 ? forward_entry3 : front_map_rdata[{q3[3:0], 3'd7}];
+    wire         taken0 = map_rdata[{1'b0, q3[3:0], 3'd7}];
+    wire         taken1 = map_rdata[{1'b1, q3[3:0], 3'd7}];
+    wire         taken3 = use_forward3 ? forward_entry3 : (front_copy ? taken1 : taken0);
     wire         store3 = valid3 & in_range3 & ~overflow3 & ~taken3;
     wire [127:0] merged3 = base_word3 | insert3;
     wire [7:0]   word3 = {r3, q3[5:4]};
@@ -425,7 +427,10 @@ module graph_builder (
         lookup_entry <= {lookup_entry[7:0], lookups[3:0]};
     end
 
-    wire [7:0] lookup_value = front_map_rdata[{lookup_entry[11:8], 3'd0} +: 8];
+    // Entry select ahead of the copy select keeps front_copy off the wide mux
+    wire [7:0] lookup_value0 = map_rdata[{1'b0, lookup_entry[11:8], 3'd0} +: 8];
+    wire [7:0] lookup_value1 = map_rdata[{1'b1, lookup_entry[11:8], 3'd0} +: 8];
+    wire [7:0] lookup_value  = front_copy ? lookup_value1 : lookup_value0;
 
     always @(posedge clk) begin
         if (lookup_active[2]) begin
