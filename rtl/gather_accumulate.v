@@ -18,10 +18,10 @@ module gather_accumulate #(
     // Own terms, from the lane result registers
     input      [256*LANES-1:0] own_term,
     input                      clear,
+    input      [19:0]          clear_value,
 
     output     [320*LANES-1:0] message_sum,
-    output                     done,
-    output                     message_load
+    output                     done
 );
 
     // ------------------------------------------------------------------------------
@@ -29,22 +29,19 @@ module gather_accumulate #(
     // ------------------------------------------------------------------------------
 
     // The last word's mark reaches this stage with the word itself, so done
-    // follows any change of the gather pipeline depth.
+    // follows any change of the gather pipeline depth. It is high in the cycle
+    // of the group's last accumulate.
     reg   last_q;
-    reg   message_load_q;
 
     always @(posedge clk) begin
         if (reset) begin
-            last_q         <= 1'b0;
-            message_load_q <= 1'b0;
+            last_q <= 1'b0;
         end else begin
-            last_q         <= gather_last;
-            message_load_q <= last_q;
+            last_q <= gather_last;
         end
     end
 
-    assign done         = last_q;
-    assign message_load = message_load_q;
+    assign done = last_q;
 
     // ------------------------------------------------------------------------------
     // Gather registers and sums
@@ -96,7 +93,7 @@ module gather_accumulate #(
 
                 always @(posedge sum_clk) begin
                     if (clear) begin
-                        sum_q <= 20'd0;
+                        sum_q <= clear_value;
                     end else begin
                         sum_q <= sum_q + activation;
                     end

@@ -76,19 +76,24 @@ module gnn_core #(
     wire [4:0]           shift_pool;
     wire [4:0]           shift_out;
     wire [15:0]          threshold;
+    wire [21:0]          round_n;
+    wire [21:0]          round_s;
+    wire [21:0]          round_u;
+    wire [19:0]          round_m;
     wire [1:0]           bank_region;
     wire [7:0]           node_count;
 
     wire [127:0]         column_weight;
-    wire [255:0]         column_bias;
+    wire [351:0]         column_start;
     wire [15:0]          column_first;
     wire                 operand_active;
     wire [3:0]           select_index;
     wire                 select_message;
     wire                 accumulate_enable;
     wire                 result_load;
-    wire                 result_narrow;
-    wire [4:0]           result_shift;
+    wire [15:0]          result_message;
+    wire [15:0]          result_narrow;
+    wire [79:0]          result_shift;
     wire                 projection_ready;
     wire                 update_ready;
     wire [6:0]           result_group;
@@ -114,7 +119,6 @@ module gnn_core #(
     wire                 gather_start;
     wire                 gather_clear;
     wire                 gather_done;
-    wire                 message_load;
     wire [320*LANES-1:0] message_sum;
 
     wire [7:0]           read_ce;
@@ -179,6 +183,10 @@ module gnn_core #(
         .shift_pool        (shift_pool),
         .shift_out         (shift_out),
         .threshold         (threshold),
+        .round_n           (round_n),
+        .round_s           (round_s),
+        .round_u           (round_u),
+        .round_m           (round_m),
         .bank_region       (bank_region),
         .node_count        (node_count),
         .feature_load      (feature_load),
@@ -223,15 +231,21 @@ module gnn_core #(
         .wgt_rdata         (wgt_rdata),
         .shift_n           (shift_n),
         .shift_s           (shift_s),
+        .shift_m           (shift_m),
         .shift_u           (shift_u),
+        .round_n           (round_n),
+        .round_s           (round_s),
+        .round_u           (round_u),
+        .gather_done       (gather_done),
         .column_weight     (column_weight),
-        .column_bias       (column_bias),
+        .column_start      (column_start),
         .column_first      (column_first),
         .operand_active    (operand_active),
         .select_index      (select_index),
         .select_message    (select_message),
         .accumulate_enable (accumulate_enable),
         .result_load       (result_load),
+        .result_message    (result_message),
         .result_narrow     (result_narrow),
         .result_shift      (result_shift),
         .projection_ready  (projection_ready),
@@ -258,17 +272,16 @@ module gnn_core #(
                 .reset             (reset),
                 .scan_en           (scan_en),
                 .column_weight     (column_weight),
-                .column_bias       (column_bias),
+                .column_start      (column_start),
                 .column_first      (column_first),
                 .operand_active    (operand_active),
                 .select_index      (select_index),
                 .select_message    (select_message),
                 .accumulate_enable (accumulate_enable),
                 .result_load       (result_load),
+                .result_message    (result_message),
                 .result_narrow     (result_narrow),
                 .result_shift      (result_shift),
-                .message_load      (message_load),
-                .message_shift     (shift_m),
                 .message_sum       (message_sum[320*k+319:320*k]),
                 .feature_data      (feat_rdata),
                 .feature_load      (feature_load[k]),
@@ -324,9 +337,9 @@ module gnn_core #(
         .gather_last  (gather_last),
         .own_term     (lane_result),
         .clear        (gather_clear),
+        .clear_value  (round_m),
         .message_sum  (message_sum),
-        .done         (gather_done),
-        .message_load (message_load)
+        .done         (gather_done)
     );
 
     // ------------------------------------------------------------------------------

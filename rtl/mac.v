@@ -9,7 +9,7 @@ module mac (
     input      [7:0]   weight,
     input      [7:0]   operand,
     input              first,
-    input      [15:0]  bias,
+    input      [21:0]  start,
     output     [21:0]  sum
 );
 
@@ -34,8 +34,8 @@ module mac (
     // Accumulate
     // ------------------------------------------------------------------------------
 
-    // The first column of a sum starts from the bias instead of the old sum.
-    wire [21:0]  addend = first ? {{6{bias[15]}}, bias} : accumulator_q;
+    // The first column of a sum adds to the start value instead of the old sum.
+    wire [21:0]  addend = first ? start : accumulator_q;
 
     always @(posedge accumulate_clk) begin
         accumulator_q <= addend + {{6{product_q[15]}}, product_q};

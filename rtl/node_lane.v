@@ -10,7 +10,7 @@ module node_lane (
 
     // Broadcast columns
     input      [127:0] column_weight,
-    input      [255:0] column_bias,
+    input      [351:0] column_start,
     input      [15:0]  column_first,
 
     // Operand and accumulate control
@@ -19,12 +19,11 @@ module node_lane (
     input              select_message,
     input              accumulate_enable,
 
-    // Requantization
+    // Requantization, per channel column
     input              result_load,
-    input              result_narrow,
-    input      [4:0]   result_shift,
-    input              message_load,
-    input      [4:0]   message_shift,
+    input      [15:0]  result_message,
+    input      [15:0]  result_narrow,
+    input      [79:0]  result_shift,
     input      [319:0] message_sum,
 
     // Features
@@ -80,7 +79,7 @@ module node_lane (
     clock_gate u_gate_result (
         .clk         (clk),
         .reset       (reset),
-        .enable      (result_load | message_load),
+        .enable      (result_load),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
     );
@@ -120,9 +119,6 @@ module node_lane (
     // Channel columns
     // ------------------------------------------------------------------------------
 
-    wire [4:0]   requant_shift  = message_load ? message_shift : result_shift;
-    wire         requant_narrow = message_load | result_narrow;
-
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_column
@@ -137,17 +133,20 @@ module node_lane (
                 .weight         (column_weight[8*c+7:8*c]),
                 .operand        (operand_select_q),
                 .first          (column_first[c]),
-                .bias           (column_bias[16*c+15:16*c]),
+                .start          (column_start[22*c+21:22*c]),
                 .sum            (sum)
             );
 
-            assign requant_value = message_load ? {2'b00, message_sum[20*c+19:20*c]} : sum;
+            assign requant_value = result_message[c] ? {2'b00, message_sum[20*c+19:20*c]} : sum;
 
-            requant u_requant (
+            // The sums already hold their rounding constants.
+            requant #(
+                .ROUND (0)
+            ) u_requant (
                 .value   (requant_value),
-                .shift   (requant_shift),
-                .narrow  (requant_narrow),
-                .rectify (requant_narrow),
+                .shift   (result_shift[5*c+4:5*c]),
+                .narrow  (result_narrow[c]),
+                .rectify (result_narrow[c]),
                 .result  (requantized)
             );
 

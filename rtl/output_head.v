@@ -85,7 +85,9 @@ module output_head (
     reg          trigger_q;
     reg          result_valid_q;
 
-    requant u_requant_0 (
+    requant #(
+        .ROUND (1)
+    ) u_requant_0 (
         .value   (sum0_q),
         .shift   (shift_out),
         .narrow  (1'b0),
@@ -93,7 +95,9 @@ module output_head (
         .result  (score0)
     );
 
-    requant u_requant_1 (
+    requant #(
+        .ROUND (1)
+    ) u_requant_1 (
         .value   (sum1_q),
         .shift   (shift_out),
         .narrow  (1'b0),

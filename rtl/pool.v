@@ -79,7 +79,9 @@ module pool (
     wire [15:0]  pooled_sum;
     reg  [7:0]   value_q;
 
-    requant u_requant (
+    requant #(
+        .ROUND (1)
+    ) u_requant (
         .value   ({7'd0, sum_chain[14:0]}),
         .shift   (shift_pool),
         .narrow  (1'b1),

@@ -3,7 +3,9 @@
 // Shift, round half up and saturate
 // ==============================================================================
 
-module requant (
+module requant #(
+    parameter ROUND = 1
+) (
     input      [21:0]  value,
     input      [4:0]   shift,
     input              narrow,
@@ -15,13 +17,24 @@ module requant (
     // Shift and round
     // ------------------------------------------------------------------------------
 
-    // Shifting by s - 1 and then halving with the dropped bit added back equals
-    // adding 2^(s-1) before the shift, and needs only an incrementer.
+    // With ROUND = 0 the value already holds the rounding constant 2^(s-1),
+    // added as the start of its sum, and only the shift is left. With
+    // ROUND = 1, shifting by s - 1 and halving with the dropped bit added back
+    // equals adding 2^(s-1) first, and needs only an incrementer.
     wire signed [21:0]  value_signed = value;
-    wire        [4:0]   shift_less   = shift - 5'd1;
-    wire signed [21:0]  halved       = value_signed >>> shift_less;
-    wire        [21:0]  rounded      = {halved[21], halved[21:1]} + {21'd0, halved[0]};
-    wire        [21:0]  scaled       = (shift == 5'd0) ? value : rounded;
+    wire        [21:0]  scaled;
+
+    generate
+        if (ROUND == 0) begin : g_shift
+            assign scaled = value_signed >>> shift;
+        end else begin : g_round
+            wire        [4:0]   shift_less = shift - 5'd1;
+            wire signed [21:0]  halved     = value_signed >>> shift_less;
+            wire        [21:0]  rounded    = {halved[21], halved[21:1]} + {21'd0, halved[0]};
+
+            assign scaled = (shift == 5'd0) ? value : rounded;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------------
     // Saturate

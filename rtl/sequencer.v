@@ -56,6 +56,10 @@ module sequencer #(
     output reg [4:0]           shift_pool,
     output reg [4:0]           shift_out,
     output reg [15:0]          threshold,
+    output reg [21:0]          round_n,
+    output reg [21:0]          round_s,
+    output reg [21:0]          round_u,
+    output reg [19:0]          round_m,
     output     [1:0]           bank_region,
     output     [7:0]           node_count,
 
@@ -311,6 +315,32 @@ module sequencer #(
         shift_pool <= cfg_q[CFG_POOL +: 5];
         shift_out  <= cfg_q[CFG_OUT +: 5];
         threshold  <= cfg_q[CFG_THRESHOLD +: 16];
+    end
+
+    // The lane sums start from the rounding constant 2^(s-1) of their shift, so
+    // that the lanes only shift and saturate. A shift beyond the width of a sum
+    // gives 0 for every sum, which a constant of 2^20 (2^19 for the gathers)
+    // keeps.
+    function [21:0] rounding;
+        input [4:0] shift;
+        begin
+            if (shift == 5'd0) begin
+                rounding = 22'd0;
+            end else if (shift > 5'd21) begin
+                rounding = 22'd1 << 20;
+            end else begin
+                rounding = 22'd1 << (shift - 5'd1);
+            end
+        end
+    endfunction
+
+    wire [4:0]   gather_shift = (shift_m > 5'd20) ? 5'd20 : shift_m;
+
+    always @(posedge clk) begin
+        round_n <= rounding(shift_n);
+        round_s <= rounding(shift_s);
+        round_u <= rounding(shift_u);
+        round_m <= (shift_m == 5'd0) ? 20'd0 : (20'd1 << (gather_shift - 5'd1));
     end
 
     // ------------------------------------------------------------------------------

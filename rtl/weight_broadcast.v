@@ -27,22 +27,30 @@ module weight_broadcast (
     output     [7:0]   wgt_addr,
     input      [127:0] wgt_rdata,
 
-    // Shifts of the layer
+    // Shifts and rounding constants of the layer
     input      [4:0]   shift_n,
     input      [4:0]   shift_s,
+    input      [4:0]   shift_m,
     input      [4:0]   shift_u,
+    input      [21:0]  round_n,
+    input      [21:0]  round_s,
+    input      [21:0]  round_u,
+
+    // Last accumulate of a gather
+    input              gather_done,
 
     // Lanes
     output     [127:0] column_weight,
-    output     [255:0] column_bias,
+    output     [351:0] column_start,
     output     [15:0]  column_first,
     output             operand_active,
     output     [3:0]   select_index,
     output             select_message,
     output             accumulate_enable,
     output             result_load,
-    output             result_narrow,
-    output     [4:0]   result_shift,
+    output     [15:0]  result_message,
+    output     [15:0]  result_narrow,
+    output     [79:0]  result_shift,
 
     // Finished sums
     output             projection_ready,
@@ -290,14 +298,19 @@ module weight_broadcast (
         .gated_clk   (control_clk)
     );
 
-    // Each channel column has its own weight, first flag and bias register, so
-    // that one register drives only the MACs of that column.
+    // Each channel column has its own weight, first flag and start register,
+    // so that one register drives only the MACs of that column. A sum starts
+    // from its bias plus the rounding constant of its shift.
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_column
             reg  [7:0]   weight_q;
             reg          first_q;
-            reg  [15:0]  bias_q;
+            reg  [21:0]  start_q;
+            wire [15:0]  bias_s_word = bias_s[16*c+15:16*c];
+            wire [15:0]  bias_u_word = bias_u[16*c+15:16*c];
+            wire [21:0]  start_s     = {{6{bias_s_word[15]}}, bias_s_word} + round_s;
+            wire [21:0]  start_u     = {{6{bias_u_word[15]}}, bias_u_word} + round_u;
 
             always @(posedge column_clk) begin
                 weight_q <= west_q[8*c+7:8*c];
@@ -306,19 +319,70 @@ module weight_broadcast (
             always @(posedge control_clk) begin
                 first_q <= late_q5[0];
                 if (late_q5[3]) begin
-                    bias_q <= bias_u[16*c+15:16*c];
+                    start_q <= start_u;
                 end else if (late_q5[2]) begin
-                    bias_q <= bias_s[16*c+15:16*c];
+                    start_q <= start_s;
                 end else begin
-                    bias_q <= 16'd0;
+                    start_q <= round_n;
                 end
             end
 
             assign column_weight[8*c+7:8*c]   = weight_q;
             assign column_first[c]            = first_q;
-            assign column_bias[16*c+15:16*c]  = bias_q;
+            assign column_start[22*c+21:22*c] = start_q;
         end
     endgenerate
+
+    // ------------------------------------------------------------------------------
+    // Requantization control
+    // ------------------------------------------------------------------------------
+
+    // A sum is final in the accumulators at stage 7, and a message sum in the
+    // cycle after the gather's done. The control is registered the cycle
+    // before, once per channel column, so that the shift selects of the
+    // requantizers fan out from nearby registers.
+    wire         finish_sum     = column_q6 & late_q6[1];
+    wire         finish_load    = finish_sum | gather_done;
+    wire [4:0]   finish_shift   = gather_done ? shift_m : (late_q6[3] ? shift_u : (late_q6[2] ? shift_s : shift_n));
+    wire         finish_narrow  = gather_done | late_q6[3];
+    wire         finish_clk;
+    reg          finish_q;
+
+    clock_gate u_gate_finish (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (finish_load),
+        .test_enable (scan_en),
+        .gated_clk   (finish_clk)
+    );
+
+    always @(posedge clk) begin
+        if (reset) begin
+            finish_q <= 1'b0;
+        end else begin
+            finish_q <= finish_load;
+        end
+    end
+
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : g_finish
+            reg          message_q;
+            reg          narrow_q;
+            reg  [4:0]   shift_q;
+
+            always @(posedge finish_clk) begin
+                message_q <= gather_done;
+                narrow_q  <= finish_narrow;
+                shift_q   <= finish_shift;
+            end
+
+            assign result_message[c]       = message_q;
+            assign result_narrow[c]        = narrow_q;
+            assign result_shift[5*c+4:5*c] = shift_q;
+        end
+    endgenerate
+
+    assign result_load = finish_q;
 
     // ------------------------------------------------------------------------------
     // Lane control
@@ -328,9 +392,6 @@ module weight_broadcast (
     assign select_index      = index_q3[3:0];
     assign select_message    = message_q3;
     assign accumulate_enable = column_q6;
-    assign result_load       = column_q7 & late_q7[1];
-    assign result_narrow     = late_q7[3];
-    assign result_shift      = late_q7[3] ? shift_u : (late_q7[2] ? shift_s : shift_n);
 
     assign projection_ready  = projection_q8;
     assign update_ready      = update_q8;

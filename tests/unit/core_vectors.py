@@ -190,8 +190,13 @@ def main():
     rng = random.Random(seed)
 
     configs = [Config(rng), Config(rng)]
-    # Set 1 gets extreme shifts once, to cover zero and large shifts.
+    # Set 1 gets extreme shifts once, to cover zero and large shifts, and every
+    # third seed puts shifts at the widths of the sums into set 0.
     configs[1].shifts["layers"][1] = (0, 31, 13, 0)
+    if seed % 3 == 0:
+        configs[0].shifts["layers"] = [(21, 1, 20, 2), (22, 0, 21, 31), (2, 3, 1, 4)]
+        configs[0].shifts["pool"] = 0
+        configs[0].shifts["out"] = 31
 
     events = []
 

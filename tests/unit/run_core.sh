@@ -14,6 +14,13 @@ mkdir -p "$build"
 
 python3 "$root/tests/unit/core_vectors.py" "$build/vectors" "$seed"
 
+# Requantization alone
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module requant_tb \
+    --Mdir "$build/requant" -o requant_tb \
+    "$root/tests/unit/requant_tb.sv" "$root/rtl/requant.v" > "$build/requant.log" 2>&1 || { tail -30 "$build/requant.log"; exit 1; }
+"$build/requant/requant_tb" | tee "$build/requant_run.log"
+grep -q "REQUANT PASS" "$build/requant_run.log"
+
 verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style \
     -I"$root/rtl" -GLANES="$lanes" --top-module gnn_core_tb \
     --Mdir "$build/obj" -o gnn_core_tb \
