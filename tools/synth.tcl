@@ -35,8 +35,10 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
 }
 
 # Fractional drives crowd the pins, DFFHQx4 has no scan twin, and the scan
-# flops and clock gates come only from the scan swap and the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
+# flops and clock gates come only from the scan swap and the RTL. FAx1 is
+# barred because its carry output took 45 to 58 ps a stage on every placed
+# multiplier and accumulator path; without it placed WNS improved by 51 ps.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* FAx1_*}
 
 # ------------------------------------------------------------------------------
 # Rules
@@ -65,7 +67,7 @@ foreach line [split [read [open $file_list]] "\n"] {
     }
 }
 
-read_rtl -top ibiza_gnn {*}$sources
+read_rtl -top ibiza_gnn -include $base {*}$sources
 link_design ibiza_gnn
 read_sdc -read_dir /opt/signoff $sdc_file
 
