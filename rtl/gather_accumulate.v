@@ -84,18 +84,21 @@ module gather_accumulate #(
                 word_q <= gather_word[256*k+255:256*k];
             end
 
+            // ReLU(n + s) is added as n + s when that is not negative. The sign
+            // and the three-input sum are formed side by side, which keeps the
+            // stage to one carry chain.
             for (o = 0; o < 16; o = o + 1) begin : g_channel
-                wire [15:0]  neighbor   = word_q[16*o+15:16*o];
-                wire [15:0]  own        = own_term[256*k+16*o+15:256*k+16*o];
-                wire [16:0]  pre_relu   = {neighbor[15], neighbor} + {own[15], own};
-                wire [19:0]  activation = pre_relu[16] ? 20'd0 : {3'b000, pre_relu};
-                reg  [19:0]  sum_q;
+                reg  [19:0]         sum_q;
+                wire [15:0]         neighbor = word_q[16*o+15:16*o];
+                wire [15:0]         own      = own_term[256*k+16*o+15:256*k+16*o];
+                wire signed [16:0]  pre_relu = {neighbor[15], neighbor} + {own[15], own};
+                wire [19:0]         total    = sum_q + {{4{neighbor[15]}}, neighbor} + {{4{own[15]}}, own};
 
                 always @(posedge sum_clk) begin
                     if (clear) begin
                         sum_q <= clear_value;
-                    end else begin
-                        sum_q <= sum_q + activation;
+                    end else if (pre_relu >= 0) begin
+                        sum_q <= total;
                     end
                 end
 
