@@ -106,6 +106,42 @@ $(FLOW)/3_place.odb: $(FLOW)/3_place.hash $(FLOW)/3_3_scan.odb
 	$(call stage,detail_place)
 
 # ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route final views
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_2_route.odb
+final: $(FLOW)/6_final.gds
+views: $(FLOW)/views/ibiza_gnn_ss.lib $(FLOW)/views/ibiza_gnn_ff.lib
+
+$(FLOW)/4_cts.hash: $(FLOW)/3_place.hash FORCE
+	$(call hash,$@,$< flow/cts.tcl)
+$(FLOW)/4_cts.odb: $(FLOW)/4_cts.hash $(FLOW)/3_place.odb
+	$(call stage,cts)
+
+$(FLOW)/5_2_route.hash: $(FLOW)/4_cts.hash FORCE
+	$(call hash,$@,$< flow/route.tcl)
+$(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.hash $(FLOW)/4_cts.odb
+	$(call stage,route)
+
+$(FLOW)/6_final.hash: $(FLOW)/5_2_route.hash FORCE
+	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
+$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/5_2_route.odb
+	$(call stage,final)
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
+	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
+
+# The views' constraints are the functional ones without port driving cells.
+$(FLOW)/views/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(FLOW)/views/ibiza_gnn_%.lib: $(FLOW)/6_final.odb $(FLOW)/views/func_views.sdc flow/views.tcl
+	@VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Layout files and picture
 # ------------------------------------------------------------------------------
 

@@ -13,7 +13,7 @@ from layout_files import CheckError, fail, netlist_cells, platform_lefs, read_de
 TOP_SIGNAL_LAYER = 7
 ASPECT = 2.0
 RESET_PORT = "rst_n"
-FOLLOWED = re.compile(r"^(BUF|INV|HB)")
+FOLLOWED = re.compile(r"^(BUF|INV|CKINV|HB)")
 SIDES = {"s_axis_": "west", "m_axis_": "east", "scan_": "south", "clk": "south", "rst_n": "south"}
 
 
@@ -81,7 +81,8 @@ def scan_chains(layout):
         while True:
             flops, ports = reached(net)
             if len(flops) != 1:
-                end = ports[0] if (not flops and len(ports) == 1) else None
+                scan_ports = [port for port in ports if port.startswith("scan_out")]
+                end = scan_ports[0] if (not flops and len(scan_ports) == 1) else None
                 if flops:
                     chain.append(f"<{len(flops)} flops share one scan net>")
                 break
@@ -213,7 +214,7 @@ def main():
     for name, (chain, end) in sorted(chains.items()):
         lengths.append(len(chain))
         chained.update(chain)
-        checks.expect(end is not None and end.startswith("scan_out"), f"chain from {name} does not end at a scan output")
+        checks.expect(end == name.replace("scan_in", "scan_out"), f"chain from {name} ends at {end}, not at its own scan output")
         if chain:
             checks.expect(chain[-1] not in first_stages, f"chain from {name} ends on the synchronizer stage {chain[-1]}")
     if lengths:

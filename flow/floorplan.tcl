@@ -125,13 +125,18 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# Lane band between the bank rows in die coordinates, read by the slice script
+# Lane band between the bank rows and the east zone beyond the banks, in die
+# coordinates, read by the placement stages
 set lane_band [lmap value [list $centre_left [expr {$bank_height + $halo}] $centre_right [expr {$top_bank - $halo}]] {
     expr {$value + $core_margin}
 }]
-set band_file [open $build/lane_band.tcl w]
-puts $band_file "set lane_band {$lane_band}"
-close $band_file
+set east_zone [lmap value [list [expr {$centre_right + $halo}] 0 $core_width $core_height] {
+    expr {$value + $core_margin}
+}]
+set zone_file [open $build/zones.tcl w]
+puts $zone_file "set lane_band {$lane_band}"
+puts $zone_file "set east_zone {$east_zone}"
+close $zone_file
 
 # ------------------------------------------------------------------------------
 # Rows and taps
@@ -148,13 +153,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set middle [expr {$die_height / 2}]
 set west_pins  [lmap port [$block getBTerms] { expr {[string match s_axis_* [$port getName]] ? [$port getName] : [continue]} }]
 set east_pins  [lmap port [$block getBTerms] { expr {[string match m_axis_* [$port getName]] ? [$port getName] : [continue]} }]
-set scan_pins  [lmap port [$block getBTerms] { expr {[string match scan_* [$port getName]] ? [$port getName] : [continue]} }]
 set south_mid  [expr {$die_width / 2}]
 
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$middle - 30}]-[expr {$middle + 10}]
 set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$south_mid - 4}]-[expr {$south_mid + 4}]
-set_io_pin_constraint -pin_names $scan_pins -region bottom:*
+set_io_pin_constraint -pin_names {clk rst_n scan_en} -region bottom:[expr {$south_mid - 4}]-[expr {$south_mid + 4}]
+
+# Scan input and output i share the i-th stretch of the south edge from the
+# west, where the stitcher lays chain i.
+set stretch [expr {$die_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set low [expr {$chain * $stretch + 1}]
+    set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] \
+        -region bottom:$low-[expr {$low + $stretch - 2}]
+}
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 
 # ------------------------------------------------------------------------------

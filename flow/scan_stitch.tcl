@@ -31,29 +31,24 @@ foreach record $flops {
     if {$net ne "NULL" && [llength [$net getBTerms]]} { lappend first_stages $inst }
 }
 
-proc ports_by_x {pattern} {
-    set found {}
-    foreach port [$::block getBTerms] {
-        if {![string match $pattern [$port getName]]} continue
-        lassign [[lindex [$port getBPins] 0] getBBox] box
-        set box [[lindex [$port getBPins] 0] getBBox]
-        lappend found [list $port [$box xMin]]
-    }
-    lmap record [lsort -integer -index 1 $found] { lindex $record 0 }
+set scan_inputs  {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_inputs  [$block findBTerm "scan_in\[$chain\]"]
+    lappend scan_outputs [$block findBTerm "scan_out\[$chain\]"]
 }
-set scan_inputs  [ports_by_x scan_in*]
-set scan_outputs [ports_by_x scan_out*]
-if {[llength $scan_inputs] != $scan_chains || [llength $scan_outputs] != $scan_chains} {
-    error "scan stitch: expected $scan_chains scan inputs and outputs"
+if {"NULL" in [concat $scan_inputs $scan_outputs]} {
+    error "scan stitch: expected ports scan_in and scan_out 0 to [expr {$scan_chains - 1}]"
 }
 
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
 
-# The flops are cut into vertical stripes of equal count, west to east. Each
-# chain climbs the west half of its stripe and comes down the east half, so
-# that it starts and ends at the south edge near its ports.
+# The flops are cut into vertical stripes of equal count, west to east, and
+# stripe i becomes chain i, whose ports lie in the i-th stretch of the south
+# edge. Each chain climbs the west half of its stripe and comes down the east
+# half, so that it starts and ends at the south edge near its ports.
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 set chains {}

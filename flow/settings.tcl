@@ -57,7 +57,7 @@ proc load_stage {name {corners {SS FF}}} {
 # Cells
 # ------------------------------------------------------------------------------
 
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* FAx1_*}
 set site        asap7sc7p5t
 set tap_master  TAPCELL_ASAP7_75t_L
 set tie_high    {TIEHIx1_ASAP7_75t_L H}
@@ -92,6 +92,7 @@ set supply_pin_layer M9
 # ------------------------------------------------------------------------------
 
 set place_density   0.70
+set east_units      {u_stream_out.* u_queue.* *.u_output_head.* *.u_pool.*}
 set scan_chains     16
 set slot_tolerance  2.0
 
@@ -101,4 +102,11 @@ set slot_tolerance  2.0
 
 set clock_buffer     BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set max_skew         25
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment 0.25

@@ -7,7 +7,7 @@ source flow/settings.tcl
 
 read_views SS
 read_db $build/2_3_pdn.odb
-source $build/lane_band.tcl
+source $build/zones.tcl
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,0 +1,111 @@
+# ==============================================================================
+# cts.tcl
+# Clock tree, then setup and hold repair
+# ==============================================================================
+
+source flow/settings.tcl
+
+load_stage 3_place {SS FF}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The SRAM clock pins leave the clock net while the tree is built, so that the
+# tree builder does not put them on a separate macro tree clocked far ahead
+# of the registers. They return afterwards behind a buffer of their own on the
+# nearest leaf of the register tree.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm clk] disconnect
+        lappend macros $inst
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the tree is mostly routed; the kit's
+# default clock wire value is that of a far thinner layer.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+clock_tree_synthesis -root_buf $clock_buffer -max_skew $max_skew \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Leaves are the tree's buffers that drive register clock pins.
+set leaves {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach load [[$output getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+if {![llength $leaves]} { error "cts: the tree has no leaf buffers" }
+
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+foreach macro $macros {
+    set box [[$macro findITerm clk] getBBox]
+    set pin_x [$box xMin]
+    set pin_y [$box yMin]
+    set nearest ""
+    set best 1e18
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set name [string map {. _ \\ "" \[ _ \] _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+    [$buffer findITerm Y] connect $net
+    [$macro findITerm clk] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the mean arrival of the tree, so the constraints are
+# read again once it stands.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency -clock clk
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/4_cts.odb
