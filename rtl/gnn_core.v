@@ -145,6 +145,7 @@ module gnn_core #(
     ) u_sequencer (
         .clk               (clk),
         .reset             (reset),
+        .scan_en           (scan_en),
         .event_valid       (event_valid),
         .event_copy        (event_copy),
         .event_nodes       (event_nodes),

@@ -8,6 +8,7 @@ module sequencer #(
 ) (
     input                      clk,
     input                      reset,
+    input                      scan_en,
 
     // Event start
     input                      event_valid,
@@ -96,12 +97,12 @@ module sequencer #(
     localparam [3:0] A_GROUP    = 4'd2;
     localparam [3:0] A_DRAIN    = 4'd3;
     localparam [3:0] B_LISTS    = 4'd4;
-    localparam [3:0] B_GROUP    = 4'd6;
-    localparam [3:0] B_MESSAGE  = 4'd7;
-    localparam [3:0] B_DRAIN    = 4'd8;
-    localparam [3:0] READOUT    = 4'd9;
-    localparam [3:0] ZERO       = 4'd10;
-    localparam [3:0] FINISH     = 4'd11;
+    localparam [3:0] B_GROUP    = 4'd5;
+    localparam [3:0] B_MESSAGE  = 4'd6;
+    localparam [3:0] B_DRAIN    = 4'd7;
+    localparam [3:0] READOUT    = 4'd8;
+    localparam [3:0] ZERO       = 4'd9;
+    localparam [3:0] FINISH     = 4'd10;
 
     // A column issued in cycle c is in the lane result register from cycle
     // c + 8. The own term s of a group is there from its phase-B cycle 23, which
@@ -144,7 +145,6 @@ module sequencer #(
     reg          copy_q;
     reg          set_q;
     reg  [7:0]   nodes_q;
-    reg  [90:0]  cfg_q;
 
     wire         take        = (state_q == IDLE) & event_valid;
     wire [7:0]   base        = group_q * LANE_COUNT;
@@ -306,15 +306,28 @@ module sequencer #(
     // Settings
     // ------------------------------------------------------------------------------
 
-    always @(posedge clk) begin
-        cfg_q      <= set_q ? cfg_set1 : cfg_set0;
-        shift_n    <= cfg_q[CFG_LAYER + CFG_LAYER_STEP * layer_q +: 5];
-        shift_s    <= cfg_q[CFG_LAYER + 5 + CFG_LAYER_STEP * layer_q +: 5];
-        shift_m    <= cfg_q[CFG_LAYER + 10 + CFG_LAYER_STEP * layer_q +: 5];
-        shift_u    <= cfg_q[CFG_LAYER + 15 + CFG_LAYER_STEP * layer_q +: 5];
-        shift_pool <= cfg_q[CFG_POOL +: 5];
-        shift_out  <= cfg_q[CFG_OUT +: 5];
-        threshold  <= cfg_q[CFG_THRESHOLD +: 16];
+    // The settings follow the event's set and layer while the core is idle,
+    // prefetches a layer or reads out, and hold in between.
+    wire         settings_clk;
+    wire [90:0]  cfg         = set_q ? cfg_set1 : cfg_set0;
+    wire         settings_on = (state_q == IDLE) | (state_q == A_PREFETCH) | (state_q == READOUT);
+
+    clock_gate u_gate_settings (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (settings_on),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always @(posedge settings_clk) begin
+        shift_n    <= cfg[CFG_LAYER + CFG_LAYER_STEP * layer_q +: 5];
+        shift_s    <= cfg[CFG_LAYER + 5 + CFG_LAYER_STEP * layer_q +: 5];
+        shift_m    <= cfg[CFG_LAYER + 10 + CFG_LAYER_STEP * layer_q +: 5];
+        shift_u    <= cfg[CFG_LAYER + 15 + CFG_LAYER_STEP * layer_q +: 5];
+        shift_pool <= cfg[CFG_POOL +: 5];
+        shift_out  <= cfg[CFG_OUT +: 5];
+        threshold  <= cfg[CFG_THRESHOLD +: 16];
     end
 
     // The lane sums start from the rounding constant 2^(s-1) of their shift, so
@@ -336,7 +349,7 @@ module sequencer #(
 
     wire [4:0]   gather_shift = (shift_m > 5'd20) ? 5'd20 : shift_m;
 
-    always @(posedge clk) begin
+    always @(posedge settings_clk) begin
         round_n <= rounding(shift_n);
         round_s <= rounding(shift_s);
         round_u <= rounding(shift_u);
@@ -511,8 +524,21 @@ module sequencer #(
         end
     end
 
+    wire         update_clk;
+
+    clock_gate u_gate_update (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (writeout_now),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
     always @(posedge clk) begin
-        feat_addr  <= writeout_now ? {~read_region, writeout_node[6:0]} : {read_region, read_node[6:0]};
+        feat_addr <= writeout_now ? {~read_region, writeout_node[6:0]} : {read_region, read_node[6:0]};
+    end
+
+    always @(posedge update_clk) begin
         feat_wdata <= update_word;
     end
 

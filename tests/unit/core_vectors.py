@@ -235,12 +235,12 @@ def main():
         crowded[lane] = [next(bank_nodes) if step < sizes[lane] else None for step in range(6)]
     add(128, 0, 0, crowded, twin=2)
 
-    # Every group with six requests a lane, all in bank 0 with few shared.
-    heavy = []
-    for i in range(128):
-        lane = i % 4
-        heavy.append([8 * ((6 * lane + step + i // 4) % 16) for step in range(6)])
-    add(128, 1, 1, heavy, twin=3)
+    # Every group with six requests a lane, all in bank 0, ordered so that no
+    # two lanes ever present one node together: 24 grants in a row, the worst
+    # case of the stall rule.
+    serial = [[1, 2, 3, 4, 5, 6], [7, 1, 2, 3, 4, 5], [8, 1, 2, 3, 4, 5], [9, 1, 2, 3, 4, 5]]
+    worst = [[8 * index for index in serial[i % 4]] for i in range(128)]
+    add(128, 0, 1, worst, twin=3)
 
     # ------------------------------------------------------------------------------
     # Files

@@ -255,6 +255,7 @@ module gnn_core_tb;
     // ------------------------------------------------------------------------------
 
     integer e;
+    integer free_event = 0;
     integer i;
     integer delay;
     integer watchdog;
@@ -334,10 +335,25 @@ module gnn_core_tb;
         // Gather stall of a crowded group against its conflict-free twin: the
         // group stalls 3 cycles in each of the three layers.
         for (e = 0; e + 1 < event_count; e = e + 1) begin
+            if (events[e][15:12] == 1) begin
+                free_event = e;
+            end
             if (LANES == 4 && events[e][15:12] == 1 && events[e+1][15:12] == 2) begin
                 $display("FIGURE gather_stall %0d", (cycles_of[e+1] - cycles_of[e]) / 3);
                 if (cycles_of[e+1] - cycles_of[e] != 9) begin
                     $display("stall of the crowded twin is %0d, expected 9", cycles_of[e+1] - cycles_of[e]);
+                    errors = errors + 1;
+                end
+            end
+        end
+
+        // Twenty-four serial grants in every group stall 12 cycles a group
+        for (e = 0; e < event_count; e = e + 1) begin
+            if (LANES == 4 && events[e][15:12] == 3) begin
+                $display("FIGURE worst_cycles %0d", cycles_of[e]);
+                if (cycles_of[e] - cycles_of[free_event] != 3 * 32 * 12) begin
+                    $display("worst-case event takes %0d cycles, expected %0d", cycles_of[e],
+                             cycles_of[free_event] + 3 * 32 * 12);
                     errors = errors + 1;
                 end
             end
