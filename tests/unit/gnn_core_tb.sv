@@ -231,6 +231,20 @@ module gnn_core_tb;
     end
 
     // ------------------------------------------------------------------------------
+    // Known control outputs
+    // ------------------------------------------------------------------------------
+
+    // Only a four-state simulator sees an unknown here; from the first cycle
+    // after reset every control output must be 0 or 1.
+    always @(negedge clk) begin
+        if (!reset && ^{event_ready, core_admit, core_active, core_copy, core_set, feat_ce, feat_we,
+                        nbr_ce, wgt_ce, result_valid} === 1'bx) begin
+            $display("unknown control output at %0t", $time);
+            errors = errors + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------------------
     // Admission check
     // ------------------------------------------------------------------------------
 
