@@ -105,7 +105,6 @@ module output_head (
         .result  (score1)
     );
 
-    // The difference of two int16 scores needs 17 bits.
     wire [16:0]  difference = {score1_q[15], score1_q} - {score0_q[15], score0_q};
     wire signed [16:0]  difference_signed = difference;
     wire signed [16:0]  threshold_signed  = {threshold[15], threshold};
