@@ -38,7 +38,7 @@ Nodes per event                         0 to 128
 Features per node (F)                   16, int8
 Message-passing layers                  3
 Fixed latency (``LATENCY``)             36,000 / ``LANES`` = 9,000 cycles
-Worst-case compute (``CMAX``)           7,900 cycles (section 7.3)
+Worst-case compute (``CMAX``)           8,000 cycles (section 7.3)
 Sustained rate, 128-pixel events        about one event per 8,000 cycles
 Required rate                           60,000 events/s = 23,500 cycles
 Conflict-free gather latency            5 rising edges
@@ -137,7 +137,9 @@ and gather figures are measured by the testbench against sections 6 and 7.
 
 Pixels are numbered in arrival order. A pixel is stored as node ``i``, the
 count of nodes stored before it, unless one of the following applies, in which
-case it is dropped and the event is flagged.
+case it is dropped and the event is flagged. The two flags are raised
+independently, so a pixel that arrives after 128 nodes and is also out of range
+or repeated raises both.
 
 - 128 nodes are already stored (flag ``overflow``).
 - Its q or r is above 63 (flag ``dropped``).
@@ -317,7 +319,9 @@ of the lane strips, and reaches every lane's 16 MACs together. Each column of
 each lane keeps its own copy of the lane's operand register. The MAC registers
 its product before the accumulator, because an 8 x 8 multiply and a 22-bit
 accumulate after the broadcast do not fit one period at SS. The column issued
-by the sequencer in cycle ``c`` reaches the accumulators at edge ``c + 6``.
+by the sequencer in cycle ``c`` is registered at the west end at edge
+``c + 4``, in the column and operand registers at ``c + 5``, in the product
+register at ``c + 6``, and reaches the accumulators at edge ``c + 7``.
 
 Each layer has two phases, with every group of the event in each.
 
@@ -326,8 +330,8 @@ Each layer has two phases, with every group of the event in each.
   write to different banks for any ``LANES`` up to 8.
 - Phase B: per group, 16 columns of ``W_s`` (cycles 0 to 15), 16 columns of
   ``W_u`` for ``h`` (cycles 16 to 31) while the gather runs, and 16 columns of
-  ``W_u`` for ``m`` from cycle ``M``. The next group's cycle 0 is cycle
-  ``M + 16``.
+  ``W_u`` for ``m`` from cycle ``M``, at least 34. The next group's cycle 0 is
+  cycle ``M + 16``, so a group without stall takes 50 cycles.
 
 Phase B of layer 1 also waits for the neighbor lists of the event to be built.
 Between phases and layers the sequencer waits until every write of the
@@ -336,7 +340,8 @@ previous phase has reached its memory.
 7.3 Gather
 ----------
 
-A group's gather starts in its phase-B cycle ``R0`` = 18. Each lane presents
+A group's gather starts in its phase-B cycle ``R0`` = 19, four cycles before
+its own terms are registered. Each lane presents
 its node's non-empty neighbor slots in slot order, one request at a time, and
 keeps presenting a request until it is granted. In each cycle each bank grants
 the request of the lowest-numbered lane presenting to it, and also every other
@@ -359,11 +364,15 @@ Edge  Work
 ====  ==============================================================
 
 If the group's last request is granted in cycle ``t_last`` (phase-B cycles),
-the ``m`` columns start at ``M = max(32, t_last + 3)``. A group with no
-request has ``M = 32``. A conflict-free group, with at most six requests a lane
-and no two lanes in one bank at once, is granted by cycle 23 and so never
-stalls. A group whose requests all go to distinct nodes of one bank stalls
-``M - 32 = 18 + 6 LANES - 1 + 3 - 32`` cycles, which is 12 at four lanes.
+the ``m`` columns start at ``M = max(34, t_last + 4)``. The start is taken
+from the gather's own completion signal, so the term ``t_last + 4`` is
+``t_last + G - 1`` for a gather of ``G`` edges. A group with no request has
+``M = 34``. A conflict-free group, with at most six requests a lane and no two
+lanes in one bank at once, is granted by cycle 24 and so never stalls. A group
+whose requests all go to distinct nodes of one bank stalls
+``M - 34 = 19 + 6 LANES - 1 + 4 - 34`` cycles, which is 12 at four lanes. A
+group whose 15 requests go to 15 distinct nodes of one bank stalls 3 cycles,
+so the gather latency is ``G = stall + 2`` for that group.
 
 The worst case compute (``CMAX``) is derived in the following table for 128
 nodes at four lanes, with every group stalling 12 cycles in every layer and
@@ -374,12 +383,12 @@ Item                                            Cycles
 ==============================================  ======
 Neighbor build beyond layer 1 phase A            300
 Phase A, 3 x 32 x 16                            1,536
-Phase B, 3 x 32 x 48                            4,608
+Phase B, 3 x 32 x 50                            4,800
 Gather stalls, 3 x 32 x 12                      1,152
-Phase and layer drains, 6 x 30                    180
-Readout and queue write                            60
-Margin                                             64
-Total (``CMAX``)                                7,900
+Phase and layer drains and prefetch                78
+Readout and queue write                            40
+Margin                                             94
+Total (``CMAX``)                                8,000
 ==============================================  ======
 
 7.4 Compute cycles
@@ -404,9 +413,10 @@ this, an event header is accepted only when all of the following hold.
   copy has finished its compute and its map clear.
 - A result queue entry is free. The entry is reserved when the header is
   accepted and freed when the decision's second beat transfers.
-- No accepted event is waiting to start its compute.
+- No accepted event is waiting to start its compute, and the previous event
+  has been read in and its neighbor lists are built.
 - The compute is idle, or the event in compute has run at least
-  ``ADMIT_AFTER = 2 CMAX + 40 - LATENCY`` = 6,840 cycles.
+  ``ADMIT_AFTER = 2 CMAX + 40 - LATENCY`` = 7,040 cycles.
 
 An admitted event starts its compute by ``CMAX`` cycles after its last beat
 plus the remaining time of the event ahead of it, and the last rule bounds
@@ -414,7 +424,7 @@ that sum by ``LATENCY - 40`` cycles. The 40 cycles cover the result queue
 write and the output register.
 
 The sustained rate of back-to-back 128-pixel events is set by the compute,
-about 7,800 cycles an event with no stalls, against 23,500 cycles for 60,000
+about 6,500 cycles of compute an event with no stalls, against 23,500 cycles for 60,000
 events per second.
 
 7.6 Front end and core

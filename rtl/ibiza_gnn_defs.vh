@@ -17,7 +17,7 @@ localparam WEIGHT_WORDS  = 237;
 // ------------------------------------------------------------------------------
 
 localparam LATENCY       = 36000 / LANES;
-localparam CMAX          = 7900;
+localparam CMAX          = 8000;
 localparam ADMIT_AFTER   = 2 * CMAX + 40 - LATENCY;
 localparam QUEUE_DEPTH   = 4;
 
@@ -25,9 +25,9 @@ localparam QUEUE_DEPTH   = 4;
 // Gather schedule, phase-B cycles
 // ------------------------------------------------------------------------------
 
-localparam GATHER_START  = 18;
-localparam M_HALF_FIRST  = 32;
-localparam M_AFTER_GRANT = 3;
+localparam GATHER_START  = 19;
+localparam M_HALF_FIRST  = 34;
+localparam M_AFTER_GRANT = 4;
 
 // ------------------------------------------------------------------------------
 // Register set fields, packed as cfg_set[90:0]
