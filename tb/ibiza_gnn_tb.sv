@@ -21,6 +21,9 @@ module ibiza_gnn_tb;
   localparam int GATHER_REQUESTS = 15;
   localparam int RATE_REQUIRED   = 23500;
   localparam int GATHER_LIMIT    = 5;
+  localparam int CMAX            = 7900;
+  localparam int GROUP_CYCLES    = LAYERS * (16 + 48);
+  localparam int READOUT_COLUMNS = 32;
 
   // The end of the map clear is checked two cycles early, to allow for a
   // different count of the synchronizer edges.
@@ -126,7 +129,7 @@ module ibiza_gnn_tb;
   // ----------------------------------------------------------------------------
 
   logic [79:0]  stream [IN_DEPTH];
-  logic [135:0] expected [EXP_DEPTH];
+  logic [143:0] expected [EXP_DEPTH];
   string        test_name;
   int           seed;
   int           expected_count;
@@ -223,7 +226,6 @@ module ibiza_gnn_tb;
   int  steady_first = 0;
   int  steady_last = 0;
   int  latency_seen = -1;
-  int  latency_count = 0;
   int  late_count = 0;
   int  gather_free = -1;
   int  gather_conflict = -1;
@@ -503,7 +505,7 @@ module ibiza_gnn_tb;
   // Output monitor
   // ----------------------------------------------------------------------------
 
-  task automatic check_beat0(input logic [135:0] entry);
+  task automatic check_beat0(input logic [143:0] entry);
     logic [63:0] want;
     int release_cycle;
     bit late;
@@ -534,7 +536,7 @@ module ibiza_gnn_tb;
                      expected_index, m_axis_tdata, want, late));
   endtask
 
-  task automatic check_beat1(input logic [135:0] entry);
+  task automatic check_beat1(input logic [143:0] entry);
     logic [63:0] want;
     want = entry[127:64];
     if (m_axis_tlast !== 1'b1)
@@ -544,7 +546,19 @@ module ibiza_gnn_tb;
                      expected_index, m_axis_tdata, want));
   endtask
 
-  task automatic finish_decision(input logic [135:0] entry);
+  // A configured event takes at least its groups' conflict-free phases in
+  // every layer and the readout columns, and no event takes more than CMAX.
+  task automatic check_cycles(input logic [143:0] entry, input int cycles);
+    int nodes;
+    int least;
+    nodes = int'(entry[143:136]);
+    least = entry[51] ? 0 : GROUP_CYCLES * ((nodes + LANES - 1) / LANES) + READOUT_COLUMNS;
+    if (cycles < least || cycles > CMAX)
+      fail($sformatf("decision %0d took %0d compute cycles for %0d nodes, expected %0d to %0d",
+                     expected_index, cycles, nodes, least, CMAX));
+  endtask
+
+  task automatic finish_decision(input logic [143:0] entry);
     int latency;
     latency = first_presented - end_queue[0];
     if (first_presented > release_queue[0]) begin
@@ -553,8 +567,8 @@ module ibiza_gnn_tb;
       if (latency_seen >= 0 && latency != latency_seen)
         fail($sformatf("latency %0d cycles, earlier decisions took %0d", latency, latency_seen));
       latency_seen = latency;
-      latency_count++;
     end
+    check_cycles(entry, int'(m_axis_tdata[63:48]));
     if (entry[128 + KIND_GATHER_FREE])     gather_free = int'(m_axis_tdata[63:48]);
     if (entry[128 + KIND_GATHER_CONFLICT]) gather_conflict = int'(m_axis_tdata[63:48]);
 
@@ -569,7 +583,7 @@ module ibiza_gnn_tb;
 
   task automatic check_output();
     bit transfer;
-    logic [135:0] entry;
+    logic [143:0] entry;
 
     if ($isunknown({m_axis_tvalid, m_axis_tlast})) begin
       fail($sformatf("unknown m_axis_tvalid %b or m_axis_tlast %b", m_axis_tvalid, m_axis_tlast));
