@@ -17,12 +17,13 @@ module ibiza_gnn_tb;
   localparam int LAYERS          = 3;
   localparam int MAP_CLEAR       = 256;
   localparam int RESET_DELAY     = 3;
-  localparam int GATHER_START    = 18;
+  localparam int GATHER_START    = 19;
+  localparam int MESSAGE_FIRST   = 34;
   localparam int GATHER_REQUESTS = 15;
   localparam int RATE_REQUIRED   = 23500;
   localparam int GATHER_LIMIT    = 5;
-  localparam int CMAX            = 7900;
-  localparam int GROUP_CYCLES    = LAYERS * (16 + 48);
+  localparam int CMAX            = 8000;
+  localparam int GROUP_CYCLES    = LAYERS * (16 + MESSAGE_FIRST + 16);
   localparam int READOUT_COLUMNS = 32;
 
   // The end of the map clear is checked two cycles early, to allow for a
@@ -695,7 +696,7 @@ module ibiza_gnn_tb;
                        gather_free, gather_conflict, LAYERS));
       end else begin
         stall = (gather_conflict - gather_free) / LAYERS;
-        gather = stall - GATHER_START - GATHER_REQUESTS + 35;
+        gather = stall + MESSAGE_FIRST - GATHER_START - GATHER_REQUESTS + 2;
         $display("gather twins: %0d and %0d compute cycles, stall %0d a layer",
                  gather_free, gather_conflict, stall);
         $display("FIGURE gather_cycles %0d", gather);

@@ -16,6 +16,9 @@ import ibiza_model as model  # noqa: E402
 CASES_DIR = os.path.join(HERE, "cases")
 LATENCY = 9000
 RESET_MIN = 8
+GATHER_START = 19
+MESSAGE_FIRST = 34
+GATHER_LATENCY = 5
 
 # Stream operations, bits 79:72 of an input word
 OP_BEAT = 0x00
@@ -187,9 +190,10 @@ def random_event_pixels(rng, count, bad_rate=0.0, repeat_rate=0.0, pair_rate=0.0
     return words
 
 
-def overflow_event_pixels(rng, extra, bad_rate=0.0, repeat_rate=0.0):
-    """Pixel words that store 128 nodes and then bring extra fresh pixels,
-    most of them next to stored nodes."""
+def overflow_event_pixels(rng, extra, bad_rate=0.0, repeat_rate=0.0, mixed_rate=0.0):
+    """Pixel words that store 128 nodes and then bring extra pixels, most of
+    them fresh and next to stored nodes, the others out of range or repeated
+    so that they raise both flags."""
     words = random_event_pixels(rng, 200, bad_rate, repeat_rate)
     stored, count = set(), 0
     for index, word in enumerate(words):
@@ -204,7 +208,12 @@ def overflow_event_pixels(rng, extra, bad_rate=0.0, repeat_rate=0.0):
     while len(words) < count + extra:
         q, r = rng.choice(sorted(stored))
         dq, dr = rng.choice(model.NEIGHBOR_OFFSETS)
-        if 0 <= q + dq <= 63 and 0 <= r + dr <= 63 and (q + dq, r + dr) not in stored:
+        roll = rng.random()
+        if roll < mixed_rate / 2:
+            words.append(pixel_word(rng, *random_pixel_values(rng), q, r))
+        elif roll < mixed_rate:
+            words.append(pixel_word(rng, *random_pixel_values(rng), rng.randint(64, 255), r))
+        elif 0 <= q + dq <= 63 and 0 <= r + dr <= 63 and (q + dq, r + dr) not in stored:
             words.append(pixel_word(rng, *random_pixel_values(rng), q + dq, r + dr))
     return words
 
@@ -222,7 +231,7 @@ def gather_last_grant(requests):
     """Phase-B cycle of a group's last grant under the specified arbitration,
     or None for a group with no request."""
     pending = [list(lane) for lane in requests]
-    cycle, last = 18, None
+    cycle, last = GATHER_START, None
     while any(pending):
         heads = {}
         for lane, queue in enumerate(pending):
@@ -243,7 +252,8 @@ def group_stalls(positions, lanes=4):
     stalls = []
     for group in range(0, len(positions), lanes):
         last = gather_last_grant(neighbors[group:group + lanes])
-        stalls.append(0 if last is None else max(0, last + 3 - 32))
+        stalls.append(0 if last is None else
+                      max(0, last + GATHER_LATENCY - 1 - MESSAGE_FIRST))
     return stalls, neighbors
 
 
@@ -279,7 +289,7 @@ def gather_twins(rng):
     assert sum(free_stalls) == 0 and conflict_stalls[0] == 3 and sum(conflict_stalls) == 3
     for group in range(32):
         last = gather_last_grant(free_neighbors[4 * group:4 * group + 4])
-        assert last is None or last <= 24
+        assert last is None or last <= GATHER_START + 6
 
     values = [random_pixel_values(rng) for _ in range(128)]
     return ([pixel_word(rng, c, p, q, r) for (c, p), (q, r) in zip(values, free)],
@@ -534,7 +544,7 @@ def case_random(seed):
     case.event(overflow_event_pixels(rng, rng.randint(1, 2), bad_rate=0.03, repeat_rate=0.03))
     case.commit()
     some_events(4)
-    case.event(overflow_event_pixels(rng, rng.randint(1, 2)), full_rate=True)
+    case.event(overflow_event_pixels(rng, rng.randint(1, 2), mixed_rate=0.5), full_rate=True)
     return case
 
 
@@ -571,7 +581,8 @@ def case_mixed(seed):
     for _ in range(36):
         roll = rng.random()
         if roll < 0.05:
-            case.event(overflow_event_pixels(rng, rng.randint(1, 3), bad_rate=0.02))
+            case.event(overflow_event_pixels(rng, rng.randint(1, 3), bad_rate=0.02,
+                                             mixed_rate=0.5))
         elif roll < 0.55:
             size = rng.choice((0, 0, 1, 2, rng.randint(3, 20), rng.randint(3, 60),
                                rng.randint(100, 130)))
@@ -865,6 +876,7 @@ def case_review():
         case.commit()
         case.event(edge)
     case.event(overflow_event_pixels(rng, 2), full_rate=True)
+    case.event(overflow_event_pixels(rng, 2, mixed_rate=1.0), full_rate=True)
 
     # A weight set rewritten into the same memory with fewer ones
     fewer = WeightSet(rng)
