@@ -13,11 +13,15 @@ localparam LAYERS        = 3;
 localparam WEIGHT_WORDS  = 237;
 
 // ------------------------------------------------------------------------------
-// Event timing, for LANES = 4
+// Event timing
 // ------------------------------------------------------------------------------
 
+localparam GROUPS        = (MAX_NODES + LANES - 1) / LANES;
+localparam STALL_MAX     = (6 * LANES > 12) ? 6 * LANES - 12 : 0;
+localparam BUILD_CYCLES  = 6 * MAX_NODES + 32;
+localparam BUILD_EXTRA   = (BUILD_CYCLES > 16 * GROUPS) ? BUILD_CYCLES - 16 * GROUPS : 0;
 localparam LATENCY       = 36000 / LANES;
-localparam CMAX          = 8000;
+localparam CMAX          = BUILD_EXTRA + 3 * GROUPS * (66 + STALL_MAX) + 224;
 localparam ADMIT_AFTER   = 2 * CMAX + 40 - LATENCY;
 localparam QUEUE_DEPTH   = 4;
 
