@@ -24,6 +24,26 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# The scan ports carry no functional data, but the functional constraints keep
+# them timed, at a budget of their own.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.25]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
