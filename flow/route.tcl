@@ -1,0 +1,50 @@
+# ==============================================================================
+# route.tcl
+# Global route, repair on routes and detailed route
+# ==============================================================================
+
+source flow/settings.tcl
+
+set ::clock_tree_built 1
+load_stage 4_cts {SS FF}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/5_1_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $build/5_1_global_route.odb
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+detailed_route -output_drc $build/5_2_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1
+
+write_db $build/5_2_route.odb
