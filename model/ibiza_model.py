@@ -122,7 +122,7 @@ def neighbor_lists(positions):
 
 def input_features(pixel, in_shift):
     charge, peak, q, r = pixel
-    return [rq8(charge, in_shift), peak - 128, q - 32, r - 32] + [0] * 12
+    return [rq8(charge, in_shift), peak - 128, q - 32, r - 32] + [0] * (FEATURES - 4)
 
 
 def run_layer(features, neighbors, weights, config, layer):

@@ -629,28 +629,37 @@ def case_config():
     case.packet([0xFF << 56 | rng.getrandbits(56)])
     small_event()
 
-    # Set 0 through truncated and overlong packets
+    # Set 0 through truncated and overlong packets, each flag seen alone
     first = sets[0]
     case.weights(10, first.words[10:14], tlast_at=5)
+    small_event()
     case.weights(100, first.words[100:102],
                  extra=[model.OP_COMMIT << 56, rng.getrandbits(64)])
+    small_event()
     case.weights(20, first.words[20:22], tlast_at=0)
+    small_event()
     case.registers(first.registers, tlast_at=1)
+    small_event()
     case.registers(first.registers, tlast_at=0)
+    small_event()
     rest = [w for w in range(model.WEIGHT_WORDS) if not 10 <= w <= 13 and w not in (100, 101)]
     case.load(first, order=rest)
+    small_event()
     case.commit()
     small_event()
+
+    # Registers that must take no effect, then the missing words and a commit
     case.registers(sets[1].registers, tlast_at=1)
+    small_event()
     case.commit()
     small_event()
     case.weights(12, first.words[12:13])
-    changed = dict(first.registers, threshold=first.registers["threshold"] ^ 0x55)
-    case.registers(changed, extra=[rng.getrandbits(64), rng.getrandbits(64)])
+    small_event()
+    case.registers(sets[2].registers, extra=[rng.getrandbits(64), rng.getrandbits(64)])
+    small_event()
     case.commit()
     small_event()
-    case.registers(first.registers)
-    case.weights(12, first.words[12:14])
+    case.weights(13, first.words[13:14])
     case.commit()
     small_event()
 
