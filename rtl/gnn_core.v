@@ -85,7 +85,7 @@ module gnn_core #(
 
     wire [127:0]         column_weight;
     wire [351:0]         column_start;
-    wire [15:0]          column_first;
+    wire [16*LANES-1:0]  column_first;
     wire                 operand_active;
     wire [3:0]           select_index;
     wire                 select_message;
@@ -211,7 +211,9 @@ module gnn_core #(
     // Weight broadcast
     // ------------------------------------------------------------------------------
 
-    weight_broadcast u_weight_broadcast (
+    weight_broadcast #(
+        .LANES (LANES)
+    ) u_weight_broadcast (
         .clk               (clk),
         .reset             (reset),
         .scan_en           (scan_en),
@@ -274,7 +276,7 @@ module gnn_core #(
                 .scan_en           (scan_en),
                 .column_weight     (column_weight),
                 .column_start      (column_start),
-                .column_first      (column_first),
+                .column_first      (column_first[16*k+15:16*k]),
                 .operand_active    (operand_active),
                 .select_index      (select_index),
                 .select_message    (select_message),

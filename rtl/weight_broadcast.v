@@ -3,7 +3,9 @@
 // Weight reads, column broadcast and control pipeline
 // ==============================================================================
 
-module weight_broadcast (
+module weight_broadcast #(
+    parameter LANES = 4
+) (
     input              clk,
     input              reset,
     input              scan_en,
@@ -42,7 +44,7 @@ module weight_broadcast (
     // Lanes
     output     [127:0] column_weight,
     output     [351:0] column_start,
-    output     [15:0]  column_first,
+    output [16*LANES-1:0] column_first,
     output             operand_active,
     output     [3:0]   select_index,
     output             select_message,
@@ -298,14 +300,16 @@ module weight_broadcast (
         .gated_clk   (control_clk)
     );
 
-    // Each channel column has its own weight, first flag and start register,
-    // so that one register drives only the MACs of that column. A sum starts
-    // from its bias plus the rounding constant of its shift.
+    // Each channel column has its own weight and start register, and a first
+    // flag for each lane, so that one register drives only the accumulator
+    // selects of one column of one lane. A sum starts from its bias plus the
+    // rounding constant of its shift.
     genvar c;
+    genvar k;
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_column
             reg  [7:0]   weight_q;
-            reg          first_q;
+            reg  [LANES-1:0] first_q;
             reg  [21:0]  start_q;
             wire [15:0]  bias_s_word = bias_s[16*c+15:16*c];
             wire [15:0]  bias_u_word = bias_u[16*c+15:16*c];
@@ -317,7 +321,7 @@ module weight_broadcast (
             end
 
             always @(posedge control_clk) begin
-                first_q <= late_q5[0];
+                first_q <= {LANES{late_q5[0]}};
                 if (late_q5[3]) begin
                     start_q <= start_u;
                 end else if (late_q5[2]) begin
@@ -328,7 +332,9 @@ module weight_broadcast (
             end
 
             assign column_weight[8*c+7:8*c]   = weight_q;
-            assign column_first[c]            = first_q;
+            for (k = 0; k < LANES; k = k + 1) begin : g_lane
+                assign column_first[16*k+c] = first_q[k];
+            end
             assign column_start[22*c+21:22*c] = start_q;
         end
     endgenerate
