@@ -91,6 +91,25 @@ class WeightSet:
         return model.ConfigSet(self.words, self.registers)
 
 
+def extreme_set(rng):
+    """A set of extreme weights, biases and shifts, for saturation and for
+    rounding at shifts of 0 and above 20."""
+    weights = WeightSet(rng)
+    extremes8 = (-128, -127, 127, 0, 1, -1)
+    extremes16 = (-32768, 32767, -1, 0, 1)
+    for layer in range(model.LAYERS):
+        for k in range(64):
+            weights.words[64 * layer + k] = pack([rng.choice(extremes8 + (rng.randint(-128, 127),))
+                                                  for _ in range(16)], 8)
+        for j in range(4):
+            weights.words[192 + 4 * layer + j] = pack([rng.choice(extremes16) for _ in range(8)], 16)
+    weights.words[236] = pack([rng.choice(extremes16) for _ in range(2)], 16)
+    for name in weights.registers:
+        weights.registers[name] = rng.choice((0, 0, 1, 2, 7, 20, 21, 22, 25, 30, 31))
+    weights.registers["threshold"] = rng.choice((-32768, -1, 0, 1, 32767))
+    return weights
+
+
 def lively_set(rng, sample_pixels):
     """A random set whose features stay alive through the layers, with the
     threshold placed near the sample's score difference."""
@@ -886,6 +905,13 @@ def case_review():
         case.event(edge)
     case.event(overflow_event_pixels(rng, 2), full_rate=True)
     case.event(overflow_event_pixels(rng, 2, mixed_rate=1.0), full_rate=True)
+
+    # Extreme weights and shifts
+    for _ in range(3):
+        case.load(extreme_set(rng))
+        case.commit()
+        case.event(random_event_pixels(rng, rng.randint(1, 40)))
+        case.event([pixel_word(rng, 65535, 255, q, r) for q, r in cluster_positions(rng, 12)])
 
     # A weight set rewritten into the same memory with fewer ones
     fewer = WeightSet(rng)
