@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module bank_write #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     // Projections in the lane result registers
     input      [256*LANES-1:0] lane_result,

@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module config_loader #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input              clk,
     input              reset,

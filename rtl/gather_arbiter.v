@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module gather_arbiter #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input                    clk,
     input                    reset,

@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module ibiza_gnn #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input         clk,
     input         rst_n,

@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module result_queue #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input              clk,
     input              reset,

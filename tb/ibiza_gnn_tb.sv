@@ -11,8 +11,8 @@ module ibiza_gnn_tb;
   // Specification figures
   // ----------------------------------------------------------------------------
 
-  localparam int LANES           = 4;
-  localparam int LATENCY         = 9000;
+  localparam int LANES           = 3;
+  localparam int LATENCY         = 36000 / LANES;
   localparam int QUEUE_DEPTH     = 4;
   localparam int LAYERS          = 3;
   localparam int MAP_CLEAR       = 256;
@@ -22,7 +22,10 @@ module ibiza_gnn_tb;
   localparam int GATHER_REQUESTS = 15;
   localparam int RATE_REQUIRED   = 23500;
   localparam int GATHER_LIMIT    = 5;
-  localparam int CMAX            = 8000;
+  localparam int GROUPS          = (128 + LANES - 1) / LANES;
+  localparam int STALL_MAX       = (6 * LANES > 12) ? 6 * LANES - 12 : 0;
+  localparam int BUILD_EXTRA     = (6 * 128 + 32 > 16 * GROUPS) ? 6 * 128 + 32 - 16 * GROUPS : 0;
+  localparam int CMAX            = BUILD_EXTRA + LAYERS * GROUPS * (66 + STALL_MAX) + 224;
   localparam int GROUP_CYCLES    = LAYERS * (16 + MESSAGE_FIRST + 16);
   localparam int READOUT_COLUMNS = 32;
 

@@ -14,7 +14,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import ibiza_model as model  # noqa: E402
 
 CASES_DIR = os.path.join(HERE, "cases")
-LATENCY = 9000
+LANES = 3
+LATENCY = 36000 // LANES
 RESET_MIN = 8
 GATHER_START = 19
 MESSAGE_FIRST = 34
@@ -266,7 +267,7 @@ def gather_last_grant(requests):
     return last
 
 
-def group_stalls(positions, lanes=4):
+def group_stalls(positions, lanes=LANES):
     neighbors = model.neighbor_lists(positions)
     stalls = []
     for group in range(0, len(positions), lanes):
