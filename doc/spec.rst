@@ -25,7 +25,8 @@ that the readout can match each decision to its buffered waveforms.
 The block is one flat ASAP7 level, ``ibiza_gnn``, with one clock ``clk`` at
 1.41 GHz (709 ps) at the SS corner and 16 SRAM macros. Its size parameter is
 ``LANES``, the number of node lanes, in the range 2 to 5. The chosen value is
-4, and every figure below is for 4 unless stated.
+3, chosen from the cell counts of trial synthesis (section 9), and every
+figure below is for 3 unless stated.
 
 The main figures are given in the following table.
 
@@ -33,13 +34,13 @@ The main figures are given in the following table.
 Item                                    Value
 ======================================  ===================================
 Clock period, SS 0.63 V 100 C           709 ps
-Node lanes (``LANES``)                  4
+Node lanes (``LANES``)                  3
 Nodes per event                         0 to 128
 Features per node (F)                   16, int8
 Message-passing layers                  3
-Fixed latency (``LATENCY``)             36,000 / ``LANES`` = 9,000 cycles
-Worst-case compute (``CMAX``)           8,000 cycles (section 7.3)
-Sustained rate, 128-pixel events        about one event per 8,000 cycles
+Fixed latency (``LATENCY``)             36,000 / ``LANES`` = 12,000 cycles
+Worst-case compute (``CMAX``)           9,624 cycles (section 7.3)
+Sustained rate, 128-pixel events        one event per 8,634 cycles (testbench)
 Required rate                           60,000 events/s = 23,500 cycles
 Conflict-free gather latency            5 rising edges
 Decisions waiting, at most              4 (``QUEUE_DEPTH``)
@@ -370,25 +371,25 @@ from the gather's own completion signal, so the term ``t_last + 4`` is
 ``M = 34``. A conflict-free group, with at most six requests a lane and no two
 lanes in one bank at once, is granted by cycle 24 and so never stalls. A group
 whose requests all go to distinct nodes of one bank stalls
-``M - 34 = 19 + 6 LANES - 1 + 4 - 34`` cycles, which is 12 at four lanes. A
+``M - 34 = 19 + 6 LANES - 1 + 4 - 34`` cycles, which is 6 at three lanes. A
 group whose 15 requests go to 15 distinct nodes of one bank stalls 3 cycles,
 so the gather latency is ``G = stall + 2`` for that group.
 
 The worst case compute (``CMAX``) is derived in the following table for 128
-nodes at four lanes, with every group stalling 12 cycles in every layer and
-the neighbor build delaying layer 1's phase B.
+nodes in 43 groups at three lanes, with every group stalling 6 cycles in every
+layer and the neighbor build (6 cycles a node plus 32) delaying layer 1's
+phase B. The same terms give ``CMAX`` for any lane count in
+``ibiza_gnn_defs.vh``.
 
 ==============================================  ======
 Item                                            Cycles
 ==============================================  ======
-Neighbor build beyond layer 1 phase A            300
-Phase A, 3 x 32 x 16                            1,536
-Phase B, 3 x 32 x 50                            4,800
-Gather stalls, 3 x 32 x 12                      1,152
-Phase and layer drains and prefetch                78
-Readout and queue write                            40
-Margin                                             94
-Total (``CMAX``)                                8,000
+Neighbor build beyond layer 1 phase A, 800-688    112
+Phase A, 3 x 43 x 16                            2,064
+Phase B, 3 x 43 x 50                            6,450
+Gather stalls, 3 x 43 x 6                         774
+Drains, prefetch, readout, queue write, margin    224
+Total (``CMAX``)                                9,624
 ==============================================  ======
 
 7.4 Compute cycles
@@ -416,7 +417,7 @@ this, an event header is accepted only when all of the following hold.
 - No accepted event is waiting to start its compute, and the previous event
   has been read in and its neighbor lists are built.
 - The compute is idle, or the event in compute has run at least
-  ``ADMIT_AFTER = 2 CMAX + 40 - LATENCY`` = 7,040 cycles.
+  ``ADMIT_AFTER = 2 CMAX + 40 - LATENCY`` = 7,288 cycles.
 
 An admitted event starts its compute by ``CMAX`` cycles after its last beat
 plus the remaining time of the event ahead of it, and the last rule bounds
@@ -424,7 +425,7 @@ that sum by ``LATENCY - 40`` cycles. The 40 cycles cover the result queue
 write and the output register.
 
 The sustained rate of back-to-back 128-pixel events is set by the compute,
-about 6,500 cycles of compute an event with no stalls, against 23,500 cycles for 60,000
+about 8,600 cycles an event with no stalls, against 23,500 cycles for 60,000
 events per second.
 
 7.6 Front end and core
@@ -514,6 +515,10 @@ The figures of this section are refined at the first full pass and frozen
 then. The core is twice as wide as it is tall, and its area is the cell area
 plus the macro area over the starting utilization of 0.63. The macro area is
 8 x 1,556.1 + 6 x 1,404.5 + 2 x 361.2 = 21,598 um2.
+
+Trial synthesis of the whole block gave 67,191, 84,829, 96,911 and 117,692
+cells for two, three, four and five lanes (run S1 in ``runs/``). Three lanes
+come nearest the planned 80,000 cells and are the chosen size.
 
 The zones follow the data flow from west to east, as given in the following
 table.
