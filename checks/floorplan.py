@@ -164,7 +164,7 @@ def main():
     # Macros: count, orientation and keep-outs
     checks.expect(len(macros) == 16, f"{len(macros)} macros, not 16")
     for macro in macros:
-        checks.expect(macro.orient in ("N", "FN"), f"macro {macro.name} is turned ({macro.orient})")
+        checks.expect(macro.orient in ("N", "FN", "S", "FS"), f"macro {macro.name} is turned ({macro.orient})")
         checks.expect(macro.status in ("FIXED", "FIRM"), f"macro {macro.name} is not fixed")
     boxes = []
     for macro in macros:

@@ -69,12 +69,20 @@ proc find_macros {master wrapper} {
 
 # Places two macros with their pin edges facing across a channel, the left
 # one mirrored. Positions are core coordinates of the pair's lower left.
-proc place_pair {names x y width channel} {
+# The read data pins sit at the foot of every macro, so a pair south of the
+# logic it feeds is flipped upside down to bring them to its top. Flipped,
+# the pins fall half an M4 pitch off the tracks, hence the 0.024 um lift.
+proc place_pair {names x y width channel {side north}} {
     lassign $names left right
-    set y [expr {$::core_margin + $y}]
-    place_macro -macro_name $left  -orientation MY \
+    if {$side eq "south"} {
+        lassign {R180 MX 0.024} left_orient right_orient lift
+    } else {
+        lassign {MY R0 0.0} left_orient right_orient lift
+    }
+    set y [expr {$::core_margin + $y + $lift}]
+    place_macro -macro_name $left  -orientation $left_orient \
         -location [list [expr {$::core_margin + $x}] $y] -exact
-    place_macro -macro_name $right -orientation R0 \
+    place_macro -macro_name $right -orientation $right_orient \
         -location [list [expr {$::core_margin + $x + $width + $channel}] $y] -exact
 }
 
@@ -93,7 +101,6 @@ set small_height 21.6
 set bank_width   33.25
 set bank_height  46.8
 set west_channel $pin_channel
-set bank_channel $pin_channel
 
 # Neighbouring pairs share one halo width of space, since halos may overlap.
 set west_pair    [snap [expr {2 * $tall_width + $west_channel + $halo + 0.431}] 0.432]
@@ -107,8 +114,8 @@ place_pair $map_names      0                      $top_tall  $tall_width $west_c
 place_pair $neighbor_names $west_pair             $top_small $tall_width $west_channel
 
 # West, south part: node features under the neighbor lists, then weights
-place_pair $feature_names  $west_pair             0          $tall_width $west_channel
-place_pair $weight_names   [expr {2 * $west_pair}] 0         $tall_width $west_channel
+place_pair $feature_names  $west_pair             0          $tall_width $west_channel south
+place_pair $weight_names   [expr {2 * $west_pair}] 0         $tall_width $west_channel south
 
 # Centre: four projection banks in the north row and four in the south row
 set centre_left  [expr {3 * $west_pair}]
@@ -118,24 +125,35 @@ if {$centre_right + $halo > $core_width} {
 }
 place_pair [lrange $bank_names 0 1] $centre_left                   $top_bank $bank_width $bank_channel
 place_pair [lrange $bank_names 2 3] [expr {$centre_left + $bank_pair}] $top_bank $bank_width $bank_channel
-place_pair [lrange $bank_names 4 5] $centre_left                   0         $bank_width $bank_channel
-place_pair [lrange $bank_names 6 7] [expr {$centre_left + $bank_pair}] 0         $bank_width $bank_channel
+place_pair [lrange $bank_names 4 5] $centre_left                   0         $bank_width $bank_channel south
+place_pair [lrange $bank_names 6 7] [expr {$centre_left + $bank_pair}] 0         $bank_width $bank_channel south
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# Lane band between the bank rows and the east zone beyond the banks, in die
-# coordinates, read by the placement stages
-set lane_band [lmap value [list $centre_left [expr {$bank_height + $halo}] $centre_right [expr {$top_bank - $halo}]] {
-    expr {$value + $core_margin}
-}]
-set east_zone [lmap value [list [expr {$centre_right + $halo}] 0 $core_width $core_height] {
-    expr {$value + $core_margin}
-}]
+# Zones read by the placement stages, in die coordinates: the lane band
+# between the bank rows, the middle of each bank pair channel, the west end of the
+# weight broadcast above the weight pair, and the east zone beside the
+# m_axis pins, sized to the output units
+proc die_box {box} { lmap value $box { expr {$value + $::core_margin} } }
+
+set lane_band [die_box [list $centre_left [expr {$bank_height + $halo + 0.024}] $centre_right [expr {$top_bank - $halo}]]]
+set bank_channels {}
+foreach pair {0 1} {
+    lappend bank_channels [expr {$core_margin + $centre_left + $pair * $bank_pair + $bank_width + $bank_channel / 2}]
+}
+set weight_left [expr {2 * $west_pair}]
+set west_end [die_box [list $weight_left [expr {$tall_height + $halo + 0.024}] \
+    [expr {$weight_left + 2 * $tall_width + $west_channel}] [expr {$tall_height + $halo + 0.024 + $west_end_depth}]]]
+set east_height [expr {min($core_height, $east_area / ($core_width - $centre_right - $halo))}]
+set east_bottom [snap [expr {($core_height - $east_height) / 2}] 0.27]
+set east_zone [die_box [list [expr {$centre_right + $halo}] $east_bottom $core_width [expr {$east_bottom + $east_height}]]]
+
 set zone_file [open $build/zones.tcl w]
-puts $zone_file "set lane_band {$lane_band}"
-puts $zone_file "set east_zone {$east_zone}"
+foreach name {lane_band bank_channels west_end east_zone} {
+    puts $zone_file [list set $name [set $name]]
+}
 close $zone_file
 
 # ------------------------------------------------------------------------------
@@ -156,7 +174,7 @@ set east_pins  [lmap port [$block getBTerms] { expr {[string match m_axis_* [$po
 set south_mid  [expr {$die_width / 2}]
 
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$middle - 30}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $east_pins -region right:[lindex $east_zone 1]-[lindex $east_zone 3]
 set_io_pin_constraint -pin_names {clk rst_n scan_en} -region bottom:[expr {$south_mid - 4}]-[expr {$south_mid + 4}]
 
 # Scan input and output i share the i-th stretch of the south edge from the

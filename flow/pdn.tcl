@@ -49,7 +49,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAM supply pins are horizontal M4 stripes across the whole macro, so
 # M5 straps over each macro tie them to the M6 straps of the core grid.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [lrepeat 4 [expr {$halo - 2}]]
+    -halo [expr {$halo / 2}]
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 1.000
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -15,7 +15,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Global route
 # ------------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# M2 and M3 keep a quarter of their tracks for the cell pins. The upper
+# layers reach no cell pin, and they carry the bank buses over the macros,
+# so only a tenth is kept there.
+set_global_routing_layer_adjustment $pin_access_layers $pin_access_adjustment
+set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 global_route -congestion_report_file $build/5_1_congestion.rpt
 
 # ------------------------------------------------------------------------------

@@ -69,13 +69,15 @@ set fillers     {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DE
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set utilization  0.63
-set aspect       0.5
-set core_margin  2.16
-set halo         5.0
-set pin_channel  10.0
-set tap_distance 25
-set row_halo     1.0
+set utilization    0.63
+set aspect         0.5
+set core_margin    2.16
+set halo           2.0
+set pin_channel    10.0
+set bank_channel   20.0
+set tap_distance   25
+set east_area      800
+set west_end_depth 12.0
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -91,10 +93,12 @@ set supply_pin_layer M9
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density   0.70
-set east_units      {u_stream_out.* u_queue.* *.u_output_head.* *.u_pool.*}
-set scan_chains     16
-set slot_tolerance  2.0
+set place_density       0.85
+set bank_slots_per_row  2
+set bank_slot_pitch     3.5
+set write_slots_per_row 4
+set scan_chains         16
+set slot_tolerance      2.0
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -109,4 +113,7 @@ set max_skew         25
 # Routing
 # ------------------------------------------------------------------------------
 
-set route_adjustment 0.25
+set pin_access_layers     M2-M3
+set pin_access_adjustment 0.25
+set upper_layers          M4-M7
+set upper_adjustment      0.10

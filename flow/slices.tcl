@@ -1,6 +1,6 @@
 # ==============================================================================
 # slices.tcl
-# Lane operand and accumulator registers in bit slices
+# Scripted register slots in the lane band and channels
 # ==============================================================================
 
 source flow/settings.tcl
@@ -17,22 +17,63 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # Each lane k holds one MAC per channel column c, whose operand and
-# accumulator registers are found by their flattened names.
-set pattern {g_lane\[(\d+)\]\.u_lane\.g_column\[(\d+)\]\.u_mac\.(operand_q|accumulator_q)\[(\d+)\]}
+# accumulator registers are found by their flattened names, and one gather
+# word and sum per channel. Each column has its own broadcast registers.
+set lane_pattern   {g_lane\[(\d+)\]\.u_lane\.g_column\[(\d+)\]\.u_mac\.(operand_q|accumulator_q)\[(\d+)\]}
+set word_pattern   {u_gather_accumulate\.g_lane\[(\d+)\]\.word_q\[(\d+)\]}
+set sum_pattern    {u_gather_accumulate\.g_lane\[(\d+)\]\.g_channel\[(\d+)\]\.sum_q\[(\d+)\]}
+set column_pattern {u_weight_broadcast\.g_(column|finish)\[(\d+)\]\.(\w+)(?:\[(\d+)\])?}
+
+set bias_pattern   {u_weight_broadcast\.bias_([su])_(low|high)_q\[(\d+)\]}
+set bank_pattern   {g_bank\[(\d+)\]\.u_bank\.(rdata|wdata_q|addr_q|ce_q|we_q|read_q|rvalid)(?:\[(\d+)\])?}
+
 set registers {}
+set broadcast {}
+set banks     {}
 set lanes    {}
 set columns  {}
 foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {![regexp $pattern $name -> lane column kind bit]} continue
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp $lane_pattern $name -> lane column kind bit]} {
+        lappend lanes $lane
+        lappend columns $column
+    } elseif {[regexp $word_pattern $name -> lane bit]} {
+        set kind word_q
+        set column [expr {$bit / 16}]
+        set bit [expr {$bit % 16}]
+    } elseif {[regexp $sum_pattern $name -> lane column bit]} {
+        set kind sum_q
+    } elseif {[regexp $column_pattern $name -> group column kind bit]} {
+        if {$bit eq ""} { set bit 0 }
+        dict set broadcast $column [format "%s.%03d" $kind $bit] $inst
+        continue
+    } elseif {[regexp $bias_pattern $name -> kind half bit]} {
+        set column [expr {($half eq "high" ? 8 : 0) + $bit / 16}]
+        dict set broadcast $column [format "bias_%s.%03d" $kind [expr {$bit % 16}]] $inst
+        continue
+    } elseif {[regexp $bank_pattern $name -> bank kind bit]} {
+        if {$bit eq ""} { set bit 0 }
+        set rank [lsearch {rdata wdata_q addr_q read_q rvalid ce_q we_q} $kind]
+        dict set banks $bank [format "%d.%03d" $rank $bit] $inst
+        continue
+    } else {
+        continue
+    }
     dict set registers $lane $column $kind $bit $inst
-    lappend lanes $lane
-    lappend columns $column
 }
 set lanes   [lsort -integer -unique $lanes]
 set columns [lsort -integer -unique $columns]
 if {![llength $lanes]} { error "slices: no lane registers found" }
+if {[dict size $broadcast] != [llength $columns]} { error "slices: broadcast registers of [dict size $broadcast] columns found" }
+if {[dict size $banks] != 8} { error "slices: wrapper registers of [dict size $banks] banks found" }
+foreach lane $lanes {
+    foreach column $columns {
+        foreach kind {operand_q accumulator_q word_q sum_q} {
+            if {![dict exists $registers $lane $column $kind]} { error "slices: lane $lane column $column has no $kind" }
+        }
+    }
+}
 puts "slices: [llength $lanes] lanes, [llength $columns] columns"
 
 # ------------------------------------------------------------------------------
@@ -85,33 +126,108 @@ proc place_at {inst x y} {
 # Slots
 # ------------------------------------------------------------------------------
 
-# The lane band is split into one strip per lane, lane 0 to the south, and
-# each strip into one column per channel, channel 0 to the west. In each
-# column the operand bits stand in one stack and the accumulator bits in the
-# stack east of it, least significant bit lowest.
+# Each bank keeps its read data, address and control registers in the rows
+# of its pair channel beside the macro pins, read data nearest the lane band.
+# Its write data registers stand in a stripe along the band edge, each under
+# the channel column that feeds it, and reach the pins over the banks. Left
+# to the placer, these registers were pushed out of the band into the west
+# rows, and every bank bus then crossed the west end of the band.
 lassign [lmap value $lane_band { expr {round($value * $dbu)} }] band_x0 band_y0 band_x1 band_y1
-set strip_height [expr {($band_y1 - $band_y0) / [llength $lanes]}]
 set column_width [expr {($band_x1 - $band_x0) / [llength $columns]}]
-set stack_pitch  [expr {round(2.0 * $dbu)}]
+set flop_width   [[[lindex [dict values [dict get $banks 0]] 0] getMaster] getWidth]
+set bank_pitch   [expr {round($bank_slot_pitch * $dbu)}]
+set edge_width   [expr {round(($halo + 0.5) * $dbu)}]
+set write_pitch  [expr {$column_width / $write_slots_per_row}]
+set write_rows   [expr {4 * 16 / $write_slots_per_row}]
 
 set slots [open $build/slots.tsv w]
 puts $slots "instance\tx_um\ty_um"
+
+proc record_slot {inst x y} {
+    puts $::slots [format "%s\t%.3f\t%.3f" [$inst getName] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+foreach bank [lsort -integer [dict keys $banks]] {
+    set macro [$block findInst "u_core.g_bank\\\[$bank\\\].u_bank.u_macro"]
+    if {$macro eq "NULL"} { error "slices: no macro for bank $bank" }
+    set box   [$macro getBBox]
+    set west  [expr {$bank % 2 == 0}]
+    set north [expr {$bank < 4}]
+    set index 0
+    foreach key [lsort [dict keys [dict get $banks $bank]]] {
+        set inst [dict get $banks $bank $key]
+        lassign [split $key .] rank bit
+        set bit [scan $bit %d]
+        if {$rank == 1} {
+            set column [expr {$bit / 16}]
+            set slot   [expr {($bank % 4) * 16 + $bit % 16}]
+            set row    [expr {$slot / $write_slots_per_row}]
+            set x [expr {$band_x0 + $column * $column_width + ($slot % $write_slots_per_row) * $write_pitch}]
+            set y [expr {$north ? $band_y1 - ($row + 1) * $row_height : $band_y0 + ($row + 1) * $row_height - 1}]
+        } else {
+            set row  [expr {$index / $bank_slots_per_row}]
+            set step [expr {$index % $bank_slots_per_row}]
+            if {$north} {
+                set y [expr {[$box yMin] + ($row - 2) * $row_height}]
+            } else {
+                set y [expr {[$box yMax] - ($row - 1) * $row_height}]
+            }
+            if {$west} {
+                set x [expr {[$box xMax] + $edge_width + $step * $bank_pitch}]
+            } else {
+                set x [expr {[$box xMin] - $edge_width - $flop_width - $step * $bank_pitch}]
+            }
+            incr index
+        }
+        lassign [place_at $inst $x $y] placed_x placed_y
+        record_slot $inst $placed_x $placed_y
+    }
+}
+set stripe_depth [expr {$write_rows * $row_height}]
+
+# The lane band is split into one strip per lane, lane 0 to the south, and
+# each strip into one column per channel, channel 0 to the west. In each
+# column the operand bits stand in one stack and the accumulator bits in the
+# stack east of it, least significant bit lowest, with the gather word and
+# sum stacked on top of them. The broadcast registers of a column stand in
+# one stack east of the accumulators, at the middle of the band, where they
+# reach every lane alike.
+set strip_y0     [expr {$band_y0 + $stripe_depth}]
+set strip_height [expr {($band_y1 - $band_y0 - 2 * $stripe_depth) / [llength $lanes]}]
+set stack_pitch  [expr {round(2.0 * $dbu)}]
+
+# Places the registers of one stack upwards from y and returns the row above it.
+proc place_stack {insts x y} {
+    foreach inst $insts {
+        lassign [place_at $inst $x $y] placed_x placed_y
+        record_slot $inst $placed_x $placed_y
+        set y [expr {$placed_y + $::row_height}]
+    }
+    return $y
+}
+
+proc stack_of {bits} { lmap bit [lsort -integer [dict keys $bits]] { dict get $bits $bit } }
+
 foreach lane $lanes {
-    set strip_y [expr {$band_y0 + $lane * $strip_height}]
+    set strip_y [expr {$strip_y0 + $lane * $strip_height}]
     foreach column $columns {
         set column_x [expr {$band_x0 + $column * $column_width + $column_width / 4}]
-        foreach kind {operand_q accumulator_q} offset [list 0 $stack_pitch] {
-            set bits [dict get $registers $lane $column $kind]
-            set height [expr {[dict size $bits] * $row_height}]
+        foreach {low high} {operand_q word_q accumulator_q sum_q} offset [list 0 $stack_pitch] {
+            set low_stack  [stack_of [dict get $registers $lane $column $low]]
+            set high_stack [stack_of [dict get $registers $lane $column $high]]
+            set height [expr {([llength $low_stack] + [llength $high_stack]) * $row_height}]
             set y [expr {$strip_y + ($strip_height - $height) / 2}]
-            foreach bit [lsort -integer [dict keys $bits]] {
-                set inst [dict get $bits $bit]
-                lassign [place_at $inst [expr {$column_x + $offset}] $y] x placed_y
-                puts $slots [format "%s\t%.3f\t%.3f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($placed_y) / $dbu}]]
-                set y [expr {$placed_y + $row_height}]
-            }
+            set y [place_stack $low_stack [expr {$column_x + $offset}] $y]
+            place_stack $high_stack [expr {$column_x + $offset}] $y
         }
     }
+}
+
+foreach column $columns {
+    set column_x [expr {$band_x0 + $column * $column_width + $column_width / 4 + 2 * $stack_pitch}]
+    set stack [lmap key [lsort [dict keys [dict get $broadcast $column]]] { dict get $broadcast $column $key }]
+    set height [expr {[llength $stack] * $row_height}]
+    place_stack $stack $column_x [expr {($band_y0 + $band_y1 - $height) / 2}]
 }
 close $slots
 
