@@ -307,8 +307,8 @@ def gather_twins(rng):
     conflict_stalls, conflict_neighbors = group_stalls(conflict)
     assert [len(n) for n in free_neighbors] == [len(n) for n in conflict_neighbors]
     assert sum(free_stalls) == 0 and conflict_stalls[0] == 3 and sum(conflict_stalls) == 3
-    for group in range(32):
-        last = gather_last_grant(free_neighbors[4 * group:4 * group + 4])
+    for group in range(0, 128, LANES):
+        last = gather_last_grant(free_neighbors[group:group + LANES])
         assert last is None or last <= GATHER_START + 6
 
     values = [random_pixel_values(rng) for _ in range(128)]
