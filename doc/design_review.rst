@@ -24,11 +24,11 @@ ID    Failing case                                Severity  Fix                 
 R1    A conflict-free gather registered at both   high      Own term, ReLU and accumulate in one        ``test=workload`` measures the gather from
       macro boundaries needs six edges, against             stage, with the SRAM's input register       two twin events (``FIGURE gather_cycles``,
       a limit of five                                       counted as a stage (specification 7.3)      at most 5); placed timing of that stage
-R2    Two pixels of one map word two cycles       high      Every in-flight map write is forwarded      ``test=random`` runs with adjacent q in one
+R2    Two pixels of one map word two cycles       high      Every in-flight map write is forwarded      ``test=review`` and ``test=mixed``: adjacent q in one
       apart: the second read-modify-write                   into a later read of the same word          word and a repeated position two beats
       erases the first entry, and a repeated                                                            apart at full input rate, against the
       position becomes a second node                                                                    model
-R3    A commit while one event computes and the   high      Each event keeps the set in force at its    ``test=config``: commits before, during and
+R3    A commit while one event computes and the   high      Each event keeps the set in force at its    ``test=config`` and ``test=review``: commits before, during and
       next is read in changes weights mid-event             header; the sets swap once no event uses    after events and a second set right after
       or mixes sets; a set sent after the                   the old set; configuration is held until    a commit, against the model
       commit overwrites the new set                         then; an incomplete commit is dropped
@@ -60,7 +60,7 @@ C1    A configuration sent straight after a       high      The sets swap as soo
       commit waits for a swap that needs a                  uses the old set, with or without a new     event between them
       later event behind it on the same stream,             event
       so the input hangs
-C2    Short events or a stalled output fill the   high      Four queue entries, one reserved at each    ``test=stall``: bursts of empty and
+C2    Short events or a stalled output fill the   high      Four queue entries, one reserved at each    ``test=output``: bursts of empty and
       result queue without bound                            header and freed by the second beat         one-pixel events with a long output stall
 C3    After a reset in mid-packet, a leftover     high      After reset, beats are discarded through    ``test=reset``: reset after pixel 50 of a
       pixel is taken as an event header and                 the first ``s_axis_tlast``                  100-pixel event with the source running
