@@ -158,10 +158,22 @@ picture: $(FLOW)/$(PICTURE_STAGE).def
 	@echo "picture: $(FLOW)/$(PICTURE_STAGE).png"
 
 # ------------------------------------------------------------------------------
+# Clock sink tables
+# ------------------------------------------------------------------------------
+
+# Arrival and slew at every clock sink of a saved stage, one corner a session
+CLOCK_STAGE ?= 6_final
+
+$(FLOW)/clock/$(CLOCK_STAGE)_%.tsv: $(FLOW)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@mkdir -p $(dir $@)
+	@CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
+	    > $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-slvt check-slots check-cases
+.PHONY: check-floorplan check-slvt check-slots check-clock check-cases
 
 check-floorplan: $(FLOW)/3_place.def $(NETLIST)
 	python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS)
@@ -172,11 +184,15 @@ check-slvt: $(NETLIST) $(FLOW)/3_place.def
 check-slots: $(FLOW)/3_place.def
 	python3 checks/slots.py --def $< --slots $(FLOW)/slots.tsv
 
+check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff.tsv
+	python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $^
+
 # Each own check must fail on its bad case.
 check-cases:
 	@! python3 checks/slvt_share.py tests/cases/slvt_heavy.v
 	@! python3 checks/slots.py --def tests/cases/slots_moved.def --slots tests/cases/slots_moved.tsv
 	@! python3 checks/floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS)
+	@! python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 tests/cases/clock_macros_late.tsv
 	@echo "check-cases: every own check failed on its bad case"
 
 # ==============================================================================

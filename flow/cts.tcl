@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 
 # The SRAM clock pins leave the clock net while the tree is built, so that the
 # tree builder does not put them on a separate macro tree clocked far ahead
-# of the registers. They return afterwards behind a buffer of their own on the
-# nearest leaf of the register tree.
+# of the registers. They return afterwards behind a buffer of their own that
+# takes the input net of the nearest leaf buffer, so that the macro buffer
+# stands in for a leaf and the macros are clocked with the registers.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -72,7 +73,7 @@ foreach macro $macros {
     set buffer [odb::dbInst_create $block $macro_buffer ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     [$macro findITerm clk] connect $net
     $buffer setLocation $pin_x $pin_y
