@@ -62,8 +62,15 @@ set site        asap7sc7p5t
 set tap_master  TAPCELL_ASAP7_75t_L
 set tie_high    {TIEHIx1_ASAP7_75t_L H}
 set tie_low     {TIELOx1_ASAP7_75t_L L}
-set fillers     {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                 DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Each threshold flavour has its own implant, so every flavour needs its own
+# fill and decap cells next to its cells.
+set fillers {}
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Floorplan
