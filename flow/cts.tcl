@@ -91,6 +91,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
+# The tree builder balances the gated branches against the free ones only
+# coarsely: a lane's product registers were clocked 50 ps after its
+# accumulators. The tree is evened out before the data paths are repaired.
+repair_clock_tree -max_skew $max_skew -max_slew $clock_slew_target
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -51,4 +51,19 @@ detailed_route -output_drc $build/5_2_route_drc.rpt \
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -verbose 1
 
+# ------------------------------------------------------------------------------
+# Repair on routes
+# ------------------------------------------------------------------------------
+
+# The routed tree is evened out again, then setup and hold are repaired on
+# extracted parasitics, each round routed and extracted anew.
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_clock_tree -max_skew $max_skew -max_slew $clock_slew_target -extract_args $extract_args
+repair_routed_timing -extract_args $extract_args -hold_margin 5
+global_connect
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 write_db $build/5_2_route.odb

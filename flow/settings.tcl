@@ -115,6 +115,7 @@ set clock_buffer        BUFx12_ASAP7_75t_L
 set clock_wire_layer    M5
 set macro_clock_buffer  BUFx8_ASAP7_75t_L
 set max_skew            25
+set clock_slew_target   50
 set clock_skew_limit    35
 set clock_latency_limit 400
 set clock_slew_limit    60
