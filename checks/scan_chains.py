@@ -162,6 +162,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stitch", required=True, help="chain table written by the scan stitch")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--reset", default="rst_n", help="asynchronous reset port, whose first flop ends no chain")
     parser.add_argument("--facts", help="table of the traced chains")
     parser.add_argument("--memory", help="per chain, length times two plus parity, for the testbench")
     parser.add_argument("--order", help="flops of every chain in shift order")
@@ -184,6 +185,13 @@ def main():
             errors.append(f"chain {chain}: {len(flops)} flops in the netlist, {length} in the stitch report")
         if flops and (flops[0] != first or flops[-1] != last):
             errors.append(f"chain {chain}: runs from {flops[0]} to {flops[-1]}, the stitch report says {first} to {last}")
+    # A chain that ends on the reset synchronizer's first stage would carry
+    # the asynchronous reset straight to a scan output.
+    for chain, flops, _, _ in traced:
+        if flops:
+            port, _ = netlist.source(netlist.pins[flops[-1]].get("D", ""))
+            if port == args.reset:
+                errors.append(f"chain {chain}: ends on {flops[-1]}, the first stage behind {args.reset}")
     if sorted(stitch) != list(range(args.chains)):
         errors.append(f"stitch report lists chains {sorted(stitch)}")
 
