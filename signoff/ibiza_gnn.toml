@@ -69,12 +69,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, synchronized by two flops before its fan-out"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "while the chains shift, the synchronizer flops carry scan data and rst_n is held inactive"
-
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
