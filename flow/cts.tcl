@@ -40,11 +40,39 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_buffer -max_skew $max_skew \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# A leaf on a gated branch would stop the macro clock with that gate, so only
+# leaves whose input goes back to the clock port through buffers alone serve.
+proc ungated {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+
 # Leaves are the tree's buffers that drive register clock pins.
 set leaves {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![ungated $inst]} continue
     foreach load [[$output getNet] getITerms] {
         if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
             lappend leaves $inst
