@@ -195,6 +195,18 @@ check-cases:
 	@! python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 tests/cases/clock_macros_late.tsv
 	@echo "check-cases: every own check failed on its bad case"
 
+# ------------------------------------------------------------------------------
+# Simulation, equivalence and scan shift
+# ------------------------------------------------------------------------------
+
+include tools/sim.mk tools/equiv.mk tools/scan.mk
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+include ci.mk
+
 # ==============================================================================
 # Housekeeping
 # ==============================================================================

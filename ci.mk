@@ -1,0 +1,47 @@
+# ==============================================================================
+# ci.mk
+# Continuous integration targets
+# ==============================================================================
+
+CI := build/ci
+
+.PHONY: ci ci-rtl ci-flow ci-gate ci-early ci-checks ci-own-cases
+
+# Order matters: the RTL checks are quickest and fail first.
+ci: ci-rtl sim-checks ci-flow ci-gate ci-early ci-checks equiv scan-sim
+
+# ------------------------------------------------------------------------------
+# RTL, testbench, coverage and mutants
+# ------------------------------------------------------------------------------
+
+ci-rtl:
+	signoff run signoff/ibiza_gnn.toml --only lock,design,bench,coverage,mutants --out $(CI)/rtl
+
+# ------------------------------------------------------------------------------
+# Flow through detailed routing
+# ------------------------------------------------------------------------------
+
+ci-flow: route
+
+ci-gate: $(FLOW)/5_2_route.odb
+	@mkdir -p $(CI)
+	@GATE_STAGE=5_2_route $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
+	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/5_2_route_drc.rpt
+
+ci-early: $(FLOW)/3_place.def
+	signoff run signoff/ibiza_gnn.toml --early $(FLOW)/3_place.def --out $(CI)/early
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+ci-checks: check-floorplan check-slvt check-slots check-cases ci-own-cases
+
+# The gate must fail on a report with unrouted nets, a router violation and
+# negative slack.
+ci-own-cases:
+	@mkdir -p $(CI)
+	@! python3 checks/route_gate.py --log tests/cases/route_gate_bad.log --drc tests/cases/route_gate_bad_drc.rpt --pending /dev/null > $(CI)/route_gate_bad.txt
+	@grep -q "FAIL router_violations: 1" $(CI)/route_gate_bad.txt
+	@grep -q "FAIL setup_slack_ss_ps" $(CI)/route_gate_bad.txt
+	@echo "ci-own-cases: the route gate failed on its bad case"
