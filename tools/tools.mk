@@ -15,6 +15,9 @@ SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
 # PNR SCRIPT, run from the project root
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
+# Router commands that the layout scripts reach through hooks
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
