@@ -109,14 +109,15 @@ $(FLOW)/3_place.odb: $(FLOW)/3_place.hash $(FLOW)/3_3_scan.odb
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route final views
+.PHONY: cts route eco final views
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_2_route.odb
+eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_final.gds
 views: $(FLOW)/views/ibiza_gnn_ss.lib $(FLOW)/views/ibiza_gnn_ff.lib
 
 $(FLOW)/4_cts.hash: $(FLOW)/3_place.hash FORCE
-	$(call hash,$@,$< flow/cts.tcl)
+	$(call hash,$@,$< flow/cts.tcl $(PNR_HOOKS))
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.hash $(FLOW)/3_place.odb
 	$(call stage,cts)
 
@@ -125,9 +126,14 @@ $(FLOW)/5_2_route.hash: $(FLOW)/4_cts.hash FORCE
 $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.hash $(FLOW)/4_cts.odb
 	$(call stage,route)
 
-$(FLOW)/6_final.hash: $(FLOW)/5_2_route.hash FORCE
+$(FLOW)/5_3_eco.hash: $(FLOW)/5_2_route.hash FORCE
+	$(call hash,$@,$< flow/eco.tcl)
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.hash $(FLOW)/5_2_route.odb
+	$(call stage,eco)
+
+$(FLOW)/6_final.hash: $(FLOW)/5_3_eco.hash FORCE
 	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
-$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/5_2_route.odb
+$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/5_3_eco.odb
 	$(call stage,final)
 $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \

@@ -18,15 +18,15 @@ ci-rtl:
 	signoff run signoff/ibiza_gnn.toml --only lock,design,bench,coverage,mutants --out $(CI)/rtl
 
 # ------------------------------------------------------------------------------
-# Flow through detailed routing
+# Flow through detailed routing and the routed ECO
 # ------------------------------------------------------------------------------
 
-ci-flow: route
+ci-flow: eco
 
-ci-gate: $(FLOW)/5_2_route.odb
+ci-gate: $(FLOW)/5_3_eco.odb
 	@mkdir -p $(CI)
-	@GATE_STAGE=5_2_route $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
-	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/5_2_route_drc.rpt
+	@GATE_STAGE=5_3_eco $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
+	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/5_3_eco_drc.rpt
 
 ci-early: $(FLOW)/3_place.def
 	signoff run signoff/ibiza_gnn.toml --early $(FLOW)/3_place.def --out $(CI)/early

@@ -5,8 +5,8 @@
 
 source flow/settings.tcl
 
-set stage [expr {[info exists ::env(GATE_STAGE)] ? $::env(GATE_STAGE) : "5_2_route"}]
-load_stage $stage
+set stage [expr {[info exists ::env(GATE_STAGE)] ? $::env(GATE_STAGE) : "5_3_eco"}]
+load_stage $stage {SS FF} 0
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

@@ -117,12 +117,32 @@ detailed_placement
 # read again once it stands.
 set ::clock_tree_built 1
 read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# Clock gate drivers
+# A clock gate's input net carries the gate and often a row of registers, and
+# the gates' clock pins came out over the slew target on small buffers. Their
+# drivers take the tree's largest buffer.
+set gate_drivers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match BUF* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne $clock_buffer} {
+            replace_cell $driver $clock_buffer
+            incr gate_drivers
+        }
+    }
+}
+puts "cts: $gate_drivers clock gate drivers resized"
 
 # The tree builder balances the gated branches against the free ones only
 # coarsely: a lane's product registers were clocked 50 ps after its
 # accumulators. The tree is evened out before the data paths are repaired.
-repair_clock_tree -max_skew $max_skew -max_slew $clock_slew_target
+even_clock_tree $max_skew $clock_slew_target
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,6 @@
 # ==============================================================================
 # route.tcl
-# Global route, repair on routes and detailed route
+# Global route, detailed route and routed clock tree
 # ==============================================================================
 
 source flow/settings.tcl
@@ -52,14 +52,13 @@ detailed_route -output_drc $build/5_2_route_drc.rpt \
     -verbose 1
 
 # ------------------------------------------------------------------------------
-# Repair on routes
+# Routed clock tree
 # ------------------------------------------------------------------------------
 
-# The routed tree is evened out again, then setup and hold are repaired on
-# extracted parasitics, each round routed and extracted anew.
+# The routed tree is evened out again on extracted parasitics, and the
+# changed clock nets are routed anew.
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-repair_clock_tree -max_skew $max_skew -max_slew $clock_slew_target -extract_args $extract_args
-repair_routed_timing -extract_args $extract_args -hold_margin 5
+even_clock_tree $max_skew $clock_slew_target $extract_args
 global_connect
 
 report_worst_slack -max

@@ -46,12 +46,29 @@ proc read_views {{corners {SS FF}}} {
     }
 }
 
-proc load_stage {name {corners {SS FF}}} {
+# Scan enable is held low by the functional constraints. The layout stages
+# free it again, so that its buffer tree is repaired for slew and the shift
+# paths for hold, which sign-off times in the shift mode.
+proc load_stage {name {corners {SS FF}} {scan_free 1}} {
     read_views $corners
     read_db $::build/$name.odb
     read_sdc $::sdc_func
+    if {$scan_free} {
+        unset_case_analysis [get_ports scan_en]
+    }
     source $::platform/setRC.tcl
 }
+
+# ------------------------------------------------------------------------------
+# Router hooks
+# ------------------------------------------------------------------------------
+
+# The clock tree evening and the repair on routes are the router's own
+# commands, which the tools folder wraps.
+if {![info exists ::env(PNR_HOOKS)] || ![file exists $::env(PNR_HOOKS)]} {
+    error "settings: PNR_HOOKS must name the router hook script"
+}
+source $::env(PNR_HOOKS)
 
 # ------------------------------------------------------------------------------
 # Cells
@@ -128,3 +145,10 @@ set pin_access_layers     M2-M3
 set pin_access_adjustment 0.25
 set upper_layers          M4-M7
 set upper_adjustment      0.10
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+set eco_setup_margin 10
+set eco_hold_margin  5
