@@ -146,7 +146,7 @@ even_clock_tree $max_skew $clock_slew_target
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

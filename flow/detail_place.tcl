@@ -22,7 +22,7 @@ repair_design
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement

@@ -29,7 +29,7 @@ global_route -congestion_report_file $build/5_1_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
