@@ -28,6 +28,7 @@ write_verilog -remove_cells [concat $fillers $tap_master] $build/6_final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 write_sdc -no_timestamp $build/6_final.sdc
 
 report_worst_slack -max
