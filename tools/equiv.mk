@@ -8,8 +8,8 @@ VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 EQUIV_BUDGET   ?= 3600
 
 # NETLIST=FILE on the command line names a netlist (.v) or a database (.odb).
-# Otherwise the routed database is taken when it exists, the placed one if not.
-EQUIV_DEFAULT := $(firstword $(wildcard build/flow/5_2_route.odb) build/flow/3_place.odb)
+# Otherwise the last database of the flow is taken, after the routed ECO.
+EQUIV_DEFAULT := build/flow/5_3_eco.odb
 EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQUIV_DEFAULT))
 EQUIV_STAGES  ?= build/flow/synth/stages
 

@@ -7,8 +7,8 @@ VERIFY_THREADS ?= 4
 VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 SCAN_SIM       ?= poppy sim
 
-# The routed database when it exists, the placed one otherwise
-SCAN_DB     ?= $(firstword $(wildcard build/flow/5_2_route.odb) build/flow/3_place.odb)
+# The last database of the flow, after the routed ECO
+SCAN_DB     ?= build/flow/5_3_eco.odb
 SCAN_STITCH ?= build/flow/scan_chains.tsv
 SCAN_OUT    := build/verify/scan
 SCAN_MODELS := $(SCAN_OUT)/models
