@@ -38,7 +38,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_buffer -max_skew $max_skew \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    -buf_list $clock_buffers
 
 # A leaf on a gated branch would stop the macro clock with that gate, so only
 # leaves whose input goes back to the clock port through buffers alone serve.

@@ -128,9 +128,10 @@ set slot_tolerance      2.0
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set clock_buffer        BUFx12_ASAP7_75t_L
+set clock_buffer        BUFx12_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer    M5
-set macro_clock_buffer  BUFx8_ASAP7_75t_L
+set macro_clock_buffer  BUFx8_ASAP7_75t_SL
 set max_skew            25
 set clock_slew_target   50
 set clock_skew_limit    35
