@@ -179,7 +179,7 @@ $(FLOW)/clock/$(CLOCK_STAGE)_%.tsv: $(FLOW)/$(CLOCK_STAGE).odb flow/clock_report
 # Own checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-slvt check-slots check-clock check-cases
+.PHONY: check-floorplan check-slvt check-slots check-clock check-cases check-final
 
 check-floorplan: $(FLOW)/3_place.def $(NETLIST)
 	python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS)
@@ -192,6 +192,11 @@ check-slots: $(FLOW)/3_place.def
 
 check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff.tsv
 	python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $^
+
+# SLVT share and register slots on the final database, after every repair
+check-final: $(NETLIST) $(FLOW)/6_final.def
+	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/6_final.def
+	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(FLOW)/slots.tsv
 
 # Each own check must fail on its bad case.
 check-cases:
@@ -206,6 +211,23 @@ check-cases:
 # ------------------------------------------------------------------------------
 
 include tools/sim.mk tools/equiv.mk tools/scan.mk
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Builds the layout and views from the checkout, runs the sign-off command
+# and every own check, and fails if any of them fails.
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: signoff signoff-own
+signoff: final views
+	@status=0; \
+	signoff run signoff/ibiza_gnn.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	exit $$status
+
+signoff-own: check-floorplan check-slvt check-slots check-final check-clock check-cases equiv scan-sim
 
 # ==============================================================================
 # Continuous integration
