@@ -549,3 +549,36 @@ to an M8 and M9 mesh, with the block's supply pins on M9. Each macro's M4
 supply pins reach the grid through straps over the macro. The static IR drop
 must stay at or below 3% per rail with 3 mW per macro. SLVT cells may be at
 most 35% of all cells, and LVT cells are free.
+
+The grid is given in the following table. Each row holds one VDD and one VSS
+strap per pitch.
+
+==================  =====  ==========  ==========  ====================================
+Grid                Layer  Width (um)  Pitch (um)  Reaches
+==================  =====  ==========  ==========  ====================================
+Core                M1/M2  0.018       0.54        cell rails
+Core                M5     0.120       5.4         rails, through M2 to M5 via stacks
+Core                M6     0.288       10.8        M5 straps
+Core                M7     0.288       10.8        M6 straps
+Core                M8     1.600       10.8        M7 straps
+Core                M9     1.600       10.8        M8 mesh, block supply pins
+Small SRAMs         M5     0.120       2.16        the macro's M4 supply pins
+Small SRAMs         M6     0.288       2.16        M5 straps over the macro
+Small SRAMs         M7     0.544       5.4         M6 straps, and M8 above
+Large SRAMs         M5     0.120       5.4         M4 pins, core M6 above
+==================  =====  ==========  ==========  ====================================
+
+The neighbor-list macros draw as much current as the large SRAMs on a sixth
+of their area, so they get their own dense M5 to M7 straps. With the core M6
+and M7 straps 10 um away, their current ran sideways on thin straps, and the
+drop there was 6.0% (sign-off run R2). The core M5 pitch is 5.4 um because the
+macro halos cut the M5 straps beside the macros, and the flop columns in the
+bank channels were otherwise 8 um from the nearest strap.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit ``12eea6f``, the last change to ``rtl/``, after
+the first full pass to sign-off. Its bench runs, coverage and mutants pass at
+that commit. From then on an RTL change needs a reason from a report, a review
+or a failing test, and the reason is given in its commit.
