@@ -12,7 +12,9 @@ Ibiza-GNN: runs
 
 The runs that decided something are listed in the following table. Timing is
 in ps, setup at SS and hold at FF. Overflow is the router's count over its
-adjusted capacity. Area is placed cell and macro area.
+adjusted capacity. Area is placed cell and macro area, after detailed placement
+for flow runs and as sign-off counts it for sign-off runs. A flow run's figures
+are the flow's own extraction after its last stage.
 
 ====  ================================================  =======  ======  =========  =====  ==============================  ===  =========
 Run   Change                                            Stage    WNS     TNS        Hold   Overflow                        DRC  Area um2
@@ -24,6 +26,13 @@ F3    tree evened, repair on routed wires               final    -18.6   -2,215 
 R1    full sign-off of F3                               signoff  -10.3   -386       +4.3   n/a                             0    n/a
 F5    macro clocks on ungated leaves only               final    -11.1   -518       +5.3   378 over adjusted, 0 physical   0    35,554
 R2    full sign-off of F5, recorded                     signoff  -5.1    -47        +2.9   n/a                             0    n/a
+F6    ECO stage, scan enable free, pins kept            eco      -31.6   -10,655    +6.2   1,389 over adjusted, 0 phys.    0    n/a
+F7    F6 with pin swaps in setup repair                 eco      +10.3   0          +4.7   671 over adjusted, 0 physical   0    n/a
+Q1    sign-off of F7, slack and electrical only         signoff  +13.5   0          +3.1   n/a                             n/a  n/a
+F8    denser power grid                                 eco      +10.8   0          +5.5   not kept                        0    n/a
+R3    full sign-off of F8, recorded                     signoff  +14.4   0          +0.6   n/a                             0    36,537
+F9    clock tree on SLVT buffers                        eco      +10.3   0          +6.5   1,047 over adjusted, 0 phys.    0    35,513
+R4    full sign-off of F9, recorded                     signoff  +14.8   0          +5.3   n/a                             0    36,372
 ====  ================================================  =======  ======  =========  =====  ==============================  ===  =========
 
 2 Routing closure (P0 to F1)
@@ -82,5 +91,122 @@ The IR drop peaks at the two neighbor-list macros by the north edge, which the
 M8 and M9 mesh reaches through few straps. The setup miss is the output stream
 register's load enable, which takes ``m_axis_tready`` after its 355 ps budget
 to 64 registers. The slew misses are scan-enable pins at the ends of an
-unrepaired buffer tree. None was fixed in this session, and no ECO stage was
-run.
+unrepaired buffer tree.
+
+5 ECO stage and pin swaps (F6, F7)
+==================================
+
+The repair on extracted parasitics moved out of the routing stage into an ECO
+stage on the routed database (``flow/eco.tcl``), which repairs setup to a
+10 ps margin and hold to 5 ps, and routes and extracts each round again. The
+layout stages now lift the functional case analysis on ``scan_en``. Under it
+the enable net had no slew, so its buffer tree was never repaired.
+
+Run F6 kept the repair from swapping pins, as all earlier runs did. Its
+placement left bank read paths 92 ps short at global route, and the ECO stage
+ended at -31.6 ps.
+
+.. code-block:: text
+
+   [INFO LPN-0116] The worst path runs from u_core.g_bank\[2\].u_bank.rdata\[125\]$_DFFE_PP_/CLK
+   to u_core.u_gather_accumulate.g_lane\[1\].word_q\[125\]$_DFF_P_/D, with slack -92.409.
+
+Run F7 let setup repair swap pins, with no other change. Setup was met after
+the tree (+11.0 ps against -8.3 ps in F6), and the ECO stage ended at +10.3 ps
+with no router violation. The output stream path from ``m_axis_tready`` met
+with it. Equivalence of the routed netlist to the RTL and the scan shift
+through all 16 chains pass on F7. Sign-off's slack and electrical groups on
+F7 (run Q1) passed, with setup +13.5 ps, hold +3.1 ps and no slew over the
+limit.
+
+============================  ==========  ==========
+Figure                        R2 (F5)     Q1 (F7)
+============================  ==========  ==========
+Setup slack at SS             -5.1 ps     +13.5 ps
+Hold slack at FF              +2.9 ps     +3.1 ps
+Scan-enable pins over slew    35          0
+============================  ==========  ==========
+
+6 Power grid (F8, R3)
+=====================
+
+A static IR estimate with the cell powers of R2 showed what held the current
+at the neighbor-list macros. Setting one layer at a time to almost no
+resistance moved the worst VDD drop from 6.03% to 2.48% for M6, 4.48% for M7
+and 4.61% for M5. The current ran sideways on M6 and M7 straps 10 um away and
+on a thin M5 strap. A second spot at about 3.2% was a column of flops in a
+bank channel, 8 um from the nearest M5 strap because the macro halos cut the
+straps beside the macros.
+
+The small SRAMs got their own M5 and M6 straps at 2.16 um and M7 at 5.4 um,
+the core M5 pitch went to 5.4 um, and M7, M8 and M9 to 10.8 um. The estimate
+gave 1.31% and 1.09%. Sign-off run R3 of that layout (F8) measured 1.30% and
+1.16%, and passed every check except the two IR rows of the pending list,
+which no longer matched a failure.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 504 s
+   FAIL  ir           2 of 4 items passed, 1193 s
+           fail pending/drop/VDD: nothing fails under the pending row ibiza_gnn:ir:drop/VDD: remove the row
+   drop/VDD: 1.297 % (at most 3), 9.08 mV
+   drop/VSS: 1.1601 % (at most 3), 8.12 mV
+
+7 Clock insertion delay (F8, F9)
+================================
+
+The own clock check failed on F8 at SS. The insertion delay reached 409.7 ps
+at ``u_core.u_sequencer.round_s[0]``, against the flow's bound of 400 ps, and
+the mean arrival rose from 351.8 ps (F7) to 379.1 ps. Run F9 builds the tree of
+SLVT buffers of the same sizes, which the limit on the SLVT share allows
+(19.4% of the final cells).
+
+==========================  ==========  ==========
+Figure at SS                F8          F9
+==========================  ==========  ==========
+Mean arrival                379.1 ps    294.4 ps
+Latest arrival              409.7 ps    316.7 ps
+Skew                        43.2 ps     36.3 ps
+Largest clock slew          53.9 ps     53.9 ps
+==========================  ==========  ==========
+
+A rebuild of F9 from the committed files at eight threads gave the same DEF,
+byte for byte.
+
+8 Sign-off of F9 (R4)
+=====================
+
+R4 is the whole sign-off of the F9 database at commit ``8a74570``, recorded in
+``runs/signoff.csv``. It ends in SIGNOFF PASS, with 28 checks passed and none
+failed, and the pending list empty.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 392 s
+   PASS  ir           2 of 2 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 1044 s
+   PASS  routing      6 of 6 items passed, 1090 s
+   figures: ... power_mw=154.75 period_ns=0.709 setup_slack_ns=0.01482 hold_slack_ns=0.005306 ...
+   SIGNOFF PASS ibiza_gnn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks ran on the same database (``make signoff-own``) and
+pass: floorplan and scan targets, SLVT share (13.7% after synthesis, 19.4% on
+the final database), register slots (all 8,488 scripted registers on their
+slots), clock skew, insertion delay and slew at both corners, equivalence of
+the ECO netlist to the RTL, and the scan shift through all 16 chains. Each
+check also failed on its bad case.
+
+===================================  ==========  ==========
+Figure                               R2 (F5)     R4 (F9)
+===================================  ==========  ==========
+Setup slack at SS                    -5.1 ps     +14.8 ps
+Hold slack                           +2.9 ps     +5.3 ps
+IR drop VDD / VSS                    6.03/5.26%  1.34/1.16%
+Scan-enable pins over slew limit     35          0
+Power, workload at TT                154.6 mW    154.8 mW
+Clock insertion at SS, latest        n/a         316.7 ps
+===================================  ==========  ==========
+
+The DRC deck ran on 113 of the die's 561 windows, as sign-off draws them, so
+the other windows were not checked. The SRAM timing and power views are
+typical only, so the paths through the macros and the IR drop are estimates.

@@ -8,40 +8,43 @@ and a trigger bit on a 64-bit AXI4-Stream at its east edge, exactly 12,000
 cycles after each event's last beat. It is one flat ASAP7 block, `ibiza_gnn`,
 of 84,313 synthesized cells and 16 SRAM macros, at 709 ps (1.41 GHz) at SS.
 
-![Routed layout, run F5](runs/images/6_final_small.png)
+![Routed layout, run F9](runs/images/6_final_small.png)
 
-**Status: not signed off.** The last whole sign-off (run R2, commit `29559ba`)
-ends in SIGNOFF FAIL with three open checks: static IR drop, SS setup slack
-(-5.1 ps on 16 endpoints) and scan-enable slew. Each is listed in
-`signoff/pending`. The RTL is not frozen.
+**Status: signed off.** The whole sign-off run R4 of the F9 layout, at commit
+`8a74570`, ends in SIGNOFF PASS with 28 checks passed and none failed, and
+`signoff/pending` is empty. The project's own checks pass on the same
+database. The RTL is frozen at commit `12eea6f`, and an RTL change now needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from sign-off run R2 on the F5 database (commit `29559ba`), unless
-another run is named.
+Figures are from sign-off run R4 on the F9 database (commit `8a74570`),
+unless another run is named.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 709 ps | setup slack -5.1 ps (R2) | open |
-| Hold at FF | 0 ps | +2.9 ps (R2) | met |
+| Clock at SS, 0.63 V, 100 C | 709 ps | setup slack +14.8 ps (R4) | met |
+| Hold | 0 ps | +5.3 ps (R4) | met |
 | Uncertainty setup / hold | 21 / 8 ps | in `constraints/` | met |
-| West input delay | 285 ps | in `constraints/func.sdc` | met |
-| East output delay | 355 ps | in `constraints/func.sdc`; worst path is `m_axis_tready` | open |
-| Modes | func, shift | both timed (R2) | met |
-| Outline | 2:1, 63% start | core 324.0 x 162.0 um, 63.5% start, 68% placed (F5) | met |
-| Signal layers | M1 to M7 | routing check passes (R2) | met |
-| SLVT share | at most 35% | 14.5% after synthesis (S1) | met |
-| Static IR drop | at most 3% per rail | VDD 6.03%, VSS 5.26% (R2) | open |
-| Scan-enable slew | Liberty limit | 35 pins up to 357 ps (R2) | open |
+| West input and output delay | 285 ps | in `constraints/func.sdc` | met |
+| East input and output delay | 355 ps | in `constraints/func.sdc` | met |
+| Modes | func, shift | both timed (R4) | met |
+| Outline | 2:1, 63% start | core 324.0 x 162.0 um, 63.5% start, 68% placed (F9) | met |
+| Signal layers | M1 to M7 | routing check passes (R4) | met |
+| SLVT share | at most 35% | 13.7% after synthesis, 19.4% final (F9) | met |
+| Static IR drop | at most 3% per rail | VDD 1.34%, VSS 1.16% (R4) | met |
+| Slew, capacitance | Liberty limits | electrical check passes (R4) | met |
+| Clock skew, insertion at SS | 35 ps from the mean, 400 ps | 280.4 to 316.7 ps, mean 294.4 ps (F9) | met |
+| Power, sustained workload at TT | reported | 154.8 mW (R4) | reported |
 | Sustained rate | at most 23,500 cycles/event | 8,634 (bench) | met |
 | Latency x lanes | at most 36,000 | 12,000 x 3 = 36,000 (bench) | met |
 | Conflict-free gather | at most 5 edges | 5 (bench) | met |
-| Coverage lines / branches | 90% | 99.6% / 99.2% | met |
-| Mutants all / control | 85% / 70% | 86.7% / 100% | met |
-| Router DRC | 0 | 0 (R2) | met |
-| KLayout DRC, LVS | clean | pass (R2) | met |
-| Equivalence, flow netlist to RTL | proved | proved (F5) | met |
-| Scan shift through 16 chains | pass | pass, 997 or 998 flops each | met |
+| Coverage lines / branches | 90% | 99.6% / 99.2% (R4) | met |
+| Mutants all / control | 85% / 70% | 86.7% / 100% (R4) | met |
+| Router DRC | 0 | 0 (R4) | met |
+| KLayout DRC, LVS | clean | pass (R4) | met |
+| Equivalence, ECO netlist to RTL | proved | proved (F9) | met |
+| Scan shift through 16 chains | pass | pass, 997 or 998 flops each (F9) | met |
 
 ## Use
 
@@ -50,11 +53,13 @@ The test command, also run by CI, is:
     make ci
 
 It runs the RTL sign-off groups (lock, design, bench, coverage, mutants), the
-four-state and random-start simulations, the flow through detailed routing, a
-gate on the routed database, the early sign-off on the placed DEF, the
-floorplan, SLVT, slot and own-check cases, equivalence and the scan shift
-simulation. `make final views` builds the GDS, LEF, SS and FF Liberty,
-netlist, SPEF and SDC under `build/flow/`.
+four-state and random-start simulations, the flow through detailed routing
+and the ECO stage, a gate on the ECO database, the early sign-off on the
+placed DEF, the floorplan, SLVT, slot and own-check cases, equivalence and the
+scan shift simulation. `make final views` builds the GDS, LEF, SS and FF
+Liberty, netlist, SPEF and SDC under `build/flow/`. `make signoff` builds the
+layout and views from the checkout, then runs the sign-off command and every
+own check. It takes about 40 minutes and 36 GB, and runs outside CI.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Verilator and OpenROAD. The
@@ -71,15 +76,12 @@ versions are given in `tools/README.rst`.
 
 ## Open
 
-- Static IR drop at the neighbor-list macros by the north edge (R2).
-- SS setup on `m_axis_tready` to the output data registers (R2), and an RTL
-  path from the sequencer's rounding constants to the broadcast start
-  registers that synthesis already names as its latest.
-- Scan-enable buffer tree slew (R2).
-- Own clock check at SS: skew 58 ps and clock-gate slew 67 ps on F3, not rerun
-  on F5.
-- No ECO stage was run. The mutant survivors (an idle reload of a read
-  register, a redundant lane-range term in the bank write) are not reachable
-  from the ports and stay listed as survivors.
-- Gate-level simulation of the final netlist passes in R2; the scan shift is
-  simulated without delays.
+- The SRAM views are typical only and their power is the 3 mW per macro that
+  the specification takes, so the paths through the macros, power and IR drop
+  are estimates.
+- Sign-off's DRC deck ran on 113 of the die's 561 windows (R4). The other
+  windows were not checked.
+- The four surviving mutants are equivalent at the ports, as
+  `runs/mutants.rst` gives for each. No bench run can detect them.
+- The scan shift is simulated without cell delays. Shift-mode timing is
+  covered by sign-off's shift mode.
