@@ -56,7 +56,11 @@ It runs the RTL sign-off groups (lock, design, bench, coverage, mutants), the
 four-state and random-start simulations, the flow through detailed routing
 and the ECO stage, a gate on the ECO database, the early sign-off on the
 placed DEF, the floorplan, SLVT, slot and own-check cases, equivalence and the
-scan shift simulation. `make final views` builds the GDS, LEF, SS and FF
+scan shift simulation. In a fresh clone with an empty HOME it passed in 15.5
+minutes at eight threads, and built the same ECO database, byte for byte, as
+flow run F9.
+
+`make final views` builds the GDS, LEF, SS and FF
 Liberty, netlist, SPEF and SDC under `build/flow/`. `make signoff` builds the
 layout and views from the checkout, then runs the sign-off command and every
 own check. It takes about 40 minutes and 36 GB, and runs outside CI.
