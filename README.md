@@ -66,7 +66,8 @@ layout and views from the checkout, then runs the sign-off command and every
 own check. It takes about 40 minutes and 36 GB, and runs outside CI.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Verilator and OpenROAD. The
+OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Verilator and OpenROAD, and
+ImageMagick for `make images`, which draws the committed layout pictures. The
 synthesis, place-and-route, simulation and equivalence tools and their
 versions are given in `tools/README.rst`.
 
