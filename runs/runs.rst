@@ -103,13 +103,9 @@ layout stages now lift the functional case analysis on ``scan_en``. Under it
 the enable net had no slew, so its buffer tree was never repaired.
 
 Run F6 kept the repair from swapping pins, as all earlier runs did. Its
-placement left bank read paths 92 ps short at global route, and the ECO stage
-ended at -31.6 ps.
-
-.. code-block:: text
-
-   [INFO LPN-0116] The worst path runs from u_core.g_bank\[2\].u_bank.rdata\[125\]$_DFFE_PP_/CLK
-   to u_core.u_gather_accumulate.g_lane\[1\].word_q\[125\]$_DFF_P_/D, with slack -92.409.
+placement left the path from ``u_core.g_bank[2].u_bank.rdata[125]`` to
+``u_core.u_gather_accumulate.g_lane[1].word_q[125]`` 92 ps short at global
+route, and the ECO stage ended at -31.6 ps.
 
 Run F7 let setup repair swap pins, with no other change. Setup was met after
 the tree (+11.0 ps against -8.3 ps in F6), and the ECO stage ended at +10.3 ps
