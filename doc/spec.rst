@@ -511,10 +511,11 @@ before use. No chain ends on the first stage of the reset synchronizer.
 9 Floorplan
 ===========
 
-The figures of this section are refined at the first full pass and frozen
-then. The core is twice as wide as it is tall, and its area is the cell area
-plus the macro area over the starting utilization of 0.63. The macro area is
-8 x 1,556.1 + 6 x 1,404.5 + 2 x 361.2 = 21,598 um2.
+The core is twice as wide as it is tall, and its area is the cell area plus
+the macro area over the starting utilization of 0.63. The macro area is
+8 x 1,556.1 + 6 x 1,404.5 + 2 x 361.2 = 21,598 um2. The outline was frozen
+with the RTL after the first full pass, at a core of 324.0 x 162.0 um
+(52,488 um2) and a die of 328.32 x 166.32 um.
 
 Trial synthesis of the whole block gave 67,191, 84,829, 96,911 and 117,692
 cells for two, three, four and five lanes (run S1 in ``runs/``). Three lanes
