@@ -33,6 +33,7 @@ F8    denser power grid                                 eco      +10.8   0      
 R3    full sign-off of F8, recorded                     signoff  +14.4   0          +0.6   n/a                             0    36,537
 F9    clock tree on SLVT buffers                        eco      +10.3   0          +6.5   1,047 over adjusted, 0 phys.    0    35,513
 R4    full sign-off of F9, recorded                     signoff  +14.8   0          +5.3   n/a                             0    36,372
+R5    release sign-off of F9                            signoff  +14.8   0          +5.3   n/a                             0    36,372
 ====  ================================================  =======  ======  =========  =====  ==============================  ===  =========
 
 2 Routing closure (P0 to F1)
@@ -206,3 +207,13 @@ Clock insertion at SS, latest        n/a         316.7 ps
 The DRC deck ran on 113 of the die's 561 windows, as sign-off draws them, so
 the other windows were not checked. The SRAM timing and power views are
 typical only, so the paths through the macros and the IR drop are estimates.
+
+A release run of the same database (R5, ``signoff run --release``) also ends
+in SIGNOFF PASS, with 29 checks passed. It applies the release bars, under
+which no item may stay open, and compares every recorded figure with
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ibiza_gnn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
