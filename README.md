@@ -13,7 +13,8 @@ of 84,313 synthesized cells and 16 SRAM macros, at 709 ps (1.41 GHz) at SS.
 **Status: signed off.** The whole sign-off run R4 of the F9 layout, at commit
 `8a74570`, ends in SIGNOFF PASS with 28 checks passed and none failed, and
 `signoff/pending` is empty. A release run of the same database (R5,
-`signoff run --release`) also passes, and the project's own checks pass on it. The RTL is frozen at commit `12eea6f`, and an RTL change now needs a
+`signoff run --release`) also passes, and the project's own checks pass on
+it. The RTL is frozen at commit `12eea6f`, and an RTL change now needs a
 reason from a report, a review or a failing test.
 
 ## Targets and results
