@@ -204,8 +204,10 @@ Power, workload at TT                154.6 mW    154.8 mW
 Clock insertion at SS, latest        n/a         316.7 ps
 ===================================  ==========  ==========
 
-The DRC deck ran on 113 of the die's 561 windows, as sign-off draws them, so
-the other windows were not checked. The SRAM timing and power views are
+The DRC deck ran on 113 of the die's 561 windows, as sign-off draws them.
+Three more draws of the DRC check alone on F9 (``--only drc`` with seeds 11, 12
+and 13, 113 windows each) also pass. Their windows may overlap, and the
+windows that no draw took were not checked. The SRAM timing and power views are
 typical only, so the paths through the macros and the IR drop are estimates.
 
 A release run of the same database (R5, ``signoff run --release``) also ends

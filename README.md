@@ -85,8 +85,9 @@ versions are given in `tools/README.rst`.
 - The SRAM views are typical only and their power is the 3 mW per macro that
   the specification takes, so the paths through the macros, power and IR drop
   are estimates.
-- Sign-off's DRC deck ran on 113 of the die's 561 windows (R4). The other
-  windows were not checked.
+- Sign-off's DRC deck checks a draw of 113 of the die's 561 windows. R4 and
+  three more draws of the DRC check alone (seeds 11 to 13) pass, and the
+  windows that no draw took were not checked.
 - The four surviving mutants are equivalent at the ports, as
   `runs/mutants.rst` gives for each. No bench run can detect them.
 - The scan shift is simulated without cell delays. Shift-mode timing is
