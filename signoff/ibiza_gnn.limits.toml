@@ -95,3 +95,9 @@ max    = 36000
 [[goal]]
 figure = "bench_gather_cycles"
 max    = 5
+
+# Frozen outline: die 328.32 x 166.32 um (core 324.0 x 162.0 um at 63% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min    = 54600
+max    = 54612
