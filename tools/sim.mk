@@ -10,11 +10,14 @@ SIM_PERIOD     := +period_ns=0.709
 SIM_OUT        := build/tb/sim
 SIM_START_SEED ?= 7
 
+# Unit testbenches
+include tools/unit.mk
+
 # bench_passes LOG: the run passed only if its last line is BENCH PASS
 bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
 .PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected
-sim-checks: sim-xcheck sim-random-start sim-bad-expected
+sim-checks: sim-xcheck sim-random-start sim-bad-expected unit unit-bad-expected
 
 # ------------------------------------------------------------------------------
 # Four-state start, minimum reset, short configured run
