@@ -114,7 +114,13 @@ cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_2_route.odb
 eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_final.gds
-views: $(FLOW)/views/ibiza_gnn_ss.lib $(FLOW)/views/ibiza_gnn_ff.lib
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(mode)_$(corner).sdc)) \
+                $(FLOW)/views/ibiza_gnn_scan_order.tsv
+views:
+	@$(MAKE) --no-print-directory -j 6 $(VIEW_FILES)
 
 $(FLOW)/4_cts.hash: $(FLOW)/3_place.hash FORCE
 	$(call hash,$@,$< flow/cts.tcl $(PNR_HOOKS))
@@ -146,6 +152,27 @@ $(FLOW)/views/func_views.sdc: constraints/func.sdc
 
 $(FLOW)/views/ibiza_gnn_%.lib: $(FLOW)/6_final.odb $(FLOW)/views/func_views.sdc flow/views.tcl
 	@VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+# Mode constraints with the port budgets resolved, one mode and corner a
+# session, so that a timing tool without the sign-off installation reads them.
+# Each session also keeps the port slacks under the source constraints.
+HANDOFF := build/verify/handoff
+
+define view_sdc
+$(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc: $(FLOW)/views/ibiza_gnn_ss.lib constraints/$(1).sdc flow/resolve_sdc.tcl flow/view_design.tcl
+	@mkdir -p $(HANDOFF)
+	@SDC_MODE=$(1) VIEW_CORNER=$(2) VIEWS=$(FLOW)/views SLACK_REPORT=$(HANDOFF)/$(1)_$(2)_source.tsv \
+	    sta -no_splash -exit flow/resolve_sdc.tcl > $(FLOW_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
+
+# Scan chain order, traced from the hand-off netlist
+$(FLOW)/views/ibiza_gnn_scan_order.tsv: $(FLOW)/views/ibiza_gnn_ss.lib checks/scan_chains.py
+	@python3 checks/scan_chains.py --netlist $(FLOW)/views/ibiza_gnn.v --stitch $(FLOW)/scan_chains.tsv \
+	    --facts $(FLOW)/views/ibiza_gnn_scan_chains.tsv --order $@.new > $(FLOW_LOGS)/views_scan.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/views_scan.log; exit 1; }
+	@mv $@.new $@
 
 # ------------------------------------------------------------------------------
 # Layout files and picture
@@ -205,6 +232,44 @@ check-final: $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(FLOW)/slots.tsv
 
+# ------------------------------------------------------------------------------
+# Hand-off constraints
+# ------------------------------------------------------------------------------
+
+# Port slacks of the hand-off netlist under each resolved SDC must equal those
+# under its source SDC. The timing tool here is plain OpenSTA.
+define port_slacks
+$(HANDOFF)/$(1)_$(2)_resolved.tsv: $(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc checks/port_slacks.tcl
+	@SLACK_CORNER=$(2) VIEWS=$(FLOW)/views SLACK_SDC=$$< SLACK_REPORT=$$@.new \
+	    sta -no_splash -exit checks/port_slacks.tcl > $(HANDOFF)/$(1)_$(2)_resolved.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/$(1)_$(2)_resolved.log; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_slacks,$(mode),$(corner)))))
+
+HANDOFF_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner)_resolved.tsv))
+
+.PHONY: check-handoff check-handoff-bad
+check-handoff: views
+	@$(MAKE) --no-print-directory -j 6 $(HANDOFF_TABLES)
+	@status=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    python3 checks/handoff_sdc.py --sdc $(FLOW)/views/ibiza_gnn_$${mode}_$${corner}.sdc \
+	        --source $(HANDOFF)/$${mode}_$${corner}_source.tsv \
+	        --resolved $(HANDOFF)/$${mode}_$${corner}_resolved.tsv || status=1; \
+	done; done; exit $$status
+
+# Budgets counted from the clock port instead of the reference register
+check-handoff-bad: $(FLOW)/views/ibiza_gnn_func_ss.sdc
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(HANDOFF)/func_ss_bad.sdc
+	@SLACK_CORNER=ss VIEWS=$(FLOW)/views SLACK_SDC=$(HANDOFF)/func_ss_bad.sdc SLACK_REPORT=$(HANDOFF)/func_ss_bad.tsv \
+	    sta -no_splash -exit checks/port_slacks.tcl > $(HANDOFF)/func_ss_bad.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/func_ss_bad.log; exit 1; }
+	@! python3 checks/handoff_sdc.py --sdc $(HANDOFF)/func_ss_bad.sdc --source $(HANDOFF)/func_ss_source.tsv \
+	    --resolved $(HANDOFF)/func_ss_bad.tsv > $(HANDOFF)/func_ss_bad.out
+	@tail -n 1 $(HANDOFF)/func_ss_bad.out
+	@echo "check-handoff-bad: the check failed on constraints without the reference pin"
+
 # Each own check must fail on its bad case.
 check-cases:
 	@! python3 checks/slvt_share.py tests/cases/slvt_heavy.v
@@ -224,17 +289,18 @@ include tools/sim.mk tools/equiv.mk tools/scan.mk
 # ==============================================================================
 
 # Builds the layout and views from the checkout, runs the sign-off command
-# and every own check, and fails if any of them fails.
-SIGNOFF_OUT ?= build/signoff
+# with the release bars and every own check, and fails if any of them fails.
+SIGNOFF_OUT   ?= build/signoff
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-own
 signoff: final views
 	@status=0; \
-	signoff run signoff/ibiza_gnn.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan check-slvt check-slots check-final check-clock check-cases equiv scan-sim
+signoff-own: check-floorplan check-slvt check-slots check-final check-clock check-cases check-handoff check-handoff-bad equiv scan-sim
 
 # ==============================================================================
 # Continuous integration

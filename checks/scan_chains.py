@@ -111,7 +111,7 @@ class Netlist:
 # Tracing
 # ------------------------------------------------------------------------------
 
-def trace(netlist, chain, errors):
+def trace(netlist, chain, errors, parities=None):
     """Flops of one chain in shift order, and the inversions from scan_in to scan_out"""
     net = f"scan_in[{chain}]"
     flops = []
@@ -136,6 +136,8 @@ def trace(netlist, chain, errors):
             return flops, inversions, False
         on_chain.add(name)
         flops.append(name)
+        if parities is not None:
+            parities[name] = inversions % 2
         inversions += 1
         net = netlist.pins[name].get("QN")
         if net is None:
@@ -174,8 +176,9 @@ def main():
 
     # Chains
     traced = []
+    parities = {}
     for chain in range(args.chains):
-        flops, inversions, complete = trace(netlist, chain, errors)
+        flops, inversions, complete = trace(netlist, chain, errors, parities)
         traced.append((chain, flops, inversions, complete))
         if chain not in stitch:
             errors.append(f"chain {chain}: missing from the stitch report")
@@ -229,10 +232,10 @@ def main():
                 handle.write(f"{2 * length + parity:05x} // chain {chain}\n")
     if args.order:
         with open(args.order, "w") as handle:
-            handle.write("chain\tposition\tflop\n")
+            handle.write("chain\tposition\tflop\tinverted\n")
             for chain, flops, _, _ in traced:
                 for position, name in enumerate(flops):
-                    handle.write(f"{chain}\t{position}\t{name}\n")
+                    handle.write(f"{chain}\t{position}\t{name}\t{parities[name]}\n")
 
     lengths = sorted({row[1] for row in rows})
     print(f"scan chains: {len(rows)} chains traced, {len(chained)} of {len(scan_flops)} scan flops, lengths {lengths}")

@@ -26,6 +26,5 @@ write_timing_model -library_name $name $views/$name.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog -remove_cells [concat $fillers $tap_master] $views/$design.v
-    write_sdc -no_timestamp $views/$design.sdc
     file copy -force $build/6_final.spef $views/$design.spef
 }

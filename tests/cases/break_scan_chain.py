@@ -32,7 +32,7 @@ def main():
     with open(args.order) as handle:
         handle.readline()
         for line in handle:
-            chain, position, flop = line.rstrip("\n").split("\t")
+            chain, position, flop = line.rstrip("\n").split("\t")[:3]
             order[(int(chain), int(position))] = flop
     skipped = order.get((args.chain, args.position - 1))
     target = order.get((args.chain, args.position))
