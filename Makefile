@@ -118,9 +118,9 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(corner).lib) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(mode)_$(corner).sdc)) \
-                $(FLOW)/views/ibiza_gnn_scan_order.tsv
+                $(FLOW)/views/ibiza_gnn_scan_order.tsv $(FLOW)/views/ibiza_gnn_ports.tsv
 views:
-	@$(MAKE) --no-print-directory -j 6 $(VIEW_FILES)
+	@$(MAKE) --no-print-directory -s -j 6 $(VIEW_FILES)
 
 $(FLOW)/4_cts.hash: $(FLOW)/3_place.hash FORCE
 	$(call hash,$@,$< flow/cts.tcl $(PNR_HOOKS))
@@ -166,6 +166,13 @@ $(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc: $(FLOW)/views/ibiza_gnn_ss.lib constraint
 	    || { tail -n 30 $(FLOW_LOGS)/sdc_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
+
+# Port table from the abstract, the Liberty views and the netlist
+$(FLOW)/views/ibiza_gnn_ports.tsv: $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(corner).lib) flow/port_figures.py
+	@python3 flow/port_figures.py --lef $(FLOW)/views/ibiza_gnn.lef \
+	    $(foreach corner,$(VIEW_CORNERS),--lib $(FLOW)/views/ibiza_gnn_$(corner).lib) \
+	    --netlist $(FLOW)/views/ibiza_gnn.v --out $@ > $(FLOW_LOGS)/views_ports.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/views_ports.log; exit 1; }
 
 # Scan chain order, traced from the hand-off netlist
 $(FLOW)/views/ibiza_gnn_scan_order.tsv: $(FLOW)/views/ibiza_gnn_ss.lib checks/scan_chains.py

@@ -10,64 +10,374 @@ Ibiza-GNN: integration notes
 1 Block
 =======
 
-``ibiza_gnn`` is delivered as one hard macro with one clock domain. Its ports,
-beat formats and reset behaviour are given in the interface specification, and
-its function in the block specification. The hand-off views are built by
-``make views final`` from a clean checkout, as listed in the following table.
+``ibiza_gnn`` is delivered as one hard macro with one clock domain, ``clk``
+at 709 ps at the SS corner (0.63 V, 100 C). Its ports, beat formats and reset
+behaviour are given in the interface specification, and its function in the
+block specification. The figures below come from the routed layout of run F9
+and from its release sign-off run R5, which repeats the figures of the full
+sign-off run R4 (commit ``8a74570``).
 
-==================  ===============================================  ========================
-View                File under ``build/flow/``                       Use
-==================  ===============================================  ========================
-Layout              ``6_final.gds``                                  chip assembly
-Abstract            ``views/ibiza_gnn.lef``                          floorplan and routing
-Timing, SS          ``views/ibiza_gnn_ss.lib``                       setup at the top level
-Timing, FF          ``views/ibiza_gnn_ff.lib``                       hold at the top level
-Netlist             ``views/ibiza_gnn.v``                            simulation, equivalence
-Parasitics          ``views/ibiza_gnn.spef``                         flat timing
-Constraints         ``constraints/func.sdc``, ``constraints/shift.sdc``  both modes
-==================  ===============================================  ========================
+The main figures are given in the following table.
+
+==================================  ==============================  ======
+Figure                              Value                           Run
+==================================  ==============================  ======
+Die                                 328.32 x 166.32 um              F9
+Core, 2.16 um inside the die edge   324.0 x 162.0 um                F9
+Setup slack, func mode at SS        +14.8 ps                        R5
+Hold slack, func mode at FF         +5.3 ps                         R5
+Power, sustained workload at TT     154.8 mW                        R5
+Static IR drop, VDD / VSS           1.34% / 1.16%                   R5
+==================================  ==============================  ======
+
+2 Hand-off views
+================
+
+The views are built from the routed database by ``make final views`` and
+stand under ``build/flow/``, as listed in the following table.
+
+===============  ================================================  ==================================
+View             File                                              Use
+===============  ================================================  ==================================
+Layout           ``6_final.gds``                                   chip assembly
+Abstract         ``views/ibiza_gnn.lef``                           floorplan and routing
+Timing           ``views/ibiza_gnn_ss.lib``, ``_tt.lib``,          setup at SS, typical, hold at FF
+                 ``_ff.lib``
+Netlist          ``views/ibiza_gnn.v``                             simulation, equivalence, flat STA
+Parasitics       ``views/ibiza_gnn.spef``                          flat STA
+Constraints      ``views/ibiza_gnn_func_ss.sdc``,                  flat STA, per mode and corner
+                 ``_func_tt.sdc``, ``_func_ff.sdc``,
+                 ``_shift_ss.sdc``, ``_shift_tt.sdc``,
+                 ``_shift_ff.sdc``
+Scan order       ``views/ibiza_gnn_scan_order.tsv``                test pattern generation
+Scan chains      ``views/ibiza_gnn_scan_chains.tsv``               test pattern generation
+Port table       ``views/ibiza_gnn_ports.tsv``                     top-level pin planning
+===============  ================================================  ==================================
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from the functional constraints without the port driving cells, because the
-top level adds its own drivers.
+top level adds its own drivers. Each output carries two ``rising_edge`` arcs,
+and the one with ``sdf_cond`` holds the early times, as the file's header
+comment states.
 
-2 Pins and budgets
-==================
+The constraints of the views are the mode constraints of the block with their
+port budgets resolved. The sources ``constraints/func.sdc`` and
+``constraints/shift.sdc`` take the budget reference from a Tcl procedure of
+the sign-off installation, which a top-level timing tool does not have, so
+they are not hand-off items. In each resolved file that procedure is replaced
+by ``-reference_pin`` on the clock pin of the register whose clock arrival lies
+nearest the mean at that corner, and the clock is always propagated, so any
+STA tool can read them with the block netlist and SPEF. The project's own
+check (``make check-handoff``) times the hand-off netlist and SPEF in plain
+OpenSTA under each resolved file and under its source, and compares the setup
+and hold slack of every port. On F9 they are equal in both modes at all three
+corners (largest difference 0.00 ps), and the check fails on a copy of the
+func SS file without the reference pin.
 
-The streams leave the block on opposite edges so that the block sits between
-the cleaning stage to the west and the trigger distribution to the east. The
-pin groups and their budgets are given in the following table. Budgets count
-from the mean clock arrival at the block's registers.
+The netlist leaves out the filler, decap and tap cells. The parasitics are
+those of the routed database.
 
-===============  =====  ==================  ==================
-Pins             Edge   Input delay         Output delay
-===============  =====  ==================  ==================
-``s_axis_*``     west   285 ps              285 ps
-``m_axis_*``     east   355 ps              355 ps
-``clk``          south  clock               
-``rst_n``        south  asynchronous        
-``scan_*``       south  3 ns in ``shift``   3 ns in ``shift``
-===============  =====  ==================  ==================
+3 Pins
+======
 
-Every input is characterized with a ``BUFx2_ASAP7_75t_L`` driver and every
-output with a 10 fF load. The top level must keep ``scan_en`` at 0 in
-operation.
+3.1 Signal pins
+---------------
 
-3 Clock and reset
+The streams leave the block on opposite edges, so that the block sits between
+the cleaning stage to the west and the trigger distribution to the east. No
+pin is on the north edge. The signal pins of the LEF view (F9) are listed in
+the following table, with their position along the edge from the south-west
+corner.
+
+======  =====  ====  =============================================  ===================
+Edge    Layer  Pins  Ports                                          Centres, um
+======  =====  ====  =============================================  ===================
+West    M4     68    ``s_axis_tdata[63:0]``, ``s_axis_tvalid``,     y 53.196 to 93.132
+                     ``s_axis_tlast``, ``s_axis_tuser``,
+                     ``s_axis_tready``
+East    M4     67    ``m_axis_tdata[63:0]``, ``m_axis_tvalid``,     y 62.604 to 125.196
+                     ``m_axis_tlast``, ``m_axis_tready``
+South   M5     35    ``clk``, ``rst_n``, ``scan_en``,               x 1.068 to 308.940
+                     ``scan_in[15:0]``, ``scan_out[15:0]``
+======  =====  ====  =============================================  ===================
+
+Every pin is a 0.024 um wide shape reaching 0.084 um into the die from its
+edge. The pins are not on a regular pitch, because the pin placer sets each
+one near its logic within the edge's region. Adjacent pins on every edge are
+at least 0.096 um apart (two 0.048 um tracks). ``clk`` is at x = 162.060 um,
+with ``rst_n`` and ``scan_en`` beside it at 160.236 and 160.332 um. Chain i has
+``scan_in[i]`` and ``scan_out[i]`` in the i-th 20.52 um stretch of the south
+edge from the west.
+
+3.2 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are each 30 vertical M9 stripes, 1.6 um wide and 162.018 um
+long (y 2.151 to 164.169 um) at a pitch of 10.8 um (F9). The two rails
+alternate, ``VSS`` from x = 3.36 um and ``VDD`` from x = 6.56 um. The top level
+connects to them from above. Signals are routed on M2 to M7, and M8 and M9
+carry only the power mesh. The obstructions of the abstract cover M1 to M9 over
+the whole die, so no top-level wire may cross the block.
+
+4 Budgets and port electrical
+=============================
+
+4.1 Budgets
+-----------
+
+The pin groups and their budgets are given in the following table. The
+outputs of every group are driven from registers.
+
+============================  =====  ========================  ========================
+Pins                          Edge   Input delay               Output delay
+============================  =====  ========================  ========================
+``s_axis_*``                  west   285 ps                    285 ps
+``m_axis_*``                  east   355 ps                    355 ps
+``scan_in``, ``scan_out``     south  250 ps (func), 3 ns       250 ps (func), 3 ns
+                                     (shift)                   (shift)
+``clk``                       south  clock
+``rst_n``                     south  asynchronous
+``scan_en``                   south  constant per mode
+============================  =====  ========================  ========================
+
+Budgets count from the clock arrival at the registers, taken midway between
+the early and the late arrival and averaged over every register, which is
+275.4 ps at SS and 172.1 ps at FF (F9). The minimum input and output delay is
+0 for every group. In the block's own timing every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
+
+The sign-off slacks at the ports are given in the following table (R5).
+
+============  ==========  ============  ==========  ===========
+Mode, corner  Setup       Output setup  Hold        Output hold
+============  ==========  ============  ==========  ===========
+func, SS      +14.8 ps    +93.1 ps      +19.2 ps    +112.2 ps
+func, FF      +144.8 ps   +209.5 ps     +5.3 ps     +55.7 ps
+shift, SS     +6.673 ns   +6.646 ns     +19.2 ps    +112.2 ps
+============  ==========  ============  ==========  ===========
+
+4.2 Pin capacitance and drive
+-----------------------------
+
+Every port's net holds one buffer, which is the only load of an input
+and the only driver of an output. The pin capacitance of the Liberty views
+and the buffer of each group are given in the following table (F9). For an
+output the capacitance is that of the block's own wire at the pin, which adds
+to the top level's load.
+
+=================  ====  ====  ============  ============  ================================
+Ports              Dir   Pins  SS, fF        FF, fF        Buffer (count)
+=================  ====  ====  ============  ============  ================================
+``clk``            in    1     2.87          3.12          BUFx12_ASAP7_75t_SL
+``rst_n``          in    1     3.69          3.79          BUFx3_ASAP7_75t_R
+``scan_en``        in    1     2.88          2.95          BUFx2_ASAP7_75t_R
+``scan_in``        in    16    0.68 to 5.58  0.75 to 5.68  BUFx2/x3/x4_ASAP7_75t_R (13/2/1)
+``s_axis_tdata``   in    64    0.67 to 7.24  0.74 to 7.31  BUFx2/x3/x4_ASAP7_75t_R (55/1/8)
+``s_axis_tvalid``  in    1     9.34          9.41          BUFx2_ASAP7_75t_R
+``s_axis_tlast``   in    1     0.67          0.74          BUFx2_ASAP7_75t_R
+``s_axis_tuser``   in    1     0.67          0.74          BUFx2_ASAP7_75t_R
+``m_axis_tready``  in    1     3.23          3.48          BUFx6f_ASAP7_75t_SL
+``s_axis_tready``  out   1     0.17          0.17          BUFx2_ASAP7_75t_L
+``m_axis_tdata``   out   64    0.43 to 3.70  0.43 to 3.70  BUFx2_ASAP7_75t_R/L (63/1)
+``m_axis_tvalid``  out   1     2.17          2.17          BUFx2_ASAP7_75t_L
+``m_axis_tlast``   out   1     2.51          2.51          BUFx2_ASAP7_75t_R
+``scan_out``       out   16    0.17 to 2.93  0.17 to 2.93  BUFx2_ASAP7_75t_R/L (11/5)
+=================  ====  ====  ============  ============  ================================
+
+Every output is therefore driven with the strength of a BUFx2 and is limited
+to 92.16 fF and 320 ps in both views. The inputs carry a max_transition of
+304.5 ps (``s_axis_tvalid``) to 319.8 ps and no max_capacitance.
+
+The port table ``views/ibiza_gnn_ports.tsv`` holds these figures for every
+group, with the pin span, spacing and shape and the Liberty arcs. It is
+written by ``flow/port_figures.py`` from the LEF view, the Liberty views and
+the netlist, which stops on a missing file, an unparsed line or ports that
+differ between the views.
+
+5 Clock and reset
 =================
 
+5.1 Clock
+---------
+
 The clock tree is built inside the block from the south ``clk`` pin and
-includes the 16 macro clock pins. The insertion delay that the top level must
-balance against is reported with each run in ``runs/``. ``rst_n`` may be
-asserted and released at any time, because it is synchronized inside. It must
-be held low for at least 8 clock cycles. The block accepts no input beat and
-presents no decision from 3 cycles after ``rst_n`` falls until 256 cycles after
-the internal reset releases.
+includes the 16 macro clock pins. The clock arrivals at its sinks are given in
+the following table (F9). They are the late arrivals of a rising edge at
+``clk``, driven by the constraints' ``BUFx2_ASAP7_75t_L``, with their derates
+of 1.05 late and 0.95 early applied and no uncertainty.
 
-4 Power
-=======
+==========  ============  ======  ========  ========  ========
+Corner      Sinks         Count   Earliest  Mean      Latest
+==========  ============  ======  ========  ========  ========
+SS          registers     15,965  280.4 ps  294.4 ps  316.7 ps
+SS          macros        16      291.0 ps  295.1 ps  300.6 ps
+SS          clock gates   34      142.8 ps  181.3 ps  213.2 ps
+FF          registers     15,965  172.0 ps  183.3 ps  201.2 ps
+FF          macros        16      181.2 ps  184.6 ps  190.0 ps
+FF          clock gates   34      89.8 ps   115.0 ps  132.4 ps
+==========  ============  ======  ========  ========  ========
 
-The block's supply pins ``VDD`` and ``VSS`` are on M9, and the top level
-connects to them from above. The block uses M1 to M7 for signals and M8 and
-M9 for its power mesh. The block's own static IR drop is held to 3% per rail with 3 mW per SRAM macro.
-The top level's drop adds to it, so the chip budget must leave room for both.
+The skew over registers and macros is 36.3 ps at SS and 29.2 ps at FF, and no
+sink is further than 22.3 ps (SS) or 17.9 ps (FF) from the mean of the
+registers. The largest clock slew is 53.9 ps at SS and 37.2 ps at FF. The mean
+early arrival at the registers is 256.5 ps at SS and 160.8 ps at FF. The
+clock gates sit ahead of their registers in the tree, so they are reached
+earlier.
+
+The Liberty views carry the tree as clock tree path arcs of ``clk``. For a
+rising edge at zero input slew these give 244.3 ps (min) and 288.3 ps (max) at
+SS, and 153.1 ps and 185.4 ps at FF.
+
+5.2 Reset
+---------
+
+``rst_n`` may be asserted and released at any time, because it enters a
+two-flop synchronizer inside. It is timed only by a maximum delay of one period
+from the pin to the first stage, with no hold check. It must be held low for at
+least 8 clock cycles. The block accepts no input beat and presents no decision
+from 3 cycles after ``rst_n`` falls until 256 cycles after the internal reset
+releases.
+
+6 Power and IR drop
+===================
+
+The power was taken by R5 at TT (0.7 V, 25 C) over the sustained workload, a
+51.9 us run in the func mode at 709 ps. The figures are given in the following
+table.
+
+===============================  ==========
+Group                            Power (R5)
+===============================  ==========
+SRAM macros                      110.9 mW
+Registers                        20.7 mW
+Combinational cells              14.2 mW
+Clock tree                       8.9 mW
+Total                            154.8 mW
+of which leakage                 2.3 mW
+===============================  ==========
+
+Of the macros' 110.9 mW, 48.0 mW is the sign-off's allowance of 3 mW per macro
+and 62.9 mW comes from the macros' typical Liberty views. The activity is
+taken from a simulation without cell delays, so glitch power is left out.
+
+The static IR drop with ideal supplies at the 30 M9 pin stripes of each rail
+is given in the following table (R5). The block's own drop is held to 3% per
+rail. The top level's drop adds to it, so the chip budget must leave room for
+both.
+
+======  ======  =======  ===========================================================
+Rail    Drop    Voltage  Worst at
+======  ======  =======  ===========================================================
+VDD     1.34%   9.36 mV  ``g_copy_1__u_features_u_macro_clock_buffer`` (72.2, 3.0 um)
+VSS     1.16%   8.12 mV  ``clkbuf_leaf_273_clk`` (325.4, 125.3 um)
+======  ======  =======  ===========================================================
+
+7 Scan
+======
+
+The block holds 15,965 scan flops on 16 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` at 1 shifts the chains, and it must be held at 0
+in operation, which the func constraints set by case analysis. The shift mode
+is timed at a period of 10 ns with 3 ns budgets on every port.
+
+The chains are stitched by location after global placement. The flops are cut
+into 16 vertical stripes of equal count from west to east, and each chain
+climbs the west half of its stripe and comes down the east half, so that it
+starts and ends near its south pins. The scan flops are ``SDFH`` cells, which
+have only a ``QN`` output, so every flop inverts. The chains traced from the
+F9 netlist are given in the following table. A parity of 1 means that
+``scan_out`` shows the complement of the bit shifted in at ``scan_in``.
+
+=====  ======  ==========  ======
+Chain  Flops   Inversions  Parity
+=====  ======  ==========  ======
+0      997     1,021       1
+1      998     1,004       0
+2      998     1,004       0
+3      998     1,064       0
+4      998     1,182       0
+5      997     1,069       1
+6      998     1,098       0
+7      998     1,128       0
+8      998     1,110       0
+9      998     1,098       0
+10     997     1,087       1
+11     998     1,078       0
+12     998     1,092       0
+13     998     1,094       0
+14     998     1,076       0
+15     998     1,010       0
+=====  ======  ==========  ======
+
+The order file ``views/ibiza_gnn_scan_order.tsv`` lists every flop by chain
+and position from ``scan_in``, with the parity of the inversions between
+``scan_in`` and that flop. The chain file ``views/ibiza_gnn_scan_chains.tsv``
+gives each chain's length, inversions and first and last flop. No chain ends
+on the first stage of the reset synchronizer.
+
+8 Register slots
+================
+
+The slice script ``flow/slices.tcl`` places the registers of the datapath on
+fixed slots before global placement, and marks them firm so that placement
+keeps them there. The
+registers placed are given in the following table (F9).
+
+=========================================================  =========
+Registers                                                  Count
+=========================================================  =========
+Bank wrapper read and write data, address and controls     4,168
+MAC operands and accumulators, 3 lanes x 16 columns        1,440
+Weight broadcast, per column                               1,152
+Gather sums                                                960
+Gather words                                               768
+Total                                                      8,488
+=========================================================  =========
+
+The slots follow the data flow and the lanes' bit order. The lane band is cut
+into one strip per lane, lane 0 to the south, and each strip into one column
+per channel, channel 0 to the west. In each column the operand bits stand in
+one stack and the accumulator bits in the stack 2 um east of it, least
+significant bit lowest, with the gather word and sum on top of them. The
+broadcast registers of a column stand in one stack east of the accumulators,
+at the middle of the band, where they reach every lane alike. Each bank keeps
+its read data, address and control registers in the rows of its channel beside
+the macro pins, read data nearest the band, and its write data registers in a
+stripe along the band edge, each under the column that feeds it.
+
+The script reads the placement settings (``halo``, ``bank_slots_per_row``,
+``bank_slot_pitch``, ``write_slots_per_row``), the zones that the floorplan
+stage writes (``build/flow/zones.tcl``, which holds the lane band) and the
+power grid database ``2_3_pdn.odb`` with its macros and taps. It writes
+``3_1_slices.odb`` and the slot list ``build/flow/slots.tsv``. It runs as the
+first step of ``make place``, and because each stage's hash includes the one
+before, a changed floorplan or setting reruns it. It stops with an error if a
+register kind, a lane column or one of the 8 banks is not found, so a renamed
+register group stops the flow instead of being left to the placer.
+
+Every scripted register must end within 2.0 um of its slot (``slot_tolerance``
+in the placement settings). ``checks/slots.py`` measures this on a DEF against
+``build/flow/slots.tsv``, on the placed layout in ``make check-slots`` and on
+the final one in ``make check-final``. Note that the check holds its own copy
+of the 2.0 um, so both must be changed together. On the final F9 layout all
+8,488 registers stand exactly on their slots (the farthest is 0.000 um away),
+and the check passes.
+
+9 Estimates and figures not measured
+====================================
+
+The SRAM macros have typical timing views only, so the paths through them are
+timed with twice the cell derate and are estimates (R5). The macro power rests
+on those views and the sign-off allowance of 3 mW per macro, so the power and
+the IR drop are estimates too (R5). These figures will change with a later
+release run.
+
+The following figures were not measured, and are not given above:
+
+- Clock arrivals at TT. No TT clock table is written. The TT pin
+  capacitances are in the port table.
+- The output drive as a resistance or a current. It is given only as the
+  buffer's size.
+- The DRC of the windows that no draw took. R5's DRC deck checked a draw of
+  113 of the die's 561 windows, and three more draws of the DRC check alone
+  on F9 also pass.
