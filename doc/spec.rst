@@ -542,6 +542,23 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
+The placement of run F9 is shown in the following figure, with every cell in
+the colour of its unit.
+
+.. figure:: ../runs/images/placement_units.png
+   :width: 100%
+
+   Placement by unit, run F9
+
+The data enters at the west edge, where the pixel maps, neighbor lists,
+feature and weight memories and the graph builder lie, and leaves through the
+pool, output head and result queue in the strip along the east edge. The
+three lanes share one band across the centre, lane 0 to the south and lane 2
+to the north, with the gather registers and the weight broadcast columns
+between their MAC columns. The eight projection banks lie in facing pairs
+north and south of the band, and their registers stand in the channels
+between them and along both edges of the band.
+
 10 Power and threshold voltage
 ==============================
 

@@ -1,0 +1,160 @@
+.. ==============================================================================
+.. congestion.rst
+.. Global-route overflow and routing headroom of F9
+.. ==============================================================================
+
+=====================================
+Ibiza-GNN: routing congestion of F9
+=====================================
+
+1 Overflow of the global route
+==============================
+
+The route stage of run F9 routes M2 to M7 globally with a quarter of the M2
+and M3 tracks held back for pin access and a tenth of the M4 to M7 tracks
+held back for the bank buses over the macros. Its first global route ended
+with 642 gcell edges over that adjusted capacity, by 663 tracks in all. After
+the repair on global routes it ended with 1,047 edges over by 1,112 tracks,
+which is the figure in the run table, and the router found a free physical
+track on every one of them. Detailed routing ended with no violation, and
+sign-off run R4 passed its routing and DRC checks.
+
+The later steps update the global routes of the nets that they change, and
+each update adds to the count. These routes only guide the nets routed again
+by those steps. The overflow of each state is given in the following table,
+counted over the gcells of the router's report (a gcell can hold more than
+one overflowing edge). The worst gcell is given as its demand on its adjusted
+capacity, and the last two columns as shares of the grid, which has
+576 x 291 = 167,616 gcells of 0.57 um.
+
+======================  ===========  ===========  ======  ===========  ===========  ==============
+State of F9             Gcells H/V   Tracks H/V   Tracks  Worst gcell  Over 100% H  Over 100% V
+======================  ===========  ===========  ======  ===========  ===========  ==============
+First global route      519 / 9      654 / 9      663     27 on 23     0.31%        0.01%
+After repair            718 / 63     1,047 / 65   1,112   32 on 26     0.43%        0.04%
+After routed tree       1,303 / 74   1,794 / 76   1,870   30 on 26     0.78%        0.04%
+Final, after ECO        1,370 / 82   1,871 / 84   1,955   30 on 26     0.82%        0.05%
+======================  ===========  ===========  ======  ===========  ===========  ==============
+
+The first state is ``5_1_congestion.rpt``. The routed clock tree writes
+``5_1_congestion_repair.rpt`` again, so that file holds the state after the
+routed tree, not the one after repair. The states after repair and after the
+ECO were read back from the overflow markers saved in ``5_1_global_route.odb``
+and ``6_final.odb`` by ``flow/route_headroom.tcl``.
+
+2 Adjusted and physical capacity
+================================
+
+An edge is counted as overflowing once its demand passes the adjusted
+capacity, summed over the layers of its direction. On M2 the router finds
+1,096,885 tracks summed over the gcell edges and keeps 781,757 of them after
+the 25% adjustment and the blockages. Over M2 to M7 it keeps 6,839,294 of
+8,359,516, and the adjustments alone hold back about 1,230,000. The worst gcell
+after repair asked for 32 horizontal tracks against an adjusted 26, so its
+6 extra tracks came out of the held-back share of M2, M4 and M6. The 1,112
+tracks over are less than 0.1% of the held-back tracks. No edge asked for more
+than its physical tracks, so none overflowed physically.
+
+3 Location
+==========
+
+Of the 1,112 tracks after repair, 1,047 are on horizontal edges. The markers
+carry no layer. The global route of section 4 puts 440 of its 796 tracks over
+on M2, 193 on M6 and 157 on M4, and at most 4 on each vertical layer.
+
+The overflow by tile of a 10 x 5 grid over the die is given in the following
+table, after repair and after the ECO. The four western tile columns
+(x < 131 um) hold none.
+
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+y (um)           x 131-164   x 164-197   x 197-230   x 230-263   x 263-295   x 295-328
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+133-166 (north)  .           5 / 21      15 / 5      . / 3       .           .
+100-133          . / 5       215 / 339   108 / 247   21 / 59     3 / 10      . / 7
+67-100           1 / 7       262 / 394   235 / 489   48 / 142    . / 1       .
+33-67            .           124 / 155   66 / 60     2 / 7       . / 2       .
+0-33 (south)     .           4 / 1       3 / .       . / 1       .           .
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+
+After repair, 1,037 of the 1,112 tracks (93%) lie in the two tile columns from
+x = 164 to 230 um, and 1,085 in the three middle rows. This is the lane band
+between the north banks 0 and 1 and the south banks 4 and 5, from the channel
+between the facing banks (x = 172.8 to 192.8 um) to about x = 210 um. The
+densest gcell columns are at x = 196.7, 207.5 and 198.9 um, with 121, 79 and 70
+overflowing gcells. All three lanes, the gather registers, the weight broadcast
+columns and the bank registers of banks 0, 1, 4 and 5 meet there (figure in
+Ibiza-GNN event classifier: specification, section 9). The router's own
+estimate of demand against what detailed routing can fill peaks at 135% at
+(192.7, 144.8) um, in the north channel between banks 0 and 1. After the ECO
+the overflow grows in the same band and spreads further east.
+
+The overflow of run F9 is shown in the following figure, after repair (upper)
+and after the ECO (lower).
+
+.. figure:: images/congestion_f9.png
+   :width: 100%
+
+   Global-route overflow over the adjusted capacity, run F9
+
+4 Routing headroom
+==================
+
+The route stage prints no capacity or demand per layer.
+``flow/route_headroom.tcl`` therefore repeats the global route of
+``5_1_global_route.odb`` with the same adjustments and verbose output
+(``build/flow/logs/headroom_5_1_global_route.log``). This fresh route of the
+placement after repair ends with 796 tracks over, against the 1,112 of the
+incremental route in the flow. On ``6_final.odb`` every net is routed in
+detail, so the router routes nothing, and its resources lack the tracks that
+the routed wires take (``build/flow/logs/headroom_6_final.log``). These free
+tracks are the room left for a metal-only change.
+
+The resources, demand and free tracks per layer are given in the following
+table. Usage is demand over the adjusted resources. Free tracks are those of
+``6_final.odb`` as a share of the tracks of the unrouted database.
+
+=====  ===  ==========  ==========  ========  =====  ========  ===================
+Layer  Dir  Tracks      Adjusted    Demand    Usage  Overflow  Free on 6_final
+=====  ===  ==========  ==========  ========  =====  ========  ===================
+M2     H    1,096,885   781,757     239,924   30.7%  440       696,680 (63.5%)
+M3     V    1,531,054   1,140,609   453,320   39.7%  2         947,002 (61.9%)
+M4     H    1,150,114   964,629     433,087   44.9%  157       618,702 (53.8%)
+M5     V    1,824,895   1,516,420   447,833   29.5%  4         1,269,719 (69.6%)
+M6     H    1,377,687   1,216,893   527,760   43.4%  193       820,361 (59.5%)
+M7     V    1,378,881   1,218,986   357,070   29.3%  0         1,085,658 (78.7%)
+=====  ===  ==========  ==========  ========  =====  ========  ===================
+
+Over the whole die every layer has room, and M4 has the least. The headroom
+is local, not global. In the band of section 3 the horizontal edges are over
+their adjusted capacity on every horizontal layer at once, because the report
+sums them, so a metal-only change there has no horizontal room under the
+adjustments. It can go vertically on M5 and M7, which are the emptiest layers,
+or horizontally outside x = 164 to 263 um. Only 0.43% of the gcells (0.82%
+after the ECO) are over their horizontal capacity, and 0.04% (0.05%) over
+their vertical one.
+
+5 Regeneration
+==============
+
+``make images`` runs ``flow/route_headroom.tcl`` on both databases when they
+change, and ``flow/congestion_map.py``, which draws the figure and writes the
+tables to ``build/flow/congestion_f9.txt``. The script stops with an error on
+a missing file, on any line of a report or marker table that it cannot parse,
+and on a log without the two router tables, or whose tables fail to parse or
+disagree. It failed, with exit code 1, on a copy of ``5_1_congestion.rpt``
+whose line 7 read ``use:`` for ``usage:``, on a missing report, on
+the route stage's log, which has no such tables, and on a log with one layer
+direction changed. The global route of section 4 gave the same tables and
+markers at two and four threads, and two runs of the script gave identical
+pictures.
+
+6 Not checked
+=============
+
+The router writes only the gcells over capacity and totals per layer, so the
+share of gcells over 90% was not measured, and the split of overflow by layer
+comes from the repeated route, not from the flow's own. The free tracks of
+``6_final.odb`` are the router's count and were not compared with the wires
+of ``6_final.def``. Track use of the detailed routes per region, and the
+overflow of the global routes that the ECO leaves for a later change, were
+not analysed further.
