@@ -14,8 +14,9 @@ Ibiza-GNN: integration notes
 at 709 ps at the SS corner (0.63 V, 100 C). Its ports, beat formats and reset
 behaviour are given in the interface specification, and its function in the
 block specification. The figures below come from the routed layout of run F9
-and from its release sign-off run R5, which repeats the figures of the full
-sign-off run R4 (commit ``8a74570``).
+and from its release sign-off run R6, which is ``make signoff`` in a fresh
+clone of commit ``809cd80``. R6 rebuilt the F9 layout byte for byte and
+repeats the figures of the earlier sign-off runs R4 and R5.
 
 The main figures are given in the following table.
 
@@ -24,10 +25,10 @@ Figure                              Value                           Run
 ==================================  ==============================  ======
 Die                                 328.32 x 166.32 um              F9
 Core, 2.16 um inside the die edge   324.0 x 162.0 um                F9
-Setup slack, func mode at SS        +14.8 ps                        R5
-Hold slack, func mode at FF         +5.3 ps                         R5
-Power, sustained workload at TT     154.8 mW                        R5
-Static IR drop, VDD / VSS           1.34% / 1.16%                   R5
+Setup slack, func mode at SS        +14.8 ps                        R6
+Hold slack, func mode at FF         +5.3 ps                         R6
+Power, sustained workload at TT     154.8 mW                        R6
+Static IR drop, VDD / VSS           1.34% / 1.16%                   R6
 ==================================  ==============================  ======
 
 2 Hand-off views
@@ -146,7 +147,7 @@ the early and the late arrival and averaged over every register, which is
 0 for every group. In the block's own timing every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
 
-The sign-off slacks at the ports are given in the following table (R5).
+The sign-off slacks at the ports are given in the following table (R6).
 
 ============  ==========  ============  ==========  ===========
 Mode, corner  Setup       Output setup  Hold        Output hold
@@ -241,12 +242,12 @@ releases.
 6 Power and IR drop
 ===================
 
-The power was taken by R5 at TT (0.7 V, 25 C) over the sustained workload, a
+The power was taken by R6 at TT (0.7 V, 25 C) over the sustained workload, a
 51.9 us run in the func mode at 709 ps. The figures are given in the following
 table.
 
 ===============================  ==========
-Group                            Power (R5)
+Group                            Power (R6)
 ===============================  ==========
 SRAM macros                      110.9 mW
 Registers                        20.7 mW
@@ -261,7 +262,7 @@ and 62.9 mW comes from the macros' typical Liberty views. The activity is
 taken from a simulation without cell delays, so glitch power is left out.
 
 The static IR drop with ideal supplies at the 30 M9 pin stripes of each rail
-is given in the following table (R5). The block's own drop is held to 3% per
+is given in the following table (R6). The block's own drop is held to 3% per
 rail. The top level's drop adds to it, so the chip budget must leave room for
 both.
 
@@ -367,10 +368,9 @@ and the check passes.
 ====================================
 
 The SRAM macros have typical timing views only, so the paths through them are
-timed with twice the cell derate and are estimates (R5). The macro power rests
+timed with twice the cell derate and are estimates (R6). The macro power rests
 on those views and the sign-off allowance of 3 mW per macro, so the power and
-the IR drop are estimates too (R5). These figures will change with a later
-release run.
+the IR drop are estimates too (R6).
 
 The following figures were not measured, and are not given above:
 
@@ -378,6 +378,6 @@ The following figures were not measured, and are not given above:
   capacitances are in the port table.
 - The output drive as a resistance or a current. It is given only as the
   buffer's size.
-- The DRC of the windows that no draw took. R5's DRC deck checked a draw of
+- The DRC of the windows that no draw took. R6's DRC deck checked a draw of
   113 of the die's 561 windows, and three more draws of the DRC check alone
   on F9 also pass.

@@ -14,7 +14,9 @@ The runs that decided something are listed in the following table. Timing is
 in ps, setup at SS and hold at FF. Overflow is the router's count over its
 adjusted capacity. Area is placed cell and macro area, after detailed placement
 for flow runs and as sign-off counts it for sign-off runs. A flow run's figures
-are the flow's own extraction after its last stage.
+are the flow's own extraction after its last stage. Where the overflow of F9
+lies, and the routing headroom that it leaves, is recorded in
+``runs/congestion.rst``.
 
 ====  ================================================  =======  ======  =========  =====  ==============================  ===  =========
 Run   Change                                            Stage    WNS     TNS        Hold   Overflow                        DRC  Area um2
@@ -34,6 +36,8 @@ R3    full sign-off of F8, recorded                     signoff  +14.4   0      
 F9    clock tree on SLVT buffers                        eco      +10.3   0          +6.5   1,047 over adjusted, 0 phys.    0    35,513
 R4    full sign-off of F9, recorded                     signoff  +14.8   0          +5.3   n/a                             0    36,372
 R5    release sign-off of F9                            signoff  +14.8   0          +5.3   n/a                             0    36,372
+R6    fresh clone, ``make signoff``, release bars       signoff  +14.8   0          +5.3   n/a                             0    36,372
+R7    release sign-off of R6 layout, lock compared      signoff  +14.8   0          +5.3   n/a                             0    36,372
 ====  ================================================  =======  ======  =========  =====  ==============================  ===  =========
 
 2 Routing closure (P0 to F1)
@@ -219,3 +223,83 @@ which no item may stay open, and compares every recorded figure with
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS ibiza_gnn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+9 Release 1.0 (R6, R7)
+======================
+
+The locked limits now hold a goal on ``die_area_um2``, the frozen outline, at
+54,600 to 54,612 um2. The limits file in ``signoff/`` is the locked file
+unchanged, and ``signoff lock`` passes.
+
+R6 is ``make signoff`` in a fresh clone of commit ``809cd80`` with no
+``build/`` folder, at eight threads. It ran synthesis, the whole layout flow,
+the views, the sign-off command with the release bars and every own check in
+33.7 minutes, and ended with exit code 0. The rebuilt DEF, ECO database and
+synthesized netlist are byte for byte those of run F9, and the GDS differs only
+in the time stamps of its library and structure records, so R6 signs off the F9
+layout. Its figures equal those of R4 and R5, and the goals item now holds five
+items, the die area's lower and upper bound among them (54,606 um2). The lock
+item is not applicable in a clone outside the project's working folder, because
+there is no locked copy beside it to compare.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 397 s
+   PASS  ir           2 of 2 items passed, 1017 s
+   PASS  drc          3 of 3 items passed, 1035 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... die_area_um2=54606 core_area_um2=52488 ... power_mw=154.75 period_ns=0.709 setup_slack_ns=0.01482 hold_slack_ns=0.005306 ...
+   SIGNOFF PASS ibiza_gnn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The own checks of R6 are given in the following table.
+
+==========================  ===============================================
+Check                       Result (R6)
+==========================  ===============================================
+Floorplan and scan targets  pass, 63.5% starting and 67.7% placed
+SLVT share                  13.7% after synthesis, 19.4% final, pass
+Register slots              8,488 registers on their slots, placed and final
+Clock tree                  SS 280.4 to 316.7 ps, skew 36.3 ps, pass
+Own check cases             every check failed on its bad case
+Hand-off constraints        every port slack equal, 6 files, pass
+Hand-off bad case           failed without the reference pin
+Equivalence                 ECO netlist proved equal to the RTL
+Scan shift                  16 chains, 4,056 shift cycles, pass
+==========================  ===============================================
+
+CI (``.ci/run`` with an empty HOME) passed in a fresh clone of the same
+commit in 15.0 minutes, with the unit testbenches now in its simulation
+checks, and built the same ECO database byte for byte.
+
+R7 is the release sign-off (``signoff run --release``) in the project's
+working folder, where the limits are also compared with the locked copy. It
+took the F9 files of that folder, whose DEF, ECO database and netlist are
+those that R6 rebuilt. It ends in SIGNOFF PASS with 29 checks passed, the lock
+among them, in 19.2 minutes, with the same figures as R6.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ibiza_gnn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures that moved from R5 to R6 and R7 are given in the following table.
+No timing, power or layout figure moved.
+
+==========================  ==========  ==========  ==========
+Figure                      R5          R6          R7
+==========================  ==========  ==========  ==========
+Checks passed               29          28          29
+Lock                        pass        n/a         pass
+Goals items                 3 of 3      5 of 5      5 of 5
+Setup slack at SS           +14.8 ps    +14.8 ps    +14.8 ps
+Hold slack                  +5.3 ps     +5.3 ps     +5.3 ps
+==========================  ==========  ==========  ==========
+
+The worst setup class that met only once setup repair could swap pins,
+``m_axis_tready`` to the 64 output data registers, has a setup slack of
++27.0 ps (``m_axis_tdata[27]``) to +67.5 ps in the func mode at SS in R6, and
+a hold slack of at least +36.1 ps at FF. The worst setup path of the block is
+a MAC accumulator path of lane 1 at +14.8 ps.
