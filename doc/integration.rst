@@ -193,7 +193,9 @@ The port table ``views/ibiza_gnn_ports.tsv`` holds these figures for every
 group, with the pin span, spacing and shape and the Liberty arcs. It is
 written by ``flow/port_figures.py`` from the LEF view, the Liberty views and
 the netlist, which stops on a missing file, an unparsed line or ports that
-differ between the views.
+differ between the views. It stopped so on a copy of the LEF with a misspelt
+keyword, on a Liberty view with an unparsed line, on a netlist connection
+without its dot and on a missing netlist.
 
 5 Clock and reset
 =================

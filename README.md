@@ -34,12 +34,12 @@ another run is named.
 | West input and output delay | 285 ps | in `constraints/func.sdc` | met |
 | East input and output delay | 355 ps | in `constraints/func.sdc` | met |
 | Modes | func, shift | both timed | met |
-| Outline | 2:1, 63% start, frozen | die 328.32 x 166.32 um (54,606 um2), core 324.0 x 162.0 um, 68% placed (F9) | met |
+| Outline | 2:1, 63% start, frozen | die 328.32 x 166.32 um (54,606 um2), core 324.0 x 162.0 um, 67.7% placed | met |
 | Signal layers | M1 to M7 | routing check passes | met |
-| SLVT share | at most 35% | 13.7% after synthesis, 19.4% final (F9) | met |
+| SLVT share | at most 35% | 13.7% after synthesis, 19.4% final | met |
 | Static IR drop | at most 3% per rail | VDD 1.34%, VSS 1.16% | met |
 | Slew, capacitance | Liberty limits | electrical check passes | met |
-| Clock skew, insertion at SS | 35 ps from the mean, 400 ps | 280.4 to 316.7 ps, mean 294.4 ps (F9) | met |
+| Clock skew, insertion at SS | 35 ps from the mean, 400 ps | 280.4 to 316.7 ps, mean 294.4 ps | met |
 | Power, sustained workload at TT | reported | 154.8 mW (estimate, typical SRAM views) | reported |
 | Sustained rate | at most 23,500 cycles/event | 8,634 | met |
 | Latency x lanes | at most 36,000 | 12,000 x 3 = 36,000 | met |
@@ -55,7 +55,7 @@ another run is named.
 ## Hand-off views
 
 `make final views` builds the hand-off views under `build/flow/` from a
-clean checkout in about 15 minutes at eight threads. They are:
+clean checkout in about 12 minutes at eight threads (R6). They are:
 
 - `6_final.gds`, the layout, and `views/ibiza_gnn.lef`, its abstract
 - `views/ibiza_gnn_ss.lib`, `_tt.lib` and `_ff.lib`, the timing views
@@ -85,7 +85,7 @@ flow run F9.
 
 `make signoff` builds the layout and views from the checkout, then runs the
 sign-off command with the release bars and every own check. It took 34
-minutes and 36 GB for R6, and runs outside CI.
+minutes for R6, and runs outside CI.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Verilator, OpenROAD with
