@@ -9,7 +9,7 @@ set source_sdc constraints/$mode.sdc
 set name   ibiza_gnn_${mode}_[string tolower $corner]
 
 # The port budgets count from the mean clock arrival at the registers, which
-# the sign-off installation's helper finds on the routed clock tree. It is
+# a procedure of the sign-off installation finds on the routed clock tree. It is
 # resolved here on the hand-off netlist and parasitics into a register clock
 # pin, which any timing tool finds.
 source flow/view_design.tcl
