@@ -18,8 +18,8 @@ checks passed and none failed. Every own check of the project passes on the
 same database. The release sign-off of that database in the project's
 working folder, where the limits are also compared with the locked copy
 (R7), ends in SIGNOFF PASS with 29 checks passed. The commits after
-`809cd80` add pictures, records and documents, and change no input of the
-build. `signoff/pending` is empty. The RTL
+`809cd80` add pictures, records and documents, change no input of the layout
+flow, and change the views' scripts in one comment only. `signoff/pending` is empty. The RTL
 is frozen at commit `12eea6f`, and an RTL change now needs a reason from a
 report, a review or a failing test. The figures below are from R6 unless
 another run is named.
