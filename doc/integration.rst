@@ -143,7 +143,7 @@ Pins                          Edge   Input delay               Output delay
 
 Budgets count from the clock arrival at the registers, taken midway between
 the early and the late arrival and averaged over every register, which is
-275.4 ps at SS and 172.1 ps at FF (F9). The minimum input and output delay is
+275.4 ps at SS, 208.9 ps at TT and 172.1 ps at FF (F9). The minimum input and output delay is
 0 for every group. In the block's own timing every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
 
@@ -215,17 +215,22 @@ Corner      Sinks         Count   Earliest  Mean      Latest
 SS          registers     15,965  280.4 ps  294.4 ps  316.7 ps
 SS          macros        16      291.0 ps  295.1 ps  300.6 ps
 SS          clock gates   34      142.8 ps  181.3 ps  213.2 ps
+TT          registers     15,965  211.8 ps  223.0 ps  241.1 ps
+TT          macros        16      220.4 ps  224.1 ps  229.5 ps
+TT          clock gates   34      108.8 ps  138.6 ps  161.2 ps
 FF          registers     15,965  172.0 ps  183.3 ps  201.2 ps
 FF          macros        16      181.2 ps  184.6 ps  190.0 ps
 FF          clock gates   34      89.8 ps   115.0 ps  132.4 ps
 ==========  ============  ======  ========  ========  ========
 
-The skew over registers and macros is 36.3 ps at SS and 29.2 ps at FF, and no
-sink is further than 22.3 ps (SS) or 17.9 ps (FF) from the mean of the
-registers. The largest clock slew is 53.9 ps at SS and 37.2 ps at FF. The mean
-early arrival at the registers is 256.5 ps at SS and 160.8 ps at FF. The
-clock gates sit ahead of their registers in the tree, so they are reached
-earlier.
+The skew over registers and macros is 36.3 ps at SS, 29.3 ps at TT and
+29.2 ps at FF, and no sink is further than 22.3 ps (SS), 18.1 ps (TT) or
+17.9 ps (FF) from the mean of the registers. The largest clock slew is 53.9 ps
+at SS, 42.4 ps at TT and 37.2 ps at FF. The mean early arrival at the
+registers is 256.5 ps at SS, 194.9 ps at TT and 160.8 ps at FF. The clock
+gates sit ahead of their registers in the tree, so they are reached earlier.
+The SS and FF tables are those of ``make check-clock``, and the TT table is
+written by the same script (``make build/flow/clock/6_final_tt.tsv``).
 
 The Liberty views carry the tree as clock tree path arcs of ``clk``. For a
 rising edge at zero input slew these give 244.3 ps (min) and 288.3 ps (max) at
@@ -376,8 +381,6 @@ the IR drop are estimates too (R6).
 
 The following figures were not measured, and are not given above:
 
-- Clock arrivals at TT. No TT clock table is written. The TT pin
-  capacitances are in the port table.
 - The output drive as a resistance or a current. It is given only as the
   buffer's size.
 - The DRC of the windows that no draw took. R6's DRC deck checked a draw of

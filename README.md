@@ -113,5 +113,3 @@ their versions are given in `tools/README.rst`.
   `runs/mutants.rst` gives for each. No bench run can detect them.
 - The scan shift is simulated without cell delays. Shift-mode timing is
   covered by sign-off's shift mode.
-- No clock table is written at TT, so the integration notes give clock
-  arrivals at SS and FF only.
