@@ -10,19 +10,18 @@ of 84,313 synthesized cells and 16 SRAM macros, at 709 ps (1.41 GHz) at SS.
 
 ![Routed layout, run F9](runs/images/6_final_small.png)
 
-**Release 1.0, signed off.** The release sign-off run R6 was made by
-`make signoff` in a fresh clone of commit `809cd80` with an empty `build/`.
-It rebuilt the layout of run F9 (the same DEF, byte for byte), and the
-sign-off command, run with the release bars, ends in SIGNOFF PASS with 28
-checks passed and none failed. Every own check of the project passes on the
-same database. The release sign-off of that database in the project's
-working folder, where the limits are also compared with the locked copy
-(R7), ends in SIGNOFF PASS with 29 checks passed. The commits after
-`809cd80` add pictures, records and documents, change no input of the layout
-flow, and change the views' scripts in one comment only. `signoff/pending` is empty. The RTL
-is frozen at commit `12eea6f`, and an RTL change now needs a reason from a
-report, a review or a failing test. The figures below are from R6 unless
-another run is named.
+**Release 1.0, signed off.** The release sign-off run R6 was made by `make
+signoff` in a fresh clone of commit `809cd80` with an empty `build/`. It
+rebuilt the layout of run F9 (the same DEF, byte for byte), and the sign-off
+command, run with the release bars, ends in SIGNOFF PASS with 28 checks passed
+and none failed. Every own check of the project passes on the same database.
+The release sign-off of that database in the project's working folder, where
+the limits are also compared with the locked copy (R7), ends in SIGNOFF PASS
+with 29 checks passed. The commits after `809cd80` add pictures, records and
+documents, change no input of the layout flow, and change the views' scripts
+in one comment only. `signoff/pending` is empty. The RTL is frozen at commit
+`12eea6f`, and an RTL change now needs a reason from a report, a review or a
+failing test. The figures below are from R6 unless another run is named.
 
 ## Targets and results
 
