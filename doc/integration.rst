@@ -384,5 +384,5 @@ The following figures were not measured, and are not given above:
 - The output drive as a resistance or a current. It is given only as the
   buffer's size.
 - The DRC of the windows that no draw took. R6's DRC deck checked a draw of
-  113 of the die's 561 windows, and three more draws of the DRC check alone
-  on F9 also pass.
+  113 of the die's 561 windows, and seven more draws of the DRC check alone
+  on F9 (seeds 11 to 17) also pass.

@@ -298,6 +298,19 @@ Setup slack at SS           +14.8 ps    +14.8 ps    +14.8 ps
 Hold slack                  +5.3 ps     +5.3 ps     +5.3 ps
 ==========================  ==========  ==========  ==========
 
+Four more draws of the DRC check alone on the same database (``--only drc``
+with seeds 14 to 17, 113 windows each, two at a time in about 14 minutes a
+pair) also pass. With R6 and seeds 11 to 13 that makes eight draws that pass.
+Their windows may overlap, and the union of the windows that they took was not
+counted.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 860 s     (seed 14)
+   PASS  drc          3 of 3 items passed, 862 s     (seed 15)
+   PASS  drc          3 of 3 items passed, 815 s     (seed 16)
+   PASS  drc          3 of 3 items passed, 809 s     (seed 17)
+
 The worst setup class that met only once setup repair could swap pins,
 ``m_axis_tready`` to the 64 output data registers, has a setup slack of
 +27.0 ps (``m_axis_tdata[27]``) to +67.5 ps in the func mode at SS in R6, and

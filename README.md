@@ -106,8 +106,8 @@ their versions are given in `tools/README.rst`.
   and the sign-off allowance of 3 mW per macro, so the paths through the
   macros, power and IR drop are estimates.
 - Sign-off's DRC deck checks a draw of 113 of the die's 561 windows. R6 and
-  three more draws of the DRC check alone (seeds 11 to 13) pass, and the
-  windows that no draw took were not checked.
+  seven more draws of the DRC check alone (seeds 11 to 17) pass. The draws
+  may overlap, and the windows that no draw took were not checked.
 - The four surviving mutants are equivalent at the ports, as
   `runs/mutants.rst` gives for each. No bench run can detect them.
 - The scan shift is simulated without cell delays. Shift-mode timing is
