@@ -113,7 +113,8 @@ The packets are listed in the following table.
 Opcode  Name         Beats                First-beat fields
 ======  ===========  ===================  ============================================
 0x01    weights      1 + 2 x count        bits 7:0 start word, bits 23:16 count
-0x02    registers    3                    bits 15:0 threshold, int16
+0x02    registers    3                    bits 15:0 threshold, int16, and bits 31:16
+                                          prescale, unsigned
 0x03    commit       1                    none
 ======  ===========  ===================  ============================================
 
@@ -139,7 +140,10 @@ Byte  Beat 2      Beat 3
 7     shift_m2    (ignored)
 ====  ==========  ==========
 
-A commit applies the rules of the specification, section 6.
+A commit applies the rules of the specification, section 6. The prescale in
+bits 31:16 of a registers packet's first beat sets the prescaled sample of the
+specification, section 6.1. Release 1.0 ignored these bits, so a configuration
+written for release 1.0 with them not 0 samples events under release 1.1.
 
 4.2 Malformed packets
 ---------------------
@@ -155,11 +159,13 @@ Case                                    Outcome
 Unknown opcode, count 0, range          every beat through ``s_axis_tlast`` accepted and
                                         discarded
 ``s_axis_tlast`` before the last beat   words whose two beats arrived are kept and count as
-                                        written; registers and commit take no effect
+                                        written; registers (the prescale among them) and
+                                        commit take no effect
 No ``s_axis_tlast`` on the last beat    as if well formed up to that beat, and every further
                                         beat through ``s_axis_tlast`` discarded; registers and
                                         commit take no effect
-Commit of an incomplete set             dropped, the set in force is unchanged
+Commit of an incomplete set             dropped, the set in force and the sample count are
+                                        unchanged
 ======================================  =====================================================
 
 The flag is held until the next event header transfers and is reported in that
@@ -183,8 +189,9 @@ Beat   Bits     Field
 0      63:53    0
 1      15:0     score 0, int16
 1      31:16    score 1, int16
-1      32       trigger
-1      47:33    0
+1      32       trigger, 1 on a sampled event
+1      33       sampled: kept by the prescaled sample
+1      47:34    0
 1      63:48    compute cycles (specification, section 7.4)
 =====  =======  =====================================================
 
@@ -211,6 +218,9 @@ A commit while events are in flight                events accepted before the co
                                                    swaps once none of them remains; configuration beats are
                                                    held from the commit until then
 A second configuration straight after a commit     held until the swap, which needs no further event
+An accepted commit while events are in flight      events accepted before the commit keep their sample numbers
+                                                   and the old prescale; the next header is number 1 of the new
+                                                   set
 A header while its memory copy is busy             held until the copy's previous event finished compute and
                                                    map clear
 A header while four decisions are waiting          held until the oldest decision's second beat transfers
@@ -238,8 +248,10 @@ Port                  During the internal reset and the map clear after it (256 
 ``scan_out``          scan state, not defined in operation
 ====================  ===================================================================
 
-A reset clears the configuration: no set is committed afterwards, and the
-shadow set counts as unwritten. The first input beats after reset are
+A reset clears the configuration and the sample count: no set is committed
+afterwards, and the shadow set counts as unwritten. Events are then
+unconfigured and neither counted nor sampled until the next accepted commit,
+and the first header after that commit is sample number 1. The first input beats after reset are
 discarded through the first ``s_axis_tlast``, as section 2 says. A beat that
 a source presents in the first cycle after the internal reset releases waits
 for the map clear and is then accepted and discarded.

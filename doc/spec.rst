@@ -97,9 +97,10 @@ After layer 3 the features are pooled over all nodes into a 32-entry int8
 vector ``p``. For ``o`` from 0 to 15, ``p[o] = rq8(sum_i h_i[o], shift_pool)``
 and ``p[16+o] = max_i h_i[o]``, which is 0 for an event with no nodes. The
 scores are ``score[c] = rq16(sum_k W_o[c][k] p[k] + b_o[c], shift_out)`` for
-``c`` = 0, 1, with int8 weights ``W_o`` and int16 biases ``b_o``. The trigger
-bit is 1 when ``score[1] - score[0]`` (17-bit signed) is greater than or equal
-to the int16 ``threshold``.
+``c`` = 0, 1, with int8 weights ``W_o`` and int16 biases ``b_o``. The compare
+is 1 when ``score[1] - score[0]`` (17-bit signed) is greater than or equal to
+the int16 ``threshold``. The decision's trigger is the compare, except for
+unconfigured events (section 6) and sampled events (section 6.1).
 
 2.5 Accumulator widths
 ----------------------
@@ -247,11 +248,11 @@ Words 0 to 236 make one complete set (``WEIGHT_WORDS`` = 237). Words 237 to
 6 Configuration
 ===============
 
-Weights, shifts and the threshold form one configuration set. Two sets exist.
-The set in force is the one that new event headers take, and the shadow set is
-the one being loaded. Configuration packets (interface, section 4) write
-weight words into the shadow weight memory and write the shift and threshold
-registers into the shadow register set.
+Weights, shifts, the threshold and the prescale form one configuration set.
+Two sets exist. The set in force is the one that new event headers take, and
+the shadow set is the one being loaded. Configuration packets (interface,
+section 4) write weight words into the shadow weight memory and write the
+shift, threshold and prescale registers into the shadow register set.
 
 A commit makes the shadow set the set in force, provided that every weight word
 0 to 236 and the register packet have been written since the previous accepted
@@ -272,6 +273,39 @@ Events whose header is accepted before the first accepted commit after reset
 are not computed. Their decision carries scores of 0, trigger 0 and the flag
 ``unconfigured``.
 
+6.1 Prescaled sample
+--------------------
+
+A decision tells the readout only what the classifier chose, so a trigger
+also keeps a prescaled sample of events whatever the classifier says. This lets
+the readout measure how many good events the classifier rejects. Each
+configuration set holds a 16-bit unsigned ``prescale``, which is written into
+the shadow set by a registers packet and takes effect with an accepted commit,
+like the threshold.
+
+The events whose header is accepted while a set is in force are numbered
+k = 1, 2, 3 and so on from the accepted commit that put the set in force. An
+event is sampled when the prescale of its set is not 0 and k is a multiple of
+it. A prescale of 0 therefore samples no event, and a prescale of 1 samples
+every event. Events flagged overflow, dropped, late or configuration error
+are counted like any other. Events flagged ``unconfigured`` are neither
+counted nor sampled.
+
+A sampled event's decision carries trigger 1 whatever the compare gives, and
+its ``sampled`` bit at 1. Its scores, its flags and its latency are those it
+would have without the sample. Every other decision has ``sampled`` at 0 and
+the trigger of section 2.4, or 0 when the event is unconfigured. The outcomes
+at the ports, including those where the count meets a commit, a malformed
+packet or a reset, are given in the interface, sections 4.2, 5, 6 and 7.
+
+The count is kept in ``config_loader``, which passes a sample flag with each
+accepted header to the result queue. The flag is set in the entry that the
+header reserves and is ORed into the trigger when the result arrives. The
+comparison of the count with the prescale is registered, so the flag of a
+header comes from the count after the previous header. This is exact because
+no header transfers in the cycle after a header or a commit (interface,
+section 2), and the testbench asserts that spacing.
+
 7 Units and pipeline
 ====================
 
@@ -284,7 +318,7 @@ The units are listed in the following table, one module per file.
 Unit                    Function
 ======================  =====================================================
 ``stream_in``           west handshake, packet parsing, admission, flags
-``config_loader``       shadow weight writes, register sets, commit and swap
+``config_loader``       shadow weight writes, register sets, commit, swap, sample count
 ``graph_builder``       pixel map, input features, neighbor lists, map clear
 ``sequencer``           layer and phase schedule, lane groups, gather issue
 ``weight_broadcast``    weight memory reads and broadcast register pipeline
@@ -297,7 +331,7 @@ Unit                    Function
 ``bank_write``          projection writes from the lanes into the banks
 ``pool``                sum and max over nodes
 ``output_head``         output layer and trigger compare
-``result_queue``        decisions waiting for their release time
+``result_queue``        decisions waiting for their release time, sample flags
 ``stream_out``          east handshake, two-beat decisions, late flag
 ``sram_64x256``         wrapper of ``fakeram7_64x256``
 ``sram_256x128``        wrapper of ``fakeram_256x128``

@@ -23,6 +23,7 @@ module config_loader #(
     output reg         configured,
     output reg         config_hold,
     output reg         config_error,
+    output             sample,
 
     output reg [90:0]  cfg_set0,
     output reg [90:0]  cfg_set1,
@@ -56,6 +57,11 @@ module config_loader #(
     reg  [63:0]             low_half;
     reg                     third_beat;
     reg  [15:0]             threshold_stage;
+    reg  [15:0]             prescale_stage;
+    reg  [15:0]             prescale_shadow;
+    reg  [15:0]             prescale;
+    reg  [15:0]             sample_count;
+    reg                     sample_due;
     reg  [39:0]             shift_stage;
     reg  [WEIGHT_WORDS-1:0] written;
     reg                     words_complete;
@@ -164,6 +170,7 @@ module config_loader #(
     always @(posedge clk) begin
         if (registers_start) begin
             threshold_stage <= config_data[15:0];
+            prescale_stage <= config_data[31:16];
         end
     end
 
@@ -254,6 +261,51 @@ module config_loader #(
             events_set1 <= events_set1 + {1'b0, add_set1} - {1'b0, drop_set1};
         end
     end
+
+    // ------------------------------------------------------------------------------
+    // Prescaled sample
+    // ------------------------------------------------------------------------------
+
+    // The prescale of a complete registers packet waits in the shadow copy and
+    // takes effect with the next accepted commit. The count holds the number
+    // of the next header under the set in force, from 1 after the commit.
+    // sample_due follows the count a cycle late, which is in time because no
+    // header transfers in the cycle after a header or a commit. A prescale of
+    // 0 never samples, and neither do unconfigured events, because the
+    // prescale in force is 0 until the first commit.
+    always @(posedge clk) begin
+        if (registers_write) begin
+            prescale_shadow <= prescale_stage;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            prescale <= 16'd0;
+        end else if (commit_accept) begin
+            prescale <= prescale_shadow;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            sample_count <= 16'd0;
+        end else if (commit_accept || (header_valid && sample_due)) begin
+            sample_count <= 16'd1;
+        end else if (header_valid) begin
+            sample_count <= sample_count + 16'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            sample_due <= 1'b0;
+        end else begin
+            sample_due <= (prescale != 16'd0) & (sample_count == prescale);
+        end
+    end
+
+    assign sample = header_valid & sample_due;
 
     // ------------------------------------------------------------------------------
     // Register sets

@@ -81,6 +81,7 @@ module ibiza_gnn #(
     wire         configured;
     wire         config_hold;
     wire         config_error;
+    wire         sample;
     wire [90:0]  cfg_set0;
     wire [90:0]  cfg_set1;
     wire         loader_we;
@@ -194,6 +195,7 @@ module ibiza_gnn #(
         .configured   (configured),
         .config_hold  (config_hold),
         .config_error (config_error),
+        .sample       (sample),
         .cfg_set0     (cfg_set0),
         .cfg_set1     (cfg_set1),
         .wgt_we       (loader_we),
@@ -394,6 +396,7 @@ module ibiza_gnn #(
         .reserve_tag          (header_tag),
         .reserve_unconfigured (~configured),
         .reserve_error        (header_error),
+        .reserve_sampled      (sample),
         .tail_valid           (tail_valid),
         .tail_overflow        (tail_overflow),
         .tail_dropped         (tail_dropped),

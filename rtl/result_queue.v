@@ -13,6 +13,7 @@ module result_queue #(
     input      [47:0]  reserve_tag,
     input              reserve_unconfigured,
     input              reserve_error,
+    input              reserve_sampled,
 
     input              tail_valid,
     input              tail_overflow,
@@ -106,6 +107,7 @@ module result_queue #(
             reg  [15:0] score0;
             reg  [15:0] score1;
             reg         trigger;
+            reg         sampled;
             reg  [15:0] cycles;
 
             wire reserve_here = reserve & (reserve_pointer == e);
@@ -117,6 +119,7 @@ module result_queue #(
                 if (reserve_here) begin
                     tag <= reserve_tag;
                     flags[3:2] <= {reserve_error, reserve_unconfigured};
+                    sampled <= reserve_sampled;
                 end
                 if (tail_here) begin
                     flags[1:0] <= {tail_dropped, tail_overflow};
@@ -125,7 +128,7 @@ module result_queue #(
                 if (result_here) begin
                     score0 <= result_score0;
                     score1 <= result_score1;
-                    trigger <= result_trigger;
+                    trigger <= result_trigger | sampled;
                     cycles <= result_cycles;
                 end
             end
@@ -151,7 +154,7 @@ module result_queue #(
             assign entry_ready[e] = (launch_hit[e] | due[e]) & result_seen[e];
             assign entry_late[e]  = due[e];
             assign entry_head[64*e +: 64] = {11'd0, flags[3:2], 1'b0, flags[1:0], tag};
-            assign entry_scores[64*e +: 64] = {cycles, 15'd0, trigger, score1, score0};
+            assign entry_scores[64*e +: 64] = {cycles, 14'd0, sampled, trigger, score1, score0};
         end
     endgenerate
 
