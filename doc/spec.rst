@@ -630,7 +630,13 @@ bank channels were otherwise 8 um from the nearest strap.
 11 RTL freeze
 =============
 
-The RTL is frozen at commit ``12eea6f``, the last change to ``rtl/``, after
-the first full pass to sign-off. Its bench runs, coverage and mutants pass at
-that commit. From then on an RTL change needs a reason from a report, a review
-or a failing test, and the reason is given in its commit.
+The RTL was frozen at commit ``12eea6f`` after the first full pass to
+sign-off, and release 1.0 was signed off on it. From then on an RTL change
+needs a reason from a report, a review or a failing test, and the reason is
+given in its commit.
+
+Release 1.1 changes the RTL once, at commit ``54bc62e``, to add the prescaled
+sample of section 6.1, which the readout needs to measure the events that the
+classifier rejects. The change touches ``config_loader``, ``result_queue`` and
+the top level only, and it reaches the layout as a functional ECO on the final
+database of release 1.0.
