@@ -61,7 +61,8 @@
       "+test=output",
       "+test=reset",
       "+test=review",
-      "+test=smoke"
+      "+test=smoke",
+      "+test=prescale"
     ]
   },
   "spec": "doc/spec.rst",

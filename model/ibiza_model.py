@@ -94,7 +94,7 @@ class ConfigSet:
 
 
 def decode_registers(first, second, third):
-    registers = {"threshold": signed(first, 16)}
+    registers = {"threshold": signed(first, 16), "prescale": (first >> 16) & 0xFFFF}
     for index, name in enumerate(REGISTER_BEAT2):
         registers[name] = (second >> (8 * index)) & 0x1F
     for index, name in enumerate(REGISTER_BEAT3):
@@ -170,7 +170,7 @@ def classify(pixels, config):
 
 class Decision:
     def __init__(self, tag, overflow, dropped, unconfigured, config_error,
-                 score0, score1, trigger):
+                 score0, score1, trigger, sampled=0):
         self.tag = tag
         self.overflow = overflow
         self.dropped = dropped
@@ -178,7 +178,8 @@ class Decision:
         self.config_error = config_error
         self.score0 = score0
         self.score1 = score1
-        self.trigger = trigger
+        self.trigger = trigger | sampled
+        self.sampled = sampled
         self.lost = False
         self.nodes = 0
 
@@ -187,7 +188,8 @@ class Decision:
                 | self.unconfigured << 51 | self.config_error << 52)
 
     def beat1(self):
-        return (self.score0 & 0xFFFF) | (self.score1 & 0xFFFF) << 16 | self.trigger << 32
+        return ((self.score0 & 0xFFFF) | (self.score1 & 0xFFFF) << 16 | self.trigger << 32
+                | self.sampled << 33)
 
     def __repr__(self):
         return "%016x %016x" % (self.beat0(), self.beat1())
@@ -211,6 +213,7 @@ class Block:
         self.synced = len(self.decisions)
         self.discarding = True
         self.in_force = None
+        self.sample_count = 0
         self.shadow_words = [0] * WEIGHT_WORDS
         self.words_written = [False] * WEIGHT_WORDS
         self.shadow_registers = None
@@ -234,7 +237,8 @@ class Block:
         if not tuser:
             event = {"kind": "event", "tag": data & TAG_MASK, "pixels": [],
                      "positions": set(), "overflow": 0, "dropped": 0,
-                     "config": self.in_force, "config_error": self.config_error}
+                     "config": self.in_force, "config_error": self.config_error,
+                     "sampled": self.count_header()}
             self.config_error = 0
             self.packet = event
             if tlast:
@@ -324,8 +328,16 @@ class Block:
             self.in_force = ConfigSet(self.shadow_words, self.shadow_registers)
             self.words_written = [False] * WEIGHT_WORDS
             self.shadow_registers = None
+            self.sample_count = 0
         else:
             self.config_error = 1
+
+    def count_header(self):
+        if self.in_force is None:
+            return 0
+        self.sample_count += 1
+        prescale = self.in_force.registers["prescale"]
+        return 1 if prescale and self.sample_count % prescale == 0 else 0
 
     # ---- events ----------------------------------------------------------------
 
@@ -353,7 +365,8 @@ class Block:
         else:
             scores = classify(event["pixels"], config)
         decision = Decision(event["tag"], event["overflow"], event["dropped"],
-                            1 if config is None else 0, event["config_error"], *scores)
+                            1 if config is None else 0, event["config_error"], *scores,
+                            sampled=event["sampled"])
         decision.nodes = len(event["pixels"])
         self.decisions.append(decision)
 
@@ -425,6 +438,19 @@ def self_test():
     if [repr(d) for d in decisions] != expected:
         failures.append("stream")
         print("self-test stream: got %s" % decisions)
+
+    # Prescale 2 under a threshold that no empty event meets
+    items = [("beat", 0, 1, 0), ("beat", 1, 0, OP_WEIGHTS << 56 | WEIGHT_WORDS << 16)]
+    items += [("beat", 0, beat == 2 * WEIGHT_WORDS - 1, 0) for beat in range(2 * WEIGHT_WORDS)]
+    items += [("beat", 1, 0, OP_REGISTERS << 56 | 2 << 16 | 1), ("beat", 0, 0, 0),
+              ("beat", 0, 1, 0), ("beat", 1, 1, OP_COMMIT << 56)]
+    items += [("beat", 0, 1, tag) for tag in (1, 2, 3)]
+    decisions, _ = run(items)
+    expected = ["0000000000000001 0000000000000000", "0000000000000002 0000000300000000",
+                "0000000000000003 0000000000000000"]
+    if [repr(d) for d in decisions] != expected:
+        failures.append("prescale")
+        print("self-test prescale: got %s" % decisions)
 
     print("self-test %s" % ("FAIL" if failures else "PASS"))
     return not failures

@@ -219,6 +219,7 @@ module ibiza_gnn_tb;
   bit  last_tlast = 1'b0;
   int  last_tlast_cycle = -10;
   int  last_pixel_cycle = -10;
+  int  last_header_cycle = -10;
   int  pixel_wait = 0;
   bit  previous_valid = 1'b0;
   bit  previous_transfer = 1'b0;
@@ -485,7 +486,12 @@ module ibiza_gnn_tb;
       last_pixel_cycle = cycle;
     end
 
+    // The sample compare in the configuration loader is registered, so it
+    // relies on this spacing, together with tready low after every tlast.
     if (beat_flags[FLAG_EVENT_HEADER]) begin
+      if (last_header_cycle == cycle - 1)
+        fail("headers accepted in two consecutive cycles");
+      last_header_cycle = cycle;
       outstanding++;
       if (outstanding > QUEUE_DEPTH)
         fail($sformatf("header accepted with %0d decisions waiting", outstanding - 1));

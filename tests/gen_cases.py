@@ -4,6 +4,7 @@
 # Testbench input streams and expected decisions
 # ==============================================================================
 
+import copy
 import os
 import random
 import sys
@@ -109,6 +110,12 @@ def extreme_set(rng):
         weights.registers[name] = rng.choice((0, 0, 1, 2, 7, 20, 21, 22, 25, 30, 31))
     weights.registers["threshold"] = rng.choice((-32768, -1, 0, 1, 32767))
     return weights
+
+
+def with_registers(weights, **registers):
+    variant = copy.copy(weights)
+    variant.registers = dict(weights.registers, **registers)
+    return variant
 
 
 def lively_set(rng, sample_pixels):
@@ -389,8 +396,9 @@ class Case:
         second = [registers[name] | self.rng.getrandbits(3) << 5 for name in model.REGISTER_BEAT2]
         third = [registers[name] | self.rng.getrandbits(3) << 5 if name else
                  self.rng.getrandbits(8) for name in model.REGISTER_BEAT3]
-        beats = [model.OP_REGISTERS << 56 | registers["threshold"] & 0xFFFF,
-                 pack(second, 8), pack(third, 8)]
+        first = (model.OP_REGISTERS << 56 | (registers.get("prescale", 0) & 0xFFFF) << 16
+                 | registers["threshold"] & 0xFFFF)
+        beats = [first, pack(second, 8), pack(third, 8)]
         if tlast_at is not None:
             beats = beats[:tlast_at + 1]
         self.packet(beats, extra)
@@ -932,6 +940,118 @@ def case_review():
     return case
 
 
+def case_prescale():
+    case = Case("prescale", 71, "prescaled sample trigger")
+    rng = case.rng
+    mixed = lively_set(rng, sample_event(rng))
+    quiet = with_registers(mixed, threshold=32767)
+    loud = with_registers(mixed, threshold=-32768)
+    config = mixed.config()
+
+    # Every small event compares 0 under the quiet set and 1 under the loud one
+    def small_event():
+        words = random_event_pixels(rng, rng.randint(0, 8))
+        score0, score1, _ = model.classify(pixels_of(words), config)
+        assert -32768 <= score1 - score0 < 32767
+        case.event(words)
+
+    def dropped_event():
+        words = random_event_pixels(rng, rng.randint(2, 6))
+        q, r = (words[0] >> 24) & 0xFF, (words[0] >> 32) & 0xFF
+        case.event(words + [pixel_word(rng, *random_pixel_values(rng), q, r)])
+
+    case.reset()
+    case.clean_start()
+    case.source(20, 3)
+    case.sink(SINK_RANDOM, 80)
+
+    # Unconfigured events are not counted, whatever the shadow holds
+    small_event()
+    case.load(with_registers(quiet, prescale=1))
+    small_event()
+    small_event()
+    case.commit()
+
+    # Prescale 1, every event sampled against a compare of 0
+    for _ in range(3):
+        small_event()
+
+    # Prescale 3 with flagged events in the count
+    case.load(with_registers(mixed, prescale=3))
+    case.commit()
+    small_event()
+    case.packet([0x7F << 56, rng.getrandbits(64)])
+    small_event()
+    dropped_event()
+    small_event()
+    small_event()
+    case.event(overflow_event_pixels(rng, 2))
+    small_event()
+
+    # Commit to prescale 2 behind two events of prescale 3, the second sampled
+    case.load(with_registers(loud, prescale=2))
+    small_event()
+    case.event(random_event_pixels(rng, 24))
+    case.commit()
+    for _ in range(3):
+        small_event()
+
+    # Dropped commits, incomplete and without tlast, leave prescale 2 counting
+    case.weights(0, loud.words[0:4])
+    case.registers(with_registers(loud, prescale=1).registers)
+    case.commit()
+    small_event()
+    small_event()
+    case.commit(extra=[rng.getrandbits(64)])
+    small_event()
+    small_event()
+
+    # Prescale 0 behind registers packets that must not reach the shadow
+    case.load(with_registers(mixed, prescale=0))
+    bad = with_registers(mixed, prescale=1).registers
+    case.registers(bad, tlast_at=1)
+    case.registers(bad, tlast_at=0)
+    case.registers(bad, extra=[rng.getrandbits(64)])
+    case.commit()
+    for _ in range(4):
+        small_event()
+
+    # A prescale that the run never reaches
+    case.configure(with_registers(loud, prescale=0xFFFF))
+    for _ in range(3):
+        small_event()
+
+    # A lost top bit would leave prescale 2, which samples the second event
+    case.configure(with_registers(quiet, prescale=0x8002))
+    small_event()
+    small_event()
+
+    # Reset at count 2 of prescale 3 before the last pixel of an event. Only
+    # that pixel is discarded after the reset, so the next header is the
+    # earliest that the block can take. The source waits out the reset,
+    # because a beat presented at once can still be taken before the
+    # internal reset acts.
+    case.configure(with_registers(quiet, prescale=3))
+    small_event()
+    case.sync()
+    case.source(0)
+    case.event(random_event_pixels(rng, 30))
+    last = case.items.pop()
+    case.reset(RESET_MIN)
+    case.items.append(last)
+
+    # Enough unconfigured events to show a prescale of 3 kept through the reset
+    for _ in range(4):
+        small_event()
+
+    # Prescale 2 counted from the first commit after the reset
+    case.source(20, 3)
+    case.configure(with_registers(quiet, prescale=2))
+    for _ in range(3):
+        small_event()
+    return case
+
+
 def bad_expected(smoke_expected):
     """Copy of the smoke case's expected decisions with one score bit flipped."""
     path = os.path.join(CASES_DIR, "bad_expected_smoke.hex")
@@ -948,15 +1068,16 @@ def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     cases = [case_smoke(), case_workload(), case_random(1), case_random(2),
              case_random(3), case_mixed(1), case_mixed(2), case_config(), case_output(),
-             case_reset(), case_review()]
+             case_reset(), case_review(), case_prescale()]
     for case in cases:
         decisions, expected = case.write()
         flags = sum(1 for d in expected if d.overflow or d.dropped or d.config_error)
         triggers = sum(d.trigger for d in expected)
-        print("%-10s %4d beats %3d decisions (%d lost), %d flagged, %d triggered, "
+        sampled = sum(d.sampled for d in expected)
+        print("%-10s %4d beats %3d decisions (%d lost), %d flagged, %d triggered, %d sampled, "
               "about %d cycles" % (case.name, sum(1 for i in case.items if i[0] == "beat"),
                                    len(expected), sum(d.lost for d in decisions),
-                                   flags, triggers, case.cycles + LATENCY))
+                                   flags, triggers, sampled, case.cycles + LATENCY))
         if case.name == "smoke":
             bad_expected(expected)
     return 0
