@@ -9,7 +9,7 @@ EQUIV_BUDGET   ?= 3600
 
 # NETLIST=FILE on the command line names a netlist (.v) or a database (.odb).
 # Otherwise the last database of the flow is taken, after the routed ECO.
-EQUIV_DEFAULT := build/flow/5_3_eco.odb
+EQUIV_DEFAULT := build/flow/7_2_repair.odb
 EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQUIV_DEFAULT))
 EQUIV_STAGES  ?= build/flow/synth/stages
 

@@ -8,7 +8,7 @@ VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 SCAN_SIM       ?= poppy sim
 
 # The last database of the flow, after the routed ECO
-SCAN_DB     ?= build/flow/5_3_eco.odb
+SCAN_DB     ?= build/flow/7_2_repair.odb
 SCAN_STITCH ?= build/flow/scan_chains.tsv
 SCAN_OUT    := build/verify/scan
 SCAN_MODELS := $(SCAN_OUT)/models

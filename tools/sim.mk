@@ -16,8 +16,8 @@ include tools/unit.mk
 # bench_passes LOG: the run passed only if its last line is BENCH PASS
 bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
-.PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected
-sim-checks: sim-xcheck sim-random-start sim-bad-expected unit unit-bad-expected
+.PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad
+sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad unit unit-bad-expected
 
 # ------------------------------------------------------------------------------
 # Four-state start, minimum reset, short configured run
@@ -56,4 +56,19 @@ sim-bad-expected:
 	    echo "sim-bad-expected: pass (the bench failed on the wrong decision)"; \
 	  else \
 	    tail -n 20 $(SIM_OUT)/bad_expected.log; echo "sim-bad-expected: FAIL"; exit 1; \
+	  fi
+
+# ------------------------------------------------------------------------------
+# Header spacing check against a block that accepts every beat
+# ------------------------------------------------------------------------------
+
+sim-spacing-bad:
+	@mkdir -p $(SIM_OUT)
+	@$(SIM) tests/cases/ready_stub.v tb/ibiza_gnn_tb.sv --top $(SIM_TOP) +test=output $(SIM_PERIOD) \
+	    > $(SIM_OUT)/spacing_bad.log 2>&1; \
+	  if grep -q "^BENCH FAIL: .*headers accepted in two consecutive cycles" $(SIM_OUT)/spacing_bad.log \
+	      && ! $(call bench_passes,$(SIM_OUT)/spacing_bad.log); then \
+	    echo "sim-spacing-bad: pass (the bench failed on back-to-back headers)"; \
+	  else \
+	    tail -n 20 $(SIM_OUT)/spacing_bad.log; echo "sim-spacing-bad: FAIL"; exit 1; \
 	  fi
