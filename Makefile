@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: all
-all: place
+all: final
 
 # ==============================================================================
 # Physical flow
@@ -57,63 +57,81 @@ $(NETLIST): $(FLOW)/synth.hash
 	@$(SYNTH) rtl/files.f constraints/func.sdc $(FLOW)/synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
-# Floorplan, scan flops and power grid
+# Release 1.0, the start of the ECO
 # ------------------------------------------------------------------------------
+# The 1.0 layout (run F9) is rebuilt by its own Makefile and scripts from the
+# release commit, at the thread count that made it, and its DEF must equal the
+# one that release run R6 rebuilt byte for byte.
 
-.PHONY: floorplan
-floorplan: $(FLOW)/2_3_pdn.odb
+RELEASE_COMMIT  := 809cd80efcf1a37a48285937f4844772449eb13b
+RELEASE_DEF_SHA := aafe84026d9bd7e456ee269b53e6296f05e0488bf6ea58d8d8d77bc95da2bdd2
+RELEASE_TREE    := build/release_1_0
+RELEASE_FLOW    := $(RELEASE_TREE)/build/flow
+START           := $(RELEASE_FLOW)/6_final
 
-$(FLOW)/2_1_floorplan.hash: $(FLOW)/synth.hash FORCE
-	$(call hash,$@,$< $(SETTINGS) flow/floorplan.tcl constraints/func.sdc)
-$(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.hash | $(NETLIST)
-	$(call stage,floorplan)
+.PHONY: release-1.0
+release-1.0: $(START).verified
 
-$(FLOW)/2_2_scan.hash: $(FLOW)/2_1_floorplan.hash FORCE
-	$(call hash,$@,$< flow/scan_swap.tcl)
-$(FLOW)/2_2_scan.odb: $(FLOW)/2_2_scan.hash $(FLOW)/2_1_floorplan.odb
-	$(call stage,scan_swap)
+$(RELEASE_TREE)/Makefile:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "release-1.0: this checkout lacks the release commit $(RELEASE_COMMIT)"; exit 1; }
+	@rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE)
+	@git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
 
-$(FLOW)/2_3_pdn.hash: $(FLOW)/2_2_scan.hash FORCE
-	$(call hash,$@,$< flow/pdn.tcl)
-$(FLOW)/2_3_pdn.odb: $(FLOW)/2_3_pdn.hash $(FLOW)/2_2_scan.odb
-	$(call stage,pdn)
+$(START).def: $(RELEASE_TREE)/Makefile
+	@echo "flow: release 1.0 layout"
+	@mkdir -p $(FLOW_LOGS)
+	@$(MAKE) --no-print-directory -C $(RELEASE_TREE) final THREADS=8 > $(FLOW_LOGS)/release_1_0.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_1_0.log; exit 1; }
 
-# ------------------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------------------
+$(RELEASE_FLOW)/3_place.def: $(START).verified
+	@$(MAKE) --no-print-directory -C $(RELEASE_TREE) build/flow/3_place.def THREADS=8 > $(FLOW_LOGS)/release_1_0_place.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_1_0_place.log; exit 1; }
 
-.PHONY: place
-place: $(FLOW)/3_place.odb
-
-$(FLOW)/3_1_slices.hash: $(FLOW)/2_3_pdn.hash FORCE
-	$(call hash,$@,$< flow/slices.tcl)
-$(FLOW)/3_1_slices.odb: $(FLOW)/3_1_slices.hash $(FLOW)/2_3_pdn.odb
-	$(call stage,slices)
-
-$(FLOW)/3_2_global.hash: $(FLOW)/3_1_slices.hash FORCE
-	$(call hash,$@,$< flow/global_place.tcl)
-$(FLOW)/3_2_global.odb: $(FLOW)/3_2_global.hash $(FLOW)/3_1_slices.odb
-	$(call stage,global_place)
-
-$(FLOW)/3_3_scan.hash: $(FLOW)/3_2_global.hash FORCE
-	$(call hash,$@,$< flow/scan_stitch.tcl)
-$(FLOW)/3_3_scan.odb: $(FLOW)/3_3_scan.hash $(FLOW)/3_2_global.odb
-	$(call stage,scan_stitch)
-
-$(FLOW)/3_place.hash: $(FLOW)/3_3_scan.hash FORCE
-	$(call hash,$@,$< flow/detail_place.tcl)
-$(FLOW)/3_place.odb: $(FLOW)/3_place.hash $(FLOW)/3_3_scan.odb
-	$(call stage,detail_place)
+$(START).verified: $(START).def
+	@echo "$(RELEASE_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release-1.0: the rebuilt DEF differs from release 1.0"; exit 1; }
+	@touch $@
 
 # ------------------------------------------------------------------------------
-# Clock tree and routing
+# Functional ECO on the release layout
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco final views
-cts: $(FLOW)/4_cts.odb
-route: $(FLOW)/5_2_route.odb
-eco: $(FLOW)/5_3_eco.odb
+.PHONY: eco final views
+eco: $(FLOW)/7_2_repair.odb
 final: $(FLOW)/6_final.gds
+
+CELL_LEFS  := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+export ECO_START := $(START).odb
+export ECO_PATCH := $(FLOW)/eco_patch.tcl
+
+# Fan-in cones of the new and changed registers, from the new synthesis
+$(FLOW)/eco_patch.tcl: $(FLOW)/synth.hash $(START).verified flow/eco_patch.py | $(NETLIST)
+	@python3 flow/eco_patch.py --new $(NETLIST) --old $(RELEASE_FLOW)/synth/ibiza_gnn.v \
+	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --out $@.new > $(FLOW_LOGS)/eco_patch.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/eco_patch.log; exit 1; }
+	@mv $@.new $@
+
+$(FLOW)/7_1_function.hash: $(FLOW)/synth.hash FORCE
+	$(call hash,$@,$< $(SETTINGS) flow/eco_patch.py flow/eco_function.tcl $(PNR_HOOKS) $(START).verified)
+$(FLOW)/7_1_function.odb: $(FLOW)/7_1_function.hash $(FLOW)/eco_patch.tcl
+	$(call stage,eco_function)
+
+$(FLOW)/7_2_repair.hash: $(FLOW)/7_1_function.hash FORCE
+	$(call hash,$@,$< flow/eco_repair.tcl)
+$(FLOW)/7_2_repair.odb: $(FLOW)/7_2_repair.hash $(FLOW)/7_1_function.odb
+	$(call stage,eco_repair)
+
+$(FLOW)/6_final.hash: $(FLOW)/7_2_repair.hash FORCE
+	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
+$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/7_2_repair.odb
+	$(call stage,final)
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
+	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
+
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(corner).lib) \
@@ -121,29 +139,6 @@ VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(corne
                 $(FLOW)/views/ibiza_gnn_scan_order.tsv $(FLOW)/views/ibiza_gnn_ports.tsv
 views:
 	@$(MAKE) --no-print-directory -s -j 6 $(VIEW_FILES)
-
-$(FLOW)/4_cts.hash: $(FLOW)/3_place.hash FORCE
-	$(call hash,$@,$< flow/cts.tcl $(PNR_HOOKS))
-$(FLOW)/4_cts.odb: $(FLOW)/4_cts.hash $(FLOW)/3_place.odb
-	$(call stage,cts)
-
-$(FLOW)/5_2_route.hash: $(FLOW)/4_cts.hash FORCE
-	$(call hash,$@,$< flow/route.tcl)
-$(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.hash $(FLOW)/4_cts.odb
-	$(call stage,route)
-
-$(FLOW)/5_3_eco.hash: $(FLOW)/5_2_route.hash FORCE
-	$(call hash,$@,$< flow/eco.tcl)
-$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.hash $(FLOW)/5_2_route.odb
-	$(call stage,eco)
-
-$(FLOW)/6_final.hash: $(FLOW)/5_3_eco.hash FORCE
-	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
-$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/5_3_eco.odb
-	$(call stage,final)
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
-	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
-	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
 
 # The views' constraints are the functional ones without port driving cells.
 $(FLOW)/views/func_views.sdc: constraints/func.sdc
@@ -189,7 +184,7 @@ $(FLOW)/views/ibiza_gnn_scan_order.tsv: $(FLOW)/views/ibiza_gnn_ss.lib checks/sc
 $(FLOW)/%.def: $(FLOW)/%.odb
 	@DB=$< DEF=$@ $(PNR) flow/write_def.tcl > $(FLOW_LOGS)/$*.def.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$*.def.log; exit 1; }
 
-PICTURE_STAGE ?= 3_place
+PICTURE_STAGE ?= 6_final
 
 .PHONY: picture
 picture: $(FLOW)/$(PICTURE_STAGE).def
@@ -201,9 +196,6 @@ picture: $(FLOW)/$(PICTURE_STAGE).def
 $(FLOW)/%_overflow.tsv: $(FLOW)/%.odb flow/route_headroom.tcl
 	@HEADROOM_STAGE=$* HEADROOM_MARKERS=$@ $(PNR) flow/route_headroom.tcl > $(FLOW_LOGS)/headroom_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/headroom_$*.log; exit 1; }
 
-ASAP7_LEF  := $(FLOW_HOME)/platforms/asap7/lef
-CELL_LEFS  := $(foreach flavour,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(ASAP7_LEF)/$(macro).lef)
 IMAGE_RUN  ?= F9
 
 # Committed pictures of the final layout, with their generator in the comment
@@ -240,14 +232,16 @@ $(FLOW)/clock/$(CLOCK_STAGE)_%.tsv: $(FLOW)/$(CLOCK_STAGE).odb flow/clock_report
 
 .PHONY: check-floorplan check-slvt check-slots check-clock check-cases check-final
 
-check-floorplan: $(FLOW)/3_place.def $(NETLIST)
-	python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS)
+# The floorplan, placement-stage SLVT share and slots are those of the
+# release 1.0 placement, which the ECO keeps.
+check-floorplan: $(RELEASE_FLOW)/3_place.def
+	python3 checks/floorplan.py --def $(RELEASE_FLOW)/3_place.def --netlist $(RELEASE_FLOW)/synth/ibiza_gnn.v --settings $(SETTINGS)
 
-check-slvt: $(NETLIST) $(FLOW)/3_place.def
-	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/3_place.def
+check-slvt: $(RELEASE_FLOW)/3_place.def
+	python3 checks/slvt_share.py $(RELEASE_FLOW)/synth/ibiza_gnn.v $(RELEASE_FLOW)/3_place.def
 
-check-slots: $(FLOW)/3_place.def
-	python3 checks/slots.py --def $< --slots $(FLOW)/slots.tsv
+check-slots: $(RELEASE_FLOW)/3_place.def
+	python3 checks/slots.py --def $(RELEASE_FLOW)/3_place.def --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS)
 
 check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff.tsv
 	python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $^
@@ -255,7 +249,7 @@ check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff
 # SLVT share and register slots on the final database, after every repair
 check-final: $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/6_final.def
-	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(FLOW)/slots.tsv
+	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS)
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
@@ -298,7 +292,7 @@ check-handoff-bad: $(FLOW)/views/ibiza_gnn_func_ss.sdc
 # Each own check must fail on its bad case.
 check-cases:
 	@! python3 checks/slvt_share.py tests/cases/slvt_heavy.v
-	@! python3 checks/slots.py --def tests/cases/slots_moved.def --slots tests/cases/slots_moved.tsv
+	@! python3 checks/slots.py --def tests/cases/slots_moved.def --slots tests/cases/slots_moved.tsv --settings $(SETTINGS)
 	@! python3 checks/floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS)
 	@! python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 tests/cases/clock_macros_late.tsv
 	@echo "check-cases: every own check failed on its bad case"

@@ -5,10 +5,12 @@
 
 CI := build/ci
 
-.PHONY: ci ci-rtl ci-flow ci-gate ci-early ci-checks ci-own-cases
+.PHONY: ci ci-rtl ci-flow ci-gate ci-checks ci-own-cases
 
-# Order matters: the RTL checks are quickest and fail first.
-ci: ci-rtl sim-checks ci-flow ci-gate ci-early ci-checks equiv scan-sim
+# Order matters: the RTL checks are quickest and fail first. The early
+# sign-off of the placement ran on release 1.0, whose placement the ECO keeps,
+# so it is not repeated here.
+ci: ci-rtl sim-checks ci-flow ci-gate ci-checks equiv scan-sim
 
 # ------------------------------------------------------------------------------
 # RTL, testbench, coverage and mutants
@@ -18,18 +20,15 @@ ci-rtl:
 	signoff run signoff/ibiza_gnn.toml --only lock,design,bench,coverage,mutants --out $(CI)/rtl
 
 # ------------------------------------------------------------------------------
-# Flow through detailed routing and the routed ECO
+# Release 1.0 layout and the functional ECO on it
 # ------------------------------------------------------------------------------
 
 ci-flow: eco
 
-ci-gate: $(FLOW)/5_3_eco.odb
+ci-gate: $(FLOW)/7_2_repair.odb
 	@mkdir -p $(CI)
-	@GATE_STAGE=5_3_eco $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
-	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/5_3_eco_drc.rpt
-
-ci-early: $(FLOW)/3_place.def
-	signoff run signoff/ibiza_gnn.toml --early $(FLOW)/3_place.def --out $(CI)/early
+	@GATE_STAGE=7_2_repair $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
+	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/7_2_repair_drc.rpt
 
 # ------------------------------------------------------------------------------
 # Own checks

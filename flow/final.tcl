@@ -6,7 +6,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 5_3_eco {SS FF} 0
+load_stage 7_2_repair {SS FF} 0
 
 # ------------------------------------------------------------------------------
 # Fill

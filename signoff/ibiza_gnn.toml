@@ -78,3 +78,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/release_1_0/build/flow/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.1 is a functional ECO on the final layout of release 1.0"
