@@ -89,6 +89,7 @@ foreach record $eco_registers {
         if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
             error "eco: register $name is a $master"
         }
+        if {$flavour eq "SL"} { set flavour L }
         # Brackets are escaped in the database, as in the start's own names.
         set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
         set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $escaped]
@@ -103,8 +104,11 @@ foreach record $eco_registers {
     [$inst findITerm D] connect [patch_net $d_net]
 }
 
+# New cells start as LVT or RVT. SLVT cells of the synthesis start as their
+# LVT twins, and only the repair on routes may give a new cell SLVT again.
 foreach record $eco_gates {
     lassign $record name master pins
+    regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} master
     set inst [odb::dbInst_create $block [$db findMaster $master] "eco_$name"]
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect [patch_net $net]
@@ -365,11 +369,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 foreach net $port_nets { $net setDoNotTouch 1 }
+set_dont_use [concat $dont_use *_ASAP7_75t_SL]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement
+set_dont_use $dont_use
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]]} { $inst setDoNotTouch 0 }
 }
