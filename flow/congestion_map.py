@@ -415,6 +415,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--comment", required=True)
+    parser.add_argument("--start-markers", help="markers of the layout that an ECO started from")
+    parser.add_argument("--start-name", default="start of the ECO")
+    parser.add_argument("--final-name", default="final, after ECO")
     args = parser.parse_args()
 
     units, die, macros = read_macros(args.design, args.lef)
@@ -422,16 +425,21 @@ def main():
         ("first global route", read_report(args.first_report, units)),
         ("after repair", read_markers(args.repair_markers)),
         ("after routed tree", read_report(args.tree_report, units)),
-        ("final, after ECO", read_markers(args.final_markers)),
     ]
+    if args.start_markers:
+        states.append((args.start_name, read_markers(args.start_markers)))
+    states.append((args.final_name, read_markers(args.final_markers)))
     layers = read_log(args.repair_log)
     final_layers = read_log(args.final_log)
 
     with open(args.summary, "w") as out:
         out.write(summary(states, layers, final_layers, die, units))
 
+    # With a start layout the map compares its final state with the ECO's,
+    # otherwise the state after repair with the final one.
+    shown = (states[3], states[4]) if args.start_markers else (states[1], states[3])
     drawn = [(f"Run {args.run}, {name}: {sum(g[7] for g in gcells):,} tracks over on {len(gcells):,} gcells", gcells)
-             for name, gcells in (states[1], states[3])]
+             for name, gcells in shown]
     picture(drawn, macros, die, units,
             f"ibiza_gnn global-route overflow over adjusted capacity, run {args.run}", args.out, args.comment)
     print(f"congestion map: {args.out}, tables: {args.summary}")
