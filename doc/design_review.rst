@@ -66,3 +66,42 @@ C3    After a reset in mid-packet, a leftover     high      After reset, beats a
       pixel is taken as an event header and                 the first ``s_axis_tlast``                  100-pixel event with the source running
       makes a false event
 ====  ==========================================  ========  ==========================================  ===========================================
+
+3 Release 1.1 change
+====================
+
+The prescaled sample (specification, section 6.1) adds to the configuration
+set and to the decision format. The changed specification and interface were
+reviewed against the requirements by a reviewer who took no part in the
+change and was given only those documents. The reviewer worked concrete cases
+through them (prescale 0, 1, 2, 3 and 65535, commits with events in flight,
+dropped commits, malformed registers packets, a reset in mid-count, flagged
+events, the set swap and the decision format) and found no fault in the
+counting rule, the bit positions or the fixed latency. The four faults in the
+following table, all in the text, were fixed in the documents before the
+bench run of the change.
+
+====  ==========================================  ========  ==========================================  ===========================================
+ID    Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ===========================================
+P1    A commit that keeps prescale 3 after        low       The interface row covers every accepted     ``test=prescale``: commits that change the
+      events 1 and 2: the interface row on a                commit, whatever its prescale               prescale with old-set events in flight,
+      commit that changes the prescale reads as                                                         and the count restarting after each
+      if the count restarts only then, so the                                                           accepted commit, against the model
+      next event is sampled on one reading
+P2    A sampled event whose compare gives 0, and  low       Section 2.4 defines the compare, and the    ``test=prescale``: sampled events with
+      an unconfigured event with a threshold of             decision's trigger defers to sections 6     compare 0 and 1; unconfigured events
+      0: sections 2.4, 6 and 6.1 each define                and 6.1                                     before the first commit and after a reset
+      the trigger and disagree
+P3    Section 6 lists the configuration set       low       The prescale is named in the set and in     ``test=prescale``: a dropped commit and
+      without the prescale, so commit, swap and             the shadow registers of section 6           registers packets cut short or without
+      completeness may or may not act on it                                                             ``s_axis_tlast``, against the model
+P4    The new outcomes are stated in both         low       The outcomes at the ports are given once,   Document change; the rows of interface
+      documents, and the copies already differ              in the interface, sections 4.2, 5, 6 and    sections 4.2, 6 and 7 are the cases of
+      (P1)                                                  7, and section 6.1 refers to them           ``test=prescale``
+====  ==========================================  ========  ==========================================  ===========================================
+
+The change's own hazard, that the registered sample compare is exact only
+because no header transfers in the cycle after a header or a commit, is
+checked at the ports by every bench run. ``make sim-spacing-bad`` shows that
+check failing on a block that accepts every beat.
