@@ -411,7 +411,7 @@ if {$moved} { error "eco: $moved start cells moved or removed" }
 
 set places [open $build/eco_start_places.tsv w]
 dict for {name place} $start_places {
-    puts $places [join [list $name {*}[lrange $place 0 2]] "\t"]
+    puts $places [join [list $name {*}$place] "\t"]
 }
 close $places
 

@@ -20,12 +20,14 @@ set block [ord::get_db_block]
 # placed cell is firm while it runs. Cells that the ECO added stay free.
 set start_cells [dict create]
 foreach line [split [string trim [read [open $build/eco_start_places.tsv]]] "\n"] {
-    lassign [split $line "\t"] name x y orient
-    dict set start_cells $name [list $x $y $orient]
+    lassign [split $line "\t"] name x y orient status
+    dict set start_cells $name [list $x $y $orient $status]
 }
+set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
+        lappend held $inst
     }
 }
 
@@ -49,13 +51,20 @@ dict for {name place} $start_cells {
         incr moved
         continue
     }
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $place 0 2]} {
         puts "eco repair: start cell $name moved"
         incr moved
     }
-    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
 }
-if {$moved} { error "eco repair: $moved start cells moved or removed" }
+foreach inst $held { $inst setPlacementStatus PLACED }
+dict for {name place} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ne [lindex $place 3]} {
+        puts "eco repair: start cell $name is [$inst getPlacementStatus], was [lindex $place 3]"
+        incr moved
+    }
+}
+if {$moved} { error "eco repair: $moved start cells moved, removed or of another placement status" }
 
 # ------------------------------------------------------------------------------
 # Report
