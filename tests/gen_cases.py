@@ -1049,6 +1049,29 @@ def case_prescale():
     case.configure(with_registers(quiet, prescale=2))
     for _ in range(3):
         small_event()
+
+    # Second commit after the reset, back to set 0 with set 1 still computing.
+    # The weights packet behind it must be held until set 1 is free, because a
+    # write into the memory of a computing set is lost.
+    fresh = WeightSet(rng)
+    rewritten = copy.copy(quiet)
+    rewritten.words = quiet.words[:192] + fresh.words[192:]
+    rewritten.registers = dict(mixed.registers, prescale=3)
+    case.load(with_registers(mixed, prescale=2))
+    for _ in range(2):
+        case.event(random_event_pixels(rng, rng.randint(30, 50)))
+    case.commit()
+    case.weights(192, fresh.words[192:])
+    small_event()
+
+    # Third commit, to the rewritten biases and readout in set 1
+    case.load(rewritten, order=list(range(192)))
+    case.commit()
+    for _ in range(3):
+        words = random_event_pixels(rng, rng.randint(2, 12))
+        stored = pixels_of(words)
+        assert model.classify(stored, rewritten.config()) != model.classify(stored, config)
+        case.event(words)
     return case
 
 
