@@ -13,10 +13,39 @@ Ibiza-GNN: integration notes
 ``ibiza_gnn`` is delivered as one hard macro with one clock domain, ``clk``
 at 709 ps at the SS corner (0.63 V, 100 C). Its ports, beat formats and reset
 behaviour are given in the interface specification, and its function in the
-block specification. The figures below come from the routed layout of run F9
-and from its release sign-off run R6, which is ``make signoff`` in a fresh
-clone of commit ``809cd80``. R6 rebuilt the F9 layout byte for byte and
-repeats the figures of the earlier sign-off runs R4 and R5.
+block specification. This is release 1.1 of the block.
+
+Release 1.1 adds the prescaled sample trigger of the block specification,
+section 6.1. A registers packet carries a 16-bit prescale in bits 31:16 of its
+first beat, and the decision of a sampled event has ``sampled`` (bit 33 of
+beat 1) at 1 and its trigger at 1 (interface specification, sections 4.1 and
+5). Release 1.0 ignored the prescale bits and left bit 33 at 0, so a
+configuration written for release 1.0 with those bits not 0 samples events
+under release 1.1. The ports are unchanged.
+
+The layout of release 1.1 is run E2, which is the final layout of release 1.0
+(run F9) with a functional ECO. Release 1.0 was signed off by R6, which is
+``make signoff`` in a fresh clone of commit ``809cd80`` and rebuilt the F9
+layout byte for byte, and by R7. Of the 512 cells that E2 adds to F9, 362 come
+from the functional patch (69 scan flops and 293 gates and inverters) and 150
+are buffers, inverters and gates of the timing repair that followed it. No cell
+of F9 was moved, resized or removed. Five cells of F9 (the old D-input gates of
+the four queue trigger registers and of ``m_axis_tdata[33]``) now drive
+nothing and are kept in place, because the frozen placement allows no removal.
+E2 was signed off by R11, which is ``make signoff`` in a fresh clone of
+commit ``fdc98a8``. It passed all 29 checks that apply with the release bars,
+among them the check that the placement, pins, pin order and outline of F9
+are unchanged.
+
+Because the pins, the outline and the placement of F9 are frozen, the die and
+core sizes, the pins of section 3 and the register slots of section 8 keep
+their F9 figures. The LEF view of E2 is identical to that of F9, and the pin
+figures of section 3 were checked against it. Every other figure is from E2 or
+R11, as named.
+
+The layout holds no spare cells. A later fix of the logic or the timing
+therefore needs new cells placed on the base layers, and cannot be made in the
+metal layers alone.
 
 The main figures are given in the following table.
 
@@ -25,10 +54,10 @@ Figure                              Value                           Run
 ==================================  ==============================  ======
 Die                                 328.32 x 166.32 um              F9
 Core, 2.16 um inside the die edge   324.0 x 162.0 um                F9
-Setup slack, func mode at SS        +14.8 ps                        R6
-Hold slack, func mode at FF         +5.3 ps                         R6
-Power, sustained workload at TT     154.8 mW                        R6
-Static IR drop, VDD / VSS           1.34% / 1.16%                   R6
+Setup slack, func mode at SS        +15.2 ps                        R11
+Hold slack, func mode at FF         +5.3 ps                         R11
+Power, sustained workload at TT     155.0 mW                        R11
+Static IR drop, VDD / VSS           1.34% / 1.16%                   R11
 ==================================  ==============================  ======
 
 2 Hand-off views
@@ -71,7 +100,7 @@ nearest the mean at that corner, and the clock is always propagated, so any
 STA tool can read them with the block netlist and SPEF. The project's own
 check (``make check-handoff``) times the hand-off netlist and SPEF in plain
 OpenSTA under each resolved file and under its source, and compares the setup
-and hold slack of every port. On F9 they are equal in both modes at all three
+and hold slack of every port. On E2 they are equal in both modes at all three
 corners (largest difference 0.00 ps), and the check fails on a copy of the
 func SS file without the reference pin.
 
@@ -143,18 +172,18 @@ Pins                          Edge   Input delay               Output delay
 
 Budgets count from the clock arrival at the registers, taken midway between
 the early and the late arrival and averaged over every register, which is
-275.4 ps at SS, 208.9 ps at TT and 172.1 ps at FF (F9). The minimum input and output delay is
-0 for every group. In the block's own timing every input is driven by a
-``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
+276.1 ps at SS, 209.4 ps at TT and 172.4 ps at FF (E2). The minimum input
+and output delay is 0 for every group. In the block's own timing every input
+is driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
 
-The sign-off slacks at the ports are given in the following table (R6).
+The sign-off slacks at the ports are given in the following table (R11).
 
 ============  ==========  ============  ==========  ===========
 Mode, corner  Setup       Output setup  Hold        Output hold
 ============  ==========  ============  ==========  ===========
-func, SS      +14.8 ps    +93.1 ps      +19.2 ps    +112.2 ps
-func, FF      +144.8 ps   +209.5 ps     +5.3 ps     +55.7 ps
-shift, SS     +6.673 ns   +6.646 ns     +19.2 ps    +112.2 ps
+func, SS      +15.2 ps    +90.4 ps      +19.3 ps    +112.8 ps
+func, FF      +141.3 ps   +203.3 ps     +5.3 ps     +56.3 ps
+shift, SS     +6.668 ns   +6.647 ns     +19.3 ps    +112.8 ps
 ============  ==========  ============  ==========  ===========
 
 4.2 Pin capacitance and drive
@@ -162,7 +191,7 @@ shift, SS     +6.673 ns   +6.646 ns     +19.2 ps    +112.2 ps
 
 Every port's net holds one buffer, which is the only load of an input
 and the only driver of an output. The pin capacitance of the Liberty views
-and the buffer of each group are given in the following table (F9). For an
+and the buffer of each group are given in the following table (E2). For an
 output the capacitance is that of the block's own wire at the pin, which adds
 to the top level's load.
 
@@ -177,9 +206,9 @@ Ports              Dir   Pins  SS, fF        FF, fF        Buffer (count)
 ``s_axis_tvalid``  in    1     9.34          9.41          BUFx2_ASAP7_75t_R
 ``s_axis_tlast``   in    1     0.67          0.74          BUFx2_ASAP7_75t_R
 ``s_axis_tuser``   in    1     0.67          0.74          BUFx2_ASAP7_75t_R
-``m_axis_tready``  in    1     3.23          3.48          BUFx6f_ASAP7_75t_SL
+``m_axis_tready``  in    1     3.26          3.50          BUFx6f_ASAP7_75t_SL
 ``s_axis_tready``  out   1     0.17          0.17          BUFx2_ASAP7_75t_L
-``m_axis_tdata``   out   64    0.43 to 3.70  0.43 to 3.70  BUFx2_ASAP7_75t_R/L (63/1)
+``m_axis_tdata``   out   64    0.43 to 3.76  0.43 to 3.76  BUFx2_ASAP7_75t_R/L (63/1)
 ``m_axis_tvalid``  out   1     2.17          2.17          BUFx2_ASAP7_75t_L
 ``m_axis_tlast``   out   1     2.51          2.51          BUFx2_ASAP7_75t_R
 ``scan_out``       out   16    0.17 to 2.93  0.17 to 2.93  BUFx2_ASAP7_75t_R/L (11/5)
@@ -205,36 +234,38 @@ without its dot and on a missing netlist.
 
 The clock tree is built inside the block from the south ``clk`` pin and
 includes the 16 macro clock pins. The clock arrivals at its sinks are given in
-the following table (F9). They are the late arrivals of a rising edge at
+the following table (E2). They are the late arrivals of a rising edge at
 ``clk``, driven by the constraints' ``BUFx2_ASAP7_75t_L``, with their derates
 of 1.05 late and 0.95 early applied and no uncertainty.
 
 ==========  ============  ======  ========  ========  ========
 Corner      Sinks         Count   Earliest  Mean      Latest
 ==========  ============  ======  ========  ========  ========
-SS          registers     15,965  280.4 ps  294.4 ps  316.7 ps
-SS          macros        16      291.0 ps  295.1 ps  300.6 ps
-SS          clock gates   34      142.8 ps  181.3 ps  213.2 ps
-TT          registers     15,965  211.8 ps  223.0 ps  241.1 ps
-TT          macros        16      220.4 ps  224.1 ps  229.5 ps
-TT          clock gates   34      108.8 ps  138.6 ps  161.2 ps
-FF          registers     15,965  172.0 ps  183.3 ps  201.2 ps
-FF          macros        16      181.2 ps  184.6 ps  190.0 ps
-FF          clock gates   34      89.8 ps   115.0 ps  132.4 ps
+SS          registers     16,034  280.4 ps  295.0 ps  317.8 ps
+SS          macros        16      291.1 ps  295.9 ps  301.6 ps
+SS          clock gates   34      142.8 ps  181.6 ps  214.5 ps
+TT          registers     16,034  212.2 ps  223.4 ps  241.9 ps
+TT          macros        16      220.4 ps  224.6 ps  230.2 ps
+TT          clock gates   34      108.8 ps  138.8 ps  162.2 ps
+FF          registers     16,034  172.8 ps  183.7 ps  201.3 ps
+FF          macros        16      181.2 ps  185.0 ps  190.6 ps
+FF          clock gates   34      89.8 ps   115.2 ps  133.2 ps
 ==========  ============  ======  ========  ========  ========
 
-The skew over registers and macros is 36.3 ps at SS, 29.3 ps at TT and
-29.2 ps at FF, and no sink is further than 22.3 ps (SS), 18.1 ps (TT) or
-17.9 ps (FF) from the mean of the registers. The largest clock slew is 53.9 ps
+The skew over registers and macros is 37.4 ps at SS, 29.7 ps at TT and
+28.5 ps at FF, and no sink is further than 22.8 ps (SS), 18.4 ps (TT) or
+17.6 ps (FF) from the mean of the registers. The largest clock slew is 53.9 ps
 at SS, 42.4 ps at TT and 37.2 ps at FF. The mean early arrival at the
-registers is 256.5 ps at SS, 194.9 ps at TT and 160.8 ps at FF. The clock
+registers is 257.1 ps at SS, 195.3 ps at TT and 161.1 ps at FF. The clock
 gates sit ahead of their registers in the tree, so they are reached earlier.
-The SS and FF tables are those of ``make check-clock``, and the TT table is
-written by the same script (``make build/flow/clock/6_final_tt.tsv``).
+The ECO added no cell to the tree of F9 and connected its 69 registers to 29
+of the existing leaf buffers. The SS and FF tables are those of
+``make check-clock``, and the TT table is written by the same script
+(``make build/flow/clock/6_final_tt.tsv``).
 
 The Liberty views carry the tree as clock tree path arcs of ``clk``. For a
-rising edge at zero input slew these give 244.3 ps (min) and 288.3 ps (max) at
-SS, and 153.1 ps and 185.4 ps at FF.
+rising edge at zero input slew these give 244.3 ps (min) and 289.4 ps (max) at
+SS, and 153.8 ps and 185.5 ps at FF (E2).
 
 5.2 Reset
 ---------
@@ -249,18 +280,18 @@ releases.
 6 Power and IR drop
 ===================
 
-The power was taken by R6 at TT (0.7 V, 25 C) over the sustained workload, a
+The power was taken by R11 at TT (0.7 V, 25 C) over the sustained workload, a
 51.9 us run in the func mode at 709 ps. The figures are given in the following
 table.
 
 ===============================  ==========
-Group                            Power (R6)
+Group                            Power (R11)
 ===============================  ==========
 SRAM macros                      110.9 mW
-Registers                        20.7 mW
+Registers                        20.8 mW
 Combinational cells              14.2 mW
-Clock tree                       8.9 mW
-Total                            154.8 mW
+Clock tree                       9.0 mW
+Total                            155.0 mW
 of which leakage                 2.3 mW
 ===============================  ==========
 
@@ -269,7 +300,7 @@ and 62.9 mW comes from the macros' typical Liberty views. The activity is
 taken from a simulation without cell delays, so glitch power is left out.
 
 The static IR drop with ideal supplies at the 30 M9 pin stripes of each rail
-is given in the following table (R6). The block's own drop is held to 3% per
+is given in the following table (R11). The block's own drop is held to 3% per
 rail. The top level's drop adds to it, so the chip budget must leave room for
 both.
 
@@ -283,45 +314,55 @@ VSS     1.16%   8.12 mV  ``clkbuf_leaf_273_clk`` (325.4, 125.3 um)
 7 Scan
 ======
 
-The block holds 15,965 scan flops on 16 chains, each from ``scan_in[i]`` to
+The block holds 16,034 scan flops on 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` at 1 shifts the chains, and it must be held at 0
 in operation, which the func constraints set by case analysis. The shift mode
 is timed at a period of 10 ns with 3 ns budgets on every port.
 
-The chains are stitched by location after global placement. The flops are cut
-into 16 vertical stripes of equal count from west to east, and each chain
-climbs the west half of its stripe and comes down the east half, so that it
-starts and ends near its south pins. The scan flops are ``SDFH`` cells, which
-have only a ``QN`` output, so every flop inverts. The chains traced from the
-F9 netlist are given in the following table. A parity of 1 means that
+The chains of release 1.0 are stitched by location after global placement.
+The flops are cut into 16 vertical stripes of equal count from west to east,
+and each chain climbs the west half of its stripe and comes down the east half,
+so that it starts and ends near its south pins. The ECO appended each of its
+69 flops to the chain of the nearest F9 flop, after that chain's last flop and
+ahead of its scan-out buffer. Every flop of F9 therefore keeps its chain, its
+position and the parity of its inversions from ``scan_in``. The scan flops are ``SDFH`` cells, which
+have only a ``QN`` output, so every flop inverts.
+
+The chains traced from the E2 netlist are given in the following table, with
+the flops that each chain gained in the ECO. A parity of 1 means that
 ``scan_out`` shows the complement of the bit shifted in at ``scan_in``.
 
-=====  ======  ==========  ======
-Chain  Flops   Inversions  Parity
-=====  ======  ==========  ======
-0      997     1,021       1
-1      998     1,004       0
-2      998     1,004       0
-3      998     1,064       0
-4      998     1,182       0
-5      997     1,069       1
-6      998     1,098       0
-7      998     1,128       0
-8      998     1,110       0
-9      998     1,098       0
-10     997     1,087       1
-11     998     1,078       0
-12     998     1,092       0
-13     998     1,094       0
-14     998     1,076       0
-15     998     1,010       0
-=====  ======  ==========  ======
+=====  ======  =====  ==========  ======
+Chain  Flops   Added  Inversions  Parity
+=====  ======  =====  ==========  ======
+0      997     0      1,021       1
+1      999     1      1,005       1
+2      1,015   17     1,021       1
+3      1,037   39     1,103       1
+4      1,005   7      1,189       1
+5      998     1      1,070       0
+6      998     0      1,098       0
+7      998     0      1,128       0
+8      998     0      1,110       0
+9      998     0      1,098       0
+10     997     0      1,087       1
+11     998     0      1,078       0
+12     998     0      1,092       0
+13     1,002   4      1,098       0
+14     998     0      1,076       0
+15     998     0      1,012       0
+=====  ======  =====  ==========  ======
+
+Chains 1 to 4 now invert and chain 5 no longer does. Chain 15 gained no flop,
+but its scan path into ``u_queue.due[2]`` now passes two inverters, which
+leave its parity unchanged. Test patterns made for release 1.0 must be
+generated again for the longer chains and the new parities.
 
 The order file ``views/ibiza_gnn_scan_order.tsv`` lists every flop by chain
 and position from ``scan_in``, with the parity of the inversions between
 ``scan_in`` and that flop. The chain file ``views/ibiza_gnn_scan_chains.tsv``
 gives each chain's length, inversions and first and last flop. No chain ends
-on the first stage of the reset synchronizer.
+on the first stage of the reset synchronizer (E2).
 
 8 Register slots
 ================
@@ -358,31 +399,33 @@ The script reads the placement settings (``halo``, ``bank_slots_per_row``,
 stage writes (``build/flow/zones.tcl``, which holds the lane band) and the
 power grid database ``2_3_pdn.odb`` with its macros and taps. It writes
 ``3_1_slices.odb`` and the slot list ``build/flow/slots.tsv``. It runs as the
-first step of ``make place``, and because each stage's hash includes the one
-before, a changed floorplan or setting reruns it. It stops with an error if a
-register kind, a lane column or one of the 8 banks is not found, so a renamed
-register group stops the flow instead of being left to the placer.
+first step of ``make place`` of release 1.0, and because each stage's hash
+includes the one before, a changed floorplan or setting reruns it. It stops
+with an error if a register kind, a lane column or one of the 8 banks is not
+found, so a renamed register group stops the flow instead of being left to the
+placer. Release 1.1 does not run the script, because its ECO starts from the
+release 1.0 layout, which the Makefile rebuilds from the release commit.
 
 Every scripted register must end within 2.0 um of its slot (``slot_tolerance``
 in the placement settings). ``checks/slots.py`` measures this on a DEF against
-``build/flow/slots.tsv``, on the placed layout in ``make check-slots`` and on
-the final one in ``make check-final``. Note that the check holds its own copy
-of the 2.0 um, so both must be changed together. On the final F9 layout all
-8,488 registers stand exactly on their slots (the farthest is 0.000 um away),
-and the check passes.
+the slot list of release 1.0, on the placed layout of release 1.0 in
+``make check-slots`` and on the final one in ``make check-final``. Note that
+the check holds its own copy of the 2.0 um, so both must be changed together.
+On the final layouts of F9 and E2 all 8,488 registers stand exactly on their
+slots (the farthest is 0.000 um away), and the check passes.
 
 9 Estimates and figures not measured
 ====================================
 
 The SRAM macros have typical timing views only, so the paths through them are
-timed with twice the cell derate and are estimates (R6). The macro power rests
+timed with twice the cell derate and are estimates (R11). The macro power rests
 on those views and the sign-off allowance of 3 mW per macro, so the power and
-the IR drop are estimates too (R6).
+the IR drop are estimates too (R11).
 
 The following figures were not measured, and are not given above:
 
 - The output drive as a resistance or a current. It is given only as the
   buffer's size.
-- The DRC of the windows that no draw took. R6's DRC deck checked a draw of
-  113 of the die's 561 windows, and seven more draws of the DRC check alone
-  on F9 (seeds 11 to 17) also pass.
+- The DRC of the windows that no draw took. R11's DRC deck checked a draw of
+  113 of the die's 561 windows on E2. Seven more draws of the DRC check alone
+  (seeds 11 to 17) passed on F9 and were not repeated on E2.

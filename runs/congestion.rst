@@ -136,9 +136,10 @@ their vertical one.
 5 Regeneration
 ==============
 
-``make images`` runs ``flow/route_headroom.tcl`` on both databases when they
-change, and ``flow/congestion_map.py``, which draws the figure and writes the
-tables to ``build/flow/congestion_f9.txt``. The script stops with an error on
+For F9, ``make images`` at commit ``fc27da4`` ran ``flow/route_headroom.tcl``
+on both databases and ``flow/congestion_map.py``, which drew the figure of
+section 3 and wrote the tables to ``build/flow/congestion_f9.txt``. Since
+release 1.1 the same target draws the map of section 7 instead. The script stops with an error on
 a missing file, on any line of a report or marker table that it cannot parse,
 and on a log without the two router tables, or whose tables fail to parse or
 disagree. It failed, with exit code 1, on a copy of ``5_1_congestion.rpt``
@@ -158,3 +159,53 @@ comes from the repeated route, not from the flow's own. The free tracks of
 of ``6_final.def``. Track use of the detailed routes per region, and the
 overflow of the global routes that the ECO leaves for a later change, were
 not analysed further.
+
+7 Release 1.1 ECO (E2)
+======================
+
+Run E2 is the functional ECO of release 1.1 on the final database of F9. Its
+global route is that of F9, updated for the nets that the ECO and its repair
+changed (2,245 nets rerouted, as the frozen check of sign-off run R8 counts them). The overflow
+markers of both final databases are compared in the following table, read by
+``flow/route_headroom.tcl`` and counted as in section 1.
+
+==============================  ===========  ===========  ======  ===========  ===========  ===========
+State                           Gcells H/V   Tracks H/V   Tracks  Worst gcell  Over 100% H  Over 100% V
+==============================  ===========  ===========  ======  ===========  ===========  ===========
+Release 1.0 final (F9)          1,370 / 82   1,871 / 84   1,955   30 on 26     0.82%        0.05%
+Release 1.1 final (E2)          2,358 / 300  3,041 / 360  3,401   15 on 13     1.41%        0.18%
+==============================  ===========  ===========  ======  ===========  ===========  ===========
+
+The overflow by tile of the same 10 x 5 grid is given in the following table
+for E2, as tracks over. The two tile columns of the lane band (x = 164 to
+230 um) hold 2,227 tracks after the ECO, against 1,711 in F9.
+
+===============  ======  ======  ======  ======  ======  ======  ======  ======
+y (um)           x 66    x 98    x 131   x 164   x 197   x 230   x 263   x 295
+===============  ======  ======  ======  ======  ======  ======  ======  ======
+133-166 (north)  .       .       .       24      5       3       .       .
+100-133          16      115     120     504     377     199     81      180
+67-100           66      18      20      398     489     144     26      5
+33-67            .       .       .       247     182     112     33      .
+0-33 (south)     .       .       .       1       .       22      14      .
+===============  ======  ======  ======  ======  ======  ======  ======  ======
+
+.. figure:: images/congestion_e2.png
+
+   Global-route overflow over adjusted capacity of F9 (top) and E2 (bottom),
+   drawn by ``make images`` (run E2).
+
+The new markers follow the new wires. The configuration loader, where the
+sample count and the prescale registers sit, is in the west at x = 66 to
+131 um, and the result queue with its four new sample flags is at the east
+edge, so the sample flag and the header strobe that the flags need cross the
+lane band once, at y = 100 to 133 um. The new scan flops were appended to the
+ends of chains 1 to 5 and 13, and their scan wires run from the south end of
+those chains' stripes to the new flops and back, which adds the trail at
+y = 33 to 67 um. The queue's new logic adds the vertical markers at the east
+edge. Of the 512 cells that E2 adds, the ECO placed none of its own cells in
+the band but one inverter, and the repair on routes placed ten repeaters
+there, all on nets that cross it. Every such gcell is over its adjusted
+capacity by at most 7 tracks, detailed routing of E2 ended with no violation,
+and the routing and DRC checks of R11 pass. Whether each gcell still had a
+free physical track was not computed, because the markers carry no layer.

@@ -88,3 +88,30 @@ Copy 1 neighbor word used only in the cycle after its load                  15,2
 Bank 4 word into a gather register only in the cycle after its load         6,567   0
 Bank 5 write of a later node meets no read and is rewritten before a read   3,558   0
 ==========================================================================  ======  ========
+
+3 Draws of release 1.1
+======================
+
+The default draw of release 1.1 leaves the four survivors of section 1 and
+takes no mutant in the new logic of the prescaled sample. Three further draws
+(``--seed 2``, 3 and 4, with the ``prescale`` test of its first version) took
+three mutants there, and that test caught each of them, as the following
+table gives.
+
+=====  =============================================================  ======
+Draw   Mutant in the new logic                                        Result
+=====  =============================================================  ======
+2      ``registers_start`` condition inverted for ``prescale_stage``  caught
+3      ``sample_due`` stuck at 1                                      caught
+4      bit 3 of the ``sample_count`` reload inverted                  caught
+=====  =============================================================  ======
+
+The draw with seed 4 caught 25 of 30 mutants (83.3%), under the 85% bar of
+the default draw. Its survivors lie in release 1.0 logic, and one of them,
+``active_set`` stuck at 1 in the old-set-busy term of ``config_loader``, is
+not equivalent: it releases the configuration hold while events of the old
+set still compute. The last phase of the ``prescale`` test now puts set 0 in
+force with set-1 events in flight, rewrites weight words at once and runs
+events under the rewritten set, and fails on that mutant (decisions 42 to 44
+carry the old biases). The other survivors of that draw were not analysed,
+and the draws with seeds 2 to 4 were not repeated with the extended test.
