@@ -576,13 +576,14 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
-The placement of run F9 is shown in the following figure, with every cell in
-the colour of its unit.
+The placement of run E2, the release 1.0 placement (run F9) with the cells of
+the release 1.1 ECO, is shown in the following figure, with every cell in the
+colour of its unit.
 
 .. figure:: ../runs/images/placement_units.png
    :width: 100%
 
-   Placement by unit, run F9
+   Placement by unit, run E2
 
 The data enters at the west edge, where the pixel maps, neighbor lists,
 feature and weight memories and the graph builder lie, and leaves through the
