@@ -38,6 +38,16 @@ R4    full sign-off of F9, recorded                     signoff  +14.8   0      
 R5    release sign-off of F9                            signoff  +14.8   0          +5.3   n/a                             0    36,372
 R6    fresh clone, ``make signoff``, release bars       signoff  +14.8   0          +5.3   n/a                             0    36,372
 R7    release sign-off of R6 layout, lock compared      signoff  +14.8   0          +5.3   n/a                             0    36,372
+T1    1.1 ECO trial, new flops on the nearest leaf      timing   +8.7    0          +4.1   n/a                             n/a  n/a
+T2    leaves of input port registers left alone         timing   +14.4   0          +5.4   n/a                             n/a  n/a
+E1    1.1 ECO, new cells start as LVT or RVT            eco      +8.1    0          +6.5   3,401 over adjusted             0    n/a
+R8    full sign-off of E1, recorded                     signoff  +15.2   0          +5.3   n/a                             0    36,435
+R9    release sign-off of E1, lock compared             signoff  +15.2   0          +5.3   n/a                             0    36,435
+E2    E1 with the start's placement status kept         eco      +8.1    0          +6.5   3,401 over adjusted             0    n/a
+R10   fresh clone of E2's commit, ``make signoff``      signoff  +15.2   0          +5.3   n/a                             0    36,435
+R11   fresh clone with the busy-mutant test, release    signoff  +15.2   0          +5.3   n/a                             0    36,435
+R12   full sign-off of E2 in the working folder         signoff  +15.2   0          +5.3   n/a                             0    36,435
+R13   release sign-off of E2, lock compared             signoff  +15.2   0          +5.3   n/a                             0    36,435
 ====  ================================================  =======  ======  =========  =====  ==============================  ===  =========
 
 2 Routing closure (P0 to F1)
@@ -316,3 +326,157 @@ The worst setup class that met only once setup repair could swap pins,
 +27.0 ps (``m_axis_tdata[27]``) to +67.5 ps in the func mode at SS in R6, and
 a hold slack of at least +36.1 ps at FF. The worst setup path of the block is
 a MAC accumulator path of lane 1 at +14.8 ps.
+
+10 Release 1.1 (T1 to R13)
+==========================
+
+Release 1.1 adds the prescaled sample of the specification, section 6.1, as
+a functional ECO on the final database of release 1.0. ``make release-1.0``
+rebuilds that database from commit ``809cd80`` with its own scripts at eight
+threads in 12 minutes, and its DEF matched the one that R6 rebuilt, byte for
+byte. The ECO copies the fan-in cones of the 69 new registers and of the five
+registers whose cones reach them (the four queue trigger registers and
+``m_axis_tdata[33]``) from the new synthesis: 319 gates, down to 138
+register, macro and port leaves, which pair with the start by name. Every
+start cell is held in place, and both ECO stages stop if one moved, was
+removed or changed its placement status.
+
+In a clone of depth 1, which lacks the release commit, ``make release-1.0``
+stops as it should:
+
+.. code-block:: text
+
+   release-1.0: this checkout lacks the release commit 809cd80efcf1a37a48285937f4844772449eb13b
+
+The first trial (T1) hung each new register on the clock leaf of its nearest
+start register. Five of them joined the leaf of ``u_stream_in.beat_data[2]``,
+whose clock then arrived 1.6 ps later, and the hold slack of the input
+``s_axis_tdata[2]`` fell from +5.3 to +4.1 ps at FF. A placement repair that
+could buffer start nets also put a stage on the net of ``m_axis_tready``'s
+input buffer, ahead of all 64 output data registers, and setup at SS fell to
++8.7 ps there. In T2 the leaves that clock an input port's first register
+take no new register (at most three new ones a leaf), and the nets behind the
+input buffers are not buffered. Setup came back to +14.4 ps and hold to
++5.4 ps. T2 still gave 28 of its new cells SLVT, taken from the synthesis
+and from the placement repair. In E1 the new cells start as their LVT or RVT
+twins and the placement repair may not use SLVT, which left 14 of the 512
+added cells SLVT: one gate and 13 buffers that the repair on routes chose on
+paths that missed without them.
+
+.. code-block:: text
+
+   eco: 69 registers and 319 gates added, 0 ties
+   eco: 4 clock leaves left alone, new registers on 29 leaves
+   [INFO RCX-0911] Round 1 kept: setup slack 8.134, total 0.000, hold slack 6.487, pins at or over limits 0.
+
+R8 (whole sign-off of E1, with ``--record``) and R9 (release sign-off of E1
+in the working folder, lock compared) both ended in SIGNOFF PASS, with 29 and
+30 checks passed, the frozen check on placement, pins, pin order and outline
+among them. The route gate of the first CI run of the release then failed:
+
+.. code-block:: text
+
+   FAIL illegal_macros: 16, bound max 0
+
+The repair on routes had held every placed start cell firm and afterwards set
+every firm cell to placed, which released the 16 macros and the 8,488
+scripted slot registers as well. Their places were unchanged, so the frozen
+check passed. E2 restores only the cells that the stage held, and both ECO
+stages now compare each start cell's placement status with the start's. The
+old restore, run again on E2's database, stopped the stage as it should:
+
+.. code-block:: text
+
+   Error: eco_repair_bad.tcl, 67 eco repair: 8504 start cells moved, removed or of another placement status
+
+E2 differs from E1 only in those placement statuses. Its figures from the
+frozen check of R11 are given in the following table.
+
+==================  ======  ===========================================================
+Figure              Value   Notes
+==================  ======  ===========================================================
+cells_added         512     362 of the patch (69 scan flops), 150 of the repair on routes
+cells_removed       0
+cells_moved         0
+cells_resized       0       the repair on routes sized no start cell
+nets_rerouted       2,245
+==================  ======  ===========================================================
+
+Five start cells, the old D-input gates of the four queue trigger registers
+and of ``m_axis_tdata[33]``, drive nothing after the ECO. They stay, because
+the frozen placement allows no removal. The new flops were appended to chains
+1 to 5 and 13, ahead of each chain's scan-out buffer, so every other flop
+keeps its chain and position. One new inverter and ten repeaters of the repair
+lie in the lane band, all on nets that cross it, and the overflow map after
+the ECO is in ``runs/congestion.rst``, section 7.
+
+The figures that moved from release 1.0 to release 1.1 are given in the
+following table.
+
+==========================  ==========  ==========
+Figure                      R7          R11
+==========================  ==========  ==========
+Setup slack at SS           +14.8 ps    +15.2 ps
+Hold slack at FF            +5.3 ps     +5.3 ps
+Power at TT                 154.8 mW    155.0 mW
+Cell area                   14,774 um2  14,837 um2
+Synthesized cells           84,313      84,933
+Registers                   15,965      16,034
+Checks passed               29          29
+==========================  ==========  ==========
+
+R10 is ``make signoff`` in a fresh clone of the commit of E2 (``2140373``)
+with no ``build/`` folder, at eight threads. It rebuilt the release 1.0
+database, whose DEF matched R6's, and E2, whose DEF and repaired ECO database
+are byte for byte those of the working folder. The sign-off command ends in
+SIGNOFF PASS with the release bars and 29 checks passed (the lock is not
+applicable in a clone), every own check passes, and the run took 40.2
+minutes: 14 for the layout and views, 21 for the sign-off command. A mutant
+draw then showed a surviving mutant in the configuration hold
+(``runs/mutants.rst``, section 3), and the ``prescale`` test gained a phase
+that kills it. R11 repeats R10 in a fresh clone of that commit (``fdc98a8``),
+and its figures are those of the README. R12 (whole sign-off) and R13
+(release sign-off, lock compared) ran on E2 in the working folder.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 593 s
+   PASS  drc          3 of 3 items passed, 1243 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=84933 ... cell_area_um2=14837 ... power_mw=154.96 period_ns=0.709 setup_slack_ns=0.015241 hold_slack_ns=0.005333 ...
+   SIGNOFF PASS ibiza_gnn: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The own checks of R11 are given in the following table.
+
+==========================  ===============================================
+Check                       Result (R11)
+==========================  ===============================================
+Floorplan and scan targets  pass on the release 1.0 placement
+SLVT share                  14.3% after synthesis, 19.4% final, pass
+Register slots              8,488 registers on their slots, placed and final
+Clock tree                  SS 280.4 to 317.8 ps, skew 37.4 ps, pass
+Own check cases             every check failed on its bad case
+Hand-off constraints        every port slack equal, 6 files, pass
+Hand-off bad case           failed without the reference pin
+Equivalence                 ECO netlist proved equal to the 1.1 RTL
+Scan shift                  16 chains, 4,212 shift cycles, pass
+==========================  ===============================================
+
+R13, the release sign-off of E2 in the working folder with the limits
+compared with the locked copy, ends in SIGNOFF PASS with 30 checks passed in
+21.0 minutes, the lock, the frozen check and the record among them, with the
+figures of R11. R12, the whole sign-off of E2 in the same folder without the
+release bars, also ends in SIGNOFF PASS with 30 checks passed and the same
+figures.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 539 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ibiza_gnn: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME) passed in a fresh clone of commit
+``2140373`` in 13.1 minutes, and of commit ``fdc98a8`` in 17.0 minutes. Its
+first run, at commit ``9bef0d0``, failed the route gate on E1, which led to E2.
