@@ -8,8 +8,8 @@ VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 EQUIV_BUDGET   ?= 3600
 
 # NETLIST=FILE on the command line names a netlist (.v) or a database (.odb).
-# Otherwise the last database of the flow is taken, after the routed ECO.
-EQUIV_DEFAULT := build/flow/7_2_repair.odb
+# Otherwise the last database of the flow is taken, after the spare cells.
+EQUIV_DEFAULT := build/flow/7_4_threshold.odb
 EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQUIV_DEFAULT))
 EQUIV_STAGES  ?= build/flow/synth/stages
 

@@ -7,9 +7,9 @@ VERIFY_THREADS ?= 4
 VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 SCAN_SIM       ?= poppy sim
 
-# The last database of the flow, after the routed ECO
-SCAN_DB     ?= build/flow/7_2_repair.odb
-SCAN_STITCH ?= build/flow/scan_chains.tsv
+# The last database of the flow, after the spare cells
+SCAN_DB     ?= build/flow/7_4_threshold.odb
+SCAN_STITCH ?= build/release_1_1/build/flow/scan_chains.tsv
 SCAN_OUT    := build/verify/scan
 SCAN_MODELS := $(SCAN_OUT)/models
 SCAN_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -39,7 +39,7 @@ scan-netlist:
 	    > $(SCAN_OUT)/write_netlist.log 2>&1 || { tail -n 20 $(SCAN_OUT)/write_netlist.log; exit 1; }
 	@rm $(SCAN_OUT)/netlist.odb
 	@python3 checks/scan_chains.py --netlist $(SCAN_OUT)/netlist.v --stitch $(SCAN_OUT)/scan_chains.tsv \
-	    --facts $(SCAN_OUT)/facts.tsv --memory $(SCAN_OUT)/facts.hex --order $(SCAN_OUT)/order.tsv \
+	    --spares spare_ --facts $(SCAN_OUT)/facts.tsv --memory $(SCAN_OUT)/facts.hex --order $(SCAN_OUT)/order.tsv \
 	    > $(SCAN_OUT)/facts.log 2>&1; status=$$?; tail -n 3 $(SCAN_OUT)/facts.log; exit $$status
 
 # ------------------------------------------------------------------------------
@@ -84,7 +84,7 @@ scan-sim-bad: scan-sim
 	    --order $(SCAN_OUT)/order.tsv --chain 5 --position 500
 	@{ cat $(SCAN_OUT)/models.f; echo $(SCAN_OUT)/broken.v; } > $(SCAN_OUT)/broken.f
 	@if python3 checks/scan_chains.py --netlist $(SCAN_OUT)/broken.v --stitch $(SCAN_OUT)/scan_chains.tsv \
-	      > $(SCAN_OUT)/broken_facts.log 2>&1; then \
+	      --spares spare_ > $(SCAN_OUT)/broken_facts.log 2>&1; then \
 	    echo "scan-sim-bad: FAIL, the chain trace passed the broken netlist"; exit 1; \
 	  fi
 	@grep "ERROR chain 5" $(SCAN_OUT)/broken_facts.log | head -n 1
