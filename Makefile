@@ -94,39 +94,75 @@ $(START).verified: $(START).def
 	@touch $@
 
 # ------------------------------------------------------------------------------
-# Functional ECO on the release layout
+# Release 1.1, the start of the spare ECO
+# ------------------------------------------------------------------------------
+# Release 1.1 (the functional ECO on release 1.0) is rebuilt by the Makefile
+# and scripts of its release commit, on the verified 1.0 tree, and its DEF
+# must equal the one that release run R11 built byte for byte.
+
+RELEASE_1_1_COMMIT  := fdc98a862554258fea775699b042e8efe32d1687
+RELEASE_1_1_DEF_SHA := a7b6cefda13abd85236ce4f92658fc3c2afb8d87413da900413d3ceba6433d92
+RELEASE_1_1_TREE    := build/release_1_1
+RELEASE_1_1_FLOW    := $(RELEASE_1_1_TREE)/build/flow
+START_1_1           := $(RELEASE_1_1_FLOW)/6_final
+
+.PHONY: release-1.1
+release-1.1: $(START_1_1).verified
+
+$(RELEASE_1_1_TREE)/Makefile: $(START).verified
+	@git cat-file -e $(RELEASE_1_1_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "release-1.1: this checkout lacks the release commit $(RELEASE_1_1_COMMIT)"; exit 1; }
+	@rm -rf $(RELEASE_1_1_TREE) && mkdir -p $(RELEASE_1_1_TREE)/build
+	@git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_TREE)
+	@ln -s ../../release_1_0 $(RELEASE_1_1_TREE)/build/release_1_0
+
+$(START_1_1).def: $(RELEASE_1_1_TREE)/Makefile
+	@echo "flow: release 1.1 layout"
+	@mkdir -p $(FLOW_LOGS)
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_1_TREE) build/flow/6_final.odb THREADS=8 > $(FLOW_LOGS)/release_1_1.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_1_1.log; exit 1; }
+
+$(START_1_1).verified: $(START_1_1).def
+	@echo "$(RELEASE_1_1_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release-1.1: the rebuilt DEF differs from release 1.1"; exit 1; }
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Spare cells on the release 1.1 layout
 # ------------------------------------------------------------------------------
 
 .PHONY: eco final views
-eco: $(FLOW)/7_2_repair.odb
+eco: $(FLOW)/7_4_threshold.odb
 final: $(FLOW)/6_final.gds
 
 CELL_LEFS  := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-export ECO_START := $(START).odb
-export ECO_PATCH := $(FLOW)/eco_patch.tcl
+export SPARE_START := $(START_1_1).odb
+export SPARE_PLAN  := $(FLOW)/spare_plan.tsv
+export START_CELLS := $(RELEASE_1_1_FLOW)/eco_start_places.tsv
 
-# Fan-in cones of the new and changed registers, from the new synthesis
-$(FLOW)/eco_patch.tcl: $(FLOW)/synth.hash $(START).verified flow/eco_patch.py | $(NETLIST)
-	@python3 flow/eco_patch.py --new $(NETLIST) --old $(RELEASE_FLOW)/synth/ibiza_gnn.v \
-	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --out $@.new > $(FLOW_LOGS)/eco_patch.log 2>&1 \
-	    || { tail -n 20 $(FLOW_LOGS)/eco_patch.log; exit 1; }
+# Group points and free sites, from the 1.1 layout
+$(FLOW)/spare_plan.tsv: $(START_1_1).verified flow/spare_plan.py flow/unit_picture.py $(SETTINGS)
+	@mkdir -p $(FLOW_LOGS)
+	@python3 flow/spare_plan.py --def $(START_1_1).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS) --out $@.new > $(FLOW_LOGS)/spare_plan.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/spare_plan.log; exit 1; }
 	@mv $@.new $@
 
-$(FLOW)/7_1_function.hash: $(FLOW)/synth.hash $(START).verified FORCE
-	$(call hash,$@,$< $(SETTINGS) flow/eco_patch.py flow/eco_function.tcl $(PNR_HOOKS) $(START).verified)
-$(FLOW)/7_1_function.odb: $(FLOW)/7_1_function.hash $(FLOW)/eco_patch.tcl
-	$(call stage,eco_function)
+$(FLOW)/7_3_spares.hash: FORCE
+	$(call hash,$@,$(SETTINGS) flow/spare_plan.py flow/unit_picture.py flow/eco_spares.tcl $(PNR_HOOKS) $(START_1_1).verified)
+$(FLOW)/7_3_spares.odb: $(FLOW)/7_3_spares.hash $(FLOW)/spare_plan.tsv
+	$(call stage,eco_spares)
 
-$(FLOW)/7_2_repair.hash: $(FLOW)/7_1_function.hash FORCE
-	$(call hash,$@,$< flow/eco_repair.tcl)
-$(FLOW)/7_2_repair.odb: $(FLOW)/7_2_repair.hash $(FLOW)/7_1_function.odb
-	$(call stage,eco_repair)
+$(FLOW)/7_4_threshold.hash: $(FLOW)/7_3_spares.hash FORCE
+	$(call hash,$@,$< flow/eco_threshold.tcl)
+$(FLOW)/7_4_threshold.odb: $(FLOW)/7_4_threshold.hash $(FLOW)/7_3_spares.odb
+	$(call stage,eco_threshold)
 
-$(FLOW)/6_final.hash: $(FLOW)/7_2_repair.hash FORCE
+$(FLOW)/6_final.hash: $(FLOW)/7_4_threshold.hash FORCE
 	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
-$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/7_2_repair.odb
+$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/7_4_threshold.odb
 	$(call stage,final)
 $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
@@ -136,7 +172,8 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(corner).lib) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(mode)_$(corner).sdc)) \
-                $(FLOW)/views/ibiza_gnn_scan_order.tsv $(FLOW)/views/ibiza_gnn_ports.tsv
+                $(FLOW)/views/ibiza_gnn_scan_order.tsv $(FLOW)/views/ibiza_gnn_ports.tsv \
+                $(FLOW)/views/ibiza_gnn_spares.tsv
 views:
 	@$(MAKE) --no-print-directory -s -j 6 $(VIEW_FILES)
 
@@ -171,9 +208,16 @@ $(FLOW)/views/ibiza_gnn_ports.tsv: $(foreach corner,$(VIEW_CORNERS),$(FLOW)/view
 
 # Scan chain order, traced from the hand-off netlist
 $(FLOW)/views/ibiza_gnn_scan_order.tsv: $(FLOW)/views/ibiza_gnn_ss.lib checks/scan_chains.py
-	@python3 checks/scan_chains.py --netlist $(FLOW)/views/ibiza_gnn.v --stitch $(FLOW)/scan_chains.tsv \
-	    --facts $(FLOW)/views/ibiza_gnn_scan_chains.tsv --order $@.new > $(FLOW_LOGS)/views_scan.log 2>&1 \
+	@python3 checks/scan_chains.py --netlist $(FLOW)/views/ibiza_gnn.v --stitch $(RELEASE_1_1_FLOW)/scan_chains.tsv \
+	    --spares spare_ --facts $(FLOW)/views/ibiza_gnn_scan_chains.tsv --order $@.new > $(FLOW_LOGS)/views_scan.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/views_scan.log; exit 1; }
+	@mv $@.new $@
+
+# Spare cells with their groups, for metal-only fixes
+$(FLOW)/views/ibiza_gnn_spares.tsv: $(FLOW)/6_final.odb $(FLOW)/spare_plan.tsv flow/spare_view.py
+	@mkdir -p $(dir $@)
+	@python3 flow/spare_view.py --def $(FLOW)/6_final.def --plan $(FLOW)/spare_plan.tsv --out $@.new \
+	    > $(FLOW_LOGS)/views_spares.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_spares.log; exit 1; }
 	@mv $@.new $@
 
 # ------------------------------------------------------------------------------
@@ -221,6 +265,32 @@ images: $(RELEASE_FLOW)/5_1_global_route_overflow.tsv $(RELEASE_FLOW)/6_final_ov
 	    --run $(IMAGE_RUN) --out runs/images/congestion_e2.png --summary $(FLOW)/congestion_e2.txt \
 	    --comment "generated by make images (flow/congestion_map.py) from the congestion reports and router logs"
 
+# Free tracks per layer in the overflowed gcells and around each spare group,
+# counted from the routed wires
+TECH_LEF    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TRACKS_ARGS  = --def $(FLOW)/6_final.def --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+               --markers $(FLOW)/6_final_overflow.tsv
+
+$(FLOW)/spare_groups.tsv: $(FLOW)/views/ibiza_gnn_spares.tsv
+	@awk -F '\t' 'BEGIN { print "group\tx_um\ty_um" } !/^#/ && $$1 != "group" && !seen[$$1]++ { print $$1 "\t" $$3 "\t" $$4 }' $< > $@
+
+.PHONY: headroom headroom-bad
+headroom: $(FLOW)/6_final_overflow.tsv $(FLOW)/spare_groups.tsv
+	python3 flow/free_tracks.py $(TRACKS_ARGS) --groups $(FLOW)/spare_groups.tsv \
+	    --gcell-out $(FLOW)/free_tracks_gcells.tsv --group-out $(FLOW)/free_tracks_groups.tsv \
+	    --summary $(FLOW)/free_tracks.txt > $(FLOW_LOGS)/free_tracks.log 2>&1 || { tail -n 5 $(FLOW_LOGS)/free_tracks.log; exit 1; }
+	@grep -E "^  (Horizontal|Vertical) markers|Worst group|^Result" $(FLOW)/free_tracks.txt
+
+# A group over the features 0 macro, whose cells no track can reach
+headroom-bad: $(FLOW)/6_final_overflow.tsv
+	@mkdir -p $(SPARE_CASES)
+	@printf 'group\tx_um\ty_um\nover_features_0\t56\t40\n' > $(SPARE_CASES)/groups_over_macro.tsv
+	@! python3 flow/free_tracks.py $(TRACKS_ARGS) --groups $(SPARE_CASES)/groups_over_macro.tsv \
+	    --gcell-out $(SPARE_CASES)/tracks_gcells.tsv --group-out $(SPARE_CASES)/tracks_groups.tsv \
+	    --summary $(SPARE_CASES)/tracks.txt > $(SPARE_CASES)/tracks.out 2>&1
+	@grep "^FAIL: group over_features_0" $(SPARE_CASES)/tracks.out
+	@echo "headroom-bad: the track count failed on a group over a macro"
+
 # ------------------------------------------------------------------------------
 # Clock sink tables
 # ------------------------------------------------------------------------------
@@ -232,6 +302,12 @@ $(FLOW)/clock/$(CLOCK_STAGE)_%.tsv: $(FLOW)/$(CLOCK_STAGE).odb flow/clock_report
 	@mkdir -p $(dir $@)
 	@CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
 	    > $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log; exit 1; }
+
+# The same at the final layout of release 1.1, which the spares must not move
+$(RELEASE_1_1_FLOW)/clock/6_final_%.tsv: $(START_1_1).verified flow/clock_report.tcl
+	@mkdir -p $(dir $@) $(FLOW_LOGS)
+	@FLOW_BUILD=$(RELEASE_1_1_FLOW) CLOCK_STAGE=6_final CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
+	    > $(FLOW_LOGS)/clock_release_1_1_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_release_1_1_$*.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -257,6 +333,34 @@ check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff
 check-final: $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS)
+
+# Spare groups within reach of every logic cell and off the slot sites, and
+# the clock arrivals of release 1.1 kept
+.PHONY: check-spares check-spares-bad
+SPARE_CASES := build/verify/spares
+
+check-spares: $(FLOW)/6_final.def $(RELEASE_1_1_FLOW)/clock/6_final_ss.tsv $(FLOW)/clock/6_final_ss.tsv
+	python3 checks/spare_reach.py --def $(FLOW)/6_final.def --settings $(SETTINGS) --slots $(RELEASE_FLOW)/slots.tsv
+	python3 checks/clock_shift.py --before $(RELEASE_1_1_FLOW)/clock/6_final_ss.tsv \
+	    --after $(FLOW)/clock/6_final_ss.tsv --limit 1.0
+
+# The final DEF without the group nearest to the farthest cell, and a clock
+# table with one sink 2 ps late
+check-spares-bad: $(FLOW)/6_final.def $(FLOW)/clock/6_final_ss.tsv
+	@mkdir -p $(SPARE_CASES)
+	@group=$$(python3 checks/spare_reach.py --def $(FLOW)/6_final.def --settings $(SETTINGS) \
+	    --slots $(RELEASE_FLOW)/slots.tsv | sed -n 's/^farthest .* from group \(g[0-9]*\)$$/\1/p'); \
+	test -n "$$group" || { echo "check-spares-bad: no farthest cell reported"; exit 1; }; \
+	grep -v -e "^ *- spare_$${group}_" -e "^ *- sparetie_$${group}_" $(FLOW)/6_final.def > $(SPARE_CASES)/group_removed.def; \
+	! python3 checks/spare_reach.py --def $(SPARE_CASES)/group_removed.def --settings $(SETTINGS) \
+	    --slots $(RELEASE_FLOW)/slots.tsv > $(SPARE_CASES)/group_removed.out; \
+	tail -n 1 $(SPARE_CASES)/group_removed.out; echo "check-spares-bad: the reach check failed without group $$group"
+	@awk -F '\t' 'BEGIN { OFS = "\t" } /^[^#]/ && $$2 == "register" && !done { $$3 += 2; done = 1 } { print }' \
+	    $(FLOW)/clock/6_final_ss.tsv > $(SPARE_CASES)/clock_late.tsv
+	@! python3 checks/clock_shift.py --before $(FLOW)/clock/6_final_ss.tsv --after $(SPARE_CASES)/clock_late.tsv \
+	    --limit 1.0 > $(SPARE_CASES)/clock_late.out
+	@tail -n 1 $(SPARE_CASES)/clock_late.out
+	@echo "check-spares-bad: the clock check failed on a sink 2 ps late"
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
@@ -326,7 +430,8 @@ signoff: final views
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan check-slvt check-slots check-final check-clock check-cases check-handoff check-handoff-bad equiv scan-sim
+signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-clock check-cases \
+    check-handoff check-handoff-bad headroom headroom-bad equiv scan-sim
 
 # ==============================================================================
 # Continuous integration

@@ -20,15 +20,15 @@ ci-rtl:
 	signoff run signoff/ibiza_gnn.toml --only lock,design,bench,coverage,mutants --out $(CI)/rtl
 
 # ------------------------------------------------------------------------------
-# Release 1.0 layout and the functional ECO on it
+# Releases 1.0 and 1.1 and the spare cells on them
 # ------------------------------------------------------------------------------
 
 ci-flow: eco
 
-ci-gate: $(FLOW)/7_2_repair.odb
+ci-gate: $(FLOW)/7_4_threshold.odb
 	@mkdir -p $(CI)
-	@GATE_STAGE=7_2_repair $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
-	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/7_2_repair_drc.rpt
+	@GATE_STAGE=7_4_threshold $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
+	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/7_3_spares_drc.rpt
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -168,6 +168,7 @@ def main():
     parser.add_argument("--facts", help="table of the traced chains")
     parser.add_argument("--memory", help="per chain, length times two plus parity, for the testbench")
     parser.add_argument("--order", help="flops of every chain in shift order")
+    parser.add_argument("--spares", help="name prefix of spare flops, which belong to no chain")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -200,9 +201,13 @@ def main():
 
     # Every scan flop on one chain
     scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
+    spares = {name for name in scan_flops if args.spares and name.startswith(args.spares)}
+    scan_flops -= spares
     chained = [name for _, flops, _, _ in traced for name in flops]
     if len(chained) != len(set(chained)):
         errors.append("some flops are on more than one chain")
+    if spares & set(chained):
+        errors.append(f"spare flops on a chain, such as {sorted(spares & set(chained))[0]}")
     left_out = scan_flops - set(chained)
     if left_out:
         errors.append(f"{len(left_out)} scan flops on no chain, such as {sorted(left_out)[0]}")
@@ -212,7 +217,7 @@ def main():
 
     # Scan enable of flops and clock gates
     for name, cell in sorted(netlist.cells.items()):
-        if not (SCAN_FLOP.match(cell) or CLOCK_GATE.match(cell)):
+        if not (SCAN_FLOP.match(cell) or CLOCK_GATE.match(cell)) or name in spares:
             continue
         port, inversions = netlist.source(netlist.pins[name].get("SE", ""))
         if port != "scan_en" or inversions % 2:
@@ -238,7 +243,8 @@ def main():
                     handle.write(f"{chain}\t{position}\t{name}\t{parities[name]}\n")
 
     lengths = sorted({row[1] for row in rows})
-    print(f"scan chains: {len(rows)} chains traced, {len(chained)} of {len(scan_flops)} scan flops, lengths {lengths}")
+    print(f"scan chains: {len(rows)} chains traced, {len(chained)} of {len(scan_flops)} scan flops, lengths {lengths}, "
+          f"{len(spares)} spare flops on no chain")
     for row in rows:
         print(f"scan chains: chain {row[0]:2d}  length {row[1]:5d}  inversions {row[2]:5d}  parity {row[3]}")
     for error in errors:

@@ -25,6 +25,9 @@ set block [ord::get_db_block]
 set sinks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+
+    # Spare flops have their clock tied off.
+    if {[string match "${spare_prefix}*" [$inst getName]]} continue
     if {[[$inst getMaster] isBlock]} {
         lappend sinks macro [$inst getName]/clk
     } elseif {[string match SDF* $master] || [string match DFF* $master]} {

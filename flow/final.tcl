@@ -1,19 +1,12 @@
 # ==============================================================================
 # final.tcl
-# Fill, final database, DEF, netlist and parasitics
+# Final database, DEF, netlist and parasitics
 # ==============================================================================
 
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 7_2_repair {SS FF} 0
-
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-
-filler_placement $fillers
-global_connect
+load_stage 7_4_threshold {SS FF} 0
 check_placement
 
 # The database and DEF are written ahead of extraction, which drops the

@@ -153,3 +153,36 @@ set upper_adjustment      0.10
 
 set eco_setup_margin 10
 set eco_hold_margin  5
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Every logic cell must lie within spare_reach of a group's centre. Groups are
+# planned at a shorter reach, because their cells spread around the point.
+set spare_reach       25.0
+set spare_plan_reach  21.0
+set spare_prefix      spare_
+set spare_tie_prefix  sparetie_
+
+# Slack guards of a clock leaf that takes a spare flop, in ps
+set spare_hold_guard  10
+set spare_setup_guard 25
+
+set spare_cells {
+    SDFHx1_ASAP7_75t_R
+    SDFHx1_ASAP7_75t_R
+    INVx1_ASAP7_75t_R
+    INVx1_ASAP7_75t_R
+    INVx1_ASAP7_75t_R
+    INVx2_ASAP7_75t_R
+    BUFx2_ASAP7_75t_R
+    BUFx4_ASAP7_75t_L
+    AO32x1_ASAP7_75t_R
+    AO32x1_ASAP7_75t_R
+    AO21x1_ASAP7_75t_R
+    NAND2x1_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R
+    AND2x2_ASAP7_75t_R
+    OR2x2_ASAP7_75t_R
+}

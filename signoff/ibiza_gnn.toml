@@ -84,6 +84,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/release_1_0/build/flow/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a functional ECO on the final layout of release 1.0"
+start  = "build/release_1_1/build/flow/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "logic", "clock_tree"]
+except = ["spare_*"]
+reason = "release 1.2 adds spare cell groups to the final layout of release 1.1; the spare flops are new registers whose clock and inputs are tied off and whose outputs are open, so they change no logic and no clock arrival"
