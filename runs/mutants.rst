@@ -95,15 +95,15 @@ Bank 5 write of a later node meets no read and is rewritten before a read   3,55
 The default draw of release 1.1 leaves the four survivors of section 1 and
 takes no mutant in the new logic of the prescaled sample. Three further draws
 (``--seed 2``, 3 and 4, with the ``prescale`` test of its first version) took
-three mutants there, and that test caught each of them, as the following
-table gives.
+three mutants there, two in the draw with seed 2 and one in the draw with
+seed 3, and that test caught each of them, as the following table gives.
 
 =====  =============================================================  ======
 Draw   Mutant in the new logic                                        Result
 =====  =============================================================  ======
 2      ``registers_start`` condition inverted for ``prescale_stage``  caught
-3      ``sample_due`` stuck at 1                                      caught
-4      bit 3 of the ``sample_count`` reload inverted                  caught
+2      ``sample_due`` stuck at 1                                      caught
+3      bit 3 of the ``sample_count`` reload inverted                  caught
 =====  =============================================================  ======
 
 The draw with seed 4 caught 25 of 30 mutants (83.3%), under the 85% bar of
@@ -115,3 +115,312 @@ force with set-1 events in flight, rewrites weight words at once and runs
 events under the rewritten set, and fails on that mutant (decisions 42 to 44
 carry the old biases). The other survivors of that draw were not analysed,
 and the draws with seeds 2 to 4 were not repeated with the extended test.
+
+4 Draws of release 1.2
+======================
+
+Release 1.2 changes only the layout, so its RTL is that of release 1.1. The
+draws with seeds 2, 3 and 4 were repeated on it with the bench of release 1.1
+(the ``prescale`` test in its extended form), as runs M1 (``--seed 2``), M2
+(``--seed 3``) and M3 (``--seed 4``), each with ``-j 4`` and an output folder
+of its own (``build/mut_seed2`` to ``build/mut_seed4``). A draw holds 30
+mutants over all modules and 20 in control logic; a mutant that a proof shows
+equivalent, or that the rule sets aside, is replaced by another and not
+counted. All three draws passed their bars (85% of all modules and 70% of
+control logic, as the mutation check gives them). Their figures and each
+survivor with its verdict are given in the following table. A survivor is
+named by its number in the run's ``mutants/mutants.csv``; "killed" names the
+bench run and the phase of its case that fail on it since the bench change of
+section 4.1, and "equivalent" names the subsection of 4.2 that gives the
+reason.
+
+====  =====  ======  =======  ======  ===================================  ====================================================  ===========================================
+Run   Seed   All     Control  Number  Place                                Change                                                Verdict
+====  =====  ======  =======  ======  ===================================  ====================================================  ===========================================
+M1    2      28/30   15/20    13      ``sequencer.v:342``                  bit 3 of ``shift_s`` inverted in ``shift > 5'd21``    killed: review, wide own-term shifts
+                                                                           for ``round_s``
+M1    2                       26      ``sram_64x256.v:35``, bank 7         ``addr_q[5]`` stuck at 0                              equivalent, 4.2.1
+M1    2                       94      ``bank_write.v:43``                  ``bank_ce[1]`` stuck at 1                             equivalent, 4.2.2
+M1    2                       95      ``gather_arbiter.v:124``             same-node compare of lane 1 with lane 0 stuck at 0    killed: workload, shared reads
+M1    2                       104     ``sequencer.v:632``                  ``counting_q`` held at 1 after the first compute      killed: output (existing vectors) and
+                                                                                                                                 review, admission behind a short compute
+M1    2                       106     ``gather_accumulate.v:100``,         constant of ``pre_relu >= 0`` becomes -1, so the      killed: review, wide own-term shifts
+                                      lane 0, channel 0                    ReLU passes -1
+M1    2                       107     ``graph_builder.v:176``              ``valid2`` reset to 1                                 equivalent, 4.2.3
+M2    3      29/30   17/20    5       ``sram_64x256.v:36``, bank 7         bit 5 of the address stuck at 0 into ``addr_q``       equivalent, 4.2.1
+M2    3                       101     ``sequencer.v:621``                  ``count_q == 6'd0`` stuck at 1 in ``first_column``    killed: workload, compute cycles
+M2    3                       103     ``sram_64x256.v:43``, bank 4         ``read_q`` stuck at 1                                 equivalent, 4.2.2
+M2    3                       106     ``bank_write.v:43``                  ``selected`` of bank 6 stuck at 1 in ``bank_ce``      equivalent, 4.2.2
+M3    4      26/30   17/20    6       ``graph_builder.v:495``              bit 6 of ``copy_nodes0`` stuck at 1 into              open, 4.5
+                                                                           ``clear_count``
+M3    4                       10      ``sram_256x128.v:43``, weights,      ``read_q`` stuck at 1                                 equivalent, 4.2.4
+                                      set 1
+M3    4                       25      ``sequencer.v:313``                  ``state_q == A_PREFETCH`` stuck at 1 in               equivalent, 4.2.5
+                                                                           ``settings_on``
+M3    4                       29      ``sequencer.v:456``                  bit 1 of ``count_q`` stuck at 0 in                    equivalent, 4.2.6
+                                                                           ``count_q <= LANE_COUNT``
+M3    4                       95      ``sram_256x128.v:26``, weights,      ``ce_q`` reset to 1                                   equivalent, 4.2.4
+                                      set 1
+M3    4                       104     ``sequencer.v:409``                  ``issue_column`` 1 outside the column states          equivalent, 4.2.7
+M3    4                       105     ``output_head.v:123``                reset of ``result_valid_q`` lost                      equivalent, 4.2.8
+====  =====  ======  =======  ======  ===================================  ====================================================  ===========================================
+
+The figures of M1 to M3 are 93.3%, 96.7% and 86.7% over all modules and 75%,
+85% and 85% in control logic. M3 is the draw of section 3 that caught 25 of 30:
+the ``active_set`` mutant of ``config_loader`` (number 23) is now caught by the
+``prescale`` test. The draws agree with section 3 where it names their
+mutants, except in the table of its draws: M1 holds both the
+``registers_start`` and the ``sample_due`` mutant (numbers 97 and 101), M2 the
+``sample_count`` mutant (number 16), and M3 none in the new logic, so that
+table was corrected. The number 104 of M3 is named by the tool at
+its ``B_MESSAGE`` item, but the inverted constant is the value 0 that
+``issue_column`` takes in every other state (``sequencer.v:364`` and 427).
+
+4.1 Bench change
+----------------
+
+Six of the survivors are not equivalent. The bench was extended to catch five
+of them, within its twelve runs: two checks in ``tb/ibiza_gnn_tb.sv`` and three
+phases in ``tests/gen_cases.py``, from which ``tests/cases/workload.*.hex``
+and ``tests/cases/review.*.hex`` were generated again. The other cases are
+unchanged, byte for byte.
+
+- Compute cycles (bench). A case can mark a decision with the kind
+  ``KIND_CYCLES`` and give its compute cycles in bits 63:48 of the expected
+  beat 1; the bench then compares bits 63:48 of beat 1 exactly, where it
+  otherwise checks only the range of section 7.4 of the specification. The
+  generator derives the count from the schedule of sections 7.2 to 7.4 for an
+  event whose neighbor lists are complete when its compute starts:
+  ``3 (5 + 16 G + 9 + 50 G + 12 + S) - 5 + 40`` for ``G`` groups and ``S``
+  gather stall cycles a layer, which it takes from its model of the
+  arbitration of section 7.3 (prefetch and drain lengths as in
+  ``rtl/sequencer.v``, ``READOUT_CYCLES`` from the readout to the result
+  queue).
+- Admission (bench). A header is accepted only while the compute is idle or
+  has run ``ADMIT_AFTER`` cycles, and never while an accepted event waits to
+  start (specification, section 7.5). An event that computes fewer than
+  ``ADMIT_AFTER`` cycles, which cannot start before its last beat, therefore
+  holds the next header until after its last beat plus its compute cycles.
+  The bench checks this for every decision against the next header.
+- ``workload``: the seven 128-pixel events behind the first, the gather twins
+  among them, carry their compute cycles (8,627, and 8,636 for the conflict
+  twin), and a ninth event, not counted in the steady rate, has three groups
+  in which two lanes present the same node in the same cycle, for each pair
+  of lanes (0 and 1, 0 and 2, 1 and 2), with every request of the group in
+  one bank and the last grant in phase-B cycle 32. Each shared read saves a
+  stall cycle, and the event takes 8,645 cycles; the generator asserts that
+  losing the merge of any one pair adds a stall cycle.
+- ``review``, wide own-term shifts: set ``base`` with own-term shifts 16, 26
+  and 19 in layers 1 to 3, projection shifts of 12 to 13 and message shifts of
+  0 and 1, so that small projections and messages carry the own terms into
+  the update, and two events of 30 and 50 pixels under it. Shifts of 16 to 21
+  and of 22 and more start the lane sums from different rounding constants
+  (``sequencer.v:337``).
+- ``review``, admission behind a short compute: after all decisions are out,
+  a header-only event, and a 3-pixel event at once behind it.
+
+The surviving mutants fail as follows, each run on the bench above with the
+mutant of its draw switched on (``build/mut_work``, the draw's own mutated
+netlist with ``+signoff_mutant=N``); all twelve runs pass with no mutant on.
+
+- M1 13 fails ``review`` at decision 30, the first under the wide shifts (beat
+  1 ``083d000014901eca`` against ``113dd1797``): with ``shift_s`` 16 the lane
+  sums start from 2^20 instead of 2^15.
+- M1 106 fails ``review`` at decision 31, the second under the wide shifts.
+  The mutated constant is one bit wide and signed, so the compare becomes
+  ``pre_relu >= -1`` and a sum of -1 passes the ReLU.
+- M1 95 fails ``workload`` at decision 8, the shared-read event, with 8,648
+  compute cycles against 8,645: group 0 loses its shared read in each layer.
+- M1 104 fails ``output`` at decision 4 (a header accepted at cycle 14,000,
+  eight cycles after the last beat of a header-only event that computed 40
+  cycles) and ``review`` at decision 32. With the count running on after its
+  result, the admission limit passes during the readout of a header-only
+  event that follows a long idle time.
+- M2 101 fails ``workload`` at decision 1 with 8,612 compute cycles against
+  8,627: the count restarts in each of the first 16 cycles of the first
+  group.
+
+4.2 Reasons
+-----------
+
+4.2.1 Bank 7 address bit 5 (M1 26, M2 5)
+''''''''''''''''''''''''''''''''''''''''
+
+A bank word lies at region x 16 + j / 8 (``bank_write.v:45`` for writes,
+``gather_arbiter.v:137`` for reads), with the region equal to the layer
+(``sequencer.v:609``), so address bit 5 is 1 only in layer 3. With bit 5 of
+the wrapper's address register at 0 (M1 26), or at 0 at its input, which gives
+the register the same value at each load (M2 5, ``sram_64x256.v:36`` and 37),
+layer 3 writes and reads bank 7 in region 0, where layer 1 keeps its
+projections. Layer 1 reads region 0 only in its phase B, before layer 3's
+phase A overwrites it, and layer 3's phase A writes every node below the node
+count (``bank_write.v:41``) before its phase B reads any of them. The next
+event's layer 1 writes region 0 again in its phase A before it reads. Each
+read therefore finds the word of its own layer, as in the original.
+
+4.2.2 Bank read registers (M1 94, M2 103, M2 106)
+'''''''''''''''''''''''''''''''''''''''''''''''''
+
+M1 94 and M2 106 hold the chip enable of banks 1 and 6 at 1
+(``bank_write.v:43``), so the bank reads in every cycle without a write;
+M2 103 holds ``read_q`` of bank 4 at 1 (``sram_64x256.v:48``), so the read
+register loads the macro output in every cycle. The writes, the address of
+every read that the arbiter grants and the word it returns into the read
+register three cycles later are unchanged; only the read register's content
+in the other cycles differs, and ``rvalid`` is unused (``gnn_core.v:371``). A
+bank word reaches a lane only through the crossbar (``gather_crossbar.v:67``)
+into the gather register, which loads only with ``grant_q3``
+(``gather_accumulate.v:62`` and 84), in the cycle after the granted read
+loaded the read register, as in section 2.3.
+
+4.2.3 ``valid2`` reset to 1 (M1 107)
+''''''''''''''''''''''''''''''''''''
+
+With ``valid2`` reset to 1 (``graph_builder.v:176``), stage 3 of the pixel
+pipeline takes one stale pixel in the second cycle after the builder's reset
+falls, and may store it: it can change ``node_count``, the flags, the
+forwarding register and the stage 4 registers (lines 235 to 283). The front
+engine is idle after reset (line 338), so ``front_on`` is low and no map,
+feature or list write leaves (lines 607 to 622), and ``last3`` and
+``tail_valid`` stay 0. ``node_count``, the flags and ``forward_valid`` are
+cleared by the next header (lines 236, 237 and 251 to 254), and the stage 3 and 4
+registers are loaded again by each pixel before use. No header transfers
+before the map clear after reset has ended (``stream_in.v:110``).
+
+4.2.4 Weight read registers (M3 10, M3 95)
+''''''''''''''''''''''''''''''''''''''''''
+
+M3 10 holds ``read_q`` of set 1's weight wrapper at 1 (``sram_256x128.v:48``),
+so its read register loads the macro output in every cycle. M3 95 resets
+``ce_q`` to 1 (line 27), so the macro of set 1 reads, and never writes, during
+reset, and the read register loads in the cycle after. Neither changes a
+weight word or the word of a read that the core issues. A weight word is used
+only by the west register and the bias registers of the broadcast
+(``weight_broadcast.v:243`` to 258 and 277), which load only at stage 3 of an
+issued read, in the cycle after the read register of the core's set
+(``ibiza_gnn.v:273``) was loaded by that read.
+
+4.2.5 Settings clock (M3 25)
+''''''''''''''''''''''''''''
+
+With the term stuck at 1, ``settings_on`` is 1 in every state
+(``sequencer.v:313``), and the settings registers (lines 323 to 331 and 352 to
+357) load in every cycle, not only in ``IDLE``, ``A_PREFETCH`` and
+``READOUT``. They load from the register set of the event's set (line 312)
+and its layer. ``set_q`` changes only when an event is taken (line 290) and
+``layer_q`` only at the end of ``B_DRAIN``, into ``A_PREFETCH`` (line 253).
+The register set in use is written only as the shadow set, once no accepted
+event uses it (``config_loader.v:233``, 244, 321 and 322), because
+configuration beats are held until then (``stream_in.v:141``). The rounding
+constants follow their shifts after two loads, and ``A_PREFETCH`` lasts five
+cycles. Every added load therefore loads the values already held.
+
+4.2.6 Read request compare (M3 29)
+''''''''''''''''''''''''''''''''''
+
+``count_q <= LANE_COUNT`` (``sequencer.v:456``) compares with 3, which holds
+exactly when bits 5:2 of ``count_q`` are 0. Bit 1 takes no part, so the
+mutant changes no value of the compare.
+
+4.2.7 Columns outside the column states (M3 104)
+''''''''''''''''''''''''''''''''''''''''''''''''
+
+The sequencer issues a column in every state except ``A_GROUP``, ``B_GROUP``
+and ``B_MESSAGE``, whose own values are unchanged. These columns carry no
+flag except in ``READOUT`` (first at count 1 and last at count 32,
+``sequencer.v:417`` to 423). In ``IDLE`` the weight port belongs to the
+loader (``ibiza_gnn.v:363`` to 367), and in the other states the extra reads
+change no weight word. Without a flag, a column only adds a product into the
+lane accumulators between two sums, and every sum starts from its start value
+with its first column (``mac.v:38``); the added column after a group's last
+column accumulates at the edge at which the result register takes the
+finished sum (``weight_broadcast.v:350`` and 400), so the result register
+still takes the old one. In ``READOUT`` the flagged column loads the lane
+result registers and writes them into the banks of group 0, region 2
+(``weight_broadcast.v:180``, ``bank_write.v:41``). The lane results are read
+next only after a later result load of the next event, for a bank write, a
+message operand or a feature write-out, and a bank word is read only after the
+phase-A write of the same event. The pool, the head words and the feature
+writes take nothing from the added columns.
+
+4.2.8 Reset of ``result_valid_q`` (M3 105)
+''''''''''''''''''''''''''''''''''''''''''
+
+Without its reset, ``result_valid_q`` takes ``score_valid_q``
+(``output_head.v:135``), which the reset clears in the first reset cycle, so
+the mutant differs at most in the second cycle of a reset, if a result was
+being written when it began. All six reset outputs come from one register
+stage with one input (``reset_sync.v:25``), so every consumer of
+``result_valid`` is in reset in that cycle too: the sequencer, the builder's
+copy registers, the loader's event counts and the queue's pointers and entry
+flags (``result_queue.v:75`` to 81 and 137 to 141). Only the score, trigger
+and cycle registers of entry 0 load (lines 128 to 133), and an entry is
+presented only after a later result has loaded them again.
+
+4.3 Checks
+----------
+
+The invariants behind the reasons were checked in every cycle of the twelve
+bench runs of the extended bench, on the original RTL, by a monitor included
+into a copy of the bench outside ``tb/`` (``build/mut_work/inv``). Every run
+passed. The following table gives the number of cases in which each applied,
+summed over the runs. None failed.
+
+=========================================================================================================  =======  ========
+Invariant                                                                                                  Cases    Failures
+=========================================================================================================  =======  ========
+Bank word into a gather register only in the cycle after its bank's read register loaded, 8 banks (4.2.2)  56,988   0
+Bank 7 read of address a finds a as the last address written of a and a ^ 32 (4.2.1)                       6,711    0
+Bank read finds its word written since the last readout cycle (4.2.1, 4.2.7)                               56,451   0
+Weight word into the broadcast only in the cycle after the core's set's read register loaded (4.2.4)       441,579  0
+Settings registers equal what they would load whenever their clock is stopped, outside reset (4.2.5)       461,104  0
+Front engine idle and no header in the three cycles after the builder's reset falls (4.2.3)                93       0
+=========================================================================================================  =======  ========
+
+Each equivalent survivor was also run on every bench run of the extended
+bench, with the mutant of its draw switched on, and all twelve runs passed.
+
+4.4 Runs after the change
+-------------------------
+
+Run M4 (``signoff run signoff/ibiza_gnn.toml --only
+design,bench,coverage,mutants -j 4 --out build/mut_bench``) passed all four
+groups with the extended bench. All twelve runs passed, in 3.4 s of
+simulation together. Coverage stayed at 99.6% of lines (1,052 of 1,056) and
+99.2% of branches (501 of 505), with the same places uncovered. The default
+draw caught 26 of 30 (86.7%) over all modules and 20 of 20 (100%) in control
+logic, and left the four survivors of section 1.
+
+The three draws were then repeated with the extended bench, as runs M5
+(``--seed 2``), M6 (``--seed 3``) and M7 (``--seed 4``), with output folders
+``build/mut_seed2_bench`` to ``build/mut_seed4_bench``. They drew the same
+mutants as M1 to M3 and gave the figures of the following table.
+
+====  =====  ============  ============  =====================================
+Run   Seed   All           Control       Left
+====  =====  ============  ============  =====================================
+M5    2      29/30, 96.7%  18/20, 90%    26, 94, 107, all equivalent
+M6    3      29/30, 96.7%  18/20, 90%    5, 103, 106, all equivalent
+M7    4      26/30, 86.7%  17/20, 85%    6 open; 10, 25, 29, 95, 104, 105
+                                         equivalent
+====  =====  ============  ============  =====================================
+
+In M5 the mutants 13 and 106 fail ``review``, 95 fails ``workload`` and 104
+fails ``output``; in M6 the mutant 101 fails ``workload``.
+
+4.5 Open
+--------
+
+M3 6 is not equivalent, and no test catches it. With bit 6 of the node count
+set, the map clear of copy 0 (``graph_builder.v:495``) reads up to 64 list
+words beyond the event's nodes, and clears the map words at their old
+positions, which are 0 already, so no data changes. The clear ends up to 64
+cycles later, copy 0 is free later (lines 457 and 533), and a header bound for
+copy 0 can be accepted later (line 85). The ``s_axis_tready`` trace of four
+bench runs changes (``output``, ``prescale``, ``reset`` and ``review``,
+compared by a digest of the cycles with ``s_axis_tready`` high), and every
+decision stays the same and on time. The specification times no map clear
+after an event and requires only that a header waits for it (sections 7.5 and
+interface 3.2), and neither it nor the model gives the cycle in which a held
+header is accepted. A test would need a cycle reference for header
+acceptance, which the bench does not have; none was added.

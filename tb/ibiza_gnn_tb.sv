@@ -28,6 +28,7 @@ module ibiza_gnn_tb;
   localparam int CMAX            = BUILD_EXTRA + LAYERS * GROUPS * (66 + STALL_MAX) + 224;
   localparam int GROUP_CYCLES    = LAYERS * (16 + MESSAGE_FIRST + 16);
   localparam int READOUT_COLUMNS = 32;
+  localparam int ADMIT_AFTER     = 2 * CMAX + 40 - LATENCY;
 
   // The end of the map clear is checked two cycles early, to allow for a
   // different count of the synchronizer edges.
@@ -64,6 +65,7 @@ module ibiza_gnn_tb;
   localparam int KIND_GATHER_FREE     = 1;
   localparam int KIND_GATHER_CONFLICT = 2;
   localparam int KIND_HELD            = 3;
+  localparam int KIND_CYCLES          = 4;
 
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
@@ -210,6 +212,7 @@ module ibiza_gnn_tb;
   int  expected_index = 0;
   int  release_queue [$];
   int  end_queue [$];
+  int  header_queue [$];
   int  outstanding = 0;
   int  output_phase = 0;
   bit  presented = 1'b0;
@@ -276,6 +279,7 @@ module ibiza_gnn_tb;
     expected_index = reset_count_due;
     release_queue.delete();
     end_queue.delete();
+    header_queue.delete();
     outstanding = 0;
     output_phase = 0;
     presented = 1'b0;
@@ -492,6 +496,7 @@ module ibiza_gnn_tb;
       if (last_header_cycle == cycle - 1)
         fail("headers accepted in two consecutive cycles");
       last_header_cycle = cycle;
+      header_queue.push_back(cycle);
       outstanding++;
       if (outstanding > QUEUE_DEPTH)
         fail($sformatf("header accepted with %0d decisions waiting", outstanding - 1));
@@ -546,14 +551,19 @@ module ibiza_gnn_tb;
                      expected_index, m_axis_tdata, want, late));
   endtask
 
+  // Bits 63:48 of the expected beat 1 hold the compute cycles of an event
+  // that the case marks with KIND_CYCLES, and are 0 otherwise.
   task automatic check_beat1(input logic [143:0] entry);
     logic [63:0] want;
-    want = entry[127:64];
+    want = entry[127:64] & ~CYCLES;
     if (m_axis_tlast !== 1'b1)
       fail($sformatf("decision %0d beat 1 with m_axis_tlast %b", expected_index, m_axis_tlast));
     if ((m_axis_tdata & ~CYCLES) !== want)
       fail($sformatf("decision %0d beat 1 is %h, expected %h in bits 47:0",
                      expected_index, m_axis_tdata, want));
+    if (entry[128 + KIND_CYCLES] && m_axis_tdata[63:48] !== entry[127:112])
+      fail($sformatf("decision %0d took %0d compute cycles, expected %0d",
+                     expected_index, m_axis_tdata[63:48], entry[127:112]));
   endtask
 
   // A configured event takes at least its groups' conflict-free phases in
@@ -568,8 +578,21 @@ module ibiza_gnn_tb;
                      expected_index, cycles, nodes, least, CMAX));
   endtask
 
+  // A header is accepted only while the compute is idle or the event in
+  // compute has run ADMIT_AFTER cycles, and not while an accepted event waits
+  // to start. An event that computes fewer cycles, which cannot start before
+  // its last beat, therefore holds the next header until after its last beat
+  // plus its compute cycles.
+  task automatic check_admission(input int cycles);
+    if (header_queue.size() < 2 || cycles >= ADMIT_AFTER) return;
+    if (header_queue[1] <= end_queue[0] + cycles)
+      fail($sformatf("header accepted at cycle %0d while decision %0d computed: its event ended at cycle %0d and took %0d compute cycles",
+                     header_queue[1], expected_index, end_queue[0], cycles));
+  endtask
+
   task automatic finish_decision(input logic [143:0] entry);
     int latency;
+    check_admission(int'(m_axis_tdata[63:48]));
     latency = first_presented - end_queue[0];
     if (first_presented > release_queue[0]) begin
       late_count++;
@@ -584,6 +607,7 @@ module ibiza_gnn_tb;
 
     release_queue.pop_front();
     end_queue.pop_front();
+    if (header_queue.size() > 0) header_queue.pop_front();
     outstanding--;
     expected_index++;
     output_phase = 0;

@@ -46,6 +46,21 @@ KIND_PARTIAL = 0x01
 KIND_GATHER_FREE = 0x02
 KIND_GATHER_CONFLICT = 0x04
 KIND_HELD = 0x08
+KIND_CYCLES = 0x10
+
+# Compute cycles of an event whose neighbor lists are complete when its compute
+# starts (specification, sections 7.2 to 7.4): per layer the prefetch, the
+# phase-A groups of 16 cycles and the phase-A drain, the phase-B groups of 50
+# cycles plus their gather stalls and the phase-B drain, counted from the first
+# column, then the 32 readout columns with their bias cycle and the output
+# head's way into the result queue. The prefetch and drain lengths are those of
+# the sequencer (PREFETCH_LAST, DRAIN_A_LAST and DRAIN_B_LAST in
+# rtl/sequencer.v), and READOUT_CYCLES counts from the readout's first cycle to
+# the scores in the queue.
+PREFETCH_CYCLES = LANES + 2
+DRAIN_A_CYCLES = 9
+DRAIN_B_CYCLES = LANES + 9
+READOUT_CYCLES = 40
 
 SINK_READY = 0
 SINK_RANDOM = 1
@@ -254,9 +269,10 @@ def pixels_of(words):
 # Gather twins
 # ==============================================================================
 
-def gather_last_grant(requests):
+def gather_last_grant(requests, unshared=None):
     """Phase-B cycle of a group's last grant under the specified arbitration,
-    or None for a group with no request."""
+    or None for a group with no request. unshared names a pair of lanes whose
+    same-node requests are not merged, to show that a case depends on it."""
     pending = [list(lane) for lane in requests]
     cycle, last = GATHER_START, None
     while any(pending):
@@ -265,23 +281,34 @@ def gather_last_grant(requests):
             if queue:
                 heads.setdefault(queue[0] % 8, []).append((lane, queue[0]))
         for presented in heads.values():
-            winner = presented[0][1]
+            first_lane, winner = presented[0]
             for lane, node in presented:
-                if node == winner:
+                if node == winner and (lane == first_lane or unshared != (first_lane, lane)):
                     pending[lane].pop(0)
         last = cycle
         cycle += 1
     return last
 
 
-def group_stalls(positions, lanes=LANES):
+def group_stalls(positions, lanes=LANES, unshared=None):
     neighbors = model.neighbor_lists(positions)
     stalls = []
     for group in range(0, len(positions), lanes):
-        last = gather_last_grant(neighbors[group:group + lanes])
+        last = gather_last_grant(neighbors[group:group + lanes], unshared)
         stalls.append(0 if last is None else
                       max(0, last + GATHER_LATENCY - 1 - MESSAGE_FIRST))
     return stalls, neighbors
+
+
+def compute_cycles(positions):
+    """Compute cycles of an event with these node positions whose neighbor
+    lists are complete when its compute starts."""
+    groups = (len(positions) + LANES - 1) // LANES
+    if not groups:
+        return READOUT_CYCLES
+    stalls, _ = group_stalls(positions)
+    layer = PREFETCH_CYCLES + 16 * groups + DRAIN_A_CYCLES + 50 * groups + DRAIN_B_CYCLES
+    return (model.LAYERS * (layer + sum(stalls)) - PREFETCH_CYCLES + READOUT_CYCLES)
 
 
 def gather_twins(rng):
@@ -323,6 +350,49 @@ def gather_twins(rng):
             [pixel_word(rng, c, p, q, r) for (c, p), (q, r) in zip(values, conflict)])
 
 
+def shared_gather_event(rng):
+    """A 128-node event with three groups whose requests all go to one bank
+    each, in which two lanes present the same node in the same cycle: lanes 0
+    and 1 in group 0, lanes 0 and 2 in group 10 and lanes 1 and 2 in group 20.
+    Hub a has its six neighbors, the first in slot 0; hub b, two columns east,
+    takes that neighbor in slot 3 as its first of three; hub c has six
+    neighbors of its own in the same bank. Each shared read saves its group's
+    last grant a cycle, and the last grant falls in phase-B cycle 32, so each
+    merge saves one stall cycle in every layer."""
+    offsets = model.NEIGHBOR_OFFSETS
+    flowers = [  # hub a, group, lanes of hubs a, b, c, bank of the ring nodes
+        ((6, 6), 0, (0, 1, 2), 3),
+        ((6, 16), 10, (0, 2, 1), 5),
+        ((34, 6), 20, (1, 2, 0), 6),
+    ]
+    hub_nodes = {3 * group + lane for _, group, lanes, _ in flowers for lane in lanes}
+    slots = [None] * 128
+    for (q, r), group, lanes, bank in flowers:
+        hub_a, hub_b, hub_c = (q, r), (q + 2, r), (q + 14, r)
+        ring = [(q + dq, r + dr) for dq, dr in offsets]
+        ring += [(q + 1, r + 1), (q + 2, r + 1)]
+        ring += [(q + 14 + dq, r + dr) for dq, dr in offsets]
+        free = [n for n in range(bank, 128, 8) if n not in hub_nodes]
+        assert len(free) >= len(ring)
+        for lane, hub in zip(lanes, (hub_a, hub_b, hub_c)):
+            slots[3 * group + lane] = hub
+        for node, position in zip(free, ring):
+            slots[node] = position
+    lattice = iter((q, r) for r in range(30, 64, 2) for q in range(0, 64, 2))
+    positions = [p if p is not None else next(lattice) for p in slots]
+
+    stalls, neighbors = group_stalls(positions)
+    for (q, r), group, lanes, bank in flowers:
+        requests = neighbors[3 * group:3 * group + 3]
+        assert [len(requests[lane]) for lane in lanes] == [6, 3, 6]
+        assert all(node % 8 == bank for lane in requests for node in lane)
+        assert gather_last_grant(requests) == GATHER_START + 13
+    for pair in ((0, 1), (0, 2), (1, 2)):
+        unshared, _ = group_stalls(positions, unshared=pair)
+        assert sum(unshared) == sum(stalls) + 1, pair
+    return [pixel_word(rng, *random_pixel_values(rng), q, r) for q, r in positions]
+
+
 # ==============================================================================
 # Case builder
 # ==============================================================================
@@ -339,8 +409,8 @@ class Case:
 
     # ---- stream operations -----------------------------------------------------
 
-    def beat(self, tuser, tlast, data, flags=0, kind=0):
-        self.items.append(["beat", tuser, tlast, data, flags, kind])
+    def beat(self, tuser, tlast, data, flags=0, kind=0, cycles=None):
+        self.items.append(["beat", tuser, tlast, data, flags, kind, cycles])
 
     def reset(self, cycles=RESET_MIN, running=False):
         self.items.append(["reset", cycles, running])
@@ -374,10 +444,21 @@ class Case:
         self.tag = (self.tag + self.rng.randint(1, 1000)) & model.TAG_MASK
         return self.tag
 
-    def event(self, pixels, steady=False, full_rate=False, kind=0):
+    def event(self, pixels, steady=False, full_rate=False, kind=0, exact_cycles=False):
+        """One event. exact_cycles asks the testbench to check its compute
+        cycles against compute_cycles(), for an event that waits behind the
+        compute of a larger one, so that its neighbor lists are complete when
+        its own compute starts."""
         header = self.next_tag() | self.rng.getrandbits(16) << 48
         flags = (FLAG_STEADY if steady else 0) | (FLAG_NO_GAP if full_rate else 0)
-        self.beat(0, not pixels, header, flags, kind)
+        cycles = None
+        if exact_cycles:
+            positions = [(q, r) for _, _, q, r in pixels_of(pixels)]
+            assert len(set(positions)) == len(positions) <= model.MAX_NODES
+            assert all(q <= 63 and r <= 63 for q, r in positions)
+            cycles = compute_cycles(positions)
+            kind |= KIND_CYCLES
+        self.beat(0, not pixels, header, flags, kind, cycles)
         for index, word in enumerate(pixels):
             self.beat(0, index == len(pixels) - 1, word, FLAG_NO_GAP if full_rate else 0)
         self.cycles += 2 * len(pixels) + 400 + 3 * 66 * ((len(pixels) + 3) // 4)
@@ -449,6 +530,7 @@ class Case:
         decision_index, synced = 0, 0
         wait_armed = None
         kind = 0
+        cycles = None
         for item in self.items:
             if item[0] == "beat":
                 role = next(role_iter)
@@ -456,12 +538,14 @@ class Case:
                 if role.startswith("header"):
                     flags |= FLAG_EVENT_HEADER
                     kind = item[5]
+                    cycles = item[6]
                 if role.startswith("pixel"):
                     flags |= FLAG_PIXEL
                 if role.endswith("end"):
                     flags |= FLAG_EVENT_END
                     decision = decisions[decision_index]
                     decision.kind = kind
+                    decision.cycles = cycles
                     decision_index += 1
                     if not decision.lost:
                         expected.append(decision)
@@ -502,8 +586,13 @@ class Case:
             handle.write("// Generated by tests/gen_cases.py with the reference model, "
                          "seed %d: expected decisions of %s\n" % (self.seed, self.name))
             for decision in expected:
+                # An event checked for its compute cycles carries them in bits
+                # 63:48 of beat 1, which the testbench otherwise ignores.
+                beat1 = decision.beat1()
+                if getattr(decision, "cycles", None) is not None:
+                    beat1 |= decision.cycles << 48
                 handle.write("%02x%02x%016x%016x\n" % (decision.nodes, decision.kind,
-                                                       decision.beat1(), decision.beat0()))
+                                                       beat1, decision.beat0()))
         return decisions, expected
 
 
@@ -531,20 +620,25 @@ def case_smoke():
 
 
 def case_workload():
-    case = Case("workload", 21, "back-to-back 128-pixel events and gather twins")
+    case = Case("workload", 21, "back-to-back 128-pixel events, gather twins and shared reads")
     rng = case.rng
     case.reset()
     case.clean_start()
     case.source(0)
     case.sink(SINK_RANDOM, 90)
     case.configure(lively_set(rng, sample_event(rng, 128)))
+    # Every event after the first waits behind a 128-node compute, so its
+    # compute cycles are known exactly from its gather stalls.
     for index in range(6):
         words = [pixel_word(rng, *random_pixel_values(rng), q, r)
                  for q, r in cluster_positions(rng, 128, spread=1 + index % 2)]
-        case.event(words, steady=index >= 2)
+        case.event(words, steady=index >= 2, exact_cycles=index >= 1)
     free, conflict = gather_twins(rng)
-    case.event(free, steady=True, kind=KIND_GATHER_FREE)
-    case.event(conflict, steady=True, kind=KIND_GATHER_CONFLICT)
+    case.event(free, steady=True, kind=KIND_GATHER_FREE, exact_cycles=True)
+    case.event(conflict, steady=True, kind=KIND_GATHER_CONFLICT, exact_cycles=True)
+
+    # Reads shared by two lanes of one group save a cycle of gather stall
+    case.event(shared_gather_event(rng), exact_cycles=True)
     return case
 
 
@@ -849,7 +943,8 @@ def case_reset():
 
 
 def case_review():
-    case = Case("review", 61, "map forwarding, commit timing, release spacing and rewrites")
+    case = Case("review", 61, "map forwarding, commit timing, release spacing, rewrites, "
+                "wide own-term shifts and admission behind a short compute")
     rng = case.rng
     base = lively_set(rng, sample_event(rng, 64))
     case.reset()
@@ -937,6 +1032,22 @@ def case_review():
     case.event(sample)
     stored = pixels_of(sample)
     assert model.classify(stored, fewer.config()) != model.classify(stored, base.config())
+
+    # Own-term shifts of 16 and more, whose lane sums start from 2^15 to 2^19,
+    # or from 2^20 above 21, with projections and messages small enough that
+    # the own terms carry into the update
+    wide = with_registers(base, shift_n1=12, shift_s1=16, shift_m1=1, shift_n2=13,
+                          shift_s2=26, shift_m2=0, shift_n3=12, shift_s3=19, shift_m3=1)
+    case.load(wide)
+    case.commit()
+    for count in (30, 50):
+        case.event(random_event_pixels(rng, count))
+
+    # A header-only event on an idle core, with the next header behind it at
+    # once: that header waits until the compute of the first has ended
+    case.sync()
+    case.event([], full_rate=True)
+    case.event(random_event_pixels(rng, 3), full_rate=True)
     return case
 
 
