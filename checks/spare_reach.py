@@ -66,7 +66,7 @@ def main():
                 boxes.append((name, component.x, component.y, component.x + width, component.y + height))
                 break
         else:
-            if kind == "BLOCK" or EMPTY.match(component.master):
+            if kind == "BLOCK" or EMPTY.match(component.master) or name.startswith(tie_prefix):
                 continue
             logic.append(centre)
             logic_names.append(name)

@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -33,6 +34,7 @@ MACRO_LABELS = {
 # Horizontal overflow of 1, 2, 3 and 4 or more tracks
 HORIZONTAL_COLOURS = [(250, 200, 40), (245, 130, 20), (220, 40, 30), (120, 0, 0)]
 VERTICAL_COLOUR    = (30, 90, 220)
+GROUP_COLOUR       = "#009a2e"
 
 
 def fail(message):
@@ -310,7 +312,7 @@ def colour_of(direction, over):
     return HORIZONTAL_COLOURS[min(over, len(HORIZONTAL_COLOURS)) - 1]
 
 
-def picture(states, macros, die, units, title, out, comment):
+def picture(states, macros, die, units, title, out, comment, groups=()):
     die_w = (die[2] - die[0]) / units
     die_h = (die[3] - die[1]) / units
     width = int(np.ceil(die_w * SCALE))
@@ -372,6 +374,16 @@ def picture(states, macros, die, units, title, out, comment):
                     y = top + row * height / ROWS + 12
                     lines.append(f"text {x:.1f},{y:.1f} '{tracks[row, column]}'")
 
+    # spare group centres on the last panel
+    if groups:
+        left = MARGIN
+        top = TITLE_H + (len(states) - 1) * (height + PANEL_GAP) + 18
+        lines.append(f"fill none stroke '{GROUP_COLOUR}' stroke-width 1.5")
+        for x, y in groups:
+            centre_x = left + x * SCALE
+            centre_y = top + height - y * SCALE
+            lines.append(f"circle {centre_x:.1f},{centre_y:.1f} {centre_x + 4:.1f},{centre_y:.1f}")
+
     legend_y = canvas_h - LEGEND_H + 8
     x = MARGIN
     lines.append("font-size 11 text-anchor start")
@@ -383,6 +395,11 @@ def picture(states, macros, die, units, title, out, comment):
         lines.append("stroke none fill black")
         lines.append(f"text {x + 15},{legend_y + 10} '{label}'")
         x += 110
+    if groups:
+        lines.append(f"stroke '{GROUP_COLOUR}' stroke-width 1.5 fill none")
+        lines.append(f"circle {x + 5},{legend_y + 5} {x + 9},{legend_y + 5}")
+        lines.append("stroke none fill black")
+        lines.append(f"text {x + 15},{legend_y + 10} 'spare group'")
     lines.append(f"text {MARGIN},{legend_y + 28} 'One mark per gcell over its adjusted capacity, H and V by the "
                  f"direction of the edges. Numbers: tracks over per tile of a 10 x 5 grid. Grey: SRAM macros.'")
 
@@ -418,6 +435,7 @@ def main():
     parser.add_argument("--start-markers", help="markers of the layout that an ECO started from")
     parser.add_argument("--start-name", default="start of the ECO")
     parser.add_argument("--final-name", default="final, after ECO")
+    parser.add_argument("--groups", help="spare group centres (group, x_um, y_um), drawn on the last panel")
     args = parser.parse_args()
 
     units, die, macros = read_macros(args.design, args.lef)
@@ -440,8 +458,15 @@ def main():
     shown = (states[3], states[4]) if args.start_markers else (states[1], states[3])
     drawn = [(f"Run {args.run}, {name}: {sum(g[7] for g in gcells):,} tracks over on {len(gcells):,} gcells", gcells)
              for name, gcells in shown]
+    groups = []
+    if args.groups:
+        with open(need(args.groups)) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                groups.append((float(row["x_um"]), float(row["y_um"])))
+        if not groups:
+            fail(f"{args.groups} lists no group")
     picture(drawn, macros, die, units,
-            f"ibiza_gnn global-route overflow over adjusted capacity, run {args.run}", args.out, args.comment)
+            f"ibiza_gnn global-route overflow over adjusted capacity, run {args.run}", args.out, args.comment, groups)
     print(f"congestion map: {args.out}, tables: {args.summary}")
 
 

@@ -20,6 +20,16 @@ set db    [ord::get_db]
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # ------------------------------------------------------------------------------
+# Parasitics of the start
+# ------------------------------------------------------------------------------
+
+# The extraction reaches the timer only through a SPEF, and each corner reads
+# it on its own, as sign-off does.
+extract_parasitics {*}$extract_args
+write_spef $build/7_3_spares_start.spef
+foreach corner {SS FF} { read_spef -corner $corner $build/7_3_spares_start.spef }
+
+# ------------------------------------------------------------------------------
 # Start cells
 # ------------------------------------------------------------------------------
 
@@ -85,6 +95,77 @@ dict for {group cells} $groups {
 puts "spares: [dict size $groups] groups, [llength $spares] spare cells"
 
 # ------------------------------------------------------------------------------
+# Start cells that drive nothing
+# ------------------------------------------------------------------------------
+
+# Gates of release 1.0 whose outputs lost every load in the 1.1 ECO become
+# spares too. Their inputs go to a low tie of their own, placed beside them.
+set reused {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set loaded 1 }
+    }
+    if {$outputs && !$loaded} { lappend reused $inst }
+}
+
+set report [open $build/spare_reused.tsv w]
+puts $report "cell\tmaster\ttie"
+set index 0
+foreach inst $reused {
+    set name "${spare_tie_prefix}r[incr index]"
+    set net [odb::dbNet_create $block "${name}_net"]
+    set tie [odb::dbInst_create $block [$db findMaster $tie_master] "${name}_lo"]
+    [$tie findITerm $tie_pin] connect $net
+    $tie setLocation {*}[$inst getLocation]
+    $tie setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend held $inst $tie
+    lappend tie_nets $net
+    puts $report "[$inst getName]\t[[$inst getMaster] getName]\t[$tie getName]"
+}
+close $report
+puts "spares: [llength $reused] start cells that drive nothing tied as spares"
+
+# ------------------------------------------------------------------------------
+# Hold of the start
+# ------------------------------------------------------------------------------
+
+# The router moves neighbouring wires, clock wires among them, when it routes
+# the tie nets. The registers that capture with the least hold slack at the
+# start therefore get a buffer ahead of their data pin.
+set hold_fixes 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path slack] >= $spare_hold_floor} break
+    set pin  [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![regexp {^(.*)/([A-Z]+)$} $name -> cell pin_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    if {$inst eq "NULL"} { set inst [$block findInst $cell] }
+    if {$inst eq "NULL"} { error "spares: no instance $cell" }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $hold_buffer] "holdfix_[incr hold_fixes]"]
+    set hold_net [odb::dbNet_create $block "holdfix_[set hold_fixes]_net"]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $hold_net
+    $iterm connect $hold_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "spares: hold buffer ahead of $name, slack [format %.2f [get_property $path slack]] ps"
+}
+
+# ------------------------------------------------------------------------------
 # Legal places and routes
 # ------------------------------------------------------------------------------
 
@@ -133,7 +214,7 @@ if {$moved} { error "spares: $moved start cells moved, removed, resized or of an
 
 extract_parasitics {*}$extract_args
 write_spef $build/7_3_spares.spef
-read_spef $build/7_3_spares.spef
+foreach corner {SS FF} { read_spef -corner $corner $build/7_3_spares.spef }
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -14,7 +14,7 @@ set db    [ord::get_db]
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics {*}$extract_args
 write_spef $build/7_4_threshold.spef
-read_spef $build/7_4_threshold.spef
+foreach corner {SS FF} { read_spef -corner $corner $build/7_4_threshold.spef }
 
 # ------------------------------------------------------------------------------
 # SLVT cells that release 1.1 added

@@ -165,9 +165,12 @@ set spare_plan_reach  21.0
 set spare_prefix      spare_
 set spare_tie_prefix  sparetie_
 
-# Slack guards of a clock leaf that takes a spare flop, in ps
-set spare_hold_guard  10
-set spare_setup_guard 25
+# Registers below this hold slack at the start get a buffer ahead of their
+# data pin, in ps. The flow's timing reads 1.2 ps more hold than sign-off's
+# on release 1.1 (6.51 against 5.33 ps at the worst register, 6.81 against
+# 5.7 ps at the next), so 6.6 takes the worst one.
+set spare_hold_floor  6.6
+set hold_buffer       BUFx2_ASAP7_75t_R
 
 set spare_cells {
     SDFHx1_ASAP7_75t_R
