@@ -458,6 +458,39 @@ plus the remaining time of the event ahead of it, and the last rule bounds
 that sum by ``LATENCY - 40`` cycles. The 40 cycles cover the result queue
 write and the output register.
 
+Each condition comes to hold in a fixed cycle, and a held header is accepted
+(``s_axis_tready`` high) in the cycle after the first cycle in which it is
+waiting and every condition holds. This timing is given for verification,
+and a source must not rely on it (interface specification, section 2).
+Events are numbered from reset. Event ``k`` has its last beat in cycle
+``t_k``, ``N_k`` nodes and ``C_k`` compute cycles (section 7.4). The core
+takes it in cycle ``T_k = max(t_k + 6, R_k-1 + 1)``. Its compute starts in
+cycle ``S_k``, which is ``T_k`` for an unconfigured event, ``T_k + 1`` for an
+event without nodes and ``T_k + LANES + 3`` otherwise, and its scores enter
+the result queue in cycle ``R_k = S_k + C_k``. Its neighbor lists are built
+from cycle ``B_k``, which is ``t_k + 6`` for an event without nodes and
+``t_k + 6 N_k + 16`` otherwise. The map clear of its copy reads the neighbor
+list of each node once, and one clear runs at a time. It starts in cycle
+``X_k = max(R_k + 1, B_k, E_k-1 + 1)`` and ends in cycle ``E_k``, which is
+``X_k + 1`` for an event without nodes and ``X_k + N_k + 4`` otherwise.
+
+For the header of event ``k + 1``, first presented in cycle ``P`` after a
+last beat accepted in cycle ``u``, the conditions hold from the cycles given
+in the following table. ``D_j`` is the cycle in which the second beat of
+decision ``j`` transfers, and a term that names an event before the last
+reset is left out.
+
+=======================================  ====================================
+Condition                                Holds from cycle
+=======================================  ====================================
+Header waiting                           ``max(P + 1, u + 2)``
+Event ``k`` read in, its lists built     ``B_k``
+Event ``k`` started                      ``T_k + 1``
+Compute idle or past ``ADMIT_AFTER``     ``min(R_k + 1, S_k + ADMIT_AFTER)``
+Memory copy of event ``k - 1`` free      ``E_k-1 + 1``
+Result queue entry free                  ``D_k-3 + 2``
+=======================================  ====================================
+
 The sustained rate of back-to-back 128-pixel events is set by the compute,
 about 8,600 cycles an event with no stalls, against 23,500 cycles for 60,000
 events per second.
@@ -593,6 +626,78 @@ to the north, with the gather registers and the weight broadcast columns
 between their MAC columns. The eight projection banks lie in facing pairs
 north and south of the band, and their registers stand in the channels
 between them and along both edges of the band.
+
+9.1 Spare cells
+---------------
+
+Release 1.2 adds groups of spare cells to the final layout of release 1.1, so
+that a later change of function can be made in the metal layers alone. A group
+holds 15 spare cells and two tie cells on free sites. Every input of a spare,
+the clock of a spare flop included, is tied to the group's own low tie cell,
+and every output is open. The high tie cell drives nothing and serves a fix
+as a constant. Spares, tie cells and tie nets are marked dont_touch, so that
+no repair sizes or removes them. Spares are named ``spare_gNNN_K`` and tie
+cells ``sparetie_gNNN_lo`` and ``sparetie_gNNN_hi``.
+
+The mix of a group follows what the functional ECO of release 1.1 needed. Its
+patch and repair added 512 cells, and the 57 groups together hold at least as
+many cells of each kind, as the following table gives.
+
+===========================  =============  =========  =====
+Kind                         Release 1.1    A group    Pool
+===========================  =============  =========  =====
+Scan flop (SDFHx1)           69             2          114
+Inverter (INVx1, INVx2)      155            3 + 1      228
+Buffer (BUFx2, BUFx4)        79             1 + 1      114
+AO32                         75             2          114
+AND2, OR2                    69             1 + 1      114
+AO21                         48             1          57
+NAND2, NOR2                  17             1 + 1      114
+Total                        512            15         855
+===========================  =============  =========  =====
+
+The 1.1 column counts AND and OR gates of two to five inputs as AND2 and OR2,
+and every other AND-OR, OR-AND and XOR gate as AO21. Spares are RVT, except
+one LVT buffer per group, because the 1.1 repair chose LVT buffers. No spare
+is SLVT. Spare flops are scan flops, but they are on no chain, so the 16
+chains of release 1.1 keep their flops, order and lengths.
+
+The clock of a spare flop is tied off. Hung on the nearest clock leaf, a spare
+flop delayed the other registers of that leaf by 0.45 to 0.9 ps at SS where it
+sat next to them, and by up to 9.5 ps where the nearest free leaf was far
+(trial T3 in ``runs/runs.rst``), against the 1 ps that a start sink may move.
+With the clock tied, no arrival of release 1.1 moved by more than 0.25 ps
+(run E3). A fix that uses a spare flop connects its clock to the nearest leaf
+and must time that leaf again.
+
+The groups are placed where the logic is. Points on a 2 um grid that have two
+groups' worth of free sites within 5 um are candidates, and each covers the
+logic cells within 21 um of it. The point that covers the most cells not yet
+covered is taken, until every logic cell is covered. The centre of a group is
+the mean of its cells' centres, and its cells spread around the point to find
+free runs in dense logic, so the points are planned at 21 um for a limit of
+25 um. The sites inside the two placement fences (the west end of the weight
+broadcast and the east zone) and the slot sites of the scripted registers are
+not used. The plan of run E3 has 57 groups, and the following table gives the
+distance from the cells of each unit to the nearest group centre.
+
+=====================================  ======  ============  =============
+Unit                                   Cells   Mean (um)     Largest (um)
+=====================================  ======  ============  =============
+Node lanes 0, 1 and 2                  28,292  9.1 to 11.5   21.1
+Gather units                           13,599  10.3          20.8
+Projection banks, bank write           13,462  10.7          22.1
+Weight broadcast, weight memories      10,806  10.6          21.8
+Graph builder, maps, neighbor lists    7,271   9.3           22.6
+Config loader                          2,288   11.4          20.7
+Pool, output head, queue, out stream   6,250   9.2           21.4
+Sequencer and input stream             2,243   9.8 to 14.4   21.7
+Clock tree, repair buffers             23,612  10.0          22.1
+=====================================  ======  ============  =============
+
+Every logic cell lies within 25 um of a group, and the farthest lies 22.63 um
+from one (``checks/spare_reach.py``, run E3). The spares and tie cells are 969
+cells, 0.89% of the cells and 0.71% of the cell area.
 
 10 Power and threshold voltage
 ==============================

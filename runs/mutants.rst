@@ -130,9 +130,9 @@ counted. All three draws passed their bars (85% of all modules and 70% of
 control logic, as the mutation check gives them). Their figures and each
 survivor with its verdict are given in the following table. A survivor is
 named by its number in the run's ``mutants/mutants.csv``; "killed" names the
-bench run and the phase of its case that fail on it since the bench change of
-section 4.1, and "equivalent" names the subsection of 4.2 that gives the
-reason.
+bench run and the phase of its case that fail on it since the bench changes of
+sections 4.1 and 4.5, and "equivalent" names the subsection of 4.2 that gives
+the reason.
 
 ====  =====  ======  =======  ======  ===================================  ====================================================  ===========================================
 Run   Seed   All     Control  Number  Place                                Change                                                Verdict
@@ -151,8 +151,8 @@ M2    3      29/30   17/20    5       ``sram_64x256.v:36``, bank 7         bit 5
 M2    3                       101     ``sequencer.v:621``                  ``count_q == 6'd0`` stuck at 1 in ``first_column``    killed: workload, compute cycles
 M2    3                       103     ``sram_64x256.v:43``, bank 4         ``read_q`` stuck at 1                                 equivalent, 4.2.2
 M2    3                       106     ``bank_write.v:43``                  ``selected`` of bank 6 stuck at 1 in ``bank_ce``      equivalent, 4.2.2
-M3    4      26/30   17/20    6       ``graph_builder.v:495``              bit 6 of ``copy_nodes0`` stuck at 1 into              open, 4.5
-                                                                           ``clear_count``
+M3    4      26/30   17/20    6       ``graph_builder.v:495``              bit 6 of ``copy_nodes0`` stuck at 1 into              killed: output, prescale and review,
+                                                                           ``clear_count``                                       admission cycle of a held header (4.5)
 M3    4                       10      ``sram_256x128.v:43``, weights,      ``read_q`` stuck at 1                                 equivalent, 4.2.4
                                       set 1
 M3    4                       25      ``sequencer.v:313``                  ``state_q == A_PREFETCH`` stuck at 1 in               equivalent, 4.2.5
@@ -408,19 +408,97 @@ M7    4      26/30, 86.7%  17/20, 85%    6 open; 10, 25, 29, 95, 104, 105
 In M5 the mutants 13 and 106 fail ``review``, 95 fails ``workload`` and 104
 fails ``output``; in M6 the mutant 101 fails ``workload``.
 
-4.5 Open
---------
+4.5 Admission cycles (M3 6)
+---------------------------
 
-M3 6 is not equivalent, and no test catches it. With bit 6 of the node count
-set, the map clear of copy 0 (``graph_builder.v:495``) reads up to 64 list
-words beyond the event's nodes, and clears the map words at their old
-positions, which are 0 already, so no data changes. The clear ends up to 64
-cycles later, copy 0 is free later (lines 457 and 533), and a header bound for
-copy 0 can be accepted later (line 85). The ``s_axis_tready`` trace of four
-bench runs changes (``output``, ``prescale``, ``reset`` and ``review``,
-compared by a digest of the cycles with ``s_axis_tready`` high), and every
-decision stays the same and on time. The specification times no map clear
-after an event and requires only that a header waits for it (sections 7.5 and
-interface 3.2), and neither it nor the model gives the cycle in which a held
-header is accepted. A test would need a cycle reference for header
-acceptance, which the bench does not have; none was added.
+M3 6 is not equivalent. With bit 6 of the node count set, the map clear of
+copy 0 (``graph_builder.v:495``) reads up to 64 list words beyond the event's
+nodes and clears map words that are already 0, so no data changes. The clear
+ends up to 64 cycles later, copy 0 is free later (lines 457 and 533), and a
+header bound for copy 0 can be accepted later (line 85). Every decision stays
+the same and on time. The bench of section 4.1 bounded the admission of a
+header only from below, so the mutant survived M3 and M7.
+
+The block accepts a held header in a fixed cycle. The header is accepted in the
+cycle after the first cycle in which it is waiting and every condition of
+section 7.5 of the specification holds (``stream_in.v:139`` to 148), and each
+condition comes to hold in a cycle that follows from the events ahead of it.
+The specification gives the conditions but not these cycles. The rule below
+was read from the RTL and is proposed as an addition to section 7.5 of the
+specification, and the bench check rests on it. Events are numbered from each
+reset. Event k has its last beat in cycle t_k, N_k nodes and C_k compute cycles
+(bits 63:48 of beat 1), and the second beat of decision j transfers in cycle
+D_j. The cycles are given in the following table.
+
+=====================  ===========================================================  ============================
+Cycle                  Value                                                        RTL
+=====================  ===========================================================  ============================
+Take of event k, T_k   max(t_k + 6, R_(k-1) + 1)                                    ``sequencer.v:149``
+Compute start, S_k     T_k unconfigured, T_k + 1 without nodes,                     ``sequencer.v:186``, 623
+                       T_k + LANES + 3 otherwise
+Result, R_k            S_k + C_k                                                    ``sequencer.v:645``
+Lists built, B_k       t_k + 6 without nodes, t_k + 6 N_k + 16 otherwise            ``graph_builder.v:329``
+Map clear start, X_k   max(R_k + 1, B_k, E_(k-1) + 1)                               ``graph_builder.v:455``
+Map clear end, E_k     X_k + 1 without nodes, X_k + N_k + 4 otherwise               ``graph_builder.v:456``, 457
+Header k + 1 accepted  1 + max(P + 1, u + 2, B_k, min(R_k + 1, S_k + ADMIT_AFTER),  ``stream_in.v:148``,
+                       E_(k-1) + 1, D_(k-3) + 2)                                    ``result_queue.v:88``
+=====================  ===========================================================  ============================
+
+P is the first cycle in which the header is presented and u the cycle of the
+last beat accepted before it. Copies alternate, so header k + 1 takes the copy
+of event k - 1. A term that names an event before the last reset is left out.
+One clear runs at a time, and the clears follow the events in order, because a
+header waits for the lists of the event ahead of it.
+
+The bench now derives this cycle for every header and compares it exactly when
+the header's own decision arrives, with the node count and the configured flag
+of the expected decision. A header whose decision is lost at a reset is not
+checked. The ``review`` case gains a last phase, in which an event of 50 nodes
+in copy 0 and one of 90 nodes in copy 1 are each followed by two header-only
+events, and the second header waits for the map clear of the first event. Its
+``review.in.hex`` and ``review.exp.hex`` were generated again, and the other
+cases are unchanged, byte for byte. Over the twelve runs the bench checks 251
+headers, and for five of them the map clear is the last condition (``random``
+seed 2, both ``mixed`` runs and the two headers of the new phase).
+
+Run M8 (``signoff run signoff/ibiza_gnn.toml --only design,bench -j 4 --out
+build/m6_bench``) passed all twelve runs on the original RTL. Run M9 (``--only
+mutants --seed 4 -j 4 --out build/m6_seed4``) drew the same 30 mutants as M3
+and M7 and caught M3 6 with the ``output`` run.
+
+.. code-block:: text
+
+   all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   6,all,caught,test=output,"rtl/graph_builder.v:495: u_builder.copy_nodes0[6] stuck at 1 in ...
+   BENCH FAIL: cycle 13673: header 2 after reset accepted at cycle 1670, expected 1647 (waiting 1600, lists 1604, compute 1646, copy 1605, queue -1)
+
+With the mutated netlist of M9 and the same bench (``build/mut_work/m6_s4``,
+``+signoff_mutant=6``), ``output``, ``prescale`` and ``review`` fail and the
+other nine runs pass. In ``review`` the header behind the header-only events
+of the release spacing phase comes 20 cycles late (44,934 against 44,914), and
+the header behind the 50-node event of the new phase 64 cycles late (157,890
+against 157,826). All twelve runs pass on that netlist with no mutant on. Run
+M10 (``--only coverage,mutants -j 4 --out build/m6_cov``) repeated coverage
+and the default draw. The figures before and after the change are given in the
+following table.
+
+=====================================  ======================  ======================
+Figure                                 Before (M4, M7)         After (M8 to M10)
+=====================================  ======================  ======================
+Bench runs passed                      12 of 12                12 of 12
+Simulation time of the runs            3.4 s                   4.0 s
+Headers checked for their exact cycle  0                       251
+Line coverage                          99.6% (1,052 of 1,056)  99.6% (1,052 of 1,056)
+Branch coverage                        99.2% (501 of 505)      99.2% (501 of 505)
+Default draw, all modules              26 of 30, 86.7%         26 of 30, 86.7%
+Default draw, control logic            20 of 20, 100%          20 of 20, 100%
+Seed 4 draw, all modules               26 of 30, 86.7%         27 of 30, 90%
+Seed 4 draw, control logic             17 of 20, 85%           17 of 20, 85%
+=====================================  ======================  ======================
+
+The rule is checked only at three lanes and only on the headers of the twelve
+runs. A first version of the check compared the first header after a reset at
+its transfer. It took one of the 20 failures that the ready-stub run of the
+header spacing check relies on, so every header is now checked at its own
+decision. The other survivors of the seed 4 draw (10, 25, 29, 95, 104 and 105)
+remain equivalent, as section 4.2 gives.

@@ -30,6 +30,18 @@ module ibiza_gnn_tb;
   localparam int READOUT_COLUMNS = 32;
   localparam int ADMIT_AFTER     = 2 * CMAX + 40 - LATENCY;
 
+  // Admission timing
+  localparam int TAKE_DELAY      = 6;
+  localparam int START_EMPTY     = 1;
+  localparam int START_NODES     = LANES + 3;
+  localparam int LISTS_EMPTY     = 6;
+  localparam int LISTS_BASE      = 16;
+  localparam int LISTS_STEP      = 6;
+  localparam int CLEAR_EMPTY     = 1;
+  localparam int CLEAR_EXTRA     = 4;
+  localparam int PACKET_GAP      = 2;
+  localparam int QUEUE_FREE      = 2;
+
   // The end of the map clear is checked two cycles early, to allow for a
   // different count of the synchronizer edges.
   localparam int CLEAR_MARGIN    = 2;
@@ -239,6 +251,33 @@ module ibiza_gnn_tb;
   int  gather_conflict = -1;
 
   // ----------------------------------------------------------------------------
+  // Admission timing state
+  // ----------------------------------------------------------------------------
+
+  // Events are numbered from the start of the run, and the timing chain starts
+  // again at the first event after each reset. A ring of slots is enough,
+  // because at most five events are open and the rule looks four back.
+  localparam int EVENT_SLOTS = 16;
+
+  int  event_present [EVENT_SLOTS];
+  int  event_packet_end [EVENT_SLOTS];
+  int  event_header [EVENT_SLOTS];
+  int  event_last [EVENT_SLOTS];
+  int  event_start [EVENT_SLOTS];
+  int  event_result [EVENT_SLOTS];
+  int  event_lists [EVENT_SLOTS];
+  int  event_clear_end [EVENT_SLOTS];
+  int  event_done [EVENT_SLOTS];
+  int  events_first = 0;
+  int  events_accepted = 0;
+  int  events_ended = 0;
+  int  events_timed = 0;
+  int  present_index = -1;
+  int  present_cycle = 0;
+  int  admissions_checked = 0;
+  int  admissions_by_copy = 0;
+
+  // ----------------------------------------------------------------------------
   // Random helpers
   // ----------------------------------------------------------------------------
 
@@ -287,6 +326,10 @@ module ibiza_gnn_tb;
     last_tlast = 1'b0;
     previous_valid = 1'b0;
     pixel_wait = 0;
+    events_first = events_accepted;
+    events_ended = events_accepted;
+    events_timed = events_accepted;
+    present_index = -1;
     checking = 1'b1;
     reset_pending = 1'b0;
   endtask
@@ -464,6 +507,12 @@ module ibiza_gnn_tb;
     end
     transfer = s_axis_tvalid && s_axis_tready;
 
+    if (s_axis_tvalid && beat_flags[FLAG_EVENT_HEADER] && source_state == SRC_BEAT &&
+        present_index != in_index) begin
+      present_index = in_index;
+      present_cycle = cycle;
+    end
+
     if (last_tlast && last_tlast_cycle == cycle - 1 && s_axis_tready)
       fail("s_axis_tready high in the cycle after an accepted tlast");
 
@@ -478,6 +527,8 @@ module ibiza_gnn_tb;
 
     if (!transfer) return;
     last_progress = cycle;
+
+    if (beat_flags[FLAG_EVENT_HEADER]) accept_header();
 
     if (beat_flags[FLAG_TLAST]) begin
       last_tlast = 1'b1;
@@ -510,6 +561,8 @@ module ibiza_gnn_tb;
     if (beat_flags[FLAG_EVENT_END]) begin
       release_queue.push_back(cycle + LATENCY);
       end_queue.push_back(cycle);
+      event_last[events_ended % EVENT_SLOTS] = cycle;
+      events_ended++;
     end
 
     in_index++;
@@ -590,9 +643,100 @@ module ibiza_gnn_tb;
                      header_queue[1], expected_index, end_queue[0], cycles));
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Admission timing
+  // ----------------------------------------------------------------------------
+
+  function automatic int later(input int first, input int second);
+    return first > second ? first : second;
+  endfunction
+
+  // The header is recorded before the tlast of this cycle, so that
+  // last_tlast_cycle still ends the packet ahead of it.
+  task automatic accept_header();
+    int slot;
+    slot = events_accepted % EVENT_SLOTS;
+    event_present[slot] = present_index == in_index ? present_cycle : cycle;
+    event_packet_end[slot] = last_tlast_cycle;
+    event_header[slot] = cycle;
+    events_accepted++;
+  endtask
+
+  // A header is accepted in the cycle after the first cycle in which it is
+  // waiting and every admission condition holds: the previous event's lists
+  // are built, the compute admits, the clear of its copy has ended and a
+  // queue entry is free. Copies alternate, so its copy is that of the event
+  // two back. A condition with no event behind it since the reset is -1.
+  task automatic check_admission_time(input int index);
+    int slot;
+    int previous;
+    int waiting;
+    int front;
+    int compute;
+    int copy;
+    int queue;
+    int expected_cycle;
+
+    slot = index % EVENT_SLOTS;
+    previous = (index - 1) % EVENT_SLOTS;
+    waiting = later(event_present[slot] + 1, event_packet_end[slot] + PACKET_GAP);
+    front = -1;
+    compute = -1;
+    copy = -1;
+    queue = -1;
+    if (index - 1 >= events_first) begin
+      front = event_lists[previous];
+      compute = event_result[previous] + 1;
+      if (event_start[previous] + ADMIT_AFTER < compute)
+        compute = event_start[previous] + ADMIT_AFTER;
+    end
+    if (index - 2 >= events_first) copy = event_clear_end[(index - 2) % EVENT_SLOTS] + 1;
+    if (index - 4 >= events_first) queue = event_done[(index - 4) % EVENT_SLOTS] + QUEUE_FREE;
+    expected_cycle = later(later(waiting, front), later(later(compute, copy), queue)) + 1;
+
+    admissions_checked++;
+    if (copy > later(later(waiting, front), later(compute, queue))) admissions_by_copy++;
+    if (event_header[slot] != expected_cycle)
+      fail($sformatf("header %0d after reset accepted at cycle %0d, expected %0d (waiting %0d, lists %0d, compute %0d, copy %0d, queue %0d)",
+                     index - events_first, event_header[slot], expected_cycle, waiting, front,
+                     compute, copy, queue));
+  endtask
+
+  // Each header is checked when its own decision arrives, because the times
+  // of the events ahead of it need their compute cycles. A header whose
+  // decision is lost at a reset goes unchecked. The core takes an event
+  // TAKE_DELAY cycles after its last beat, or in the cycle after the result
+  // ahead of it, and the map clear of its copy follows its result and its
+  // lists, one clear at a time.
+  task automatic time_event(input logic [143:0] entry, input int cycles);
+    int slot;
+    int previous;
+    int nodes;
+    int take;
+    int clear_start;
+
+    check_admission_time(events_timed);
+
+    slot = events_timed % EVENT_SLOTS;
+    previous = (events_timed - 1) % EVENT_SLOTS;
+    nodes = int'(entry[143:136]);
+    take = event_last[slot] + TAKE_DELAY;
+    if (events_timed > events_first) take = later(take, event_result[previous] + 1);
+    event_start[slot] = take + (entry[51] ? 0 : nodes == 0 ? START_EMPTY : START_NODES);
+    event_result[slot] = event_start[slot] + cycles;
+    event_lists[slot] = event_last[slot] + (nodes == 0 ? LISTS_EMPTY : LISTS_STEP * nodes + LISTS_BASE);
+
+    clear_start = later(event_result[slot] + 1, event_lists[slot]);
+    if (events_timed > events_first) clear_start = later(clear_start, event_clear_end[previous] + 1);
+    event_clear_end[slot] = clear_start + (nodes == 0 ? CLEAR_EMPTY : nodes + CLEAR_EXTRA);
+    event_done[slot] = cycle;
+    events_timed++;
+  endtask
+
   task automatic finish_decision(input logic [143:0] entry);
     int latency;
     check_admission(int'(m_axis_tdata[63:48]));
+    time_event(entry, int'(m_axis_tdata[63:48]));
     latency = first_presented - end_queue[0];
     if (first_presented > release_queue[0]) begin
       late_count++;
@@ -690,6 +834,8 @@ module ibiza_gnn_tb;
       report_figures();
     end
     $display("decisions %0d, late %0d, cycles %0d", expected_index, late_count, cycle);
+    $display("admission times %0d, last held by a map clear %0d", admissions_checked,
+             admissions_by_copy);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;

@@ -944,7 +944,7 @@ def case_reset():
 
 def case_review():
     case = Case("review", 61, "map forwarding, commit timing, release spacing, rewrites, "
-                "wide own-term shifts and admission behind a short compute")
+                "wide own-term shifts, admission behind a short compute and behind a map clear")
     rng = case.rng
     base = lively_set(rng, sample_event(rng, 64))
     case.reset()
@@ -1048,6 +1048,15 @@ def case_review():
     case.sync()
     case.event([], full_rate=True)
     case.event(random_event_pixels(rng, 3), full_rate=True)
+
+    # An event of 45 nodes or more, then two header-only events: the second
+    # waits for the map clear of the first event's copy, which ends after the
+    # compute of the header-only event between them. Once in each copy.
+    for count in (50, 90):
+        case.sync()
+        case.event(random_event_pixels(rng, count), full_rate=True)
+        case.event([], full_rate=True)
+        case.event([], full_rate=True)
     return case
 
 
