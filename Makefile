@@ -150,7 +150,7 @@ $(FLOW)/spare_plan.tsv: $(START_1_1).verified flow/spare_plan.py flow/unit_pictu
 	    || { tail -n 20 $(FLOW_LOGS)/spare_plan.log; exit 1; }
 	@mv $@.new $@
 
-$(FLOW)/7_3_spares.hash: FORCE
+$(FLOW)/7_3_spares.hash: $(START_1_1).verified FORCE
 	$(call hash,$@,$(SETTINGS) flow/spare_plan.py flow/unit_picture.py flow/eco_spares.tcl $(PNR_HOOKS) $(START_1_1).verified)
 $(FLOW)/7_3_spares.odb: $(FLOW)/7_3_spares.hash $(FLOW)/spare_plan.tsv
 	$(call stage,eco_spares)
