@@ -109,7 +109,10 @@ START_1_1           := $(RELEASE_1_1_FLOW)/6_final
 .PHONY: release-1.1
 release-1.1: $(START_1_1).verified
 
-$(RELEASE_1_1_TREE)/Makefile: $(START).verified
+# The extracted files carry the commit's date, which is older than the 1.0
+# stamp, so the stamp is an order-only prerequisite. Otherwise every make
+# would extract the tree again over the built layout.
+$(RELEASE_1_1_TREE)/Makefile: | $(START).verified
 	@git cat-file -e $(RELEASE_1_1_COMMIT)^{commit} 2>/dev/null \
 	    || { echo "release-1.1: this checkout lacks the release commit $(RELEASE_1_1_COMMIT)"; exit 1; }
 	@rm -rf $(RELEASE_1_1_TREE) && mkdir -p $(RELEASE_1_1_TREE)/build
