@@ -134,9 +134,12 @@ $(START_1_1).verified: $(START_1_1).def
 # Spare cells on the release 1.1 layout
 # ------------------------------------------------------------------------------
 
+# The synthesized netlist is sign-off's reference for the equivalence of the
+# final netlist, and no layout stage of release 1.2 needs it, so the final
+# build names it.
 .PHONY: eco final views
 eco: $(FLOW)/7_4_threshold.odb
-final: $(FLOW)/6_final.gds
+final: $(FLOW)/6_final.gds $(NETLIST)
 
 CELL_LEFS  := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)

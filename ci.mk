@@ -23,7 +23,7 @@ ci-rtl:
 # Releases 1.0 and 1.1 and the spare cells on them
 # ------------------------------------------------------------------------------
 
-ci-flow: eco
+ci-flow: eco synth
 
 ci-gate: $(FLOW)/7_4_threshold.odb
 	@mkdir -p $(CI)
