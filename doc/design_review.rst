@@ -105,3 +105,34 @@ The change's own hazard, that the registered sample compare is exact only
 because no header transfers in the cycle after a header or a commit, is
 checked at the ports by every bench run. ``make sim-spacing-bad`` shows that
 check failing on a block that accepts every beat.
+
+4 Release 1.1 findings
+======================
+
+The signed-off release 1.1 left six findings open, which release 1.2 answers
+as the following table gives. Release 1.2 changes no RTL.
+
+====  ==========================================  ========  ==========================================  ===========================================
+ID    Finding                                     Severity  Fix or reason                               Covered by
+====  ==========================================  ========  ==========================================  ===========================================
+S1    14 cells that the 1.1 ECO added are SLVT,   low       Each is timed with its LVT twin in place    ``flow/eco_threshold.tcl`` in run E4,
+      without a reason for each path                        on the 1.2 database, and keeps the twin     ``build/flow/threshold_swaps.tsv``;
+                                                            where its worst path keeps the repair's     SLVT share of sign-off run R16
+                                                            10 ps margin: 9 take LVT, 5 stay SLVT
+S2    The survivors of the mutant draws with      medium    Draws repeated, every survivor analysed:    Runs M1 to M10 in ``runs/mutants.rst``,
+      seeds 2 to 4 were not analysed, nor the               six killed by better tests, twelve          section 4
+      draws repeated with the extended test                 equivalent at the ports
+S3    DRC draws with seeds 11 to 17 ran on        low       Repeated on the 1.2 final layout            Runs D11 to D17 in ``runs/runs.rst``,
+      release 1.0 only                                                                                  section 11
+S4    The global-route overflow grew to 3,401     medium    Free tracks per layer counted from the      ``make headroom`` on E4,
+      tracks in 1.1, and its markers carry no               routed wires, in every marked gcell and     ``runs/congestion.rst``, section 8
+      layer, so the free physical room is                   around every spare group
+      unknown
+S5    The README status runs to twenty lines      low       Status cut to a few sentences, the          README
+                                                            release history moved to the integration
+                                                            notes and the run records
+S6    Five 1.0 gates drive nothing since 1.1      low       The frozen keeps allow rewiring them, so    Frozen check of a trial DEF with the five
+                                                            their inputs are tied to a low tie of       gates tied (trial T5), then of R16;
+                                                            their own and they are listed as spares     ``views/ibiza_gnn_spares.tsv``
+====  ==========================================  ========  ==========================================  ===========================================
+

@@ -13,39 +13,52 @@ Ibiza-GNN: integration notes
 ``ibiza_gnn`` is delivered as one hard macro with one clock domain, ``clk``
 at 709 ps at the SS corner (0.63 V, 100 C). Its ports, beat formats and reset
 behaviour are given in the interface specification, and its function in the
-block specification. This is release 1.1 of the block.
+block specification. This is release 1.2 of the block.
 
-Release 1.1 adds the prescaled sample trigger of the block specification,
+Release 1.2 adds 57 groups of spare cells to the final layout of release 1.1
+(run E2), so that a later change of function can be made in the metal layers
+alone (section 9). Its layout is run E4. The function, the RTL, the ports and
+the pins are those of release 1.1. No cell of E2 was moved or removed, the
+clock tree and the scan chains are unchanged, and nine buffers of the 1.1
+repair changed from SLVT to their LVT twins. Release 1.2 was signed off by
+R20, which is ``make signoff`` in a fresh clone of its release commit.
+
+The releases are given in the following table. Each is rebuilt from its
+release commit by the Makefile and scripts of that commit, and its DEF is
+checked byte for byte against the one of its release run.
+
+=======  ============  ===========  =======================================================
+Release  Commit        Sign-off     Change
+=======  ============  ===========  =======================================================
+1.0      ``809cd80``   R6, R7       first layout (F9)
+1.1      ``fdc98a8``   R11 to R13   prescaled sample trigger, a functional ECO on F9 (E2)
+1.2      ``7fa0137``   R16 to R20   spare cells, an ECO on E2 (E4)
+=======  ============  ===========  =======================================================
+
+Release 1.1 added the prescaled sample trigger of the block specification,
 section 6.1. A registers packet carries a 16-bit prescale in bits 31:16 of its
 first beat, and the decision of a sampled event has ``sampled`` (bit 33 of
 beat 1) at 1 and its trigger at 1 (interface specification, sections 4.1 and
 5). Release 1.0 ignored the prescale bits and left bit 33 at 0, so a
 configuration written for release 1.0 with those bits not 0 samples events
-under release 1.1. The ports are unchanged.
+under releases 1.1 and 1.2. The 1.1 ECO added 512 cells to F9: 362 from the
+functional patch (69 scan flops and 293 gates and inverters) and 150 buffers,
+inverters and gates of the timing repair that followed it. No cell of F9 was
+moved, resized or removed. The only RTL change since the freeze is that of
+release 1.1, at commit ``54bc62e``.
 
-The layout of release 1.1 is run E2, which is the final layout of release 1.0
-(run F9) with a functional ECO. Release 1.0 was signed off by R6, which is
-``make signoff`` in a fresh clone of commit ``809cd80`` and rebuilt the F9
-layout byte for byte, and by R7. Of the 512 cells that E2 adds to F9, 362 come
-from the functional patch (69 scan flops and 293 gates and inverters) and 150
-are buffers, inverters and gates of the timing repair that followed it. No cell
-of F9 was moved, resized or removed. Five cells of F9 (the old D-input gates of
-the four queue trigger registers and of ``m_axis_tdata[33]``) now drive
-nothing and are kept in place, because the frozen placement allows no removal.
-E2 was signed off by R11, which is ``make signoff`` in a fresh clone of
-commit ``fdc98a8``. It passed all 29 checks that apply with the release bars,
-among them the check that the placement, pins, pin order and outline of F9
-are unchanged.
+Release 1.2 added 969 spare and tie cells, five tie cells for the five gates
+of F9 that drive nothing since the 1.1 ECO, which are now spares too, and
+one buffer ahead of the scan input of ``u_queue.g_entry[0].tag[12]``, which
+keeps the hold slack of release 1.1 (section 9 and ``runs/runs.rst``,
+section 11).
 
 Because the pins, the outline and the placement of F9 are frozen, the die and
 core sizes, the pins of section 3 and the register slots of section 8 keep
-their F9 figures. The LEF view of E2 is identical to that of F9, and the pin
-figures of section 3 were checked against it. Every other figure is from E2 or
-R11, as named.
-
-The layout holds no spare cells. A later fix of the logic or the timing
-therefore needs new cells placed on the base layers, and cannot be made in the
-metal layers alone.
+their F9 figures. The LEF view and the port table of E4 are identical to
+those of E2, and the pin figures of section 3 were checked against them.
+Every other figure is from E4 or from its sign-off runs, as named, or from an
+earlier run where release 1.2 did not change it.
 
 The main figures are given in the following table.
 
@@ -54,10 +67,13 @@ Figure                              Value                           Run
 ==================================  ==============================  ======
 Die                                 328.32 x 166.32 um              F9
 Core, 2.16 um inside the die edge   324.0 x 162.0 um                F9
-Setup slack, func mode at SS        +15.2 ps                        R11
-Hold slack, func mode at FF         +5.3 ps                         R11
-Power, sustained workload at TT     155.0 mW                        R11
-Static IR drop, VDD / VSS           1.34% / 1.16%                   R11
+Setup slack, func mode at SS        +15.2 ps                        R20
+Hold slack, func mode at FF         +5.6 ps                         R20
+Power, sustained workload at TT     154.9 mW                        R20
+Static IR drop, VDD / VSS           1.34% / 1.13%                   R20
+Spare groups                        57                              E4
+Spares, new and reused gates        855 and 5                       E4
+Tie cells of the spares             119                             E4
 ==================================  ==============================  ======
 
 2 Hand-off views
@@ -82,6 +98,7 @@ Constraints      ``views/ibiza_gnn_func_ss.sdc``,                  flat STA, per
 Scan order       ``views/ibiza_gnn_scan_order.tsv``                test pattern generation
 Scan chains      ``views/ibiza_gnn_scan_chains.tsv``               test pattern generation
 Port table       ``views/ibiza_gnn_ports.tsv``                     top-level pin planning
+Spare cells      ``views/ibiza_gnn_spares.tsv``                    metal-only fixes (section 9)
 ===============  ================================================  ==================================
 
 Each Liberty view is written in a session of its own with one corner loaded,
@@ -100,7 +117,7 @@ nearest the mean at that corner, and the clock is always propagated, so any
 STA tool can read them with the block netlist and SPEF. The project's own
 check (``make check-handoff``) times the hand-off netlist and SPEF in plain
 OpenSTA under each resolved file and under its source, and compares the setup
-and hold slack of every port. On E2 they are equal in both modes at all three
+and hold slack of every port. On E4 they are equal in both modes at all three
 corners (largest difference 0.00 ps), and the check fails on a copy of the
 func SS file without the reference pin.
 
@@ -176,14 +193,14 @@ the early and the late arrival and averaged over every register, which is
 and output delay is 0 for every group. In the block's own timing every input
 is driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
 
-The sign-off slacks at the ports are given in the following table (R11).
+The sign-off slacks at the ports are given in the following table (R16).
 
 ============  ==========  ============  ==========  ===========
 Mode, corner  Setup       Output setup  Hold        Output hold
 ============  ==========  ============  ==========  ===========
-func, SS      +15.2 ps    +90.4 ps      +19.3 ps    +112.8 ps
-func, FF      +141.3 ps   +203.3 ps     +5.3 ps     +56.3 ps
-shift, SS     +6.668 ns   +6.647 ns     +19.3 ps    +112.8 ps
+func, SS      +15.2 ps    +89.5 ps      +20.3 ps    +112.0 ps
+func, FF      +141.7 ps   +203.0 ps     +5.6 ps     +56.0 ps
+shift, SS     +6.669 ns   +6.646 ns     +20.3 ps    +112.0 ps
 ============  ==========  ============  ==========  ===========
 
 4.2 Pin capacitance and drive
@@ -234,17 +251,17 @@ without its dot and on a missing netlist.
 
 The clock tree is built inside the block from the south ``clk`` pin and
 includes the 16 macro clock pins. The clock arrivals at its sinks are given in
-the following table (E2). They are the late arrivals of a rising edge at
+the following table (E4). They are the late arrivals of a rising edge at
 ``clk``, driven by the constraints' ``BUFx2_ASAP7_75t_L``, with their derates
 of 1.05 late and 0.95 early applied and no uncertainty.
 
 ==========  ============  ======  ========  ========  ========
 Corner      Sinks         Count   Earliest  Mean      Latest
 ==========  ============  ======  ========  ========  ========
-SS          registers     16,034  280.4 ps  295.0 ps  317.8 ps
+SS          registers     16,034  280.4 ps  295.0 ps  317.9 ps
 SS          macros        16      291.1 ps  295.9 ps  301.6 ps
 SS          clock gates   34      142.8 ps  181.6 ps  214.5 ps
-TT          registers     16,034  212.2 ps  223.4 ps  241.9 ps
+TT          registers     16,034  212.2 ps  223.5 ps  241.9 ps
 TT          macros        16      220.4 ps  224.6 ps  230.2 ps
 TT          clock gates   34      108.8 ps  138.8 ps  162.2 ps
 FF          registers     16,034  172.8 ps  183.7 ps  201.3 ps
@@ -252,14 +269,18 @@ FF          macros        16      181.2 ps  185.0 ps  190.6 ps
 FF          clock gates   34      89.8 ps   115.2 ps  133.2 ps
 ==========  ============  ======  ========  ========  ========
 
-The skew over registers and macros is 37.4 ps at SS, 29.7 ps at TT and
+The skew over registers and macros is 37.5 ps at SS, 29.7 ps at TT and
 28.5 ps at FF, and no sink is further than 22.8 ps (SS), 18.4 ps (TT) or
-17.6 ps (FF) from the mean of the registers. The largest clock slew is 53.9 ps
-at SS, 42.4 ps at TT and 37.2 ps at FF. The mean early arrival at the
+17.7 ps (FF) from the mean of the registers. The largest clock slew is 54.2 ps
+at SS, 42.6 ps at TT and 37.4 ps at FF. The mean early arrival at the
 registers is 257.1 ps at SS, 195.3 ps at TT and 161.1 ps at FF. The clock
 gates sit ahead of their registers in the tree, so they are reached earlier.
-The ECO added no cell to the tree of F9 and connected its 69 registers to 29
-of the existing leaf buffers. The SS and FF tables are those of
+The 1.1 ECO added no cell to the tree of F9 and connected its 69 registers to
+29 of the existing leaf buffers. Release 1.2 changed no cell or sink of the
+tree, because the spare flops have their clock tied low, and moved no
+arrival of E2 by more than 0.25 ps at SS (``make check-spares``, E4). The
+figures that moved are SS latest, skew and slew, TT mean and slew, and FF
+largest distance and slew, by 0.1 to 0.3 ps. The SS and FF tables are those of
 ``make check-clock``, and the TT table is written by the same script
 (``make build/flow/clock/6_final_tt.tsv``).
 
@@ -280,18 +301,18 @@ releases.
 6 Power and IR drop
 ===================
 
-The power was taken by R11 at TT (0.7 V, 25 C) over the sustained workload, a
-51.9 us run in the func mode at 709 ps. The figures are given in the following
+The power was taken by R16 at TT (0.7 V, 25 C) over the sustained workload, a
+58.0 us run in the func mode at 709 ps. The figures are given in the following
 table.
 
 ===============================  ==========
-Group                            Power (R11)
+Group                            Power (R16)
 ===============================  ==========
 SRAM macros                      110.9 mW
 Registers                        20.8 mW
 Combinational cells              14.2 mW
 Clock tree                       9.0 mW
-Total                            155.0 mW
+Total                            154.9 mW
 of which leakage                 2.3 mW
 ===============================  ==========
 
@@ -300,7 +321,7 @@ and 62.9 mW comes from the macros' typical Liberty views. The activity is
 taken from a simulation without cell delays, so glitch power is left out.
 
 The static IR drop with ideal supplies at the 30 M9 pin stripes of each rail
-is given in the following table (R11). The block's own drop is held to 3% per
+is given in the following table (R16). The block's own drop is held to 3% per
 rail. The top level's drop adds to it, so the chip budget must leave room for
 both.
 
@@ -308,7 +329,7 @@ both.
 Rail    Drop    Voltage  Worst at
 ======  ======  =======  ===========================================================
 VDD     1.34%   9.36 mV  ``g_copy_1__u_features_u_macro_clock_buffer`` (72.2, 3.0 um)
-VSS     1.16%   8.12 mV  ``clkbuf_leaf_273_clk`` (325.4, 125.3 um)
+VSS     1.13%   7.90 mV  ``clkbuf_leaf_273_clk`` (325.4, 125.3 um)
 ======  ======  =======  ===========================================================
 
 7 Scan
@@ -328,8 +349,10 @@ ahead of its scan-out buffer. Every flop of F9 therefore keeps its chain, its
 position and the parity of its inversions from ``scan_in``. The scan flops are ``SDFH`` cells, which
 have only a ``QN`` output, so every flop inverts.
 
-The chains traced from the E2 netlist are given in the following table, with
-the flops that each chain gained in the ECO. A parity of 1 means that
+The chains traced from the E4 netlist are given in the following table, with
+the flops that each chain gained in the 1.1 ECO. Release 1.2 changed no
+chain. Its 114 spare flops are on no chain, with ``SI``, ``SE`` and ``D``
+tied low, and the chain trace checks that none is on a chain. A parity of 1 means that
 ``scan_out`` shows the complement of the bit shifted in at ``scan_in``.
 
 =====  ======  =====  ==========  ======
@@ -362,7 +385,7 @@ The order file ``views/ibiza_gnn_scan_order.tsv`` lists every flop by chain
 and position from ``scan_in``, with the parity of the inversions between
 ``scan_in`` and that flop. The chain file ``views/ibiza_gnn_scan_chains.tsv``
 gives each chain's length, inversions and first and last flop. No chain ends
-on the first stage of the reset synchronizer (E2).
+on the first stage of the reset synchronizer (E4).
 
 8 Register slots
 ================
@@ -409,23 +432,83 @@ release 1.0 layout, which the Makefile rebuilds from the release commit.
 Every scripted register must end within 2.0 um of its slot (``slot_tolerance``
 in the placement settings). ``checks/slots.py`` measures this on a DEF against
 the slot list of release 1.0, on the placed layout of release 1.0 in
-``make check-slots`` and on the final one in ``make check-final``. Note that
-the check holds its own copy of the 2.0 um, so both must be changed together.
-On the final layouts of F9 and E2 all 8,488 registers stand exactly on their
+``make check-slots`` and on the final one in ``make check-final``. The check
+reads the tolerance from the placement settings.
+On the final layouts of F9, E2 and E4 all 8,488 registers stand exactly on their
 slots (the farthest is 0.000 um away), and the check passes.
 
-9 Estimates and figures not measured
-====================================
+9 Spare cells and metal-only fixes
+==================================
+
+The layout of release 1.2 holds 57 groups of spare cells, so that a change of
+function can be made in the metal layers alone. Every logic cell lies within
+25 um of a group's centre (22.63 um at most, E4). A group holds two scan
+flops (``SDFHx1``), three ``INVx1`` and one ``INVx2``, ``BUFx2`` and
+``BUFx4``, two ``AO32``, ``AO21``, ``NAND2``, ``NOR2``, ``AND2`` and ``OR2``,
+with one low and one high tie cell. The block specification, section 9.1,
+gives the mix and the placement of the groups. The view
+``views/ibiza_gnn_spares.tsv`` lists every spare and tie cell with its group,
+the unit whose cells the group mostly serves, the group's centre, the cell
+type, its threshold flavour, its place and its orientation.
+
+Every spare input is tied to the low tie of its group through a short net
+(``sparetie_gNNN_net``), and every spare output is open. The five gates of
+release 1.0 that drive nothing since release 1.1 (four ``AO32`` and one
+``AO221``) are spares too, each with its inputs on a low tie of its own
+(``sparetie_rN_lo``), and the view lists them with the role ``reused``. A spare flop's clock
+is tied low as well, so the spares load neither the clock tree nor any signal
+net. The spares, the tie cells and the tie nets are marked dont_touch in the
+database, which a repair must respect. A flow that reads only the DEF or the
+netlist does not see that mark, and the prefixes ``spare_`` and ``sparetie_``
+must then be kept from optimization by name.
+
+A metal-only fix uses the spares in this way.
+
+1. The spare nearest the change is taken from the view, and its inputs are
+   cut from the tie net and joined to the nets of the fix.
+2. A spare flop's clock is joined to the nearest clock leaf
+   (``clknet_leaf_*``), and its ``SE`` and ``SI`` stay tied low unless the
+   new register must join a scan chain. The leaf's registers then arrive later
+   by about 0.5 to 0.9 ps at SS for a flop beside them (trial T3), so that
+   leaf must be timed again.
+3. Only the routing changes, in the via and metal layers from ``V1`` to
+   ``M7``. The cells, their places and their ``M1`` shapes, the fill, and the
+   ``M8`` and ``M9`` grid stay as they are.
+4. The fixed layout is compared with release 1.2 by sign-off's frozen check
+   with ``keep = ["base_layers", "pins", "pin_order", "outline"]``, which
+   holds the same cells in the same places, fill included. The fill must
+   therefore be left in place and not placed again. Run against release 1.1,
+   that keep fails on E4 with 3,993 changes (trial T6), among them every
+   fill cell that the spare stage placed anew, which shows that it sees a
+   base-layer change. No metal-only fix has been made on release 1.2, so the
+   keep has not yet passed on one.
+
+The free routing near each group was counted from the routed wires of E4
+(``make headroom``, ``runs/congestion.rst``, section 8), as the mean number of
+free tracks per gcell of 0.57 um over a 10 um box around the group, summed
+over ``M2``, ``M4`` and ``M6`` (horizontal) and ``M3``, ``M5`` and ``M7``
+(vertical). The 22 groups in the lane band between the bank rows (x 139 to
+316 um, y 40 to 117 um) keep 0.5 to 17.1 horizontal and 3.7 to 25.9 vertical
+tracks per gcell, and 13 of them have no horizontal track that is free across
+the whole box. The worst are ``g035`` and ``g036`` in the middle of the band.
+The other 35 groups keep 6.5 to 32.9 horizontal and 2.0 to 34.4 vertical
+tracks per gcell. A fix in the band must route in short jogs, or leave the
+band on a vertical layer first.
+
+10 Estimates and figures not measured
+=====================================
 
 The SRAM macros have typical timing views only, so the paths through them are
-timed with twice the cell derate and are estimates (R11). The macro power rests
+timed with twice the cell derate and are estimates (R16). The macro power rests
 on those views and the sign-off allowance of 3 mW per macro, so the power and
-the IR drop are estimates too (R11).
+the IR drop are estimates too (R16).
 
 The following figures were not measured, and are not given above:
 
 - The output drive as a resistance or a current. It is given only as the
   buffer's size.
-- The DRC of the windows that no draw took. R11's DRC deck checked a draw of
-  113 of the die's 561 windows on E2. Seven more draws of the DRC check alone
-  (seeds 11 to 17) passed on F9 and were not repeated on E2.
+- The DRC of the windows that no draw took. R16's DRC deck checked a draw of
+  113 of the die's 561 windows on E4, and seven more draws of the DRC check
+  alone (seeds 11 to 17, runs D11 to D17) passed on E4.
+- The routing room of a metal-only fix beyond free tracks. The count of
+  section 9 models no end-of-line, corner, cut or via landing rule.

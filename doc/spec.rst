@@ -609,14 +609,14 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
-The placement of run E2, the release 1.0 placement (run F9) with the cells of
-the release 1.1 ECO, is shown in the following figure, with every cell in the
-colour of its unit.
+The placement of run E4, the release 1.0 placement (run F9) with the cells of
+the release 1.1 ECO and the spare cells of release 1.2, is shown in the
+following figure, with every cell in the colour of its unit.
 
 .. figure:: ../runs/images/placement_units.png
    :width: 100%
 
-   Placement by unit, run E2
+   Placement by unit, run E4
 
 The data enters at the west edge, where the pixel maps, neighbor lists,
 feature and weight memories and the graph builder lie, and leaves through the
@@ -667,7 +667,7 @@ flop delayed the other registers of that leaf by 0.45 to 0.9 ps at SS where it
 sat next to them, and by up to 9.5 ps where the nearest free leaf was far
 (trial T3 in ``runs/runs.rst``), against the 1 ps that a start sink may move.
 With the clock tied, no arrival of release 1.1 moved by more than 0.25 ps
-(run E3). A fix that uses a spare flop connects its clock to the nearest leaf
+(run E4). A fix that uses a spare flop connects its clock to the nearest leaf
 and must time that leaf again.
 
 The groups are placed where the logic is. Points on a 2 um grid that have two
@@ -678,7 +678,7 @@ the mean of its cells' centres, and its cells spread around the point to find
 free runs in dense logic, so the points are planned at 21 um for a limit of
 25 um. The sites inside the two placement fences (the west end of the weight
 broadcast and the east zone) and the slot sites of the scripted registers are
-not used. The plan of run E3 has 57 groups, and the following table gives the
+not used. The plan of run E4 has 57 groups, and the following table gives the
 distance from the cells of each unit to the nearest group centre.
 
 =====================================  ======  ============  =============
@@ -696,8 +696,13 @@ Clock tree, repair buffers             23,612  10.0          22.1
 =====================================  ======  ============  =============
 
 Every logic cell lies within 25 um of a group, and the farthest lies 22.63 um
-from one (``checks/spare_reach.py``, run E3). The spares and tie cells are 969
+from one (``checks/spare_reach.py``, run E4). The spares and tie cells are 969
 cells, 0.89% of the cells and 0.71% of the cell area.
+
+The five gates of release 1.0 that drive nothing since the 1.1 ECO (four AO32
+and one AO221) are spares too. Their inputs are tied to a low tie cell of
+their own beside them, and the spare view lists them under their nearest
+group.
 
 10 Power and threshold voltage
 ==============================
@@ -746,3 +751,6 @@ sample of section 6.1, which the readout needs to measure the events that the
 classifier rejects. The change touches ``config_loader``, ``result_queue`` and
 the top level only, and it reaches the layout as a functional ECO on the final
 database of release 1.0.
+
+Release 1.2 changes no RTL. It adds spare cells to the final database of
+release 1.1 (section 9.1).

@@ -208,4 +208,88 @@ the band but one inverter, and the repair on routes placed ten repeaters
 there, all on nets that cross it. Every such gcell is over its adjusted
 capacity by at most 7 tracks, detailed routing of E2 ended with no violation,
 and the routing and DRC checks of R11 pass. Whether each gcell still had a
-free physical track was not computed, because the markers carry no layer.
+free physical track was not computed for release 1.1, because the markers
+carry no layer. Section 8 counts it from the routed wires.
+
+8 Release 1.2 spare cells (E4)
+==============================
+
+Run E4 adds 57 spare groups and their tie nets to E2. The incremental global
+route of the spare stage left no overflow on any edge, and the database keeps
+the 2,658 markers of E2 unchanged (3,401 tracks over), as the map below shows
+with the groups drawn in.
+
+.. figure:: images/congestion_e4.png
+
+   Global-route overflow over adjusted capacity of E2 (top) and E4 (bottom),
+   with the centres of the spare groups, drawn by ``make images`` (run E4).
+
+8.1 Free tracks in the marked gcells
+------------------------------------
+
+Because the markers carry no layer, ``flow/free_tracks.py`` (``make
+headroom``) counts the free tracks per layer from the routed wires of the
+final DEF. A track of a layer's preferred direction is free across a gcell
+when no shape on that layer (wires with their widths, vias, supply straps and
+rails, pins, cell shapes and macro obstructions) comes within the spacing
+that the layer's spacing table gives for a default-width wire beside it.
+Unblocked tracks are clear of every shape but the routed wires. The sums over
+the marked gcells of E4 are given in the following table, with the free
+tracks of E2 beside them. Each horizontal marker is counted on M2, M4 and M6,
+and each vertical one on M3, M5 and M7.
+
+=====  ====  =======  ================  ======  =========  ==========  ==========
+Layer  Dir   Markers  No free track     Tracks  Unblocked  Free (E4)   Free (E2)
+=====  ====  =======  ================  ======  =========  ==========  ==========
+M2     H     2,358    1,670             34,890  18,133     1,230       1,238
+M3     V     300      161               4,775   3,978      276         275
+M4     H     2,358    1,738             28,104  24,829     998         1,006
+M5     V     300      189               3,533   2,715      189         187
+M6     H     2,358    1,672             21,078  19,626     1,215       1,217
+M7     V     300      136               2,622   2,534      389         389
+=====  ====  =======  ================  ======  =========  ==========  ==========
+
+Of the 2,358 horizontal markers, 1,127 have no free track on any of M2, M4
+and M6 (1,119 on E2), and of the 300 vertical ones 72 have none on M3, M5 and
+M7 (72 on E2). So about half of the gcells over their adjusted capacity are
+full on every layer of their direction, and a wire there must cross in
+another direction or in the next gcell. Detailed routing of E4 ends with no
+violation. Over the whole die, 26% of the M2 tracks, 30% of M4 and 54% of M6
+are free, and 33%, 64% and 73% of M3, M5 and M7.
+
+The counts agree with the router on the whole die within 6% on M2 and M3 and
+within 1% above (free tracks against the router's resources on E2). Three
+gcells were also counted by hand from the DEF text and agree. The count does
+not model end-of-line, corner, cut or minimum-area rules, only tracks of the
+preferred direction on the DEF grid are counted, and whether a via can land
+on a free track is not checked.
+
+8.2 Free tracks around the spare groups
+---------------------------------------
+
+Around each group the count is taken over the 10 x 10 um box centred on the
+group, as the mean number of free tracks per gcell of the box. The figures of
+E4 are given in the following table for the 22 groups in the lane band
+between the bank rows (x 139 to 316 um, y 40 to 117 um) and the other 35.
+
+=====  =============  =============  =============  =============
+Layer  Band, least    Band, mean     Others, least  Others, mean
+=====  =============  =============  =============  =============
+M2     0.1            1.8            1.6            6.2
+M3     1.1            4.5            1.0            8.3
+M4     0.2            2.2            2.5            6.8
+M5     1.0            4.0            0.5            7.3
+M6     0.2            2.1            2.2            6.5
+M7     1.5            4.9            0.6            6.5
+=====  =============  =============  =============  =============
+
+Summed over the layers of a direction, the band groups keep 0.5 to 17.1
+horizontal and 3.7 to 25.9 vertical free tracks per gcell, and the others
+6.5 to 32.9 and 2.0 to 34.4. The least room is at ``g036`` (194.9, 95.5 um)
+and ``g035`` (191.1, 89.6 um) in the middle of the band. Thirteen band groups
+and two others have no horizontal track free across the whole box, and two
+band groups and one other no vertical one, so a fix there must route in short
+jogs or leave the band on a vertical layer first. Every group keeps a free
+track in some gcell of its box in each direction and reaches M2 and M3, which
+``make headroom`` checks; it failed, as it should, on a group placed over the
+features 0 macro (``make headroom-bad``).

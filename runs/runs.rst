@@ -48,6 +48,19 @@ R10   fresh clone of E2's commit, ``make signoff``      signoff  +15.2   0      
 R11   fresh clone with the busy-mutant test, release    signoff  +15.2   0          +5.3   n/a                             0    36,435
 R12   full sign-off of E2 in the working folder         signoff  +15.2   0          +5.3   n/a                             0    36,435
 R13   release sign-off of E2, lock compared             signoff  +15.2   0          +5.3   n/a                             0    36,435
+R14   fresh clone of the 1.1 commit, layout only        final    n/a     n/a        n/a    DEF equal to R11's              n/a  n/a
+T3    spares, spare flops on clock leaves               spares   +8.0    0          +6.4   0 new, 3,401 kept               0    n/a
+T4    spare flop clocks tied low                        final    +7.8    0          +6.5   0 new, 3,401 kept               0    n/a
+E3    fences and slot sites kept free                   final    +7.8    0          +6.5   0 new, 3,401 kept               0    n/a
+R15   full sign-off of E3                               signoff  +15.2   0          +5.29  n/a                             0    36,541
+T5    frozen check, E3 with the dead 1.0 gates tied     frozen   n/a     n/a        n/a    n/a                             n/a  n/a
+E4    E3, dead gates tied, hold buffer, per-corner RC   final    +8.0    0          +6.7   0 new, 3,401 kept               0    n/a
+R16   full sign-off of E4, recorded                     signoff  +15.2   0          +5.6   n/a                             0    36,541
+T6    frozen check, E4 against 1.1 with base layers     frozen   n/a     n/a        n/a    n/a                             n/a  n/a
+R17   release sign-off of E4, lock compared             signoff  +15.2   0          +5.6   n/a                             0    36,541
+R18   fresh clone of E4's commit, ``make signoff``      views    n/a     n/a        n/a    n/a                             n/a  n/a
+R19   R18 with the 1.1 tree extracted once, failed      signoff  +15.2   0          +5.6   n/a                             0    36,541
+R20   R19 with the synthesis in the final build         signoff  +15.2   0          +5.6   n/a                             0    36,541
 ====  ================================================  =======  ======  =========  =====  ==============================  ===  =========
 
 2 Routing closure (P0 to F1)
@@ -480,3 +493,253 @@ figures.
 CI (``.ci/run`` with an empty HOME) passed in a fresh clone of commit
 ``2140373`` in 13.1 minutes, and of commit ``fdc98a8`` in 17.0 minutes. Its
 first run, at commit ``9bef0d0``, failed the route gate on E1, which led to E2.
+
+11 Release 1.2 (R14 to R20)
+===========================
+
+Release 1.2 adds spare cells to the final layout of release 1.1, as the
+block specification, section 9.1, plans them. ``make release-1.1`` extracts
+commit ``fdc98a8`` beside the verified 1.0 tree, builds its final database
+with that commit's own Makefile and scripts at eight threads, and checks the
+DEF's SHA-256 against ``RELEASE_1_1_DEF_SHA``. R11 had not recorded that hash,
+so R14 rebuilt release 1.1 with ``make build/flow/6_final.odb`` in a fresh
+clone of ``fdc98a8`` in 8.7 minutes. Its DEF hash, ``a7b6cefd...``, equals
+that of the DEF in R11's own build folder, which was still on the machine,
+and that of E2 in the working folder. On the verified 1.0 tree the 1.1 build
+then takes 1.2 minutes. A clone of depth 1 stops at the 1.0 tree, and a
+checkout without the 1.1 commit stops at the 1.1 tree:
+
+.. code-block:: text
+
+   release-1.0: this checkout lacks the release commit 809cd80efcf1a37a48285937f4844772449eb13b
+   release-1.1: this checkout lacks the release commit fdc98a8e9fc3d3a5d62a32bb4ad3f8b0a1a3b1b5
+
+The second line was printed by a Makefile that named a commit id which the
+checkout lacks. Three trials led to the layout E3, and its sign-off to E4.
+
+- T3 hung each spare flop on the nearest clock leaf whose registers had at
+  least 10 ps of hold and 25 ps of setup slack, one spare flop a leaf. The
+  leaf's registers then arrived 0.45 to 0.9 ps later at SS where the flop sat
+  beside them, and up to 9.5 ps later where the nearest free leaf was 40 to
+  65 um away: 1,640 of the 16,084 sinks of E2 moved by more than 1 ps. The
+  plan had also put groups inside the two fences of release 1.0, and the
+  legalizer moved 25 spares out of them, up to 8.2 um.
+- T4 tied the spare flops' clocks low. The threshold stage of T4 took the
+  fill cells for new SLVT cells and swapped 13,396 of them as well, and the
+  stage now skips fill, decap and tap cells.
+- E3 keeps the fences' sites and the slot sites free. Its clock arrivals moved
+  by 0.25 ps at most. The spare reach check first reported 17 spares on slot
+  sites, which were spares that abut a slot register's box and overlapped it
+  only by floating-point rounding. The check now compares boxes in whole
+  nanometres and passes.
+
+.. code-block:: text
+
+   16084 start sinks, 114 added sinks, largest arrival change 9.51 ps at g_set[0].u_weights.wdata_q[103]$_DFFE_PP_/CLK
+   FAIL: 1640 start sinks moved by more than 1.0 ps
+   16084 start sinks, 0 added sinks, largest arrival change 0.25 ps at u_core.u_weight_broadcast.g_column[4].start_q[13]$_DFF_P_/CLK
+   PASS: clock arrivals
+
+R15, the whole sign-off of E3, ended in SIGNOFF PASS with 30 checks passed,
+but with a hold slack at FF of +5.287 ps against the +5.333 ps of release
+1.1. The worst path is the same, the scan input of
+``u_queue.g_entry[0].tag[12]``, and its capture leaf's parent net
+(``clkbuf_6_35__f_clk``) carries 0.05 fF more than in R13, from wires that
+the router moved beside it when it routed the tie nets. E4 therefore puts a
+buffer ahead of each data pin whose hold is under 6.6 ps in the flow's
+timing, which reads 1.2 ps more than sign-off's and takes that pin alone, and
+the spare stage now reads its extraction per corner, as sign-off does.
+
+A trial of the frozen check (T5) on a copy of E3's DEF with the inputs of the
+five 1.0 gates that drive nothing tied low passed on all seven items, with no
+entry for those gates, so E4 ties them to low ties of their own and lists them
+as spares.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 221 s
+           note: logic: frozen.except allows 114 changes
+
+The threshold stage timed each of the 14 SLVT cells that the 1.1 ECO added
+with its LVT twin in place, on E4 with both corners' extraction. Nine keep
+the repair's 10 ps setup margin with LVT and were swapped, and five stay
+SLVT, as the following table gives (``build/flow/threshold_swaps.tsv``).
+
+====================  ==========  ==========  ==========  ======
+Cell                  SLVT cell   SLVT (ps)   LVT (ps)    Kept
+====================  ==========  ==========  ==========  ======
+``eco__127495_``      AND3x2      +16.66      +6.97       SLVT
+``load_slew33788``    BUFx2       +15.02      -4.26       SLVT
+``rebuffer33889``     BUFx6f      +21.30      +17.25      LVT
+``rebuffer33890``     BUFx3       +28.38      +23.98      LVT
+``rebuffer33891``     BUFx3       +22.29      +17.65      LVT
+``rebuffer33897``     BUFx4f      +11.91      +6.23       SLVT
+``rebuffer33951``     BUFx3       +14.61      +8.48       SLVT
+``rebuffer33956``     BUFx3       +24.62      +19.69      LVT
+``rebuffer33957``     BUFx3       +26.41      +22.54      LVT
+``rebuffer33958``     BUFx6f      +69.97      +63.68      LVT
+``rebuffer33960``     BUFx12f     +19.67      +15.35      LVT
+``rebuffer33964``     BUFx12f     +29.75      +24.48      LVT
+``rebuffer33966``     BUFx6f      +52.13      +45.92      LVT
+``rebuffer33970``     BUFx6f      +11.42      +6.44       SLVT
+====================  ==========  ==========  ==========  ======
+
+The slacks are the worst setup slack through the cell's output in the flow's
+timing, which reads the worst setup of E4 about 7 ps below sign-off's (+8.0
+against +15.2 ps), so the margin is kept with room. A swap keeps the cell's
+footprint and pins, so no wire changed.
+
+E4 differs from E3 in the five reused gates with their ties, the buffer
+``holdfix_1`` ahead of the scan input of ``u_queue.g_entry[0].tag[12]`` (the
+legalizer put it 8.4 um away, the nearest free site), and the per-corner
+extraction. Its frozen figures from R16 are given in the following table.
+
+==================  ======  ===========================================================
+Figure              Value   Notes
+==================  ======  ===========================================================
+cells_added         918     of the DEF's 975 new cells (855 spares, 119 ties, one buffer),
+                            the 57 high ties, which connect to no net, are not counted
+cells_removed       0
+cells_moved         0
+cells_resized       9       the 1.1 repair buffers that took their LVT twins
+nets_rerouted       813
+==================  ======  ===========================================================
+
+R16, the whole sign-off of E4 with ``--record``, ends in SIGNOFF PASS with 29
+checks passed in 24.1 minutes, the frozen check on all six keeps among them.
+Setup at SS is +15.238 ps and hold at FF +5.617 ps, against +15.241 and
++5.333 ps in R11. The worst hold path is now the scan input of
+``u_core.g_lane[1].u_lane.g_column[7].u_mac.product_q[11]``.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 477 s
+   PASS  slack        36 of 36 items passed, 419 s
+   PASS  drc          3 of 3 items passed, 1416 s
+   figures: ... cell_area_um2=14943 ... power_mw=154.92 period_ns=0.709 setup_slack_ns=0.015238 hold_slack_ns=0.005617 ...
+   SIGNOFF PASS ibiza_gnn: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures that moved from release 1.1 to release 1.2 are given in the
+following table.
+
+==========================  ==========  ==========
+Figure                      R11         R16
+==========================  ==========  ==========
+Setup slack at SS           +15.241 ps  +15.238 ps
+Hold slack at FF            +5.333 ps   +5.617 ps
+Power at TT                 155.0 mW    154.9 mW
+IR drop VDD / VSS           1.34/1.16%  1.34/1.13%
+Cell area                   14,837 um2  14,943 um2
+Wire length (um)            1,360,258   1,361,082
+SLVT share, final           19.4%       19.2%
+Checks passed               29          29
+==========================  ==========  ==========
+
+The own checks on E4 (``make signoff-own``) all pass, as the following table
+gives.
+
+==========================  ===============================================
+Check                       Result (E4)
+==========================  ===============================================
+Floorplan and scan targets  pass on the release 1.0 placement
+SLVT share                  14.3% after synthesis, 19.2% final, pass
+Register slots              8,488 registers on their slots, placed and final
+Spare reach                 57 groups, farthest logic cell 22.63 um, pass
+Spare reach bad case        fails with group g010 removed (39 cells beyond)
+Clock arrivals of 1.1       largest change 0.25 ps at SS, pass
+Clock arrivals bad case     fails with one sink 2 ps late
+Clock tree                  SS 280.4 to 317.9 ps, skew 37.5 ps, pass
+Own check cases             every check failed on its bad case
+Hand-off constraints        every port slack equal, 6 files, pass
+Hand-off bad case           failed without the reference pin
+Free tracks                 every group reaches M2 and M3 and keeps a free
+                            track in each direction, pass
+Free tracks bad case        fails on a group over the features 0 macro
+Equivalence                 final netlist proved equal to the 1.1 RTL
+Scan shift                  16 chains, 4,212 shift cycles, pass
+==========================  ===============================================
+
+Two fresh clones failed before the release run. R18, ``make signoff`` in a
+fresh clone of commit ``11c4fdb``, stopped in the views step. The files that
+``git archive`` extracts carry the commit's date, which is older than the 1.0
+stamp of a fresh build, so the views step found the 1.1 tree out of date,
+extracted it again over the built 1.1 layout, and the scan order view found
+no stitch table. In the working folder the stamp was older than the tree, so
+this had not shown. The 1.0 stamp is now an order-only prerequisite of the
+1.1 tree (``c94fb6a``). R19 built the layout and views and ran sign-off, but
+no target built the synthesized netlist before it, because no layout stage of
+release 1.2 needs it, and sign-off's size, equivalence and gate-level checks
+stopped on the missing file. Every own check of R19 passed. The final build
+and CI's flow step now name the netlist (``7fa0137``).
+
+.. code-block:: text
+
+   FileNotFoundError: [Errno 2] No such file or directory: 'build/release_1_1/build/flow/scan_chains.tsv'
+   ERROR size         0 of 1 items passed, 0 s
+   ERROR equiv        0 of 1 items passed, 62 s
+   SIGNOFF FAIL ibiza_gnn (not signed off): 25 passed; failed: gatesim, size, equiv, record; ...
+
+The DEF and the final database of E4 in R18 and R19 are byte for byte those
+of the working folder.
+
+T6 ran the frozen check of E4 against release 1.1 with the keep that a
+metal-only fix on release 1.2 will use, ``base_layers`` with pins, pin order
+and outline, and no except entry. It fails, as it should for a change that
+adds cells, with 3,993 changes, the first of them fill cells that the spare
+stage removed and placed anew.
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 4 items passed, 160 s
+           fail base_layers: 3993 changes: FILLER_0_112 (DECAPx10_ASAP7_75t_L gone from 8.208 2.16 R0), ...
+
+
+R17, the release sign-off of E4 in the working folder with the limits
+compared with the locked copy, ends in SIGNOFF PASS with 30 checks passed in
+22.3 minutes, the lock, the frozen check and the record (against R16's
+figures) among them, with the figures of R16.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 321 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ibiza_gnn: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+R20 repeats R19 in a fresh clone of commit ``7fa0137`` with no ``build/``
+folder. It rebuilt the 1.0 and 1.1 layouts, whose DEFs matched R6's and
+R14's, and E4, and ends in SIGNOFF PASS with the release bars and 29 checks
+passed (the lock is not applicable in a clone), with the figures of R16.
+Every own check passes, and the run took 32.3 minutes. Its figures are those
+of the README.
+
+.. code-block:: text
+
+   figures: ... synth_cells=84933 ... cell_area_um2=14943 ... power_mw=154.92 period_ns=0.709 setup_slack_ns=0.015238 hold_slack_ns=0.005617 ...
+   SIGNOFF PASS ibiza_gnn: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SCAN PASS: 16 chains, 4212 shift cycles at 10.0 ns
+
+The DRC deck of sign-off checks a draw of 113 of the die's 561 windows. The
+seven further draws with seeds 11 to 17, which had run on release 1.0 only,
+were repeated on E4 as runs D11 to D17 (``signoff run --only drc --seed N``,
+each with an output folder of its own). Each passed, as the following table
+gives. The markers of the rules that stock blocks break too are not judged.
+
+====  ====  ======  ========  ===============
+Run   Seed  Result  Time (s)  Markers not
+                              judged (rules)
+====  ====  ======  ========  ===============
+D11   11    pass    1,193     97,631 (14)
+D12   12    pass    1,322     95,653 (15)
+D13   13    pass    1,187     99,124 (15)
+D14   14    pass    1,002     91,239 (15)
+D15   15    pass    1,248     93,180 (14)
+D16   16    pass    1,249     97,194 (14)
+D17   17    pass    981       93,231 (14)
+====  ====  ======  ========  ===============
+
+CI (``.ci/run`` with an empty HOME) passed in a fresh clone of commit
+``7fa0137`` in 11.4 minutes, with the 1.0 and 1.1 rebuilds, the spare stages
+and the route gate on ``7_4_threshold.odb`` among its steps. The windows that
+no draw took remain unchecked.
+
