@@ -20,8 +20,8 @@ release sign-off with the locked limits compared (R17) in the working folder
 also end in SIGNOFF PASS, and `signoff/pending` is empty. The figures below
 are from R20 unless another run is named. `doc/integration.rst`, section 1,
 gives the releases and their changes, and `runs/runs.rst`, section 11, the
-runs of this one. The commits after `7fa0137` change documents and records
-only.
+runs of this one. The commits after `7fa0137` change documents, records and a
+comment in `.ci/run` only.
 
 ## Targets and results
 
