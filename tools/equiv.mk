@@ -8,8 +8,8 @@ VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 EQUIV_BUDGET   ?= 3600
 
 # NETLIST=FILE on the command line names a netlist (.v) or a database (.odb).
-# Otherwise the last database of the flow is taken, after the spare cells.
-EQUIV_DEFAULT := build/flow/7_4_threshold.odb
+# Otherwise the last database of the flow is taken, after the metal-only ECO.
+EQUIV_DEFAULT := build/flow/7_5_metal.odb
 EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQUIV_DEFAULT))
 EQUIV_STAGES  ?= build/flow/synth/stages
 
@@ -26,7 +26,7 @@ EQUIV_LIBS   = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE 
 REF_LIBS     = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(LIBERTY_DIR)/$(macro).lib)
 
-.PHONY: equiv equiv-inputs equiv-bad
+.PHONY: equiv equiv-inputs equiv-bad equiv-release-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -88,4 +88,19 @@ equiv-bad: equiv
 	    echo "equiv-bad: pass (the inverted output was found)"; \
 	  else \
 	    tail -n 20 $(EQUIV_DIR)/bad.log; echo "equiv-bad: FAIL"; exit 1; \
+	  fi
+
+# The final netlist of release 1.2 must be found unequal to the RTL of this
+# checkout, whose function it lacks.
+EQUIV_RELEASE_BAD := $(realpath build)/verify/equiv_release_bad
+
+equiv-release-bad:
+	@mkdir -p $(EQUIV_DIR)
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=build/release_1_2/build/flow/6_final.odb \
+	    EQUIV_DIR=$(EQUIV_RELEASE_BAD) > $(EQUIV_DIR)/release_bad.log 2>&1; status=$$?; \
+	  grep "^equiv:\|^Verdict:" $(EQUIV_DIR)/release_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "^equiv: FAIL, not equivalent" $(EQUIV_DIR)/release_bad.log; then \
+	    echo "equiv-release-bad: pass (the release 1.2 netlist differs from the RTL)"; \
+	  else \
+	    tail -n 20 $(EQUIV_DIR)/release_bad.log; echo "equiv-release-bad: FAIL"; exit 1; \
 	  fi

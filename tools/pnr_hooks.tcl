@@ -59,3 +59,34 @@ proc finish_layout_edits {extract_args} {
     global_route -end_incremental
     return $result
 }
+
+# ------------------------------------------------------------------------------
+# Fix routes
+# ------------------------------------------------------------------------------
+
+# route_fix_nets LAYERS NETS DRC_REPORT: routes the listed nets in detail
+# within the layers, without timing
+proc route_fix_nets {layers nets drc_report} {
+    lassign [split $layers -] bottom top
+    set_net_routing -layers $layers $nets
+    global_route
+    detailed_route -no_timing -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report
+}
+
+# wiring_faults: the opens, dead ends, rings and metal-only joints of the
+# routed design, each as {kind net layer x y}
+proc wiring_faults {} {
+    with_output_to_variable text { check_wiring -verbose }
+    set faults {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\w+) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} $line -> kind net layer x y]} {
+            lappend faults [list $kind $net $layer $x $y]
+        } elseif {[regexp {check_wiring: (\d+) faults} $line -> count]} {
+            set total $count
+        }
+    }
+    if {![info exists total] || $total != [llength $faults]} {
+        error "wiring_faults: [llength $faults] faults read of [expr {[info exists total] ? $total : {an unknown count}}]"
+    }
+    return $faults
+}
