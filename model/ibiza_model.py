@@ -178,7 +178,8 @@ class Decision:
         self.config_error = config_error
         self.score0 = score0
         self.score1 = score1
-        self.trigger = trigger | sampled
+        # An overflow event is seen only in part, so it triggers unless unconfigured
+        self.trigger = trigger | sampled | (overflow & (1 - unconfigured))
         self.sampled = sampled
         self.lost = False
         self.nodes = 0

@@ -125,10 +125,12 @@ module result_queue #(
                     flags[1:0] <= {tail_dropped, tail_overflow};
                     launch <= cycle + LAUNCH_OFFSET;
                 end
+                // The tail writes the flags before the result arrives, so
+                // flags[0] is current here.
                 if (result_here) begin
                     score0 <= result_score0;
                     score1 <= result_score1;
-                    trigger <= result_trigger | sampled;
+                    trigger <= result_trigger | sampled | (flags[0] & ~flags[2]);
                     cycles <= result_cycles;
                 end
             end
