@@ -131,48 +131,142 @@ $(START_1_1).verified: $(START_1_1).def
 	@touch $@
 
 # ------------------------------------------------------------------------------
-# Spare cells on the release 1.1 layout
+# Release 1.2, the start of the metal-only ECO
+# ------------------------------------------------------------------------------
+# Release 1.2 (the spare cells on release 1.1) is rebuilt by the Makefile and
+# scripts of its release commit, beside the verified 1.0 and 1.1 trees, and its
+# DEF must equal the one that release 1.2 was signed off on (R20) byte for byte.
+
+RELEASE_1_2_COMMIT  := 7fa013724fc02a989a52104ed5989ee8c3af4d8d
+RELEASE_1_2_DEF_SHA := b56852ebdd87e38616bfe5bda8dd3f2c7d6e0dce3153d6ec8b6b523bc85e295f
+RELEASE_1_2_TREE    := build/release_1_2
+RELEASE_1_2_FLOW    := $(RELEASE_1_2_TREE)/build/flow
+START_1_2           := $(RELEASE_1_2_FLOW)/6_final
+
+.PHONY: release-1.2
+release-1.2: $(START_1_2).verified
+
+# The 1.1 stamp is order-only for the reason given at release 1.1.
+$(RELEASE_1_2_TREE)/Makefile: | $(START_1_1).verified
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "release-1.2: this checkout lacks the release commit $(RELEASE_1_2_COMMIT)"; exit 1; }
+	@rm -rf $(RELEASE_1_2_TREE) && mkdir -p $(RELEASE_1_2_TREE)/build
+	@git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_TREE)
+	@ln -s ../../release_1_0 $(RELEASE_1_2_TREE)/build/release_1_0
+	@ln -s ../../release_1_1 $(RELEASE_1_2_TREE)/build/release_1_1
+
+$(START_1_2).def: $(RELEASE_1_2_TREE)/Makefile
+	@echo "flow: release 1.2 layout"
+	@mkdir -p $(FLOW_LOGS)
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) build/flow/6_final.odb THREADS=8 > $(FLOW_LOGS)/release_1_2.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_1_2.log; exit 1; }
+
+$(START_1_2).verified: $(START_1_2).def
+	@echo "$(RELEASE_1_2_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release-1.2: the rebuilt DEF differs from release 1.2"; exit 1; }
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO on the release 1.2 layout
 # ------------------------------------------------------------------------------
 
-# The synthesized netlist is sign-off's reference for the equivalence of the
-# final netlist, and no layout stage of release 1.2 needs it, so the final
-# build names it.
 .PHONY: eco final views
-eco: $(FLOW)/7_4_threshold.odb
+eco: $(FLOW)/7_5_metal.odb
 final: $(FLOW)/6_final.gds $(NETLIST)
 
 CELL_LEFS  := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+SLOW_LIBS  := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+              $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))))
 
-export SPARE_START := $(START_1_1).odb
-export SPARE_PLAN  := $(FLOW)/spare_plan.tsv
-export START_CELLS := $(RELEASE_1_1_FLOW)/eco_start_places.tsv
+# The fix may change V1 to M3. M1 is listed for the surgery only, because a
+# V1 via that leaves a pin takes its landing on the pin's M1 with it.
+METAL_CUT_LAYERS   := M1,V1,M2,V2,M3
+METAL_FIX_LAYERS   := V1,M2,V2,M3
+METAL_ANCHOR_LENGTH := 800
 
-# Group points and free sites, from the 1.1 layout
-$(FLOW)/spare_plan.tsv: $(START_1_1).verified flow/spare_plan.py flow/unit_picture.py $(SETTINGS)
+export METAL_START := $(START_1_2).odb
+export METAL_PATCH := $(FLOW)/metal_patch.tcl
+
+# The patch: changed registers found by comparing the new netlist with the
+# 1.2 final netlist, each mapped onto the spare gates nearest its cone
+$(FLOW)/metal_patch.tsv: $(FLOW)/metal_patch.tcl
+$(FLOW)/metal_patch.tcl: $(NETLIST) $(START_1_2).verified flow/metal_patch.py flow/eco_patch.py
 	@mkdir -p $(FLOW_LOGS)
-	@python3 flow/spare_plan.py --def $(START_1_1).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
-	    --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS) --out $@.new > $(FLOW_LOGS)/spare_plan.log 2>&1 \
-	    || { tail -n 20 $(FLOW_LOGS)/spare_plan.log; exit 1; }
+	@python3 flow/metal_patch.py --new $(NETLIST) --old $(START_1_2).v --def $(START_1_2).def \
+	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --out $@.new --table $(FLOW)/metal_patch.tsv > $(FLOW_LOGS)/metal_patch.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/metal_patch.log; exit 1; }
 	@mv $@.new $@
 
-$(FLOW)/7_3_spares.hash: $(START_1_1).verified FORCE
-	$(call hash,$@,$(SETTINGS) flow/spare_plan.py flow/unit_picture.py flow/eco_spares.tcl $(PNR_HOOKS) $(START_1_1).verified)
-$(FLOW)/7_3_spares.odb: $(FLOW)/7_3_spares.hash $(FLOW)/spare_plan.tsv
-	$(call stage,eco_spares)
+# One stage in four steps: the spares joined in the database, the start wires
+# cut back from the pins they leave, the fix nets routed in a scratch design
+# with every other wire held, and those routes written into the database.
+METAL_SCRIPTS := flow/eco_metal.tcl flow/metal_state.tcl flow/wire_surgery.py flow/eco_metal_route.tcl \
+                 flow/route_splice.py flow/route_diff.py flow/eco_metal_final.tcl
 
-$(FLOW)/7_4_threshold.hash: $(FLOW)/7_3_spares.hash FORCE
-	$(call hash,$@,$< flow/eco_threshold.tcl)
-$(FLOW)/7_4_threshold.odb: $(FLOW)/7_4_threshold.hash $(FLOW)/7_3_spares.odb
-	$(call stage,eco_threshold)
+$(FLOW)/7_5_metal.hash: $(START_1_2).verified $(FLOW)/metal_patch.tcl FORCE
+	$(call hash,$@,$(SETTINGS) $(METAL_SCRIPTS) $(PNR_HOOKS) $(FLOW)/metal_patch.tcl $(START_1_2).verified)
+$(FLOW)/7_5_metal.odb: $(FLOW)/7_5_metal.hash
+	$(call stage,eco_metal)
+	@python3 flow/wire_surgery.py --def $(FLOW)/7_5_metal_edit.def --links $(FLOW)/7_5_metal_links.tsv \
+	    --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --layers $(METAL_CUT_LAYERS) \
+	    --anchor-length $(METAL_ANCHOR_LENGTH) --out $(FLOW)/7_5_metal_cut.def \
+	    --anchors $(FLOW)/7_5_metal_anchors.tsv --report $(FLOW)/7_5_metal_surgery.tsv \
+	    > $(FLOW_LOGS)/wire_surgery.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/wire_surgery.log; exit 1; }
+	$(call stage,eco_metal_route)
+	@python3 flow/route_splice.py --routes $(FLOW)/7_5_metal_route.def --base $(FLOW)/7_5_metal_cut.def \
+	    --nets $(FLOW)/7_5_metal_nets.tsv --out $(FLOW)/7_5_metal_routes.txt \
+	    > $(FLOW_LOGS)/route_splice.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/route_splice.log; exit 1; }
+	$(call stage,eco_metal_final)
 
-$(FLOW)/6_final.hash: $(FLOW)/7_4_threshold.hash FORCE
+$(FLOW)/6_final.hash: $(FLOW)/7_5_metal.hash FORCE
 	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
-$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/7_4_threshold.odb
+$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/7_5_metal.odb
 	$(call stage,final)
 $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
 	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
+
+# GDS of release 1.2, by its own Makefile
+$(START_1_2).gds: $(START_1_2).verified
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) build/flow/6_final.gds THREADS=8 > $(FLOW_LOGS)/release_1_2_gds.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_1_2_gds.log; exit 1; }
+
+# Every wire and via of release 1.2 kept, but on the nets that the fix joins,
+# and those changed on the fix's layers alone. The drawn layers are compared
+# too: a V1 via that lands inside a cell's M1 pin leaves the M1 mask as it was.
+.PHONY: check-metal check-metal-bad check-masks check-masks-bad
+METAL_CASES := build/verify/metal
+
+check-metal: $(FLOW)/6_final.def
+	python3 flow/route_diff.py --before $(START_1_2).def --after $(FLOW)/6_final.def --tech-lef $(TECH_LEF) \
+	    --nets $(FLOW)/7_5_metal_nets.tsv --allowed-layers $(METAL_FIX_LAYERS) --out $(FLOW)/7_5_metal_changes.tsv
+
+check-masks: $(START_1_2).gds $(FLOW)/6_final.gds
+	klayout -zz -r checks/mask_diff.py -rd before=$(START_1_2).gds -rd after=$(FLOW)/6_final.gds \
+	    -rd changed=$(METAL_FIX_LAYERS) -rd report=$(FLOW)/7_5_metal_masks.tsv
+
+# Release 1.2 against release 1.1, which differ in the base layers too
+check-masks-bad: $(START_1_1).verified $(START_1_2).gds
+	@mkdir -p $(METAL_CASES)
+	@test -f $(RELEASE_1_1_FLOW)/6_final.gds || $(MAKE) --no-print-directory -C $(RELEASE_1_1_TREE) build/flow/6_final.gds THREADS=8 \
+	    > $(FLOW_LOGS)/release_1_1_gds.log 2>&1
+	@! klayout -zz -r checks/mask_diff.py -rd before=$(RELEASE_1_1_FLOW)/6_final.gds -rd after=$(START_1_2).gds \
+	    -rd changed=$(METAL_FIX_LAYERS) -rd report=$(METAL_CASES)/masks.tsv > $(METAL_CASES)/masks.out 2>&1
+	@grep -m 1 "^FAIL" $(METAL_CASES)/masks.out
+	@echo "check-masks-bad: the mask check failed on release 1.2 against release 1.1"
+
+# The final DEF with one held net's first wire moved by one track
+check-metal-bad: $(FLOW)/6_final.def
+	@mkdir -p $(METAL_CASES)
+	@awk '/^NETS /{nets=1} nets && !done && /^ *\+ ROUTED M[0-9] \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ && $$0 !~ /eco13_/ \
+	    { $$5 = $$5 + 144; done = 1 } { print }' $(FLOW)/6_final.def > $(METAL_CASES)/wire_moved.def
+	@! python3 flow/route_diff.py --before $(START_1_2).def --after $(METAL_CASES)/wire_moved.def --tech-lef $(TECH_LEF) \
+	    --nets $(FLOW)/7_5_metal_nets.tsv --allowed-layers $(METAL_FIX_LAYERS) --out $(METAL_CASES)/changes.tsv \
+	    > $(METAL_CASES)/wire_moved.out
+	@grep -m 1 "^FAIL" $(METAL_CASES)/wire_moved.out
+	@echo "check-metal-bad: the wire check failed on a held wire moved by one track"
 
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
@@ -219,11 +313,12 @@ $(FLOW)/views/ibiza_gnn_scan_order.tsv: $(FLOW)/views/ibiza_gnn_ss.lib checks/sc
 	    || { tail -n 20 $(FLOW_LOGS)/views_scan.log; exit 1; }
 	@mv $@.new $@
 
-# Spare cells with their groups, for metal-only fixes
-$(FLOW)/views/ibiza_gnn_spares.tsv: $(FLOW)/6_final.odb $(FLOW)/spare_plan.tsv flow/spare_view.py
+# Spare cells with their groups, for metal-only fixes, with those that the
+# fix of release 1.3 uses
+$(FLOW)/views/ibiza_gnn_spares.tsv: $(FLOW)/6_final.odb $(FLOW)/metal_patch.tsv flow/spare_view.py
 	@mkdir -p $(dir $@)
-	@python3 flow/spare_view.py --def $(FLOW)/6_final.def --plan $(FLOW)/spare_plan.tsv \
-	    --reused $(FLOW)/spare_reused.tsv --out $@.new \
+	@python3 flow/spare_view.py --def $(FLOW)/6_final.def --plan $(RELEASE_1_2_FLOW)/spare_plan.tsv \
+	    --reused $(RELEASE_1_2_FLOW)/spare_reused.tsv --used $(FLOW)/metal_patch.tsv --out $@.new \
 	    > $(FLOW_LOGS)/views_spares.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_spares.log; exit 1; }
 	@mv $@.new $@
 
@@ -317,11 +412,11 @@ $(FLOW)/clock/$(CLOCK_STAGE)_%.tsv: $(FLOW)/$(CLOCK_STAGE).odb flow/clock_report
 	@CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
 	    > $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log; exit 1; }
 
-# The same at the final layout of release 1.1, which the spares must not move
-$(RELEASE_1_1_FLOW)/clock/6_final_%.tsv: $(START_1_1).verified flow/clock_report.tcl
+# The same at the final layout of release 1.2, which the fix must not move
+$(RELEASE_1_2_FLOW)/clock/6_final_%.tsv: $(START_1_2).verified flow/clock_report.tcl
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
-	@FLOW_BUILD=$(RELEASE_1_1_FLOW) CLOCK_STAGE=6_final CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
-	    > $(FLOW_LOGS)/clock_release_1_1_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_release_1_1_$*.log; exit 1; }
+	@FLOW_BUILD=$(RELEASE_1_2_FLOW) CLOCK_STAGE=6_final CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
+	    > $(FLOW_LOGS)/clock_release_1_2_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_release_1_2_$*.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -349,13 +444,13 @@ check-final: $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS)
 
 # Spare groups within reach of every logic cell and off the slot sites, and
-# the clock arrivals of release 1.1 kept
+# the clock arrivals of release 1.2 kept
 .PHONY: check-spares check-spares-bad
 SPARE_CASES := build/verify/spares
 
-check-spares: $(FLOW)/6_final.def $(RELEASE_1_1_FLOW)/clock/6_final_ss.tsv $(FLOW)/clock/6_final_ss.tsv
+check-spares: $(FLOW)/6_final.def $(RELEASE_1_2_FLOW)/clock/6_final_ss.tsv $(FLOW)/clock/6_final_ss.tsv
 	python3 checks/spare_reach.py --def $(FLOW)/6_final.def --settings $(SETTINGS) --slots $(RELEASE_FLOW)/slots.tsv
-	python3 checks/clock_shift.py --before $(RELEASE_1_1_FLOW)/clock/6_final_ss.tsv \
+	python3 checks/clock_shift.py --before $(RELEASE_1_2_FLOW)/clock/6_final_ss.tsv \
 	    --after $(FLOW)/clock/6_final_ss.tsv --limit 1.0
 
 # The final DEF without the group nearest to the farthest cell, and a clock
@@ -445,7 +540,8 @@ signoff: final views
 	exit $$status
 
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-clock check-cases \
-    check-handoff check-handoff-bad headroom headroom-bad equiv scan-sim
+    check-metal check-metal-bad check-masks check-masks-bad check-handoff check-handoff-bad headroom headroom-bad \
+    equiv equiv-release-bad scan-sim
 
 # ==============================================================================
 # Continuous integration

@@ -6,7 +6,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 7_4_threshold {SS FF} 0
+load_stage 7_5_metal {SS FF} 0
 check_placement
 
 # The database and DEF are written ahead of extraction, which drops the

@@ -189,3 +189,11 @@ set spare_cells {
     AND2x2_ASAP7_75t_R
     OR2x2_ASAP7_75t_R
 }
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# Routing layers of the fix's new wires, chosen from the free tracks around
+# the spare groups that it uses
+set metal_layers M2-M3

@@ -84,7 +84,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/release_1_1/build/flow/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["spare_*"]
-reason = "release 1.2 adds spare cell groups to the final layout of release 1.1; the spare flops are new registers whose clock and inputs are tied off and whose outputs are open, so they change no logic and no clock arrival"
+start  = "build/release_1_2/build/flow/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 joins eight spare gates of release 1.2 to the fix nets with wires on M2 and M3 and vias on V1 and V2, whose V1 landings sit on the cells' M1 pins; every cell, fill cell and clock sink stays, and every other layer keeps its wires and vias"
