@@ -389,6 +389,7 @@ headroom: $(FLOW)/6_final_overflow.tsv $(FLOW)/spare_groups.tsv
 	    --gcell-out $(FLOW)/free_tracks_gcells.tsv --group-out $(FLOW)/free_tracks_groups.tsv \
 	    --summary $(FLOW)/free_tracks.txt > $(FLOW_LOGS)/free_tracks.log 2>&1 || { tail -n 5 $(FLOW_LOGS)/free_tracks.log; exit 1; }
 	@grep -E "^  (Horizontal|Vertical) markers|Worst group|^Result" $(FLOW)/free_tracks.txt
+	python3 flow/lane_routes.py --groups $(FLOW)/free_tracks_groups.tsv --out $(FLOW)/lane_routes.tsv
 
 # A group over the features 0 macro, whose cells no track can reach
 headroom-bad: $(FLOW)/6_final_overflow.tsv

@@ -743,3 +743,75 @@ CI (``.ci/run`` with an empty HOME) passed in a fresh clone of commit
 and the route gate on ``7_4_threshold.odb`` among its steps. The windows that
 no draw took remain unchecked.
 
+
+11.1 Tie cells and hold fix of release 1.2
+------------------------------------------
+
+The frozen table of the release 1.2 configuration excepts ``spare_*`` alone,
+while E4 also adds 119 tie cells named ``sparetie_*``, a low and a high tie in
+each of the 57 groups and the low ties of the five reused gates. R16's frozen
+check names no tie cell. Its six keep items each read ``0 changes``, the item
+``listed`` reads ``0 frozen.except names that match no change``, and its only
+notes are those of the except entry.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 477 s
+           note: logic: frozen.except allows 114 changes
+           note: clock_tree: frozen.except allows 114 changes
+
+The report does not name the 114 changes. That they are the 114 spare flops
+is inferred from the count and from the check's description in sign-off's
+help, and was not traced on this run. The placement item
+judges only the cells of the start, so an added cell is no change. The logic
+item compares the function that reaches each register, macro and output, so a
+new register is a change, while a tie that feeds only the open spares reaches
+nothing that is compared. The clock tree item lists every cell with a clock
+pin, which takes in the spare flops with their clocks tied low and no tie.
+The ties therefore need no entry, and a ``sparetie_*`` entry would match no
+change and fail the item ``listed``. Sign-off's ECO notes say that spares need
+no entry, but they also say that the clock tree item counts an added flop,
+which is what R16 shows. The configuration's reason is left as it stands.
+
+The figure cells_added of R16 is 918, while the DEF of E4 holds 975 new cells
+besides fill (855 spares, 119 ties and ``holdfix_1``), counted from the start
+and final instance lists in R16's frozen folder. The netlist that the frozen
+check wrote lists each of the 57 high ties with no connection, as it lists a
+fill cell, and 855 spares, 62 low ties and one buffer make the 918. The check
+therefore appears to count only the new cells with a connected pin. This is
+inferred from the figures and was not traced. By the same reading, the 1,567
+fill cells that the spare stage removed and the 827 that it placed are not
+counted, and cells_removed is 0.
+
+.. code-block:: text
+
+   TIEHIx1_ASAP7_75t_L sparetie_g001_hi ();
+   TIELOx1_ASAP7_75t_L sparetie_g001_lo (.L(sparetie_g001_net));
+
+The hold fix ``holdfix_1`` (``BUFx2``, RVT) stands in the row 8.1 um above
+the flop ``u_queue.g_entry[0].tag[12]``, 8.4 um from it. R16's timing at FF
+gives that scan input a hold slack of +24.789 ps in both modes, and R20 the
+same. The report holds no stage delays, so the path was timed again with
+OpenSTA at FF in the func mode from R16's final netlist, FF extraction, effective constraints
+and libraries. That run reproduces R16's +24.789 ps for the pin and +5.617 ps
+for the worst hold path, and gives the figures in the following table.
+
+==========================================  ==========  ==========
+Figure at FF                                R15 (E3)    R16 (E4)
+==========================================  ==========  ==========
+Hold slack, scan input of ``tag[12]``       +5.287 ps   +24.789 ps
+Worst hold slack                            +5.287 ps   +5.617 ps
+``holdfix_1`` cell delay, A to Y (fall)     no buffer   19.44 ps
+Wire delay, ``holdfix_1`` to scan input     no buffer   0.67 ps
+Wire delay, driver to ``holdfix_1``         no buffer   1.11 ps
+==========================================  ==========  ==========
+
+The wire's own delay is small at FF, but its 2.00 fF is most of the buffer's
+2.52 fF load. No spare buffer lies nearer the pin. The nearest is
+``spare_g057_11`` (``BUFx2``) in the same row, 10.1 um from the pin against
+8.8 um for ``holdfix_1`` (x plus y offsets to the cell centre, from the spare
+view and DEF of E4), followed by ``spare_g057_5`` (``BUFx4``) at 10.5 um. A
+later fix at this pin would therefore add as much wire with a spare as the
+present buffer did. The counting rule and the logic item's behaviour are
+inferred, not tried, and no trial ran the frozen check with a ``sparetie_*``
+entry.
