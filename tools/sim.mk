@@ -16,8 +16,8 @@ include tools/unit.mk
 # bench_passes LOG: the run passed only if its last line is BENCH PASS
 bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
-.PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad
-sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad unit unit-bad-expected
+.PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order
+sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order unit unit-bad-expected
 
 # ------------------------------------------------------------------------------
 # Four-state start, minimum reset, short configured run
@@ -72,3 +72,25 @@ sim-spacing-bad:
 	  else \
 	    tail -n 20 $(SIM_OUT)/spacing_bad.log; echo "sim-spacing-bad: FAIL"; exit 1; \
 	  fi
+
+# ------------------------------------------------------------------------------
+# Tail before result in every result queue entry
+# ------------------------------------------------------------------------------
+
+# The order check reads the result queue inside the design, which sign-off's
+# bench runs may not, so it is built here for every run of design.json.
+SIM_ORDER_OUT := $(SIM_OUT)/queue_order
+
+sim-queue-order:
+	@mkdir -p $(SIM_ORDER_OUT)
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
+	  { status=0; while read -r args; do \
+	      log=$(SIM_ORDER_OUT)/$$(echo "$$args" | tr -d '+' | tr ' =' ',_').log; \
+	      $(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +define+CHECK_QUEUE_ORDER $$args $(SIM_PERIOD) > $$log 2>&1; \
+	      if $(call bench_passes,$$log) && grep -q "^queue order:" $$log; then \
+	        echo "  $$args: $$(grep '^queue order:' $$log)"; \
+	      else \
+	        tail -n 10 $$log; status=1; \
+	      fi; \
+	    done; \
+	    test $$status -eq 0 && echo "sim-queue-order: pass" || { echo "sim-queue-order: FAIL"; exit 1; }; }
