@@ -136,3 +136,88 @@ S6    Five 1.0 gates drive nothing since 1.1      low       The frozen keeps all
                                                             their own and they are listed as spares     ``views/ibiza_gnn_spares.tsv``
 ====  ==========================================  ========  ==========================================  ===========================================
 
+5 Release 1.3 change
+====================
+
+The change of the trigger rule (specification, section 2.4) was reviewed with
+one reviewer, who got only the specification, the interface, the rule and the
+changed RTL lines. The findings and what covers each are given in the
+following table. Decisions are numbered from 0 in the order of a case's
+expected decisions, as the testbench reports them.
+
+====  ==================================  ============  ========================================  ==============================================  ==============================
+ID    Finding                             Class         Failing case                              Covered by                                      Status
+====  ==================================  ============  ========================================  ==============================================  ==============================
+F1    The trigger of specification 2.4    gap           A configured, unsampled event of 129      Specification 2.4 (trigger table), 6.1 and 11;  covered
+      and 6.1 and of interface 5 (bit                   distinct in-range pixels with compare 0   interface 5 (bit 32 and trigger table) and 6;
+      32) no longer holds                               gives trigger 1, against 0 by the old     reference model; ``test=prescale`` decision 50
+                                                        text
+F2    Bit 48 read as more than 128        gap           129 pixels, one at a repeated position    Interface 5, bit 48 worded as in specification  covered
+      pixels, against specification 4.1                 before the 128th node is stored:          4.1; ``test=prescale`` decisions 45 (exactly
+                                                        overflow 0 and trigger = compare          128 pixels), 46 (129 with one repeat) and 104
+                                                                                                  (130 with two out of range)
+F3    The trigger is forced on an event   gap           128 distinct pixels, then one out of      Intended; specification 2.4 states that the     covered
+      whose 129th pixel would be dropped                range or at a stored position: bits 48    rule acts on the flag as section 4.1 defines
+      anyway                                            and 49 at 1 and trigger 1                 it; ``test=prescale`` decisions 48 and 51
+F4    No bit carries the compare, so a    gap           A configured overflow event with compare  Interface 5: a forced trigger is known from     open: the decision does not
+      count of rejected events takes in                 0 carries trigger 1 and is not counted    bit 48 at 1 and bit 51 at 0, and the readout    carry its set, so close to a
+      forced triggers                                   as rejected                               leaves such events out or recomputes the        commit the threshold cannot be
+                                                                                                  compare from the scores and the threshold of    taken from it; carrying the
+                                                                                                  the event's set                                 set or the compare is a change
+                                                                                                                                                  of function
+F5    The trigger reads ``flags[0]``,     verification  An overflow event, three events, then a   Specification 6.1 (tail before result); queue   covered
+      which the tail must write first;    need          configured header-only event with         order assertion (``make sim-queue-order``);
+      stale flag when an entry is reused                compare 0 in the same entry: bit 48 at 0  ``test=prescale`` decisions 62 to 81
+                                                        and trigger 0                             (header-only 66, 71, 76 and 81, one per entry)
+                                                                                                  and 82 to 86 (queue full, header-only 86)
+F6    The flag must take in the last      verification  Overflow on the last pixel beat, exactly  ``test=prescale`` decisions 50 (last beat),     covered; last beats two cycles
+      beat; reserve and tail of a         need          128 pixels, a header-only event after an  45, 66 and 87 to 94 (full input rate, overflow  apart cannot occur next to an
+      header-only event in one transfer                 overflow event in its entry, and          and not in turn)                                overflow event, whose 129
+                                                        back-to-back events alternating overflow                                                  pixel beats take at least 258
+                                                        and not                                                                                   cycles
+F7    Sample matrix of overflow, sampled  verification  Overflow with and without sample at       ``test=prescale`` decisions 47 (prescale 0),    covered
+      and unconfigured                    need          prescales 0, 1, 2 and 3, unconfigured     55 and 56 (prescale 2), 97 to 99 (prescale 1),
+                                                        overflow, overflow behind a dropped       100 to 103 (prescale 3), 95 (first commit
+                                                        first commit, across a second commit and  dropped as incomplete, bit 52, trigger 0), 60,
+                                                        late                                      61 and 96 (unconfigured), 58 (across a
+                                                                                                  commit), 53 and 82 to 85 (late)
+F8    Reset while an overflow event is    verification  ``rst_n`` low for 8 cycles while an       ``test=reset`` decisions 11 to 16 (the four     covered
+      in flight                           need          overflow event streams, computes, waits   resets, each followed by an unconfigured
+                                                        in the queue and between its two beats,   overflow event at trigger 0) and 17 to 20
+                                                        then header-only events with compare 0    (header-only events after a commit, one per
+                                                        in every entry                            entry)
+F9    The RTL comment names the release   gap           None at the ports                         Comment in ``result_queue.v`` reduced to one    covered
+      and cites a section that does not                                                           sentence
+      support it
+F10   Timing and equivalence of the       verification  The ``result_trigger`` path to the        covered by the release 1.3 sign-off runs        covered
+      metal fix                           need          trigger register gains one gate level     (runs/runs.rst, section 12)
+====  ==================================  ============  ========================================  ==============================================  ==============================
+
+The cases of F5 to F8 were also run on copies of the RTL with the trigger line
+of release 1.2 or with a fault put into the queue, and each fails on at least
+one of them (``runs/mutants.rst``, section 5.1). A tail whose flags reach the
+entry 100 cycles late is caught by the header-only events of F5 and F8,
+because every other event takes longer than that from tail to result. Of the
+other ten runs, only ``test=output`` and ``test=random +seed=2`` fail on it,
+with an unknown trigger at the first use of an entry after power-up.
+
+6 Review of release 1.2
+=======================
+
+The review of the signed-off release 1.2 raised three questions on its layout.
+They are answered as the following table gives.
+
+====  ========================================  ============================================================  ==================================  ==============================
+ID    Finding                                   Answer                                                        Covered by                          Status
+====  ========================================  ============================================================  ==================================  ==============================
+Q1    Why the frozen check of release 1.2       A tie that feeds only open spares reaches no compared         ``runs/runs.rst``, section 11.1     covered
+      accepted the ``sparetie_*`` cells         register, macro or output, and the clock tree item counts
+      without an except entry                   the spare flops and no tie, so an entry would match no
+                                                change
+Q2    The delay of ``holdfix_1``, and whether   19.44 ps cell delay and 1.78 ps of wire at FF; the nearest    ``runs/runs.rst``, section 11.1     covered
+      a nearer spare buffer would serve         spare buffer is 10.1 um from the pin against 8.8 um, so it
+                                                would add as much wire
+Q3    Lane band groups with no free horizontal  13 of the 22 band groups have none across their box; each     ``doc/integration.rst``, section 9  open: the band stays in this
+      track                                     has a planned route, rising on a vertical layer or to the                                         layout, and more room is for
+                                                nearest exit group                                                                                the next layout placed anew
+====  ========================================  ============================================================  ==================================  ==============================

@@ -181,7 +181,7 @@ stream. The beats are laid out as in the following table.
 Beat   Bits     Field
 =====  =======  =====================================================
 0      47:0     event tag
-0      48       overflow: more than 128 pixels, extra pixels dropped
+0      48       overflow: a pixel arrived with 128 nodes stored, and was dropped
 0      49       dropped: a pixel out of range or at a repeated position
 0      50       late: beat 0 first presented after its release cycle
 0      51       unconfigured: no set committed when the header arrived
@@ -189,7 +189,7 @@ Beat   Bits     Field
 0      63:53    0
 1      15:0     score 0, int16
 1      31:16    score 1, int16
-1      32       trigger, 1 on a sampled event
+1      32       trigger, as given below
 1      33       sampled: kept by the prescaled sample
 1      47:34    0
 1      63:48    compute cycles (specification, section 7.4)
@@ -199,6 +199,31 @@ Beat   Bits     Field
 event is ``t + LATENCY``, where ``t`` is the cycle in which its last beat
 transferred on the input. Beat 0 is presented from its release cycle if the
 output is free then. Beat 1 is presented in the cycle after beat 0 transfers.
+
+The trigger is the classifier's compare (specification, section 2.4), except
+in the cases given in the following table. The first row that applies sets it.
+
+============================  =======
+Decision                      Trigger
+============================  =======
+Unconfigured                  0
+Overflow                      1
+Sampled                       1
+Any other                     compare
+============================  =======
+
+An overflow event triggers whatever the compare gives, because the classifier
+saw only part of it (specification, section 2.4). The forced trigger leaves
+``sampled`` at 0 unless the event is also sampled, and the scores, the flags,
+the compute cycles and the release cycle are unchanged. An overflow event is
+counted and sampled like any other.
+
+No bit carries the compare itself. A trigger forced by the overflow flag is
+known from beat 0 (bit 48 at 1 and bit 51 at 0). A readout that measures the
+events the classifier rejects must leave such events out, or recompute the
+compare from the scores and the threshold of the event's set. Note that the
+decision does not say which set the event used, so for an event accepted
+close to a commit the threshold cannot be taken from the decision alone.
 
 6 Requests on one resource
 ==========================
@@ -221,6 +246,11 @@ A second configuration straight after a commit     held until the swap, which ne
 An accepted commit while events are in flight      events accepted before the commit keep their sample numbers
                                                    and the old prescale; the next header is number 1 of the new
                                                    set
+An overflow event across an accepted commit        it keeps its set and sample number, and triggers whatever
+                                                   the compare of either set gives
+Tail and result of one event in its queue entry    the tail writes the overflow flag before the result arrives
+                                                   (specification, section 6.1), so the trigger takes the
+                                                   event's own flag
 A header while its memory copy is busy             held until the copy's previous event finished compute and
                                                    map clear
 A header while four decisions are waiting          held until the oldest decision's second beat transfers

@@ -99,8 +99,31 @@ and ``p[16+o] = max_i h_i[o]``, which is 0 for an event with no nodes. The
 scores are ``score[c] = rq16(sum_k W_o[c][k] p[k] + b_o[c], shift_out)`` for
 ``c`` = 0, 1, with int8 weights ``W_o`` and int16 biases ``b_o``. The compare
 is 1 when ``score[1] - score[0]`` (17-bit signed) is greater than or equal to
-the int16 ``threshold``. The decision's trigger is the compare, except for
-unconfigured events (section 6) and sampled events (section 6.1).
+the int16 ``threshold``. The decision's trigger is the compare, except in the
+cases given in the following table. The first row that applies sets it.
+
+=============================================  =======
+Event                                          Trigger
+=============================================  =======
+Unconfigured (section 6)                       0
+Flagged ``overflow`` (section 4.1)             1
+Sampled (section 6.1)                          1
+Any other                                      compare
+=============================================  =======
+
+An event is flagged overflow when a pixel arrives while 128 nodes are already
+stored. Such an event is among the brightest showers that the camera sees, and
+the classifier sees only part of it, so its scores are no sound basis for
+rejecting it. It therefore triggers whatever the compare gives. The forced
+trigger changes nothing else. The ``sampled`` bit, the scores, the flags, the
+compute cycles and the latency are those the event would have without it, and
+the event is counted and sampled like any other (section 6.1). An unconfigured
+event keeps trigger 0 even when it is flagged overflow.
+
+The rule acts on the overflow flag as section 4.1 defines it, which counts the
+nodes stored and not the pixels lost. An event whose 129th pixel is out of
+range or repeats a stored position is flagged both overflow and dropped, and
+it triggers. The readout can then mirror the rule from the flag alone.
 
 2.5 Accumulator widths
 ----------------------
@@ -294,9 +317,12 @@ counted nor sampled.
 A sampled event's decision carries trigger 1 whatever the compare gives, and
 its ``sampled`` bit at 1. Its scores, its flags and its latency are those it
 would have without the sample. Every other decision has ``sampled`` at 0 and
-the trigger of section 2.4, or 0 when the event is unconfigured. The outcomes
-at the ports, including those where the count meets a commit, a malformed
-packet or a reset, are given in the interface, sections 4.2, 5, 6 and 7.
+the trigger of section 2.4, which is 0 for an unconfigured event, 1 for an
+event flagged overflow and the compare otherwise. A trigger forced by the
+overflow flag therefore leaves ``sampled`` at 0, and an overflow event that is
+also sampled has both bits at 1. The outcomes at the ports, including those
+where the count meets a commit, a malformed packet or a reset, are given in the
+interface, sections 4.2, 5, 6 and 7.
 
 The count is kept in ``config_loader``, which passes a sample flag with each
 accepted header to the result queue. The flag is set in the entry that the
@@ -305,6 +331,14 @@ comparison of the count with the prescale is registered, so the flag of a
 header comes from the count after the previous header. This is exact because
 no header transfers in the cycle after a header or a commit (interface,
 section 2), and the testbench asserts that spacing.
+
+The overflow flag, which the event's tail writes into the same entry, is ORed
+into the trigger at the same time unless the entry's unconfigured flag is set.
+The tail is written five cycles after the event's last beat, while the core
+takes the event six cycles after that beat at the earliest (section 7.5) and
+writes the result only when its compute ends. The tail of an entry therefore
+always comes before its result, so the trigger takes the event's own overflow
+flag. The testbench asserts this order for every entry.
 
 7 Units and pipeline
 ====================
@@ -754,3 +788,9 @@ database of release 1.0.
 
 Release 1.2 changes no RTL. It adds spare cells to the final database of
 release 1.1 (section 9.1).
+
+Release 1.3 changes the RTL once, in ``result_queue``, so that an event flagged
+overflow triggers unless it is unconfigured, for the reason given in section
+2.4. The change adds one term to the trigger of each result queue entry, and it
+reaches the layout as a metal-only ECO on the final database of release 1.2,
+using its spare cells (section 9.1).

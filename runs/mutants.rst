@@ -502,3 +502,73 @@ its transfer. It took one of the 20 failures that the ready-stub run of the
 header spacing check relies on, so every header is now checked at its own
 decision. The other survivors of the seed 4 draw (10, 25, 29, 95, 104 and 105)
 remain equivalent, as section 4.2 gives.
+
+5 Draws of release 1.3
+======================
+
+Release 1.3 adds one term to the trigger of each result queue entry
+(specification, section 2.4). The four draws were run again on its RTL and
+bench with ``signoff run signoff/ibiza_gnn.toml --only mutants -j 4``, and with
+``--seed 2``, 3 and 4, as runs M11 to M14. Each drew the same mutants as its
+last record and gave the same verdicts. In the draw with seed 2, mutant 100
+moved from line 128 to line 130 of ``result_queue.v`` because of the new RTL
+comment, and it is still caught, now by ``mixed_1``. The figures are given in
+the following table, with M15 of section 5.1.
+
+====  =======  ============  ============  ============
+Run   Seed     All           Control       Same draw as
+====  =======  ============  ============  ============
+M11   default  26/30, 86.7%  20/20, 100%   M10
+M12   2        29/30, 96.7%  18/20, 90%    M5
+M13   3        29/30, 96.7%  18/20, 90%    M6
+M14   4        27/30, 90%    17/20, 85%    M9
+M15   default  26/30, 86.7%  20/20, 100%   M10
+====  =======  ============  ============  ============
+
+No draw lands on the new term. Three mutants of it were made by hand: the
+unconfigured term dropped, the dropped flag in place of the overflow flag, and
+the configuration error flag in place of the unconfigured flag. The
+``prescale`` case fails on each.
+
+5.1 Bench change
+----------------
+
+The review of the change (design review, section 5) asked for cases of queue
+entry reuse, back-to-back overflow events, the sample matrix and reset. The
+``prescale`` case gained decisions 62 to 104 and the ``reset`` case decisions
+11 to 20, generated again by ``tests/gen_cases.py``. The other cases are
+unchanged, byte for byte. All twelve runs pass on the RTL of release 1.3.
+
+The new decisions were run on copies of the RTL, each with one change. The
+decisions that fail on each are given in the following table. Decisions are
+numbered from 0 as the testbench reports them, and the new ones are those
+above 61 in ``prescale`` and above 10 in ``reset``. The testbench's error
+limit was raised in the copies, so that every failing decision is listed. On
+release 1.2 the header-only events that reuse an overflow event's entry pass,
+and their phases fail through the overflow events around them. The late tail
+is caught by those header-only events and by no earlier decision of either
+case.
+
+====================================================  ====================================================  ==================
+Change in the copy                                    ``prescale``                                          ``reset``
+====================================================  ====================================================  ==================
+Trigger line of release 1.2                           47, 48, 50, 51, 53, 56, 58, 62, 67, 72, 77, 82, 87,   15
+                                                      89, 91, 93, 100, 101
+Tail flags written into the entry 100 cycles late     66, 71, 76, 81, 86                                    17 to 20
+Trigger takes the overflow flag of the entry before   12, 47, 49, 50, 52 to 54, 58, 63, 67, 68, 72, 73,     17
+                                                      77, 78, 82, 83, 87 to 94, 103
+Overflow flag not cleared by the tail, only by reset  34 decisions from 15 on, among them 66, 71, 76, 81    20
+                                                      and 86
+Unconfigured term dropped                             60, 61, 95, 96                                        11, 12, 14, 16
+Dropped flag in place of the overflow flag            46, 47, 50, 53, 56, 58, 62, 67, 72, 77, 82, 87, 89,   15
+                                                      91, 100, 101, 104
+Configuration error flag in place of unconfigured     60, 61, 96                                            11, 12, 14, 16
+Overflow on the 129th pixel, not after 128 nodes      46, 104                                               none
+====================================================  ====================================================  ==================
+
+Run M15 (``signoff run signoff/ibiza_gnn.toml --only mutants -j 4 --out
+build/rv13/so_mut``) repeated the default draw with the extended bench. It
+drew the same mutants as M10 with the same verdicts, caught 26 of
+30 (86.7%) over all modules and 20 of 20 (100%) in control logic, and left the
+four survivors of section 1. No figure dropped. The draws with seeds 2 to 4
+were not repeated with the extended bench.

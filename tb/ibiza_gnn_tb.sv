@@ -821,6 +821,39 @@ module ibiza_gnn_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Result queue order
+  // ----------------------------------------------------------------------------
+
+  // An entry's trigger takes its overflow flag when the result is written, so
+  // the tail must reach every entry before the result. The check reads the
+  // queue inside the design, which the sign-off bench rules forbid and the
+  // flat netlist does not keep, so it is built only with CHECK_QUEUE_ORDER.
+`ifdef CHECK_QUEUE_ORDER
+  bit [3:0] tail_written = '0;
+  int       results_ordered = 0;
+
+  always @(negedge clk) begin
+    if (dut.u_queue.reset !== 1'b0) begin
+      tail_written = '0;
+    end else begin
+      if (dut.u_queue.result_valid === 1'b1) begin
+        if (!tail_written[dut.u_queue.result_pointer])
+          fail($sformatf("result written into queue entry %0d before its tail",
+                         dut.u_queue.result_pointer));
+        tail_written[dut.u_queue.result_pointer] = 1'b0;
+        results_ordered++;
+      end
+      if (dut.u_queue.tail_valid === 1'b1) begin
+        if (tail_written[dut.u_queue.tail_pointer])
+          fail($sformatf("second tail written into queue entry %0d before its result",
+                         dut.u_queue.tail_pointer));
+        tail_written[dut.u_queue.tail_pointer] = 1'b1;
+      end
+    end
+  end
+`endif
+
+  // ----------------------------------------------------------------------------
   // End of run
   // ----------------------------------------------------------------------------
 
@@ -836,6 +869,9 @@ module ibiza_gnn_tb;
     $display("decisions %0d, late %0d, cycles %0d", expected_index, late_count, cycle);
     $display("admission times %0d, last held by a map clear %0d", admissions_checked,
              admissions_by_copy);
+`ifdef CHECK_QUEUE_ORDER
+    $display("queue order: %0d results written after their tails", results_ordered);
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;

@@ -21,6 +21,7 @@ RESET_MIN = 8
 GATHER_START = 19
 MESSAGE_FIRST = 34
 GATHER_LATENCY = 5
+QUEUE_DEPTH = 4
 
 # Stream operations, bits 79:72 of an input word
 OP_BEAT = 0x00
@@ -265,6 +266,30 @@ def pixels_of(words):
     return [(w & 0xFFFF, (w >> 16) & 0xFF, (w >> 24) & 0xFF, (w >> 32) & 0xFF) for w in words]
 
 
+def stored_pixels(words):
+    """Pixels that become nodes (specification, section 4.1), and whether a
+    pixel arrived with 128 nodes stored."""
+    stored, taken, overflow = [], set(), False
+    for pixel in pixels_of(words):
+        q, r = pixel[2:]
+        if len(stored) == model.MAX_NODES:
+            overflow = True
+        elif q <= 63 and r <= 63 and (q, r) not in taken:
+            stored.append(pixel)
+            taken.add((q, r))
+    return stored, overflow
+
+
+def distinct_pixels(rng, count):
+    return [pixel_word(rng, *random_pixel_values(rng), q, r)
+            for q, r in cluster_positions(rng, count)]
+
+
+def repeat_of(rng, word):
+    """A new pixel at the position of an earlier one."""
+    return pixel_word(rng, *random_pixel_values(rng), (word >> 24) & 0xFF, (word >> 32) & 0xFF)
+
+
 # ==============================================================================
 # Gather twins
 # ==============================================================================
@@ -406,6 +431,7 @@ class Case:
         self.items = []
         self.tag = (seed << 24) & model.TAG_MASK
         self.cycles = 0
+        self.headers = 0
 
     # ---- stream operations -----------------------------------------------------
 
@@ -415,6 +441,7 @@ class Case:
     def reset(self, cycles=RESET_MIN, running=False):
         self.items.append(["reset", cycles, running])
         self.cycles += cycles + 300
+        self.headers = 0
 
     def sync(self):
         self.items.append(["sync"])
@@ -438,6 +465,10 @@ class Case:
             tuser = self.rng.getrandbits(1)
             self.beat(tuser, index == beats - 1, self.rng.getrandbits(64))
 
+    def queue_entry(self):
+        """Result queue entry that the next event header reserves."""
+        return self.headers % QUEUE_DEPTH
+
     # ---- packets ---------------------------------------------------------------
 
     def next_tag(self):
@@ -459,6 +490,7 @@ class Case:
             cycles = compute_cycles(positions)
             kind |= KIND_CYCLES
         self.beat(0, not pixels, header, flags, kind, cycles)
+        self.headers += 1
         for index, word in enumerate(pixels):
             self.beat(0, index == len(pixels) - 1, word, FLAG_NO_GAP if full_rate else 0)
         self.cycles += 2 * len(pixels) + 400 + 3 * 66 * ((len(pixels) + 3) // 4)
@@ -939,6 +971,60 @@ def case_reset():
     small_event()
     case.configure(always)
     small_event()
+
+    # Resets around an overflow event under a set that compares 0: while it
+    # streams, while it computes, while its decision waits behind a held one,
+    # and between its two beats. The overflow event behind each reset is
+    # unconfigured and keeps trigger 0.
+    quiet = with_registers(always, threshold=32767)
+    assert not model.classify([], quiet.config())[2]
+    case.sync()
+    case.configure(quiet)
+    case.event(overflow_event_pixels(rng, 6))
+    beats = case.items[-3:]
+    case.items = case.items[:-3]
+    case.reset(RESET_MIN)
+    case.items += beats
+    case.event(overflow_event_pixels(rng, 2))
+    case.sync()
+
+    case.configure(quiet)
+    case.event(overflow_event_pixels(rng, 2))
+    case.idle(2000)
+    case.reset(RESET_MIN)
+    case.clean_start()
+    case.event(overflow_event_pixels(rng, 2))
+    case.sync()
+
+    case.configure(quiet)
+    case.sink(SINK_LOW)
+    small_event()
+    case.event(overflow_event_pixels(rng, 2))
+    case.wait_output()
+    case.idle(LATENCY + 4000)
+    case.reset(RESET_MIN)
+    case.sink(SINK_READY)
+    case.clean_start()
+    case.event(overflow_event_pixels(rng, 2))
+    case.sync()
+
+    case.configure(quiet)
+    case.sink(SINK_LOW)
+    case.event(overflow_event_pixels(rng, 2))
+    case.wait_output(partial=True)
+    case.reset(RESET_MIN)
+    case.sink(SINK_READY)
+    case.clean_start()
+    case.event(overflow_event_pixels(rng, 2))
+
+    # After the commit, header-only events in every queue entry carry no flag
+    # and no trigger left from before the resets
+    case.configure(quiet)
+    entries = set()
+    for _ in range(QUEUE_DEPTH):
+        entries.add(case.queue_entry())
+        case.event([], full_rate=True)
+    assert entries == set(range(QUEUE_DEPTH))
     return case
 
 
@@ -1061,7 +1147,7 @@ def case_review():
 
 
 def case_prescale():
-    case = Case("prescale", 71, "prescaled sample trigger")
+    case = Case("prescale", 71, "prescaled sample and overflow trigger")
     rng = case.rng
     mixed = lively_set(rng, sample_event(rng))
     quiet = with_registers(mixed, threshold=32767)
@@ -1192,6 +1278,157 @@ def case_prescale():
         stored = pixels_of(words)
         assert model.classify(stored, rewritten.config()) != model.classify(stored, config)
         case.event(words)
+
+    # Overflow trigger. Every event below compares 0 under its set, so a
+    # trigger of 1 comes from the overflow flag or the sample.
+    quiet_config = quiet.config()
+
+    def quiet_event(words, nodes, overflow, full_rate=False):
+        stored, overflowed = stored_pixels(words)
+        assert len(stored) == nodes and overflowed == overflow
+        assert not model.classify(stored, quiet_config)[2]
+        case.event(words, full_rate=full_rate)
+
+    def overflow_event(extra=2, mixed_rate=0.0, full_rate=False):
+        quiet_event(overflow_event_pixels(rng, extra, mixed_rate=mixed_rate), 128, True,
+                    full_rate)
+
+    def quiet_small(full_rate=False):
+        words = random_event_pixels(rng, rng.randint(1, 8))
+        quiet_event(words, len(words), False, full_rate)
+
+    case.sync()
+    case.source(20, 3)
+    case.configure(with_registers(quiet, prescale=0))
+
+    # 128 nodes without overflow: exactly 128 pixels, and 129 pixels of which
+    # one repeats a position before the 128th node is stored
+    quiet_event(distinct_pixels(rng, 128), 128, False)
+    twice = distinct_pixels(rng, 128)
+    twice.insert(rng.randint(64, 127), repeat_of(rng, twice[rng.randint(0, 63)]))
+    quiet_event(twice, 128, False)
+
+    # Overflow alone, then with out-of-range and repeated extra pixels
+    overflow_event()
+    overflow_event(3, mixed_rate=1.0)
+
+    # A header-only event, then events whose last pixel raises the overflow
+    # flag: a fresh 129th pixel, and a 129th that repeats a stored position
+    quiet_event([], 0, False)
+    quiet_event(distinct_pixels(rng, 129), 128, True)
+    last_repeated = distinct_pixels(rng, 128)
+    quiet_event(last_repeated + [repeat_of(rng, last_repeated[5])], 128, True)
+
+    # An overflow decision due while the one ahead of it is held, so late
+    case.sync()
+    case.sink(SINK_READY, hold=LATENCY + 4000)
+    small_event()
+    overflow_event(1)
+    case.sync()
+    case.sink(SINK_RANDOM, 80)
+
+    # Prescale 2: overflow events are counted, sampled when due, and the forced
+    # trigger leaves the sampled bit at 0
+    case.configure(with_registers(quiet, prescale=2))
+    small_event()
+    overflow_event()
+    overflow_event()
+    small_event()
+
+    # Commit of another set while an overflow event computes: the event keeps
+    # its set and sample number, and the next header is number 1
+    other = with_registers(rewritten, threshold=32767, prescale=1)
+    case.load(other)
+    words = overflow_event_pixels(rng, 2)
+    stored, _ = stored_pixels(words)
+    assert model.classify(stored, other.config())[:2] != model.classify(stored, quiet_config)[:2]
+    quiet_event(words, 128, True)
+    case.commit()
+    small_event()
+
+    # After a reset, overflow events are unconfigured and keep trigger 0
+    case.sync()
+    case.reset()
+    case.clean_start()
+    case.event(overflow_event_pixels(rng, 2))
+    case.event(distinct_pixels(rng, 129))
+
+    # Entry reuse: an overflow event, three more events, then a header-only
+    # event in the overflow event's queue entry, once in every entry. The
+    # header-only event is the shortest from tail to result, and it must
+    # carry neither the flag nor the trigger of the event before it.
+    case.source(20, 3)
+    case.configure(with_registers(quiet, prescale=0))
+    reused = set()
+    for _ in range(QUEUE_DEPTH):
+        entry = case.queue_entry()
+        overflow_event()
+        for _ in range(QUEUE_DEPTH - 1):
+            quiet_small()
+        assert case.queue_entry() == entry
+        quiet_event([], 0, False, full_rate=True)
+        reused.add(entry)
+    assert reused == set(range(QUEUE_DEPTH))
+
+    # The same with the output held, so that the queue is full and the
+    # header-only event waits for the overflow event's entry
+    case.sync()
+    case.sink(SINK_READY, hold=2 * LATENCY + 4000)
+    entry = case.queue_entry()
+    overflow_event()
+    for _ in range(QUEUE_DEPTH - 1):
+        quiet_small()
+    assert case.queue_entry() == entry
+    quiet_event([], 0, False, full_rate=True)
+    case.sync()
+    case.sink(SINK_RANDOM, 80)
+
+    # Back-to-back events at full rate, overflow and not in turn, each as soon
+    # as the block admits it
+    case.source(0)
+    overflow_event(full_rate=True)
+    quiet_event([], 0, False, full_rate=True)
+    overflow_event(1, full_rate=True)
+    quiet_small(full_rate=True)
+    quiet_event(distinct_pixels(rng, 129), 128, True, full_rate=True)
+    quiet_event(distinct_pixels(rng, 128), 128, False, full_rate=True)
+    overflow_event(3, mixed_rate=1.0, full_rate=True)
+    quiet_event([], 0, False, full_rate=True)
+    case.sync()
+    case.source(20, 3)
+
+    # Overflow events before the first accepted commit after a reset: behind a
+    # commit dropped as incomplete, so flagged with the configuration error,
+    # and with prescale 1 in the shadow set
+    case.reset()
+    case.clean_start()
+    case.weights(0, quiet.words[0:4])
+    case.registers(with_registers(quiet, prescale=1).registers)
+    case.commit()
+    case.event(overflow_event_pixels(rng, 2))
+    case.load(with_registers(quiet, prescale=1))
+    case.event(overflow_event_pixels(rng, 2))
+
+    # Prescale 1, overflow and sampled together
+    case.commit()
+    overflow_event()
+    quiet_small()
+    overflow_event(1)
+
+    # Prescale 3, forced triggers on events 1 and 2, then a sampled overflow
+    # event and an unsampled event 4
+    case.configure(with_registers(quiet, prescale=3))
+    overflow_event()
+    overflow_event(1)
+    overflow_event()
+    quiet_small()
+
+    # 130 pixels, two of them out of range, store 128 nodes without overflow
+    outside = distinct_pixels(rng, 128)
+    for index in sorted(rng.sample(range(20, 128), 2)):
+        outside.insert(index, pixel_word(rng, *random_pixel_values(rng),
+                                         rng.randint(64, 255), rng.randint(0, 63)))
+    quiet_event(outside, 128, False)
     return case
 
 
