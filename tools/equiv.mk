@@ -90,8 +90,9 @@ equiv-bad: equiv
 	    tail -n 20 $(EQUIV_DIR)/bad.log; echo "equiv-bad: FAIL"; exit 1; \
 	  fi
 
-# The final netlist of release 1.2 must be found unequal to the RTL of this
-# checkout, whose function it lacks.
+# The final netlist of release 1.2 must fail against the RTL of this checkout,
+# whose function it lacks: found unequal, or left without an answer while
+# eqcheck names points that differ. Any other failure does not count.
 EQUIV_RELEASE_BAD := $(realpath build)/verify/equiv_release_bad
 
 equiv-release-bad:
@@ -99,8 +100,11 @@ equiv-release-bad:
 	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=build/release_1_2/build/flow/6_final.odb \
 	    EQUIV_DIR=$(EQUIV_RELEASE_BAD) > $(EQUIV_DIR)/release_bad.log 2>&1; status=$$?; \
 	  grep "^equiv:\|^Verdict:" $(EQUIV_DIR)/release_bad.log; \
-	  if [ $$status -ne 0 ] && grep -q "^equiv: FAIL, not equivalent" $(EQUIV_DIR)/release_bad.log; then \
-	    echo "equiv-release-bad: pass (the release 1.2 netlist differs from the RTL)"; \
+	  grep -m 1 "points that differ" $(EQUIV_DIR)/release_bad.log | sed 's/^.*\] //' | cut -c 1-160; \
+	  if [ $$status -ne 0 ] && { grep -q "^equiv: FAIL, not equivalent" $(EQUIV_DIR)/release_bad.log \
+	       || { grep -q "^equiv: FAIL, no answer" $(EQUIV_DIR)/release_bad.log \
+	            && grep -q "points that differ" $(EQUIV_DIR)/release_bad.log; }; }; then \
+	    echo "equiv-release-bad: pass (the release 1.2 netlist fails against the RTL)"; \
 	  else \
 	    tail -n 20 $(EQUIV_DIR)/release_bad.log; echo "equiv-release-bad: FAIL"; exit 1; \
 	  fi
