@@ -31,7 +31,7 @@ ci-gate: $(FLOW)/7_5_metal.odb
 	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/7_5_metal_drc.rpt
 
 # The frozen check against release 1.2, with its figures, and the wires held
-ci-frozen: $(FLOW)/6_final.def check-metal
+ci-frozen: final check-metal
 	signoff run signoff/ibiza_gnn.toml --only frozen --out $(CI)/frozen
 
 # ------------------------------------------------------------------------------
