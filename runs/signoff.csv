@@ -8,12 +8,12 @@ ibiza_gnn,core_area_um2,52488
 ibiza_gnn,die_area_um2,54606.2
 ibiza_gnn,excepted_endpoints,4
 ibiza_gnn,exceptions,6
-ibiza_gnn,hold_slack_ns,0.005617
+ibiza_gnn,hold_slack_ns,0.005331
 ibiza_gnn,latency_lane_cycles,36000
 ibiza_gnn,max_delays_ns,10.709
 ibiza_gnn,period_ns,0.709
 ibiza_gnn,power_mw,154.917
-ibiza_gnn,setup_slack_ns,0.015238
-ibiza_gnn,synth_cells,84933
+ibiza_gnn,setup_slack_ns,0.015141
+ibiza_gnn,synth_cells,84591
 ibiza_gnn,timed_endpoints,70536
-ibiza_gnn,wire_length_um,1.36108e+06
+ibiza_gnn,wire_length_um,1.36159e+06
