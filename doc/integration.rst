@@ -13,15 +13,18 @@ Ibiza-GNN: integration notes
 ``ibiza_gnn`` is delivered as one hard macro with one clock domain, ``clk``
 at 709 ps at the SS corner (0.63 V, 100 C). Its ports, beat formats and reset
 behaviour are given in the interface specification, and its function in the
-block specification. This is release 1.2 of the block.
+block specification. This is release 1.3 of the block.
 
-Release 1.2 adds 57 groups of spare cells to the final layout of release 1.1
-(run E2), so that a later change of function can be made in the metal layers
-alone (section 9). Its layout is run E4. The function, the RTL, the ports and
-the pins are those of release 1.1. No cell of E2 was moved or removed, the
-clock tree and the scan chains are unchanged, and nine buffers of the 1.1
-repair changed from SLVT to their LVT twins. Release 1.2 was signed off by
-R20, which is ``make signoff`` in a fresh clone of its release commit.
+Release 1.3 changes the trigger of events flagged overflow (block
+specification, section 2.4) as a metal-only ECO on the final layout of release
+1.2 (run E4). Its layout is run E7. It joins eight spare gates of release 1.2
+to the trigger logic of the result queue with new wires on ``M2`` and ``M3``
+and vias on ``V1`` and ``V2``, so four masks change (section 9). No cell,
+fill cell or place of E4 changed, the clock tree, the scan chains, the ports
+and the pins are those of release 1.2, and every wire and via on ``M4`` to
+``M9`` and ``V3`` to ``V8`` is kept. Release 1.2 added 57 groups of spare
+cells to the final layout of release 1.1 (run E2), so that such a fix needs
+no new cells.
 
 The releases are given in the following table. Each is rebuilt from its
 release commit by the Makefile and scripts of that commit, and its DEF is
@@ -33,7 +36,14 @@ Release  Commit        Sign-off     Change
 1.0      ``809cd80``   R6, R7       first layout (F9)
 1.1      ``fdc98a8``   R11 to R13   prescaled sample trigger, a functional ECO on F9 (E2)
 1.2      ``7fa0137``   R16 to R20   spare cells, an ECO on E2 (E4)
+1.3      (README)      R21 to R23   overflow events trigger, a metal-only ECO on E4 (E7)
 =======  ============  ===========  =======================================================
+
+Release 1.3 is a change of function at the ports. From it, a decision whose
+overflow flag (beat 0, bit 48) is set and whose unconfigured flag (bit 51) is
+not carries trigger 1 (interface specification, section 5). A readout that
+measures the events the classifier rejects must leave these decisions out, or
+compute the compare again from the scores and the threshold.
 
 Release 1.1 added the prescaled sample trigger of the block specification,
 section 6.1. A registers packet carries a 16-bit prescale in bits 31:16 of its
@@ -44,8 +54,8 @@ configuration written for release 1.0 with those bits not 0 samples events
 under releases 1.1 and 1.2. The 1.1 ECO added 512 cells to F9: 362 from the
 functional patch (69 scan flops and 293 gates and inverters) and 150 buffers,
 inverters and gates of the timing repair that followed it. No cell of F9 was
-moved, resized or removed. The only RTL change since the freeze is that of
-release 1.1, at commit ``54bc62e``.
+moved, resized or removed. The RTL changes since the freeze are those of
+release 1.1, at commit ``54bc62e``, and of release 1.3, at commit ``400a28e``.
 
 Release 1.2 added 969 spare and tie cells, five tie cells for the five gates
 of F9 that drive nothing since the 1.1 ECO, which are now spares too, and
@@ -57,8 +67,8 @@ Because the pins, the outline and the placement of F9 are frozen, the die and
 core sizes, the pins of section 3 and the register slots of section 8 keep
 their F9 figures. The LEF view and the port table of E4 are identical to
 those of E2, and the pin figures of section 3 were checked against them.
-Every other figure is from E4 or from its sign-off runs, as named, or from an
-earlier run where release 1.2 did not change it.
+Every other figure is from E7 or from its sign-off runs, as named, or from an
+earlier run where release 1.3 did not change it.
 
 The main figures are given in the following table.
 
@@ -67,14 +77,24 @@ Figure                              Value                           Run
 ==================================  ==============================  ======
 Die                                 328.32 x 166.32 um              F9
 Core, 2.16 um inside the die edge   324.0 x 162.0 um                F9
-Setup slack, func mode at SS        +15.2 ps                        R20
-Hold slack, func mode at FF         +5.6 ps                         R20
-Power, sustained workload at TT     154.9 mW                        R20
-Static IR drop, VDD / VSS           1.34% / 1.13%                   R20
+Setup slack, func mode at SS        +15.1 ps                        R21
+Hold slack, func mode at FF         +5.3 ps                         R21
+Power, sustained workload at TT     154.9 mW                        R21
+Static IR drop, VDD / VSS           1.34% / 1.13%                   R21
 Spare groups                        57                              E4
 Spares, new and reused gates        855 and 5                       E4
 Tie cells of the spares             119                             E4
+Spares used by release 1.3          8, in groups g052 and g054      E7
+Masks changed by release 1.3        V1, M2, V2, M3                  E7
 ==================================  ==============================  ======
+
+The hold slack at FF is that of the input ``s_axis_tdata[2]``. Its path is
+the same as in release 1.2, but sign-off counts the input budgets from the
+register whose clock arrival lies nearest the mean, and in R21 that is a
+register whose arrival at FF is 1.0 ps earlier than the one of R20. The input
+hold slacks at FF therefore read 1.0 ps lower and the output hold slacks
+1.0 ps higher. The worst hold slack between registers is +5.6 ps, as in
+release 1.2 (``runs/runs.rst``, section 12).
 
 2 Hand-off views
 ================
@@ -193,14 +213,14 @@ the early and the late arrival and averaged over every register, which is
 and output delay is 0 for every group. In the block's own timing every input
 is driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF.
 
-The sign-off slacks at the ports are given in the following table (R16).
+The sign-off slacks at the ports are given in the following table (R21).
 
 ============  ==========  ============  ==========  ===========
 Mode, corner  Setup       Output setup  Hold        Output hold
 ============  ==========  ============  ==========  ===========
-func, SS      +15.2 ps    +89.5 ps      +20.3 ps    +112.0 ps
-func, FF      +141.7 ps   +203.0 ps     +5.6 ps     +56.0 ps
-shift, SS     +6.669 ns   +6.646 ns     +20.3 ps    +112.0 ps
+func, SS      +15.1 ps    +88.7 ps      +20.3 ps    +112.0 ps
+func, FF      +140.6 ps   +203.6 ps     +5.3 ps     +57.0 ps
+shift, SS     +6.646 ns   +6.646 ns     +20.3 ps    +112.0 ps
 ============  ==========  ============  ==========  ===========
 
 4.2 Pin capacitance and drive
@@ -278,9 +298,11 @@ gates sit ahead of their registers in the tree, so they are reached earlier.
 The 1.1 ECO added no cell to the tree of F9 and connected its 69 registers to
 29 of the existing leaf buffers. Release 1.2 changed no cell or sink of the
 tree, because the spare flops have their clock tied low, and moved no
-arrival of E2 by more than 0.25 ps at SS (``make check-spares``, E4). The
-figures that moved are SS latest, skew and slew, TT mean and slew, and FF
-largest distance and slew, by 0.1 to 0.3 ps. The SS and FF tables are those of
+arrival of E2 by more than 0.25 ps at SS (``make check-spares``, E4).
+Release 1.3 changed no cell or sink of the tree either, and moved no arrival
+of E4 by more than 0.26 ps at SS (E7). From E2 to E4 the figures that moved
+are SS latest, skew and slew, TT mean and slew, and FF largest distance and
+slew, by 0.1 to 0.3 ps. The SS and FF tables are those of
 ``make check-clock``, and the TT table is written by the same script
 (``make build/flow/clock/6_final_tt.tsv``).
 
@@ -303,7 +325,8 @@ releases.
 
 The power was taken by R16 at TT (0.7 V, 25 C) over the sustained workload, a
 58.0 us run in the func mode at 709 ps. The figures are given in the following
-table.
+table. R21 gives the same figures for release 1.3, as it does for the IR drop
+below, to 0.1 mW and 0.01%.
 
 ===============================  ==========
 Group                            Power (R16)
@@ -462,26 +485,89 @@ database, which a repair must respect. A flow that reads only the DEF or the
 netlist does not see that mark, and the prefixes ``spare_`` and ``sparetie_``
 must then be kept from optimization by name.
 
-A metal-only fix uses the spares in this way.
+A metal-only fix uses the spares in this way, as the metal stage of release
+1.3 does (``make eco``, ``runs/runs.rst``, section 12).
 
-1. The spare nearest the change is taken from the view, and its inputs are
-   cut from the tie net and joined to the nets of the fix.
-2. A spare flop's clock is joined to the nearest clock leaf
+1. The changed registers are found by comparing the synthesized netlist of
+   the new RTL with the final netlist of the start, and each changed cone is
+   mapped onto the spare gates nearest the cells that it joins, with a spare
+   inverter where a signal is needed in the other polarity. A constant takes
+   the group's high tie, or stays on the low tie.
+2. The chosen spares, their tie cells and tie nets lose their dont_touch mark
+   while their pins are joined to the fix nets, and take it again after. No
+   other mark, cell, fill cell or place may change, and the stage stops if
+   one does.
+3. A spare flop's clock is joined to the nearest clock leaf
    (``clknet_leaf_*``), and its ``SE`` and ``SI`` stay tied low unless the
    new register must join a scan chain. The leaf's registers then arrive later
    by about 0.5 to 0.9 ps at SS for a flop beside them (trial T3), so that
-   leaf must be timed again.
-3. Only the routing changes, in the via and metal layers from ``V1`` to
-   ``M7``. The cells, their places and their ``M1`` shapes, the fill, and the
-   ``M8`` and ``M9`` grid stay as they are.
-4. The fixed layout is compared with release 1.2 by sign-off's frozen check
-   with ``keep = ["base_layers", "pins", "pin_order", "outline"]``, which
-   holds the same cells in the same places, fill included. The fill must
-   therefore be left in place and not placed again. Run against release 1.1,
-   that keep fails on E4 with 3,993 changes (trial T6), among them every
-   fill cell that the spare stage placed anew, which shows that it sees a
-   base-layer change. No metal-only fix has been made on release 1.2, so the
-   keep has not yet passed on one.
+   leaf must be timed again. Release 1.3 uses no spare flop.
+4. Every start wire stays where it is. A wire is cut back only from a pin that
+   the fix frees, on the fix's own layers, and a start wire that still runs
+   on to other layers keeps its end there. The new connections are routed on
+   the fix's layers in a scratch design in which every other net is held as
+   special wiring, and a net that gains a pin joins its start wire through a
+   short link. The router can then move no other wire.
+5. The fixed layout is compared with the start by sign-off's frozen check
+   with ``keep = ["base_layers", "pins", "pin_order", "outline",
+   "clock_tree"]`` and a ``layers`` list of every layer that the fix leaves
+   alone, and by the project's own wire and mask comparisons
+   (``make check-metal check-masks``).
+
+Release 1.3 is such a fix. It changes the masks of ``V1``, ``M2``, ``V2`` and
+``M3``, four masks in all. Its V1 vias land inside the cells' ``M1`` pins, so
+the database lists 19 new or removed via landings on ``M1``, but the drawn
+``M1`` layer is unchanged (run E7, mask comparison). ``M4`` to ``M9`` and
+``V3`` to ``V8`` keep every wire and via of release 1.2. The eight spares that
+it uses, and the pool that is left, are given in section 9.1.
+
+9.1 Spares used by release 1.3
+------------------------------
+
+The fix of release 1.3 adds the overflow flag of each result queue entry to
+the next state of the entry's trigger register. It uses the eight spares of
+the following table, in the two groups nearest the queue, which lies in the
+east zone fence and has no spares of its own. The distance is the largest
+x plus y offset from the spare to a cell that it joins (``metal_patch.tsv``,
+run E7).
+
+==================  =====  ======  ==============================  =============
+Spare               Group  Cell    Drives                          Distance (um)
+==================  =====  ======  ==============================  =============
+``spare_g054_12``   g054   INVx2   overflow of entry 0             18.4
+``spare_g054_6``    g054   AO21    next trigger of entry 0         17.9
+``spare_g052_13``   g052   INVx1   overflow of entry 1             40.6
+``spare_g052_3``    g052   AO32    next trigger of entry 1         40.4
+``spare_g054_15``   g054   INVx1   overflow of entry 2             15.2
+``spare_g054_4``    g054   AO32    next trigger of entry 2         38.8
+``spare_g052_14``   g052   INVx1   overflow of entry 3             35.4
+``spare_g052_4``    g052   AO32    next trigger of entry 3         39.6
+==================  =====  ======  ==============================  =============
+
+Entry 0 takes an AO21 on the OR of its compare and sample flag, inside its
+trigger logic, and entries 1 to 3 an AO32 at the register's input, because
+the patch search found no net inside their trigger logic that takes the new
+term with one gate. The view ``views/ibiza_gnn_spares.tsv`` gives the role
+``used`` and the driven net for these eight.
+
+After the fix, the pool is that of the following table. Every other group
+keeps its full mix of 15 spares.
+
+=====  =====================================================================  =====
+Group  Spares left                                                            Count
+=====  =====================================================================  =====
+g052   2 SDFHx1, INVx1, INVx2, BUFx2, BUFx4, AO21, NAND2, NOR2, AND2, OR2     11
+g054   2 SDFHx1, 2 INVx1, BUFx2, BUFx4, AO32, NAND2, NOR2, AND2, OR2          11
+Other  2 SDFHx1, 3 INVx1, INVx2, BUFx2, BUFx4, 2 AO32, AO21, NAND2, NOR2,     15
+       AND2, OR2                                                              each
+=====  =====================================================================  =====
+
+The pool holds 839 spares in 57 groups, with the five reused gates of release
+1.0. Groups ``g052`` and ``g054`` have no AO32 and no AO21 left, respectively,
+so a later fix in the queue takes those gates from ``g057`` or ``g056``.
+
+9.2 Free routing
+----------------
 
 The free routing near each group was counted from the routed wires of E4
 (``make headroom``, ``runs/congestion.rst``, section 8), as the mean number of

@@ -738,6 +738,13 @@ and one AO221) are spares too. Their inputs are tied to a low tie cell of
 their own beside them, and the spare view lists them under their nearest
 group.
 
+Release 1.3 uses eight spares for the trigger rule of section 2.4, four in
+group ``g052`` and four in ``g054``, the two groups nearest the result queue,
+which lies in the east zone fence. Each queue entry takes an inverter for its
+overflow flag and an AO21 or AO32 that adds the flag to the trigger's next
+state. The spare view marks them used, with the net each drives, and the
+integration notes give the pool that is left.
+
 10 Power and threshold voltage
 ==============================
 
