@@ -217,7 +217,7 @@ Q1    Why the frozen check of release 1.2       A tie that feeds only open spare
 Q2    The delay of ``holdfix_1``, and whether   19.44 ps cell delay and 1.78 ps of wire at FF; the nearest    ``runs/runs.rst``, section 11.1     covered
       a nearer spare buffer would serve         spare buffer is 10.1 um from the pin against 8.8 um, so it
                                                 would add as much wire
-Q3    Lane band groups with no free horizontal  13 of the 22 band groups have none across their box; each     ``doc/integration.rst``, 9.2       open: the band stays in this
+Q3    Lane band groups with no free horizontal  13 of the 22 band groups have none across their box; each     ``doc/integration.rst``, 9.2        open: the band stays in this
       track                                     has a planned route, rising on a vertical layer or to the                                         layout, and more room is for
                                                 nearest exit group                                                                                the next layout placed anew
 ====  ========================================  ============================================================  ==================================  ==============================

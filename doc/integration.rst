@@ -36,7 +36,7 @@ Release  Commit        Sign-off     Change
 1.0      ``809cd80``   R6, R7       first layout (F9)
 1.1      ``fdc98a8``   R11 to R13   prescaled sample trigger, a functional ECO on F9 (E2)
 1.2      ``7fa0137``   R16 to R20   spare cells, an ECO on E2 (E4)
-1.3      (README)      R21 to R23   overflow events trigger, a metal-only ECO on E4 (E7)
+1.3      ``f92cb2a``   R21 to R23   overflow events trigger, a metal-only ECO on E4 (E7)
 =======  ============  ===========  =======================================================
 
 Release 1.3 is a change of function at the ports. From it, a decision whose
@@ -472,7 +472,8 @@ with one low and one high tie cell. The block specification, section 9.1,
 gives the mix and the placement of the groups. The view
 ``views/ibiza_gnn_spares.tsv`` lists every spare and tie cell with its group,
 the unit whose cells the group mostly serves, the group's centre, the cell
-type, its threshold flavour, its place and its orientation.
+type, its threshold flavour, its place and its orientation, and for a spare
+that a fix uses, the role ``used`` and the net that it drives.
 
 Every spare input is tied to the low tie of its group through a short net
 (``sparetie_gNNN_net``), and every spare output is open. The five gates of
@@ -642,8 +643,9 @@ The following figures were not measured, and are not given above:
 
 - The output drive as a resistance or a current. It is given only as the
   buffer's size.
-- The DRC of the windows that no draw took. R16's DRC deck checked a draw of
-  113 of the die's 561 windows on E4, and seven more draws of the DRC check
-  alone (seeds 11 to 17, runs D11 to D17) passed on E4.
+- The DRC of the windows that no draw took. R21's DRC deck checked a draw of
+  113 of the die's 561 windows on E7, and seven more draws of the DRC check
+  alone (seeds 11 to 17, runs D18 to D24) passed on E7, as they had on E4
+  (D11 to D17).
 - The routing room of a metal-only fix beyond free tracks. The count of
   section 9 models no end-of-line, corner, cut or via landing rule.
