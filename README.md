@@ -79,9 +79,9 @@ HOME it passed in 20.5 minutes at eight threads (commit `f92cb2a`).
 `make signoff` builds the layout and views from the checkout, then runs the
 sign-off command with the release bars and every own check (R23 took
 88 minutes, with DRC draws running beside it). `make final views` builds the
-layout and the hand-off
-views under `build/flow/`, which `doc/integration.rst` lists, with their use
-and the block's pins, budgets, clock, power, scan and spare figures.
+layout and the hand-off views under `build/flow/`, which `doc/integration.rst`
+lists, with their use and the block's pins, budgets, clock, power, scan and
+spare figures.
 `make release-1.0`, `make release-1.1` and `make release-1.2` rebuild the
 earlier releases in `build/release_1_0`, `build/release_1_1` and
 `build/release_1_2` from their release commits `809cd80`, `fdc98a8` and
