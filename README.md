@@ -21,8 +21,8 @@ R23, `make signoff` in a fresh clone of commit `f92cb2a` with an empty
 `build/`, ends in SIGNOFF PASS with the release bars, and every own check
 passes. The whole sign-off (R21) and the release sign-off with the locked
 limits compared (R22) in the working folder also end in SIGNOFF PASS, and
-`signoff/pending` is empty. The figures below are from R21 unless another
-run is named. `doc/integration.rst`, section 1, gives the releases and their
+`signoff/pending` is empty. The figures below are from R23, whose sign-off
+figures equal R21's, unless another run is named. `doc/integration.rst`, section 1, gives the releases and their
 changes, and `runs/runs.rst`, section 12, the runs of this one. The commits
 after `f92cb2a` change documents and records only.
 
