@@ -2,6 +2,7 @@
   "top": "ibiza_gnn",
   "files": [
     "rtl/clock_gate.v",
+    "rtl/macro_clock_gate.v",
     "rtl/reset_sync.v",
     "rtl/sram_64x256.v",
     "rtl/sram_256x128.v",

@@ -215,6 +215,18 @@ registered before use. A read presented at the wrapper in cycle ``t`` returns
 its word from the wrapper's output register in cycle ``t + 3``. The macros have
 no write mask.
 
+From release 2.0 each macro takes its clock through a clock gate of its own
+in the wrapper (``macro_clock_gate``), enabled by the wrapper's chip-enable
+register. With ``scan_en`` low, the gate passes exactly the edges on which the
+macro samples an access. On every edge that it stops, a free-running macro
+would neither have written nor produced a word that the wrapper keeps, because
+the output register loads only on the edge after a read edge. The ports
+therefore behave as in release 1.3. With ``scan_en`` high the gate is open,
+and the macro is clocked on every shift edge as before. The gate is an
+``ICGx8DC`` cell. ICGx4 would meet the 60 ps clock slew limit at the macro's
+clock pin of about 25 fF alone (50.5 ps at TT), with little left for the wire,
+and ICGx8DC gives 27 ps there.
+
 The shipped simulation view of ``fakeram_256x128`` ORs each write into the old
 word, and the other two macros ship none. The project's own models
 (``rtl/models/``) replace the word on a write, return the read word one cycle
@@ -371,6 +383,7 @@ Unit                    Function
 ``sram_256x128``        wrapper of ``fakeram_256x128``
 ``sram_128x64``         wrapper of ``fakeram7_128x64``
 ``clock_gate``          wrapper of the ICG cell
+``macro_clock_gate``    wrapper of the macro's ICG cell, in each SRAM wrapper
 ``reset_sync``          two-flop reset synchronizer and fan-out register
 ======================  =====================================================
 
@@ -570,10 +583,16 @@ Signal                     Dir   Meaning (direction seen from ``gnn_core``)
 ---------
 
 The block has one clock domain, ``clk``. The clock tree starts at the south
-pin and includes the 16 macro clock pins. Clock gates are ICG cells behind the
-``clock_gate`` wrapper, with the test enable on ``scan_en``. They stop the lane
-register groups, the gather registers and the configuration registers when
-idle.
+pin and includes the 16 macro clock gates. Clock gates are ICG cells behind the
+``clock_gate`` and ``macro_clock_gate`` wrappers, with the test enable on
+``scan_en``. The first kind stops the lane register groups, the gather
+registers and the configuration registers when idle, and the second stops
+each macro on the cycles without an access (section 5.1).
+
+A macro clock gate is not balanced by the tree builder, because that would
+add the gate's delay to the macro's arrival. It is hung on the input net of
+the nearest leaf buffer that no other gate stops, so that it stands in for a
+leaf and the macro is clocked with the registers.
 
 8.2 Reset
 ---------
@@ -581,8 +600,11 @@ idle.
 ``rst_n`` is active low and asynchronous at the port. It is synchronized by two
 flops and distributed through a registered fan-out stage, and the internal
 reset then acts synchronously on every register. ASAP7's scan flops have no
-asynchronous reset. The internal reset is ORed into every clock-gate enable,
-because a synchronous reset never reaches a register whose clock is stopped.
+asynchronous reset. The internal reset is ORed into the enable of every
+``clock_gate``, because a synchronous reset never reaches a register whose
+clock is stopped. The macro clock gates take no reset. Nothing behind them is
+reset, and their enable is a wrapper register on the free-running clock, which
+the reset clears.
 
 ``rst_n`` must be held low for at least 8 clock cycles (``RESET_MIN``). The
 internal reset asserts 3 cycles after ``rst_n`` falls and releases 3 cycles
@@ -801,3 +823,13 @@ overflow triggers unless it is unconfigured, for the reason given in section
 2.4. The change adds one term to the trigger of each result queue entry, and it
 reaches the layout as a metal-only ECO on the final database of release 1.2,
 using its spare cells (section 9.1).
+
+Release 2.0 changes the RTL once, in the three macro wrappers, to cut power.
+The power breakdown of release 1.3 (run records, section 13) shows 62.9 mW of
+the 154.9 mW in the macros' clock pins, which the macros' typical views
+charge on every clock edge whether or not the macro is enabled. Each wrapper
+now gates its macro's clock with its chip-enable register (section 5.1), and
+``scan_en`` is connected to the wrappers for the gate's test enable. Nothing
+else changes, and the ports behave exactly as in release 1.3,
+cycle for cycle. Release 2.0 is laid out anew at the outline, pins and pin
+order of release 1.3.

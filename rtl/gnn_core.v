@@ -371,14 +371,15 @@ module gnn_core #(
             wire bank_rvalid;
 
             sram_64x256 u_bank (
-                .clk    (clk),
-                .reset  (reset),
-                .ce     (bank_ce[b]),
-                .we     (bank_we[b]),
-                .addr   (bank_addr[6*b+5:6*b]),
-                .wdata  (bank_wdata[256*b+255:256*b]),
-                .rdata  (bank_rdata[256*b+255:256*b]),
-                .rvalid (bank_rvalid)
+                .clk     (clk),
+                .reset   (reset),
+                .scan_en (scan_en),
+                .ce      (bank_ce[b]),
+                .we      (bank_we[b]),
+                .addr    (bank_addr[6*b+5:6*b]),
+                .wdata   (bank_wdata[256*b+255:256*b]),
+                .rdata   (bank_rdata[256*b+255:256*b]),
+                .rvalid  (bank_rvalid)
             );
         end
     endgenerate

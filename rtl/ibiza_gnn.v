@@ -319,36 +319,39 @@ module ibiza_gnn #(
             /* verilator lint_on UNUSEDSIGNAL */
 
             sram_256x128 u_features (
-                .clk    (clk),
-                .reset  (reset[RESET_BUILDER]),
-                .ce     (feat_ce),
-                .we     (feat_we),
-                .addr   (feat_addr),
-                .wdata  (feat_wdata),
-                .rdata  (feat_rdata[128*c +: 128]),
-                .rvalid (feat_rvalid)
+                .clk     (clk),
+                .reset   (reset[RESET_BUILDER]),
+                .scan_en (scan_en),
+                .ce      (feat_ce),
+                .we      (feat_we),
+                .addr    (feat_addr),
+                .wdata   (feat_wdata),
+                .rdata   (feat_rdata[128*c +: 128]),
+                .rvalid  (feat_rvalid)
             );
 
             sram_256x128 u_map (
-                .clk    (clk),
-                .reset  (reset[RESET_BUILDER]),
-                .ce     (builder_map_ce[c]),
-                .we     (builder_map_we[c]),
-                .addr   (builder_map_addr[8*c +: 8]),
-                .wdata  (builder_map_wdata[128*c +: 128]),
-                .rdata  (map_rdata[128*c +: 128]),
-                .rvalid (map_rvalid)
+                .clk     (clk),
+                .reset   (reset[RESET_BUILDER]),
+                .scan_en (scan_en),
+                .ce      (builder_map_ce[c]),
+                .we      (builder_map_we[c]),
+                .addr    (builder_map_addr[8*c +: 8]),
+                .wdata   (builder_map_wdata[128*c +: 128]),
+                .rdata   (map_rdata[128*c +: 128]),
+                .rvalid  (map_rvalid)
             );
 
             sram_128x64 u_neighbors (
-                .clk    (clk),
-                .reset  (reset[RESET_BUILDER]),
-                .ce     (nbr_ce),
-                .we     (nbr_we),
-                .addr   (nbr_addr),
-                .wdata  (builder_nbr_wdata[64*c +: 64]),
-                .rdata  (nbr_rdata[64*c +: 64]),
-                .rvalid (nbr_rvalid)
+                .clk     (clk),
+                .reset   (reset[RESET_BUILDER]),
+                .scan_en (scan_en),
+                .ce      (nbr_ce),
+                .we      (nbr_we),
+                .addr    (nbr_addr),
+                .wdata   (builder_nbr_wdata[64*c +: 64]),
+                .rdata   (nbr_rdata[64*c +: 64]),
+                .rvalid  (nbr_rvalid)
             );
         end
     endgenerate
@@ -371,14 +374,15 @@ module ibiza_gnn #(
             /* verilator lint_on UNUSEDSIGNAL */
 
             sram_256x128 u_weights (
-                .clk    (clk),
-                .reset  (reset[RESET_CONFIG]),
-                .ce     (wgt_ce),
-                .we     (wgt_we),
-                .addr   (wgt_addr),
-                .wdata  (loader_wdata),
-                .rdata  (wgt_rdata[128*s +: 128]),
-                .rvalid (wgt_rvalid)
+                .clk     (clk),
+                .reset   (reset[RESET_CONFIG]),
+                .scan_en (scan_en),
+                .ce      (wgt_ce),
+                .we      (wgt_we),
+                .addr    (wgt_addr),
+                .wdata   (loader_wdata),
+                .rdata   (wgt_rdata[128*s +: 128]),
+                .rvalid  (wgt_rvalid)
             );
         end
     endgenerate

@@ -6,6 +6,7 @@
 module sram_128x64 (
     input                clk,
     input                reset,
+    input                scan_en,
     input                ce,
     input                we,
     input      [6:0]     addr,
@@ -20,6 +21,7 @@ module sram_128x64 (
     reg  [63:0]    wdata_q;
     reg            read_q;
     wire [63:0]    macro_rdata;
+    wire           macro_clk;
 
     // Macro input registers
     always @(posedge clk) begin
@@ -56,8 +58,16 @@ module sram_128x64 (
         end
     end
 
+    // Macro clock gate
+    macro_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (ce_q),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram7_128x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce_q),
         .we_in   (we_q),
         .addr_in (addr_q),
