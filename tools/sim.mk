@@ -17,7 +17,8 @@ include tools/unit.mk
 bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
 .PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order
-sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order unit unit-bad-expected
+sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order sim-macro-clock sim-macro-clock-bad \
+    unit unit-bad-expected
 
 # ------------------------------------------------------------------------------
 # Four-state start, minimum reset, short configured run
@@ -94,3 +95,41 @@ sim-queue-order:
 	      fi; \
 	    done; \
 	    test $$status -eq 0 && echo "sim-queue-order: pass" || { echo "sim-queue-order: FAIL"; exit 1; }; }
+
+# ------------------------------------------------------------------------------
+# Macro clock edges against the chip enable
+# ------------------------------------------------------------------------------
+
+# The check is bound into the three SRAM wrappers, which sign-off's bench runs
+# may not reach, so it is built here for every run of design.json.
+SIM_MACRO_OUT   := $(SIM_OUT)/macro_clock
+SIM_MACRO_CHECK := tests/xcheck/macro_clock_check.sv
+
+.PHONY: sim-macro-clock sim-macro-clock-bad
+sim-macro-clock:
+	@mkdir -p $(SIM_MACRO_OUT)
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
+	  { status=0; while read -r args; do \
+	      log=$(SIM_MACRO_OUT)/$$(echo "$$args" | tr -d '+' | tr ' =' ',_').log; \
+	      $(SIM) -f $(SIM_LIST) $(SIM_MACRO_CHECK) --top $(SIM_TOP) $$args $(SIM_PERIOD) +macro_clock_report > $$log 2>&1; \
+	      reports=$$(grep -c "^macro clock: .* judged" $$log); \
+	      if grep -q "^BENCH PASS$$" $$log && ! grep -q "ERROR" $$log && [ "$$reports" -eq 16 ]; then \
+	        echo "  $$args: 16 macros, $$(grep '^macro clock: ' $$log | awk '{ edges += $$(NF-1) } END { print edges }') macro clock edges, each cycle judged"; \
+	      else \
+	        grep -m 5 "ERROR\|BENCH" $$log; echo "  $$args: $$reports macro reports"; status=1; \
+	      fi; \
+	    done; \
+	    test $$status -eq 0 && echo "sim-macro-clock: pass" || { echo "sim-macro-clock: FAIL"; exit 1; }; }
+
+# A clock gate model that never closes must fail the check.
+sim-macro-clock-bad:
+	@mkdir -p $(SIM_MACRO_OUT)
+	@sed 's|^rtl/models/ICGx8DC_ASAP7_75t_L.v$$|tests/cases/ICGx8DC_open.v|' $(SIM_LIST) > $(SIM_MACRO_OUT)/open_gate.f
+	@grep -q "^tests/cases/ICGx8DC_open.v$$" $(SIM_MACRO_OUT)/open_gate.f || { echo "sim-macro-clock-bad: FAIL, model not replaced"; exit 1; }
+	@$(SIM) -f $(SIM_MACRO_OUT)/open_gate.f $(SIM_MACRO_CHECK) --top $(SIM_TOP) +test=smoke $(SIM_PERIOD) \
+	    > $(SIM_MACRO_OUT)/open_gate.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "ERROR: .*macro clock: " $(SIM_MACRO_OUT)/open_gate.log; then \
+	    echo "sim-macro-clock-bad: pass (the check failed on a gate that never closes)"; \
+	  else \
+	    tail -n 10 $(SIM_MACRO_OUT)/open_gate.log; echo "sim-macro-clock-bad: FAIL"; exit 1; \
+	  fi
