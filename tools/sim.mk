@@ -18,6 +18,7 @@ bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
 .PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order
 sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order sim-macro-clock sim-macro-clock-bad \
+    sim-port-trace sim-port-trace-bad \
     unit unit-bad-expected
 
 # ------------------------------------------------------------------------------
@@ -133,3 +134,100 @@ sim-macro-clock-bad:
 	  else \
 	    tail -n 10 $(SIM_MACRO_OUT)/open_gate.log; echo "sim-macro-clock-bad: FAIL"; exit 1; \
 	  fi
+
+# ------------------------------------------------------------------------------
+# Port traces against release 1.3
+# ------------------------------------------------------------------------------
+
+# Release 2.0 changes only the SRAM macro clocks, so the ports must match
+# release 1.3 on every cycle of every run of design.json. Both trees run the
+# working tree's testbench, which must still equal release 1.3's.
+TRACE_OUT     := build/trace
+TRACE_CHECK   := tests/xcheck/port_trace.sv
+TRACE_COMPARE := python3 checks/trace_compare.py
+RELEASE_1_3   := f92cb2a
+RELEASE_1_2   := 7fa0137
+
+# trace_tree COMMIT,DIR: the commit's RTL and bench file list, extracted into DIR
+trace_tree = git cat-file -e "$(1)^{commit}" 2>/dev/null \
+	  || { echo "$@: FAIL, commit $(1) is missing from the repository"; exit 1; }; \
+	rm -rf $(2) && mkdir -p $(2) && git archive $(1) rtl tests/xcheck | tar -x -C $(2)
+
+# trace_list TREE,DIR: the tree's own bench.f with its design paths moved into
+# TREE, written to DIR/bench.f. Any design path left outside TREE would quietly
+# take the working tree's file, so the list is refused then.
+trace_list = mkdir -p $(2) \
+	&& sed -e '/^\/\//d' -e 's|^rtl/|$(1)/rtl/|' $(1)/rtl/files.f > $(2)/files.f \
+	&& sed -e '/^\/\//d' -e 's|^-I rtl$$|-I $(1)/rtl|' -e 's|^-f rtl/files.f$$|-f $(2)/files.f|' \
+	       -e 's|^rtl/|$(1)/rtl/|' $(1)/tests/xcheck/bench.f > $(2)/bench.f \
+	&& awk -v tree="$(1)/" -v own="$(2)/files.f" '{ path = $$NF } path == own { next } path !~ /^tb\// && index(path, tree) != 1 \
+	       { print FILENAME ": " $$0 " lies outside the tree"; bad = 1 } \
+	       $$1 !~ /^-/ && system("test -f " path) != 0 { print FILENAME ": " path " is missing"; bad = 1 } \
+	       END { exit bad }' $(2)/bench.f $(2)/files.f
+
+# trace_run LIST,ARGS,NAME: one bench run of the list with the trace bound in
+trace_run = $(SIM) -f $(1) $(TRACE_CHECK) --top $(SIM_TOP) $(2) $(SIM_PERIOD) \
+	+port_trace=$(3).trace > $(3).log 2>&1
+
+.PHONY: sim-port-trace sim-port-trace-bad
+sim-port-trace:
+	@$(call trace_tree,$(RELEASE_1_3),$(TRACE_OUT)/release_1_3)
+	@git diff --quiet $(RELEASE_1_3) -- tb/ibiza_gnn_tb.sv \
+	  || { echo "sim-port-trace: FAIL, tb/ibiza_gnn_tb.sv differs from release 1.3's"; exit 1; }
+	@$(call trace_list,$(TRACE_OUT)/release_1_3,$(TRACE_OUT)/release_1_3/list)
+	@$(call trace_list,.,$(TRACE_OUT)/release_2_0/list)
+	@rm -rf $(TRACE_OUT)/runs && mkdir -p $(TRACE_OUT)/runs
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
+	  { status=0; runs=0; while read -r args; do \
+	      runs=$$((runs + 1)); \
+	      name=$(TRACE_OUT)/runs/$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
+	      for release in 1_3 2_0; do \
+	        $(call trace_run,$(TRACE_OUT)/release_$$release/list/bench.f,$$args,$$name.$$release); \
+	        if [ $$? -ne 0 ] || ! grep -q "^BENCH PASS$$" $$name.$$release.log; then \
+	          grep -m 3 "BENCH\|rror" $$name.$$release.log; \
+	          echo "  $$args: release $$(echo $$release | tr _ .) did not pass the bench"; status=1; \
+	        fi; \
+	      done; \
+	      $(TRACE_COMPARE) --run "  $$args" --labels 1.3 2.0 $$name.1_3.trace $$name.2_0.trace || status=1; \
+	    done; \
+	    test $$runs -gt 0 || { echo "  design.json lists no bench runs"; status=1; }; \
+	    test $$status -eq 0 && echo "sim-port-trace: pass" || { echo "sim-port-trace: FAIL"; exit 1; }; }
+
+# One flipped bit of m_axis_tvalid on one cycle must fail the comparison, and
+# release 1.2, whose overflow events trigger otherwise, must differ from 1.3.
+TRACE_BAD_OUT  := $(TRACE_OUT)/bad
+TRACE_BAD_EDGE := 1000
+
+sim-port-trace-bad:
+	@rm -rf $(TRACE_BAD_OUT)
+	@$(call trace_list,.,$(TRACE_BAD_OUT)/release_2_0)
+	@$(call trace_run,$(TRACE_BAD_OUT)/release_2_0/bench.f,+test=smoke,$(TRACE_BAD_OUT)/smoke) \
+	  || { tail -n 5 $(TRACE_BAD_OUT)/smoke.log; echo "sim-port-trace-bad: FAIL, smoke run"; exit 1; }
+	@awk -v edge=$(TRACE_BAD_EDGE) '$$1 == edge && !/^#/ { if ($$12 !~ /^[01]$$/) exit 1; $$12 = 1 - $$12; done = 1 } \
+	    { print } END { exit !done }' $(TRACE_BAD_OUT)/smoke.trace > $(TRACE_BAD_OUT)/smoke_flipped.trace \
+	  || { echo "sim-port-trace-bad: FAIL, m_axis_tvalid of cycle $(TRACE_BAD_EDGE) not flipped"; exit 1; }
+	@$(TRACE_COMPARE) --run smoke --labels traced flipped $(TRACE_BAD_OUT)/smoke.trace \
+	    $(TRACE_BAD_OUT)/smoke_flipped.trace > $(TRACE_BAD_OUT)/flipped.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^smoke: cycle $(TRACE_BAD_EDGE): m_axis_tvalid " $(TRACE_BAD_OUT)/flipped.log \
+	      && grep -q "^smoke: differing cycles: 1$$" $(TRACE_BAD_OUT)/flipped.log; then \
+	    echo "  flipped bit: $$(grep -m 1 ': cycle ' $(TRACE_BAD_OUT)/flipped.log)"; \
+	  else \
+	    cat $(TRACE_BAD_OUT)/flipped.log; echo "sim-port-trace-bad: FAIL, flipped bit not found"; exit 1; \
+	  fi
+	@$(call trace_tree,$(RELEASE_1_2),$(TRACE_BAD_OUT)/release_1_2)
+	@$(call trace_tree,$(RELEASE_1_3),$(TRACE_BAD_OUT)/release_1_3)
+	@$(call trace_list,$(TRACE_BAD_OUT)/release_1_2,$(TRACE_BAD_OUT)/release_1_2/list)
+	@$(call trace_list,$(TRACE_BAD_OUT)/release_1_3,$(TRACE_BAD_OUT)/release_1_3/list)
+	@for release in 1_2 1_3; do \
+	  $(call trace_run,$(TRACE_BAD_OUT)/release_$$release/list/bench.f,+test=prescale,$(TRACE_BAD_OUT)/prescale.$$release); \
+	done; \
+	grep -q "^BENCH PASS$$" $(TRACE_BAD_OUT)/prescale.1_3.log \
+	  || { echo "sim-port-trace-bad: FAIL, release 1.3 did not pass the prescale bench"; exit 1; }; \
+	$(TRACE_COMPARE) --run prescale --labels 1.2 1.3 $(TRACE_BAD_OUT)/prescale.1_2.trace \
+	    $(TRACE_BAD_OUT)/prescale.1_3.trace > $(TRACE_BAD_OUT)/release_1_2.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^prescale: cycle [0-9]*: m_axis_" $(TRACE_BAD_OUT)/release_1_2.log; then \
+	    echo "  release 1.2: $$(grep -m 1 ': cycle ' $(TRACE_BAD_OUT)/release_1_2.log)"; \
+	  else \
+	    cat $(TRACE_BAD_OUT)/release_1_2.log; echo "sim-port-trace-bad: FAIL, release 1.2 not told apart"; exit 1; \
+	  fi
+	@echo "sim-port-trace-bad: pass (the comparison failed on a flipped bit and on release 1.2)"
