@@ -8,16 +8,17 @@ VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 EQUIV_BUDGET   ?= 3600
 
 # NETLIST=FILE on the command line names a netlist (.v) or a database (.odb).
-# Otherwise the last database of the flow is taken, after the metal-only ECO.
-EQUIV_DEFAULT := build/flow/7_5_metal.odb
+# Otherwise the final database of the flow is taken.
+EQUIV_DEFAULT := build/flow/6_final.odb
 EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQUIV_DEFAULT))
 EQUIV_STAGES  ?= build/flow/synth/stages
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # so it runs in the real folder behind build/, with its inputs in in/.
-EQUIV_DIR := $(realpath build)/verify/equiv
-EQUIV_IN   = $(EQUIV_DIR)/in
-EQUIV_BAD := $(realpath build)/verify/equiv_bad
+EQUIV_DIR     := $(realpath build)/verify/equiv
+EQUIV_IN       = $(EQUIV_DIR)/in
+EQUIV_BAD      = $(EQUIV_DIR)_bad
+EQUIV_PLANTED  = $(EQUIV_DIR)_planted
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS   = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
@@ -26,7 +27,7 @@ EQUIV_LIBS   = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE 
 REF_LIBS     = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(LIBERTY_DIR)/$(macro).lib)
 
-.PHONY: equiv equiv-inputs equiv-bad equiv-release-bad
+.PHONY: equiv equiv-inputs equiv-bad equiv-planted-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -65,46 +66,65 @@ equiv-inputs:
 # ------------------------------------------------------------------------------
 
 # Only exit 0 passes. Exit 2, no answer within the budget, fails like a
-# difference, because a real fault can end that way.
+# difference, because a real fault can end that way. The time-out is a guard
+# for a checker that overruns its own budget.
 equiv: equiv-inputs
 	@cd $(EQUIV_DIR) && start=$$(date +%s); \
-	  eqcheck --config job.yaml > out/eqcheck.out 2>&1; status=$$?; \
+	  timeout $$(( $(EQUIV_BUDGET) + 300 )) eqcheck --config job.yaml > out/eqcheck.out 2>&1; status=$$?; \
 	  echo "equiv: $$(cat source.txt) checked in $$(( $$(date +%s) - start )) s, exit $$status"; \
 	  grep "Verdict:" out/eqcheck.out | sed 's/^.*\] //'; \
 	  case $$status in \
-	    0) echo "equiv: pass" ;; \
-	    1) grep "diagnosis" out/eqcheck.out | sed 's/^.*\] //' | head -n 12; echo "equiv: FAIL, not equivalent"; exit 1 ;; \
-	    2) grep "diagnosis" out/eqcheck.out | sed 's/^.*\] //' | head -n 12; echo "equiv: FAIL, no answer"; exit 1 ;; \
-	    *) tail -n 12 out/eqcheck.out; echo "equiv: FAIL, the check could not run"; exit 1 ;; \
+	    0)   echo "equiv: pass" ;; \
+	    1)   grep "Found difference for PO:\|diagnosis" out/eqcheck.out | sed 's/^.*\] //' | head -n 12; \
+	         echo "equiv: FAIL, not equivalent"; exit 1 ;; \
+	    2)   grep "diagnosis" out/eqcheck.out | sed 's/^.*\] //' | head -n 12; echo "equiv: FAIL, no answer"; exit 1 ;; \
+	    124) echo "equiv: FAIL, no answer, stopped after $$(( $(EQUIV_BUDGET) + 300 )) s"; exit 1 ;; \
+	    *)   tail -n 12 out/eqcheck.out; echo "equiv: FAIL, the check could not run"; exit 1 ;; \
 	  esac
 
-# A copy whose m_axis_tvalid buffer is an inverter must be found unequal.
+# ------------------------------------------------------------------------------
+# Bad cases
+# ------------------------------------------------------------------------------
+
+# equiv_refuted NETLIST DIR NAME [SETTINGS]: runs equiv on a broken copy,
+# which must be found unequal with its counterexample, a difference at a port
+# in the log and in the trace. Exit 1 without them does not count.
+define equiv_refuted
+$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(1) EQUIV_DIR=$(2) $(4) \
+    > $(EQUIV_DIR)/$(3).log 2>&1; status=$$?; \
+  grep "^equiv:\|^Verdict:" $(EQUIV_DIR)/$(3).log; \
+  if [ $$status -ne 0 ] && grep -q "^equiv: FAIL, not equivalent" $(EQUIV_DIR)/$(3).log \
+     && grep -q "Found difference for PO:" $(2)/out/eqcheck.out \
+     && head -n 1 $(2)/out/difference.vcd | grep -q "a difference at"; then \
+    echo "$(3): counterexample"; \
+    grep "Found difference for PO:" $(2)/out/eqcheck.out | sed 's/^.*\] //'; \
+    grep -o '"why":"[^"]*"' $(2)/out/report.json | sed 's/^"why":"\(.*\)"$$/\1/'; \
+    head -n 1 $(2)/out/difference.vcd; \
+    echo "trace $(2)/out/difference.vcd, $$(grep -c '^#' $(2)/out/difference.vcd) time steps"; \
+  else \
+    tail -n 20 $(EQUIV_DIR)/$(3).log; \
+    test -s $(2)/out/difference.vcd || echo "$(3): no counterexample in $(2)/out"; \
+    echo "$(3): FAIL"; exit 1; \
+  fi
+endef
+
+# A copy whose m_axis_tvalid buffer is an inverter
 equiv-bad: equiv
 	@python3 tests/cases/invert_output.py $(EQUIV_DIR)/source.v $(EQUIV_DIR)/inverted.v --port m_axis_tvalid
-	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(EQUIV_DIR)/inverted.v EQUIV_DIR=$(EQUIV_BAD) \
-	    > $(EQUIV_DIR)/bad.log 2>&1; status=$$?; \
-	  grep "^equiv:\|^Verdict:" $(EQUIV_DIR)/bad.log; \
-	  if [ $$status -ne 0 ] && grep -q "^equiv: FAIL, not equivalent" $(EQUIV_DIR)/bad.log; then \
-	    echo "equiv-bad: pass (the inverted output was found)"; \
-	  else \
-	    tail -n 20 $(EQUIV_DIR)/bad.log; echo "equiv-bad: FAIL"; exit 1; \
-	  fi
+	@$(call equiv_refuted,$(EQUIV_DIR)/inverted.v,$(EQUIV_BAD),equiv-bad)
+	@echo "equiv-bad: pass (the inverted output was refuted)"
 
-# The final netlist of release 1.2 must fail against the RTL of this checkout,
-# whose function it lacks: found unequal, or left without an answer while
-# eqcheck names points that differ. Any other failure does not count.
-EQUIV_RELEASE_BAD := $(realpath build)/verify/equiv_release_bad
+# A copy with one gate swapped before a register, deep inside the logic. The
+# full flag of the result queue is set by the reset and holds back
+# s_axis_tready, so its fault reaches a port. The search for a relation between
+# the registers fails first and takes most of the budget.
+EQUIV_PLANTED_REGISTER ?= u_queue.full
+EQUIV_PLANTED_BUDGET   ?= 1500
 
-equiv-release-bad:
-	@mkdir -p $(EQUIV_DIR)
-	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=build/release_1_2/build/flow/6_final.odb \
-	    EQUIV_DIR=$(EQUIV_RELEASE_BAD) > $(EQUIV_DIR)/release_bad.log 2>&1; status=$$?; \
-	  grep "^equiv:\|^Verdict:" $(EQUIV_DIR)/release_bad.log; \
-	  grep -m 1 "points that differ" $(EQUIV_DIR)/release_bad.log | sed 's/^.*\] //' | cut -c 1-160; \
-	  if [ $$status -ne 0 ] && { grep -q "^equiv: FAIL, not equivalent" $(EQUIV_DIR)/release_bad.log \
-	       || { grep -q "^equiv: FAIL, no answer" $(EQUIV_DIR)/release_bad.log \
-	            && grep -q "points that differ" $(EQUIV_DIR)/release_bad.log; }; }; then \
-	    echo "equiv-release-bad: pass (the release 1.2 netlist fails against the RTL)"; \
-	  else \
-	    tail -n 20 $(EQUIV_DIR)/release_bad.log; echo "equiv-release-bad: FAIL"; exit 1; \
-	  fi
+equiv-planted-bad: equiv
+	@python3 tests/cases/plant_difference.py $(EQUIV_DIR)/source.v $(EQUIV_DIR)/planted.v \
+	    --register '$(EQUIV_PLANTED_REGISTER)' > $(EQUIV_DIR)/planted.txt 2>&1; status=$$?; \
+	  cat $(EQUIV_DIR)/planted.txt; \
+	  test $$status -eq 0 || { echo "equiv-planted-bad: FAIL, nothing planted"; exit 1; }
+	@$(call equiv_refuted,$(EQUIV_DIR)/planted.v,$(EQUIV_PLANTED),equiv-planted-bad,EQUIV_BUDGET=$(EQUIV_PLANTED_BUDGET))
+	@echo "equiv-planted-bad: pass (the swapped gate before $(EQUIV_PLANTED_REGISTER) was refuted)"
