@@ -84,10 +84,6 @@ $(START).def: $(RELEASE_TREE)/Makefile
 	@$(MAKE) --no-print-directory -C $(RELEASE_TREE) build/flow/6_final.odb THREADS=8 > $(FLOW_LOGS)/release_1_0.log 2>&1 \
 	    || { tail -n 30 $(FLOW_LOGS)/release_1_0.log; exit 1; }
 
-$(RELEASE_FLOW)/3_place.def: $(START).verified
-	@$(MAKE) --no-print-directory -C $(RELEASE_TREE) build/flow/3_place.def THREADS=8 > $(FLOW_LOGS)/release_1_0_place.log 2>&1 \
-	    || { tail -n 30 $(FLOW_LOGS)/release_1_0_place.log; exit 1; }
-
 $(START).verified: $(START).def
 	@echo "$(RELEASE_DEF_SHA)  $<" | sha256sum --check --quiet \
 	    || { echo "release-1.0: the rebuilt DEF differs from release 1.0"; exit 1; }
@@ -167,33 +163,174 @@ $(START_1_2).verified: $(START_1_2).def
 	@touch $@
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO on the release 1.2 layout
+# Release 1.3, the start of release 2.0's frozen outline and pins
+# ------------------------------------------------------------------------------
+# Release 1.3 (the metal-only ECO on release 1.2) is rebuilt by the Makefile
+# and scripts of its release commit, beside the verified 1.0 to 1.2 trees, and
+# its DEF must equal the one that release 1.3 was signed off on (E7).
+
+RELEASE_1_3_COMMIT  := f92cb2a39d988df9adfcee48e40b22bf8e5b8ace
+RELEASE_1_3_DEF_SHA := b5503c85ef6c49e590bf01d5e0fff6eda3da3c7b80081472ba3d1074f84687a7
+RELEASE_1_3_TREE    := build/release_1_3
+RELEASE_1_3_FLOW    := $(RELEASE_1_3_TREE)/build/flow
+START_1_3           := $(RELEASE_1_3_FLOW)/6_final
+
+.PHONY: release-1.3
+release-1.3: $(START_1_3).verified
+
+# The 1.2 stamp is order-only for the reason given at release 1.1.
+$(RELEASE_1_3_TREE)/Makefile: | $(START_1_2).verified
+	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "release-1.3: this checkout lacks the release commit $(RELEASE_1_3_COMMIT)"; exit 1; }
+	@rm -rf $(RELEASE_1_3_TREE) && mkdir -p $(RELEASE_1_3_TREE)/build
+	@git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3_TREE)
+	@ln -s ../../release_1_0 $(RELEASE_1_3_TREE)/build/release_1_0
+	@ln -s ../../release_1_1 $(RELEASE_1_3_TREE)/build/release_1_1
+	@ln -s ../../release_1_2 $(RELEASE_1_3_TREE)/build/release_1_2
+
+$(START_1_3).def: $(RELEASE_1_3_TREE)/Makefile
+	@echo "flow: release 1.3 layout"
+	@mkdir -p $(FLOW_LOGS)
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE) build/flow/6_final.odb THREADS=8 > $(FLOW_LOGS)/release_1_3.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_1_3.log; exit 1; }
+
+$(START_1_3).verified: $(START_1_3).def
+	@echo "$(RELEASE_1_3_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release-1.3: the rebuilt DEF differs from release 1.3"; exit 1; }
+	@touch $@
+
+# The signal pins of release 2.0 are those of release 1.3. flow/pins.tsv is
+# generated from its final DEF by this target and committed.
+.PHONY: pin-table
+pin-table: $(START_1_3).verified flow/pin_table.py
+	python3 flow/pin_table.py --def $(START_1_3).def --out flow/pins.tsv
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
 # ------------------------------------------------------------------------------
 
-.PHONY: eco final views
-eco: $(FLOW)/7_5_metal.odb
-final: $(FLOW)/6_final.gds $(NETLIST)
+.PHONY: floorplan
+floorplan: $(FLOW)/2_3_pdn.odb
+
+$(FLOW)/2_1_floorplan.hash: $(FLOW)/synth.hash FORCE
+	$(call hash,$@,$< $(SETTINGS) $(PNR_HOOKS) flow/floorplan.tcl flow/pins.tsv constraints/func.sdc)
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.hash | $(NETLIST)
+	$(call stage,floorplan)
+
+$(FLOW)/2_2_scan.hash: $(FLOW)/2_1_floorplan.hash FORCE
+	$(call hash,$@,$< flow/scan_swap.tcl)
+$(FLOW)/2_2_scan.odb: $(FLOW)/2_2_scan.hash $(FLOW)/2_1_floorplan.odb
+	$(call stage,scan_swap)
+
+$(FLOW)/2_3_pdn.hash: $(FLOW)/2_2_scan.hash FORCE
+	$(call hash,$@,$< flow/pdn.tcl)
+$(FLOW)/2_3_pdn.odb: $(FLOW)/2_3_pdn.hash $(FLOW)/2_2_scan.odb
+	$(call stage,pdn)
+
+# ------------------------------------------------------------------------------
+# Placement and spare groups
+# ------------------------------------------------------------------------------
+
+.PHONY: place
+place: $(FLOW)/3_4_spares.odb
+
+$(FLOW)/3_1_slices.hash: $(FLOW)/2_3_pdn.hash FORCE
+	$(call hash,$@,$< flow/slices.tcl)
+$(FLOW)/3_1_slices.odb: $(FLOW)/3_1_slices.hash $(FLOW)/2_3_pdn.odb
+	$(call stage,slices)
+
+$(FLOW)/3_2_global.hash: $(FLOW)/3_1_slices.hash FORCE
+	$(call hash,$@,$< flow/global_place.tcl)
+$(FLOW)/3_2_global.odb: $(FLOW)/3_2_global.hash $(FLOW)/3_1_slices.odb
+	$(call stage,global_place)
+
+$(FLOW)/3_3_scan.hash: $(FLOW)/3_2_global.hash FORCE
+	$(call hash,$@,$< flow/scan_stitch.tcl)
+$(FLOW)/3_3_scan.odb: $(FLOW)/3_3_scan.hash $(FLOW)/3_2_global.odb
+	$(call stage,scan_stitch)
+
+$(FLOW)/3_place.hash: $(FLOW)/3_3_scan.hash FORCE
+	$(call hash,$@,$< flow/detail_place.tcl)
+$(FLOW)/3_place.odb: $(FLOW)/3_place.hash $(FLOW)/3_3_scan.odb
+	$(call stage,detail_place)
 
 CELL_LEFS  := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 SLOW_LIBS  := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
               $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))))
 
-# The fix may change V1 to M3. M1 is listed for the surgery only, because a
-# V1 via that leaves a pin takes its landing on the pin's M1 with it.
-METAL_CUT_LAYERS   := M1,V1,M2,V2,M3
-METAL_FIX_LAYERS   := V1,M2,V2,M3
+# Spare groups go to free sites of the legal placement, within reach of every
+# logic cell, and are legalized with it ahead of the clock tree and routing.
+export SPARE_PLAN := $(FLOW)/spare_plan.tsv
+
+$(FLOW)/3_4_spares.hash: $(FLOW)/3_place.hash FORCE
+	$(call hash,$@,$< flow/spare_plan.py flow/unit_picture.py flow/spares.tcl)
+$(FLOW)/3_4_spares.odb: $(FLOW)/3_4_spares.hash $(FLOW)/3_place.odb $(FLOW)/3_place.def
+	@echo "flow: spare plan"
+	@python3 flow/spare_plan.py --def $(FLOW)/3_place.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    --slots $(FLOW)/slots.tsv --settings $(SETTINGS) --out $(SPARE_PLAN) > $(FLOW_LOGS)/spare_plan.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/spare_plan.log; exit 1; }
+	$(call stage,spares)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and repair
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route eco final views
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_2_route.odb
+eco: $(FLOW)/5_3_eco.odb
+final: $(FLOW)/6_final.gds $(NETLIST)
+
+$(FLOW)/4_cts.hash: $(FLOW)/3_4_spares.hash FORCE
+	$(call hash,$@,$< flow/cts.tcl)
+$(FLOW)/4_cts.odb: $(FLOW)/4_cts.hash $(FLOW)/3_4_spares.odb
+	$(call stage,cts)
+
+$(FLOW)/5_2_route.hash: $(FLOW)/4_cts.hash FORCE
+	$(call hash,$@,$< flow/route.tcl)
+$(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.hash $(FLOW)/4_cts.odb
+	$(call stage,route)
+
+$(FLOW)/5_3_eco.hash: $(FLOW)/5_2_route.hash FORCE
+	$(call hash,$@,$< flow/eco.tcl)
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.hash $(FLOW)/5_2_route.odb
+	$(call stage,eco)
+
+$(FLOW)/6_final.hash: $(FLOW)/5_3_eco.hash FORCE
+	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
+$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/5_3_eco.odb
+	$(call stage,final)
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
+	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Metal-only fix on a released layout
+# ------------------------------------------------------------------------------
+# A later release that may change only metal starts from a released final
+# database (METAL_BASE, by default this tree's) and the netlist of its new RTL
+# (METAL_NETLIST). The stage is not part of the final layout.
+
+METAL_BASE    ?= $(FLOW)/6_final
+METAL_NETLIST ?= $(NETLIST)
+
+METAL_CUT_LAYERS    := M1,V1,M2,V2,M3
+METAL_FIX_LAYERS    := V1,M2,V2,M3
 METAL_ANCHOR_LENGTH := 800
 
-export METAL_START := $(START_1_2).odb
+export METAL_START := $(METAL_BASE).odb
 export METAL_PATCH := $(FLOW)/metal_patch.tcl
 
+.PHONY: metal check-metal
+metal: $(FLOW)/7_5_metal.odb
+
 # The patch: changed registers found by comparing the new netlist with the
-# 1.2 final netlist, each mapped onto the spare gates nearest its cone
+# released final netlist, each mapped onto the spare gates nearest its cone
 $(FLOW)/metal_patch.tsv: $(FLOW)/metal_patch.tcl
-$(FLOW)/metal_patch.tcl: $(NETLIST) $(START_1_2).verified flow/metal_patch.py flow/eco_patch.py
+$(FLOW)/metal_patch.tcl: $(METAL_NETLIST) $(METAL_BASE).odb flow/metal_patch.py flow/eco_patch.py
 	@mkdir -p $(FLOW_LOGS)
-	@python3 flow/metal_patch.py --new $(NETLIST) --old $(START_1_2).v --def $(START_1_2).def \
+	@python3 flow/metal_patch.py --new $(METAL_NETLIST) --old $(METAL_BASE).v --def $(METAL_BASE).def \
 	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    --out $@.new --table $(FLOW)/metal_patch.tsv > $(FLOW_LOGS)/metal_patch.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/metal_patch.log; exit 1; }
@@ -205,8 +342,8 @@ $(FLOW)/metal_patch.tcl: $(NETLIST) $(START_1_2).verified flow/metal_patch.py fl
 METAL_SCRIPTS := flow/eco_metal.tcl flow/metal_state.tcl flow/wire_surgery.py flow/eco_metal_route.tcl \
                  flow/route_splice.py flow/route_diff.py flow/eco_metal_final.tcl
 
-$(FLOW)/7_5_metal.hash: $(START_1_2).verified $(FLOW)/metal_patch.tcl FORCE
-	$(call hash,$@,$(SETTINGS) $(METAL_SCRIPTS) $(PNR_HOOKS) $(FLOW)/metal_patch.tcl $(START_1_2).verified)
+$(FLOW)/7_5_metal.hash: $(METAL_BASE).odb $(FLOW)/metal_patch.tcl FORCE
+	$(call hash,$@,$(SETTINGS) $(METAL_SCRIPTS) $(PNR_HOOKS) $(FLOW)/metal_patch.tcl $(METAL_BASE).def)
 $(FLOW)/7_5_metal.odb: $(FLOW)/7_5_metal.hash
 	$(call stage,eco_metal)
 	@python3 flow/wire_surgery.py --def $(FLOW)/7_5_metal_edit.def --links $(FLOW)/7_5_metal_links.tsv \
@@ -220,53 +357,11 @@ $(FLOW)/7_5_metal.odb: $(FLOW)/7_5_metal.hash
 	    > $(FLOW_LOGS)/route_splice.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/route_splice.log; exit 1; }
 	$(call stage,eco_metal_final)
 
-$(FLOW)/6_final.hash: $(FLOW)/7_5_metal.hash FORCE
-	$(call hash,$@,$< flow/final.tcl flow/merge_gds.py)
-$(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/7_5_metal.odb
-	$(call stage,final)
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
-	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
-	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
-
-# GDS of release 1.2, by its own Makefile
-$(START_1_2).gds: $(START_1_2).verified
-	@$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) build/flow/6_final.gds THREADS=8 > $(FLOW_LOGS)/release_1_2_gds.log 2>&1 \
-	    || { tail -n 30 $(FLOW_LOGS)/release_1_2_gds.log; exit 1; }
-
-# Every wire and via of release 1.2 kept, but on the nets that the fix joins,
-# and those changed on the fix's layers alone. The drawn layers are compared
-# too: a V1 via that lands inside a cell's M1 pin leaves the M1 mask as it was.
-.PHONY: check-metal check-metal-bad check-masks check-masks-bad
-METAL_CASES := build/verify/metal
-
-check-metal: $(FLOW)/6_final.def
-	python3 flow/route_diff.py --before $(START_1_2).def --after $(FLOW)/6_final.def --tech-lef $(TECH_LEF) \
+# Every wire and via of the base kept, but on the nets that the fix joins, and
+# those changed on the fix's layers alone
+check-metal: $(FLOW)/7_5_metal.def
+	python3 flow/route_diff.py --before $(METAL_BASE).def --after $(FLOW)/7_5_metal.def --tech-lef $(TECH_LEF) \
 	    --nets $(FLOW)/7_5_metal_nets.tsv --allowed-layers $(METAL_FIX_LAYERS) --out $(FLOW)/7_5_metal_changes.tsv
-
-check-masks: $(START_1_2).gds $(FLOW)/6_final.gds
-	klayout -zz -r checks/mask_diff.py -rd before=$(START_1_2).gds -rd after=$(FLOW)/6_final.gds \
-	    -rd changed=$(METAL_FIX_LAYERS) -rd report=$(FLOW)/7_5_metal_masks.tsv
-
-# Release 1.2 against release 1.1, which differ in the base layers too
-check-masks-bad: $(START_1_1).verified $(START_1_2).gds
-	@mkdir -p $(METAL_CASES)
-	@test -f $(RELEASE_1_1_FLOW)/6_final.gds || $(MAKE) --no-print-directory -C $(RELEASE_1_1_TREE) build/flow/6_final.gds THREADS=8 \
-	    > $(FLOW_LOGS)/release_1_1_gds.log 2>&1
-	@! klayout -zz -r checks/mask_diff.py -rd before=$(RELEASE_1_1_FLOW)/6_final.gds -rd after=$(START_1_2).gds \
-	    -rd changed=$(METAL_FIX_LAYERS) -rd report=$(METAL_CASES)/masks.tsv > $(METAL_CASES)/masks.out 2>&1
-	@grep -m 1 "^FAIL" $(METAL_CASES)/masks.out
-	@echo "check-masks-bad: the mask check failed on release 1.2 against release 1.1"
-
-# The final DEF with one held net's first wire moved by one track
-check-metal-bad: $(FLOW)/6_final.def
-	@mkdir -p $(METAL_CASES)
-	@awk '/^NETS /{nets=1} nets && !done && /^ *\+ ROUTED M[0-9] \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ && $$0 !~ /eco13_/ \
-	    { $$5 = $$5 + 144; done = 1 } { print }' $(FLOW)/6_final.def > $(METAL_CASES)/wire_moved.def
-	@! python3 flow/route_diff.py --before $(START_1_2).def --after $(METAL_CASES)/wire_moved.def --tech-lef $(TECH_LEF) \
-	    --nets $(FLOW)/7_5_metal_nets.tsv --allowed-layers $(METAL_FIX_LAYERS) --out $(METAL_CASES)/changes.tsv \
-	    > $(METAL_CASES)/wire_moved.out
-	@grep -m 1 "^FAIL" $(METAL_CASES)/wire_moved.out
-	@echo "check-metal-bad: the wire check failed on a held wire moved by one track"
 
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
@@ -308,17 +403,17 @@ $(FLOW)/views/ibiza_gnn_ports.tsv: $(foreach corner,$(VIEW_CORNERS),$(FLOW)/view
 
 # Scan chain order, traced from the hand-off netlist
 $(FLOW)/views/ibiza_gnn_scan_order.tsv: $(FLOW)/views/ibiza_gnn_ss.lib checks/scan_chains.py
-	@python3 checks/scan_chains.py --netlist $(FLOW)/views/ibiza_gnn.v --stitch $(RELEASE_1_1_FLOW)/scan_chains.tsv \
+	@python3 checks/scan_chains.py --netlist $(FLOW)/views/ibiza_gnn.v --stitch $(FLOW)/scan_chains.tsv \
 	    --spares spare_ --facts $(FLOW)/views/ibiza_gnn_scan_chains.tsv --order $@.new > $(FLOW_LOGS)/views_scan.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/views_scan.log; exit 1; }
 	@mv $@.new $@
 
-# Spare cells with their groups, for metal-only fixes, with those that the
-# fix of release 1.3 uses
-$(FLOW)/views/ibiza_gnn_spares.tsv: $(FLOW)/6_final.odb $(FLOW)/metal_patch.tsv flow/spare_view.py
+# Spare cells with their groups, for metal-only fixes
+$(FLOW)/views/ibiza_gnn_spares.tsv: $(FLOW)/6_final.odb $(SPARE_PLAN) flow/spare_view.py
 	@mkdir -p $(dir $@)
-	@python3 flow/spare_view.py --def $(FLOW)/6_final.def --plan $(RELEASE_1_2_FLOW)/spare_plan.tsv \
-	    --reused $(RELEASE_1_2_FLOW)/spare_reused.tsv --used $(FLOW)/metal_patch.tsv --out $@.new \
+	@printf 'cell\tmaster\ttie\n' > $(FLOW)/spare_reused.tsv
+	@python3 flow/spare_view.py --def $(FLOW)/6_final.def --plan $(SPARE_PLAN) \
+	    --reused $(FLOW)/spare_reused.tsv --out $@.new \
 	    > $(FLOW_LOGS)/views_spares.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_spares.log; exit 1; }
 	@mv $@.new $@
 
@@ -342,45 +437,27 @@ picture: $(FLOW)/$(PICTURE_STAGE).def
 $(FLOW)/%_overflow.tsv: $(FLOW)/%.odb flow/route_headroom.tcl
 	@HEADROOM_STAGE=$* HEADROOM_MARKERS=$@ $(PNR) flow/route_headroom.tcl > $(FLOW_LOGS)/headroom_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/headroom_$*.log; exit 1; }
 
-IMAGE_RUN  ?= E4
-FIX_RUN    ?= E7
-
-# Overflow markers of the release 1.0 stages, and of the release 1.1 layout
-# that the spare cells start from
-$(RELEASE_FLOW)/%_overflow.tsv: $(START).verified flow/route_headroom.tcl
-	@FLOW_BUILD=$(RELEASE_FLOW) HEADROOM_STAGE=$* HEADROOM_MARKERS=$@ $(PNR) flow/route_headroom.tcl \
-	    > $(FLOW_LOGS)/headroom_release_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/headroom_release_$*.log; exit 1; }
-
-$(RELEASE_1_1_FLOW)/6_final_overflow.tsv: $(START_1_1).verified flow/route_headroom.tcl
-	@FLOW_BUILD=$(RELEASE_1_1_FLOW) HEADROOM_STAGE=6_final HEADROOM_MARKERS=$@ $(PNR) flow/route_headroom.tcl \
-	    > $(FLOW_LOGS)/headroom_release_1_1.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/headroom_release_1_1.log; exit 1; }
+IMAGE_RUN ?= F12
 
 # Committed pictures of the final layout, with their generator in the comment
 .PHONY: images
-images: $(RELEASE_FLOW)/5_1_global_route_overflow.tsv $(RELEASE_1_1_FLOW)/6_final_overflow.tsv \
-        $(FLOW)/6_final_overflow.tsv $(FLOW)/spare_groups.tsv
+images: $(FLOW)/6_final.def $(FLOW)/clock/6_final_ss.tsv
 	@$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final
 	@convert $(FLOW)/6_final.png -resize 900x -set comment "generated by make images from 6_final.def" runs/images/6_final.png
 	@convert $(FLOW)/6_final.png -resize 600x -set comment "generated by make images from 6_final.def" runs/images/6_final_small.png
 	@python3 flow/unit_picture.py --def $(FLOW)/6_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	    --run $(IMAGE_RUN) --out runs/images/placement_units.png \
 	    --comment "generated by make images (flow/unit_picture.py) from 6_final.def"
-	@python3 flow/congestion_map.py --def $(FLOW)/6_final.def $(addprefix --lef ,$(MACRO_LEFS)) \
-	    --first-report $(RELEASE_FLOW)/5_1_congestion.rpt --tree-report $(RELEASE_FLOW)/5_1_congestion_repair.rpt \
-	    --repair-markers $(RELEASE_FLOW)/5_1_global_route_overflow.tsv \
-	    --start-markers $(RELEASE_1_1_FLOW)/6_final_overflow.tsv --start-name "release 1.1 final (E2)" \
-	    --final-markers $(FLOW)/6_final_overflow.tsv --final-name "release 1.2 final, with the spare groups" \
-	    --groups $(FLOW)/spare_groups.tsv \
-	    --repair-log $(FLOW_LOGS)/headroom_release_5_1_global_route.log --final-log $(FLOW_LOGS)/headroom_6_final.log \
-	    --run $(IMAGE_RUN) --out runs/images/congestion_e4.png --summary $(FLOW)/congestion_e4.txt \
-	    --comment "generated by make images (flow/congestion_map.py) from the congestion reports and router logs"
+	@python3 flow/gate_picture.py --def $(FLOW)/6_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    --gates $(FLOW)/clock/6_final_ss_gates.tsv --sinks $(FLOW)/clock/6_final_ss.tsv --run $(IMAGE_RUN) \
+	    --out runs/images/macro_clock_gates.png \
+	    --comment "generated by make images (flow/gate_picture.py) from 6_final.def"
 
-# The fix of release 1.3 in its window, new wire in colour
-.PHONY: fix-picture
-fix-picture: $(FLOW)/6_final.def $(START_1_2).verified flow/fix_picture.py
-	python3 flow/fix_picture.py --def $(FLOW)/6_final.def --start $(START_1_2).def --nets $(FLOW)/7_5_metal_nets.tsv \
-	    --patch $(FLOW)/metal_patch.tsv $(addprefix --lef ,$(CELL_LEFS)) --run $(FIX_RUN) --out runs/images/fix_1_3.png \
-	    --comment "generated by make fix-picture (flow/fix_picture.py) from 6_final.def"
+# Buffers in front of the macro inputs, release 1.3 beside this layout
+.PHONY: macro-input-buffers
+macro-input-buffers: $(FLOW)/6_final.odb $(START_1_3).verified
+	@python3 flow/macro_input_buffers.py $(START_1_3).v
+	@python3 flow/macro_input_buffers.py $(FLOW)/6_final.v
 
 # Free tracks per layer in the overflowed gcells and around each spare group,
 # counted from the routed wires
@@ -421,64 +498,59 @@ $(FLOW)/clock/$(CLOCK_STAGE)_%.tsv: $(FLOW)/$(CLOCK_STAGE).odb flow/clock_report
 	@CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
 	    > $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$*.log; exit 1; }
 
-# The same at the final layout of release 1.2, which the fix must not move
-$(RELEASE_1_2_FLOW)/clock/6_final_%.tsv: $(START_1_2).verified flow/clock_report.tcl
-	@mkdir -p $(dir $@) $(FLOW_LOGS)
-	@FLOW_BUILD=$(RELEASE_1_2_FLOW) CLOCK_STAGE=6_final CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
-	    > $(FLOW_LOGS)/clock_release_1_2_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/clock_release_1_2_$*.log; exit 1; }
-
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-slvt check-slots check-clock check-cases check-final
 
-# The floorplan, placement-stage SLVT share and slots are those of the
-# release 1.0 placement, which the ECO keeps.
-check-floorplan: $(RELEASE_FLOW)/3_place.def
-	python3 checks/floorplan.py --def $(RELEASE_FLOW)/3_place.def --netlist $(RELEASE_FLOW)/synth/ibiza_gnn.v --settings $(SETTINGS)
+check-floorplan: $(FLOW)/3_place.def
+	python3 checks/floorplan.py --def $(FLOW)/3_place.def --netlist $(NETLIST) --settings $(SETTINGS)
 
-check-slvt: $(RELEASE_FLOW)/3_place.def
-	python3 checks/slvt_share.py $(RELEASE_FLOW)/synth/ibiza_gnn.v $(RELEASE_FLOW)/3_place.def
+check-slvt: $(FLOW)/3_place.def
+	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/3_place.def
 
-check-slots: $(RELEASE_FLOW)/3_place.def
-	python3 checks/slots.py --def $(RELEASE_FLOW)/3_place.def --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS)
+check-slots: $(FLOW)/3_place.def
+	python3 checks/slots.py --def $(FLOW)/3_place.def --slots $(FLOW)/slots.tsv --settings $(SETTINGS)
 
-check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff.tsv
+check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_tt.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff.tsv
 	python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $^
 
 # SLVT share and register slots on the final database, after every repair
 check-final: $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/6_final.def
-	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(RELEASE_FLOW)/slots.tsv --settings $(SETTINGS)
+	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(FLOW)/slots.tsv --settings $(SETTINGS)
 
-# Spare groups within reach of every logic cell and off the slot sites, and
-# the clock arrivals of release 1.2 kept
+# No open, dead end or ring on the final database, and the 61 dead ends that
+# release 1.3 keeps from its metal fix found
+.PHONY: check-wiring check-wiring-bad
+check-wiring: $(FLOW)/6_final.odb
+	@WIRING_DB=$< $(PNR) checks/wiring.tcl > $(FLOW_LOGS)/wiring.log 2>&1; status=$$?; \
+	  grep "^wiring: \|^PASS\|^FAIL" $(FLOW_LOGS)/wiring.log; exit $$status
+
+check-wiring-bad: $(START_1_3).verified
+	@mkdir -p $(FLOW_LOGS)
+	@! WIRING_DB=$(START_1_3).odb $(PNR) checks/wiring.tcl > $(FLOW_LOGS)/wiring_bad.log 2>&1
+	@grep "^FAIL" $(FLOW_LOGS)/wiring_bad.log
+	@echo "check-wiring-bad: the wiring check failed on release 1.3"
+
+# Spare groups within reach of every logic cell and off the slot sites
 .PHONY: check-spares check-spares-bad
 SPARE_CASES := build/verify/spares
 
-check-spares: $(FLOW)/6_final.def $(RELEASE_1_2_FLOW)/clock/6_final_ss.tsv $(FLOW)/clock/6_final_ss.tsv
-	python3 checks/spare_reach.py --def $(FLOW)/6_final.def --settings $(SETTINGS) --slots $(RELEASE_FLOW)/slots.tsv
-	python3 checks/clock_shift.py --before $(RELEASE_1_2_FLOW)/clock/6_final_ss.tsv \
-	    --after $(FLOW)/clock/6_final_ss.tsv --limit 1.0
+check-spares: $(FLOW)/6_final.def
+	python3 checks/spare_reach.py --def $(FLOW)/6_final.def --settings $(SETTINGS) --slots $(FLOW)/slots.tsv
 
-# The final DEF without the group nearest to the farthest cell, and a clock
-# table with one sink 2 ps late
-check-spares-bad: $(FLOW)/6_final.def $(FLOW)/clock/6_final_ss.tsv
+# The final DEF without the group nearest to the farthest cell
+check-spares-bad: $(FLOW)/6_final.def
 	@mkdir -p $(SPARE_CASES)
 	@group=$$(python3 checks/spare_reach.py --def $(FLOW)/6_final.def --settings $(SETTINGS) \
-	    --slots $(RELEASE_FLOW)/slots.tsv | sed -n 's/^farthest .* from group \(g[0-9]*\)$$/\1/p'); \
+	    --slots $(FLOW)/slots.tsv | sed -n 's/^farthest .* from group \(g[0-9]*\)$$/\1/p'); \
 	test -n "$$group" || { echo "check-spares-bad: no farthest cell reported"; exit 1; }; \
 	grep -v -e "^ *- spare_$${group}_" -e "^ *- sparetie_$${group}_" $(FLOW)/6_final.def > $(SPARE_CASES)/group_removed.def; \
 	! python3 checks/spare_reach.py --def $(SPARE_CASES)/group_removed.def --settings $(SETTINGS) \
-	    --slots $(RELEASE_FLOW)/slots.tsv > $(SPARE_CASES)/group_removed.out; \
+	    --slots $(FLOW)/slots.tsv > $(SPARE_CASES)/group_removed.out; \
 	tail -n 1 $(SPARE_CASES)/group_removed.out; echo "check-spares-bad: the reach check failed without group $$group"
-	@awk -F '\t' 'BEGIN { OFS = "\t" } /^[^#]/ && $$2 == "register" && !done { $$3 += 2; done = 1 } { print }' \
-	    $(FLOW)/clock/6_final_ss.tsv > $(SPARE_CASES)/clock_late.tsv
-	@! python3 checks/clock_shift.py --before $(FLOW)/clock/6_final_ss.tsv --after $(SPARE_CASES)/clock_late.tsv \
-	    --limit 1.0 > $(SPARE_CASES)/clock_late.out
-	@tail -n 1 $(SPARE_CASES)/clock_late.out
-	@echo "check-spares-bad: the clock check failed on a sink 2 ps late"
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
@@ -530,7 +602,7 @@ check-cases:
 # Simulation, equivalence and scan shift
 # ------------------------------------------------------------------------------
 
-include tools/sim.mk tools/equiv.mk tools/scan.mk
+include tools/sim.mk tools/equiv.mk tools/scan.mk power.mk
 
 # ==============================================================================
 # Sign-off
@@ -542,15 +614,14 @@ SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-own
-signoff: final views
+signoff: final views release-1.3
 	@status=0; \
 	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-clock check-cases \
-    check-metal check-metal-bad check-masks check-masks-bad check-handoff check-handoff-bad headroom headroom-bad \
-    equiv equiv-release-bad scan-sim
+    check-wiring check-wiring-bad check-handoff check-handoff-bad headroom headroom-bad equiv-planted-bad scan-sim
 
 # ==============================================================================
 # Continuous integration

@@ -5,12 +5,11 @@
 
 CI := build/ci
 
-.PHONY: ci ci-rtl ci-flow ci-gate ci-frozen ci-checks ci-own-cases
+.PHONY: ci ci-rtl ci-flow ci-gate ci-checks ci-own-cases
 
-# Order matters: the RTL checks are quickest and fail first. The early
-# sign-off of the placement ran on release 1.0, whose placement the ECO keeps,
-# so it is not repeated here.
-ci: ci-rtl sim-checks ci-flow ci-gate ci-frozen ci-checks equiv scan-sim
+# Order matters: the RTL checks are quickest and fail first. The rebuild of
+# release 1.3 and the frozen check against it run in make signoff only.
+ci: ci-rtl sim-checks ci-flow ci-gate ci-checks equiv scan-sim
 
 # ------------------------------------------------------------------------------
 # RTL, testbench, coverage and mutants
@@ -20,25 +19,23 @@ ci-rtl:
 	signoff run signoff/ibiza_gnn.toml --only lock,design,bench,coverage,mutants --out $(CI)/rtl
 
 # ------------------------------------------------------------------------------
-# Releases 1.0 to 1.2 and the metal-only ECO on them
+# Layout from the RTL
 # ------------------------------------------------------------------------------
 
-ci-flow: eco synth
+ci-flow: final
 
-ci-gate: $(FLOW)/7_5_metal.odb
+# The final database, after the spare track obstructions are removed
+ci-gate: $(FLOW)/6_final.odb
 	@mkdir -p $(CI)
-	@GATE_STAGE=7_5_metal $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
-	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/7_5_metal_drc.rpt
-
-# The frozen check against release 1.2, with its figures, and the wires held
-ci-frozen: final check-metal
-	signoff run signoff/ibiza_gnn.toml --only frozen --out $(CI)/frozen
+	@GATE_STAGE=6_final $(PNR) checks/route_gate.tcl > $(CI)/route_gate.log 2>&1 || { tail -n 20 $(CI)/route_gate.log; exit 1; }
+	python3 checks/route_gate.py --log $(CI)/route_gate.log --drc $(FLOW)/6_final_drc.rpt
 
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
-ci-checks: check-floorplan check-slvt check-slots check-cases check-metal-bad ci-own-cases
+ci-checks: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-wiring check-clock \
+    check-cases ci-own-cases
 
 # The gate must fail on a report with unrouted nets, a router violation and
 # negative slack.

@@ -5,7 +5,7 @@
 
 source flow/settings.tcl
 
-set stage [expr {[info exists ::env(GATE_STAGE)] ? $::env(GATE_STAGE) : "7_5_metal"}]
+set stage [expr {[info exists ::env(GATE_STAGE)] ? $::env(GATE_STAGE) : "6_final"}]
 load_stage $stage {SS FF} 0
 set block [ord::get_db_block]
 

@@ -5,28 +5,43 @@
 
 source flow/settings.tcl
 
-load_stage 3_place {SS FF}
+load_stage 3_4_spares {SS FF}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Macro clock pins
+# Macro clock gates
 # ------------------------------------------------------------------------------
 
-# The SRAM clock pins leave the clock net while the tree is built, so that the
-# tree builder does not put them on a separate macro tree clocked far ahead
-# of the registers. They return afterwards behind a buffer of their own that
-# takes the input net of the nearest leaf buffer, so that the macro buffer
-# stands in for a leaf and the macros are clocked with the registers.
-set macros {}
+# Each SRAM takes its clock from a gate of its own. The gates leave the clock
+# net while the tree is built, so that the tree builder neither balances them
+# as sinks, which would add the gate's delay to the macro, nor puts the macros
+# on a separate tree clocked far ahead of the registers. Each gate returns
+# afterwards, at its macro's clock pin, on the level of the nearest leaf
+# buffer, so that it stands in for a leaf. A macro whose clock comes from any
+# other cell stops the stage.
+set macro_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm clk] disconnect
-        lappend macros $inst
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL"} { error "cts: [$inst getName] has no clock" }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
     }
+    set gate [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] does not come from a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        error "cts: the clock gate [$gate getName] drives more than [$inst getName]"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend macro_gates [list $gate $inst]
 }
+puts "cts: [llength $macro_gates] macro clock gates"
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -82,8 +97,15 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "cts: the tree has no leaf buffers" }
 
-set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
-foreach macro $macros {
+# Each gate gets a clock driver of its own, fed from the same net as the
+# driver of the nearest leaf and placed beside it. On the leaf's input net
+# itself, the gates' 6.2 fF clock pins at the far end of the net drove its
+# slew to 81 ps at TT, and one driver for four gates 50 um apart still gave
+# 75 ps.
+set driver_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach pair $macro_gates {
+    lassign $pair gate macro
     set box [[$macro findITerm clk] getBBox]
     set pin_x [$box xMin]
     set pin_y [$box yMin]
@@ -97,16 +119,54 @@ foreach macro $macros {
             set nearest $leaf
         }
     }
-    set name [string map {. _ \\ "" \[ _ \] _} [$macro getName]]
-    set buffer [odb::dbInst_create $block $macro_buffer ${name}_clock_buffer]
-    set net [odb::dbNet_create $block ${name}_clock]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+
+    set leaf_driver ""
+    foreach iterm [[[$nearest findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    if {$leaf_driver eq ""} { error "cts: the leaf [$nearest getName] has no driver" }
+    set driver [odb::dbInst_create $block $driver_master macro_clock_driver_[incr index]]
+    set net [odb::dbNet_create $block macro_clock_[set index]]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    [$macro findITerm clk] connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    [$driver findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$driver findITerm Y] connect $net
+    [$gate findITerm CLK] connect $net
+    $driver setLocation {*}[$leaf_driver getLocation]
+    $driver setPlacementStatus PLACED
 }
+puts "cts: $index macro clock drivers"
+
+# A clock gate that the tree builder hung on a trunk net, among buffers,
+# shares that net's slew, which reached 61 ps at SS on two gates. Such a gate
+# gets a driver of its own in the same way, beside the trunk net's driver.
+set gate_drivers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[lsearch -index 0 $macro_gates $inst] >= 0} continue
+    set net [[$inst findITerm CLK] getNet]
+    set trunk_driver ""
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set trunk_driver [$iterm getInst]
+        } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {!$buffers || $trunk_driver eq "" || [[$trunk_driver findITerm A] getNet] eq "NULL"} continue
+    set driver [odb::dbInst_create $block $driver_master gate_clock_driver_[incr gate_drivers]]
+    set gate_net [odb::dbNet_create $block gate_clock_[set gate_drivers]]
+    $gate_net setSigType CLOCK
+    [$driver findITerm A] connect [[$trunk_driver findITerm A] getNet]
+    [$driver findITerm Y] connect $gate_net
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $gate_net
+    $driver setLocation {*}[$trunk_driver getLocation]
+    $driver setPlacementStatus PLACED
+}
+puts "cts: $gate_drivers clock gates on trunk nets given a driver"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -127,6 +187,7 @@ estimate_parasitics -placement
 set gate_drivers 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[lsearch -index 0 $macro_gates $inst] >= 0} continue
     set net [[$inst findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue

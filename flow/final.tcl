@@ -1,13 +1,27 @@
 # ==============================================================================
 # final.tcl
-# Final database, DEF, netlist and parasitics
+# Fill, final database, DEF, netlist and parasitics
 # ==============================================================================
 
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 7_5_metal {SS FF} 0
+load_stage 5_3_eco {SS FF} 0
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement $fillers
+global_connect
 check_placement
+
+# The obstructions that kept the spare tracks free go, so the tracks stay
+# open for a later fix.
+set obstructions [[ord::get_db_block] getObstructions]
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+puts "final: [llength $obstructions] spare track obstructions removed"
+drt::check_drc -output_file $build/6_final_drc.rpt
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -30,11 +30,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core height snaps to 2.16 um, the common step of the rows (0.27) and the
-# macro pin tracks (0.048), and the width to 0.432 (sites and M5 tracks).
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area * $aspect) / 2.16) * 2.16}]
-set core_width  [expr {round($core_height / $aspect / 0.432) * 0.432}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -168,24 +163,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins
 # ------------------------------------------------------------------------------
 
-set middle [expr {$die_height / 2}]
-set west_pins  [lmap port [$block getBTerms] { expr {[string match s_axis_* [$port getName]] ? [$port getName] : [continue]} }]
-set east_pins  [lmap port [$block getBTerms] { expr {[string match m_axis_* [$port getName]] ? [$port getName] : [continue]} }]
-set south_mid  [expr {$die_width / 2}]
-
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$middle - 30}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names $east_pins -region right:[lindex $east_zone 1]-[lindex $east_zone 3]
-set_io_pin_constraint -pin_names {clk rst_n scan_en} -region bottom:[expr {$south_mid - 4}]-[expr {$south_mid + 4}]
-
-# Scan input and output i share the i-th stretch of the south edge from the
-# west, where the stitcher lays chain i.
-set stretch [expr {$die_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set low [expr {$chain * $stretch + 1}]
-    set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] \
-        -region bottom:$low-[expr {$low + $stretch - 2}]
+# The signal pins keep the shapes and places of release 1.3, so that the
+# block can take its place in the chip.
+set table [open flow/pins.tsv]
+set placed 0
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} continue
+    lassign [split $line "\t"] pin layer x y width height
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    incr placed
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+close $table
+if {$placed != [llength [$block getBTerms]]} {
+    error "floorplan: $placed pins placed of [llength [$block getBTerms]]"
+}
 
 # ------------------------------------------------------------------------------
 # Save

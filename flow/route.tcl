@@ -12,6 +12,52 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ------------------------------------------------------------------------------
+# Spare tracks
+# ------------------------------------------------------------------------------
+
+# A metal-only fix must reach its spares on M2 and M3. One track of each runs
+# across every spare group's box under an obstruction, which the final stage
+# removes, so that the router leaves those tracks free. The M2 track is taken
+# from the middle of a row, away from the rails.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set half  [expr {round($spare_track_half * $dbu)}]
+set row   [expr {round(0.27 * $dbu)}]
+
+set centres [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare(?:tie)?_(g[0-9]+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    dict lappend centres $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_track {tracks centre {row 0}} {
+    set best ""
+    foreach track $tracks {
+        if {$row && (($track % $row) < $row * 2 / 5 || ($track % $row) > $row * 3 / 5)} continue
+        if {$best eq "" || abs($track - $centre) < abs($best - $centre)} { set best $track }
+    }
+    return $best
+}
+
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set m2_tracks [[$block findTrackGrid $m2] getGridY]
+set m3_tracks [[$block findTrackGrid $m3] getGridX]
+dict for {group points} $centres {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+    set track_y [nearest_track $m2_tracks $y $row]
+    set track_x [nearest_track $m3_tracks $x]
+    set width [expr {[$m2 getWidth] / 2}]
+    odb::dbObstruction_create $block $m2 [expr {$x - $half}] [expr {$track_y - $width}] [expr {$x + $half}] [expr {$track_y + $width}]
+    set width [expr {[$m3 getWidth] / 2}]
+    odb::dbObstruction_create $block $m3 [expr {$track_x - $width}] [expr {$y - $half}] [expr {$track_x + $width}] [expr {$y + $half}]
+}
+puts "route: M2 and M3 tracks kept across [dict size $centres] spare groups"
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 

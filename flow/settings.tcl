@@ -93,8 +93,13 @@ foreach flavour {L R SL} {
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The outline is frozen at that of release 1.0, which synthesis sized at 63%
+# utilization. Its core snaps to 2.16 um in height, the common step of the rows
+# (0.27) and the macro pin tracks (0.048), and to 0.432 um in width (sites and
+# M5 tracks).
 set utilization    0.63
-set aspect         0.5
+set core_width     324.0
+set core_height    162.0
 set core_margin    2.16
 set halo           2.0
 set pin_channel    10.0
@@ -131,7 +136,6 @@ set slot_tolerance      2.0
 set clock_buffer        BUFx12_ASAP7_75t_SL
 set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer    M5
-set macro_clock_buffer  BUFx8_ASAP7_75t_SL
 set max_skew            25
 set clock_slew_target   50
 set clock_skew_limit    35
@@ -165,12 +169,9 @@ set spare_plan_reach  21.0
 set spare_prefix      spare_
 set spare_tie_prefix  sparetie_
 
-# Registers below this hold slack at the start get a buffer ahead of their
-# data pin, in ps. The flow's timing reads 1.2 ps more hold than sign-off's
-# on release 1.1 (6.51 against 5.33 ps at the worst register, 6.81 against
-# 5.7 ps at the next), so 6.6 takes the worst one.
-set spare_hold_floor  6.6
-set hold_buffer       BUFx2_ASAP7_75t_R
+# Half the side of the box across which one M2 and one M3 track per group are
+# kept free, a little over the 10 um box that the track count uses
+set spare_track_half  6.0
 
 set spare_cells {
     SDFHx1_ASAP7_75t_R

@@ -6,10 +6,15 @@
 include = "signoff/ibiza_gnn.limits.toml"
 design  = "design.json"
 
+# The flow folder can be set on the command line (-D flow=FOLDER) for a trial
+# layout beside the release build.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ibiza_gnn.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/synth/ibiza_gnn.v"
+def   = "$flow/6_final.def"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -80,11 +85,19 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Power on the locked workload, release 2.0's target (release 1.3: 154.9 mW)
+[[goal]]
+figure = "power_mw"
+max    = 110
+
+# ------------------------------------------------------------------------------
 # Frozen layout
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/release_1_2/build/flow/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 joins eight spare gates of release 1.2 to the fix nets with wires on M2 and M3 and vias on V1 and V2, whose V1 landings sit on the cells' M1 pins; every cell, fill cell and clock sink stays, and every other layer keeps its wires and vias"
+start  = "build/release_1_3/build/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out anew for power at the outline, pin shapes and pin order of release 1.3, so that it can take its place in the chip"
