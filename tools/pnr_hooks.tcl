@@ -42,25 +42,6 @@ proc failing_paths {file count} {
 }
 
 # ------------------------------------------------------------------------------
-# Layout edits
-# ------------------------------------------------------------------------------
-
-# open_layout_edits: opens an edit session on a routed design, ahead of the
-# edits
-proc open_layout_edits {} {
-    follow_edits
-}
-
-# finish_layout_edits EXTRACT_ARGS: places the changed cells, routes the
-# changed nets in detail and closes the session
-proc finish_layout_edits {extract_args} {
-    set result [follow_edits -detailed -extract_args $extract_args]
-    puts "layout edits: $result"
-    global_route -end_incremental
-    return $result
-}
-
-# ------------------------------------------------------------------------------
 # Fix routes
 # ------------------------------------------------------------------------------
 
