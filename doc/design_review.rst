@@ -221,3 +221,80 @@ Q3    Lane band groups with no free horizontal  13 of the 22 band groups have no
       track                                     has a planned route, rising on a vertical layer or to the                                         layout, and more room is for
                                                 nearest exit group                                                                                the next layout placed anew
 ====  ========================================  ============================================================  ==================================  ==============================
+
+7 Release 2.0 change
+====================
+
+The gating of the macro clocks (specification, sections 5.1, 8.1, 8.2 and
+11) was reviewed with one reviewer, who got only the specification, the RTL
+change and the kit's Liberty and LEF. The findings and what covers each are
+given in the following table.
+
+====  ==========================================  ============  ==============================================  ============================
+ID    Finding                                     Class         Covered by                                      Status
+====  ==========================================  ============  ==============================================  ============================
+G1    The argument of 5.1 for unchanged ports     error         Specification 5.1 rewritten (edges that the     covered
+      was wrong for back-to-back accesses, and                  gate stops carry no access, shift mode);
+      shift mode was missing                                    ``make sim-port-trace``
+G2    8.2 said the reset is ORed into every       error         Specification 8.2 names the ``clock_gate``      covered
+      clock-gate enable                                         wrappers and says why the macro gates take
+                                                                no reset
+G3    The new files were not in the diff          gap           Commit ``23dd19e`` adds them                    covered
+G4    Hold into the macro inputs, and the         verification  Macro arrivals beside the register mean at SS,  covered
+      arrival of the gated macro clock                          TT and FF (``make check-clock``, clock gate
+                                                                table), hold at FF and hold buffers against
+                                                                release 1.3 (``runs/runs.rst``, section 13)
+G5    The clock tree hook-up is not in the diff   verification  ``flow/cts.tcl`` stops on a macro whose clock   covered
+      and must be checked                                       does not come from its own gate;
+                                                                ``make check-clock`` needs 16 macros and
+                                                                reports each gate's arrival and slew
+G6    "Cycle for cycle" needs a comparison of     verification  ``make sim-port-trace``: the ports of both      covered
+      both RTL releases over the regression                     releases are equal on every edge of the twelve
+                                                                bench runs (1,590,512 edges)
+G7    Mutants of the gate connections survive at  verification  ``make sim-macro-clock`` compares every macro   covered; the sign-off draws
+      the ports                                                 clock edge with the chip enable, and fails on   set aside the one gate
+                                                                a gate that never closes; the four draws keep   mutant they take (test
+                                                                their survivors (``runs/mutants.rst``, 6)       enable) as scan mode
+G8    The sizing comment of the gate was wrong    gap           Comment in ``macro_clock_gate.v`` and           covered
+                                                                specification 5.1 give the ICGx4 and ICGx8DC
+                                                                figures
+G9    The units table lacked the new module       gap           Specification 7.1                               covered
+G10   No expected power figure                    gap           Prediction before the run and measured figure   covered
+                                                                (``runs/runs.rst``, section 13)
+G11   The parents do not gain ``scan_en``         note          Specification 11 reworded; ``gnn_core`` and     covered
+                                                                the top level declare ``scan_en``
+G12   The gates are open for the whole shift      note          Specification 5.1 states it; the shift mode is  covered; no ATPG is run by
+                                                                timed by sign-off                               the project
+G13   Other file lists need the new model         note          Every list that names the clock gate model      covered
+                                                                names both
+G14   3 mW per macro for the IR drop, against     note          Sign-off's drop is taken at the workload's      covered
+      3.79 mW at a free-running clock pin                       power, which holds the macros' Liberty power
+                                                                and the 3 mW; it passes at 1.06% and 1.17%
+                                                                (R25, ``runs/runs.rst``, section 13)
+G15   Comment style in the new files              note          Comments reworded                               covered
+====  ==========================================  ============  ==============================================  ============================
+
+8 Findings on release 1.3
+=========================
+
+Five points of the signed-off release 1.3 were taken up in release 2.0. They
+are answered as the following table gives.
+
+====  ========================================  ============================================================  ==================================  ========
+ID    Finding                                   Answer                                                        Covered by                          Status
+====  ========================================  ============================================================  ==================================  ========
+H1    The own equivalence bad case of release   The bad case is a copy of the checked netlist with one gate  ``make equiv-planted-bad``           covered
+      1.3 ended without an answer, not with a   swapped before ``u_queue.full``, which the checker refutes
+      counterexample                            with a trace to a difference at ``s_axis_tready``
+H2    ``make signoff`` took 88 minutes, 13.5    ``make signoff`` runs only what release 2.0 needs: the       ``runs/runs.rst``, section 13       covered
+      of them in the release 1.2 bad case       rebuild of release 1.3 for the frozen check, the layout,
+                                                sign-off and the own checks
+H3    Sign-off counts the input budgets from    The integration notes name that register in release 2.0     ``doc/integration.rst``, section 1  covered
+      the register nearest the mean arrival,    and give the input hold slack against it
+      and a 0.26 ps shift moved the pick
+H4    61 dead ends of the metal fix stay in     Release 2.0 is routed anew, and ``make check-wiring`` finds  ``make check-wiring``,               covered
+      release 1.3                               no open, dead end or ring on its final database. It fails    ``make check-wiring-bad``
+                                                on release 1.3 with the 61 dead ends
+H5    DRC draws with seeds 11 to 17             Repeated on release 2.0, each with its own output folder,    ``runs/runs.rst``, section 13       covered
+                                                two at a time with nothing else running
+====  ========================================  ============================================================  ==================================  ========

@@ -590,9 +590,12 @@ registers and the configuration registers when idle, and the second stops
 each macro on the cycles without an access (section 5.1).
 
 A macro clock gate is not balanced by the tree builder, because that would
-add the gate's delay to the macro's arrival. It is hung on the input net of
-the nearest leaf buffer that no other gate stops, so that it stands in for a
-leaf and the macro is clocked with the registers.
+add the gate's delay to the macro's arrival. It sits at its macro's clock pin
+and takes a clock driver of its own, a copy of the driver of the nearest leaf
+buffer that no other gate stops, fed from the same net. The gate then stands
+in for a leaf, and the macro is clocked with the registers. On the leaf's own
+input net, the gate's clock pin of 6.2 fF at the far end of the net raised
+the slew there to 81 ps at TT (run records, section 13).
 
 8.2 Reset
 ---------
@@ -665,14 +668,13 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
-The placement of run E4, the release 1.0 placement (run F9) with the cells of
-the release 1.1 ECO and the spare cells of release 1.2, is shown in the
+The placement of run F11, the layout of release 2.0, is shown in the
 following figure, with every cell in the colour of its unit.
 
 .. figure:: ../runs/images/placement_units.png
    :width: 100%
 
-   Placement by unit, run E4
+   Placement by unit, run F11
 
 The data enters at the west edge, where the pixel maps, neighbor lists,
 feature and weight memories and the graph builder lie, and leaves through the
@@ -686,8 +688,11 @@ between them and along both edges of the band.
 9.1 Spare cells
 ---------------
 
-Release 1.2 adds groups of spare cells to the final layout of release 1.1, so
-that a later change of function can be made in the metal layers alone. A group
+Groups of spare cells let a later change of function be made in the metal
+layers alone. Release 1.2 added them to the final layout of release 1.1. From
+release 2.0 they are planned on the legal placement and placed with the logic
+(``flow/spares.tcl``), ahead of the clock tree and routing, and F11 holds 57
+groups with the farthest logic cell 22.96 um from a group's point. A group
 holds 15 spare cells and two tie cells on free sites. Every input of a spare,
 the clock of a spare flop included, is tied to the group's own low tie cell,
 and every output is open. The high tie cell drives nothing and serves a fix
@@ -760,12 +765,16 @@ and one AO221) are spares too. Their inputs are tied to a low tie cell of
 their own beside them, and the spare view lists them under their nearest
 group.
 
-Release 1.3 uses eight spares for the trigger rule of section 2.4, four in
-group ``g052`` and four in ``g054``, the two groups nearest the result queue,
-which lies in the east zone fence. Each queue entry takes an inverter for its
-overflow flag and an AO21 or AO32 that adds the flag to the trigger's next
-state. The spare view marks them used, with the net each drives, and the
-integration notes give the pool that is left.
+The router keeps one ``M2`` and one ``M3`` track free across the box of every
+group, under obstructions that the final stage removes, so that a fix can
+reach its spares on the lowest layers (integration notes, section 9.2).
+
+Release 1.3 used eight spares of release 1.2, in the two groups nearest the
+result queue, for the trigger rule of section 2.4. Each queue entry took an
+inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
+trigger's next state. Release 2.0 synthesizes that rule with the rest of the
+logic, so every spare of F11 is free, and the spare view lists the pool of
+each group.
 
 10 Power and threshold voltage
 ==============================

@@ -572,3 +572,39 @@ drew the same mutants as M10 with the same verdicts, caught 26 of
 30 (86.7%) over all modules and 20 of 20 (100%) in control logic, and left the
 four survivors of section 1. No figure dropped. The draws with seeds 2 to 4
 were not repeated with the extended bench.
+
+6 Draws of release 2.0
+======================
+
+Release 2.0 gates each macro's clock with the wrapper's chip-enable register
+(specification, section 5.1). The four draws were run on its RTL and the
+locked bench before the change landed, with ``signoff run
+signoff/ibiza_gnn.toml --only mutants -j 4`` and with ``--seed 2``, 3 and 4,
+each with an output folder of its own, as runs M16 to M19. The figures are
+given in the following table.
+
+====  =======  ============  ============  ============
+Run   Seed     All           Control       Last record
+====  =======  ============  ============  ============
+M16   default  26/30, 86.7%  20/20, 100%   M15
+M17   2        29/30, 96.7%  18/20, 90%    M12
+M18   3        29/30, 96.7%  18/20, 90%    M13
+M19   4        28/30, 93.3%  17/20, 85%    M14
+====  =======  ============  ============  ============
+
+No survivor is new. The default draw keeps the four survivors of section 1,
+whose reasons hold with the gated clock, because each rests on the cycle in
+which the read word is sampled and not on the word that the macro returns on
+other cycles. The draws now take a few mutants in the new module. The default
+draw takes the gate's test enable stuck at 1, and the seed 3 draw its test
+enable stuck at 0 and inverted. Sign-off sets these aside as scan mode. The
+seed 2 draw takes the gate's clock stuck at 1 twice, and the seed 4 draw its
+clock stuck at 0, and the bench catches all three. Each of these replaced a
+mutant of the last record, so the seed 2 draw lost two caught mutants and the
+seed 4 draw lost survivor 29 of M14, which is why its figure rose.
+
+A gate that passes every edge changes nothing at the ports, so no bench run
+can catch a mutant of its enable. The own check ``make sim-macro-clock``
+compares every rising edge of each macro clock with the chip-enable register
+in the twelve bench runs, and it fails on a clock gate model that never
+closes (``make sim-macro-clock-bad``).
