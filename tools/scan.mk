@@ -7,9 +7,9 @@ VERIFY_THREADS ?= 4
 VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 SCAN_SIM       ?= poppy sim
 
-# The last database of the flow, after the metal-only ECO
-SCAN_DB     ?= build/flow/7_5_metal.odb
-SCAN_STITCH ?= build/release_1_1/build/flow/scan_chains.tsv
+# The final database of the flow and its stitch report
+SCAN_DB     ?= build/flow/6_final.odb
+SCAN_STITCH ?= build/flow/scan_chains.tsv
 SCAN_OUT    := build/verify/scan
 SCAN_MODELS := $(SCAN_OUT)/models
 SCAN_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
