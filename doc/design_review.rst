@@ -283,18 +283,18 @@ are answered as the following table gives.
 ====  ========================================  ============================================================  ==================================  ========
 ID    Finding                                   Answer                                                        Covered by                          Status
 ====  ========================================  ============================================================  ==================================  ========
-H1    The own equivalence bad case of release   The bad case is a copy of the checked netlist with one gate  ``make equiv-planted-bad``           covered
+H1    The own equivalence bad case of release   The bad case is a copy of the checked netlist with one gate   ``make equiv-planted-bad``          covered
       1.3 ended without an answer, not with a   swapped before ``u_queue.full``, which the checker refutes
-      counterexample                            with a trace to a difference at ``s_axis_tready``
-H2    ``make signoff`` took 88 minutes, 13.5    ``make signoff`` runs only what release 2.0 needs: the       ``runs/runs.rst``, section 13       covered
+      counterexample                            with a trace to a difference at a port
+H2    ``make signoff`` took 88 minutes, 13.5    ``make signoff`` runs only what release 2.0 needs: the        ``runs/runs.rst``, section 13       covered
       of them in the release 1.2 bad case       rebuild of release 1.3 for the frozen check, the layout,
                                                 sign-off and the own checks
-H3    Sign-off counts the input budgets from    The integration notes name that register in release 2.0     ``doc/integration.rst``, section 1  covered
+H3    Sign-off counts the input budgets from    The integration notes name that register in release 2.0       ``doc/integration.rst``, section 1  covered
       the register nearest the mean arrival,    and give the input hold slack against it
       and a 0.26 ps shift moved the pick
-H4    61 dead ends of the metal fix stay in     Release 2.0 is routed anew, and ``make check-wiring`` finds  ``make check-wiring``,               covered
-      release 1.3                               no open, dead end or ring on its final database. It fails    ``make check-wiring-bad``
+H4    61 dead ends of the metal fix stay in     Release 2.0 is routed anew, and ``make check-wiring`` finds   ``make check-wiring``,              covered
+      release 1.3                               no open, dead end or ring on its final database. It fails     ``make check-wiring-bad``
                                                 on release 1.3 with the 61 dead ends
-H5    DRC draws with seeds 11 to 17             Repeated on release 2.0, each with its own output folder,    ``runs/runs.rst``, section 13       covered
+H5    DRC draws with seeds 11 to 17             Repeated on release 2.0, each with its own output folder,     ``runs/runs.rst``, section 13       covered
                                                 two at a time with nothing else running
 ====  ========================================  ============================================================  ==================================  ========

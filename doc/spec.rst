@@ -668,13 +668,13 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
-The placement of run F11, the layout of release 2.0, is shown in the
+The placement of run F12, the layout of release 2.0, is shown in the
 following figure, with every cell in the colour of its unit.
 
 .. figure:: ../runs/images/placement_units.png
    :width: 100%
 
-   Placement by unit, run F11
+   Placement by unit, run F12
 
 The data enters at the west edge, where the pixel maps, neighbor lists,
 feature and weight memories and the graph builder lie, and leaves through the
@@ -691,7 +691,7 @@ between them and along both edges of the band.
 Groups of spare cells let a later change of function be made in the metal
 layers alone. Release 1.2 added them to the final layout of release 1.1. From
 release 2.0 they are planned on the legal placement and placed with the logic
-(``flow/spares.tcl``), ahead of the clock tree and routing, and F11 holds 57
+(``flow/spares.tcl``), ahead of the clock tree and routing, and F12 holds 57
 groups with the farthest logic cell 22.96 um from a group's point. A group
 holds 15 spare cells and two tie cells on free sites. Every input of a spare,
 the clock of a spare flop included, is tied to the group's own low tie cell,
@@ -773,7 +773,7 @@ Release 1.3 used eight spares of release 1.2, in the two groups nearest the
 result queue, for the trigger rule of section 2.4. Each queue entry took an
 inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
 trigger's next state. Release 2.0 synthesizes that rule with the rest of the
-logic, so every spare of F11 is free, and the spare view lists the pool of
+logic, so every spare of F12 is free, and the spare view lists the pool of
 each group.
 
 10 Power and threshold voltage
