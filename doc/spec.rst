@@ -225,7 +225,7 @@ therefore behave as in release 1.3. With ``scan_en`` high the gate is open,
 and the macro is clocked on every shift edge as before. The gate is an
 ``ICGx8DC`` cell. ICGx4 would meet the 60 ps clock slew limit at the macro's
 clock pin of about 25 fF alone (50.5 ps at TT), with little left for the wire,
-and ICGx8DC gives 27 ps there.
+and ICGx8DC gives 22 ps there in F12.
 
 The shipped simulation view of ``fakeram_256x128`` ORs each write into the old
 word, and the other two macros ship none. The project's own models
@@ -757,17 +757,18 @@ Clock tree, repair buffers             23,612  10.0          22.1
 =====================================  ======  ============  =============
 
 Every logic cell lies within 25 um of a group, and the farthest lies 22.63 um
-from one (``checks/spare_reach.py``, run E4). The spares and tie cells are 969
-cells, 0.89% of the cells and 0.71% of the cell area.
+from one (``checks/spare_reach.py``, run E4), 22.96 um in F12. The spares and
+tie cells are 969 cells, 0.89% of the cells and 0.71% of the cell area. In
+release 1.2 the five gates of release 1.0 that drove nothing since the 1.1 ECO
+were spares too. Release 2.0 has no such gates.
 
-The five gates of release 1.0 that drive nothing since the 1.1 ECO (four AO32
-and one AO221) are spares too. Their inputs are tied to a low tie cell of
-their own beside them, and the spare view lists them under their nearest
-group.
-
-The router keeps one ``M2`` and one ``M3`` track free across the box of every
-group, under obstructions that the final stage removes, so that a fix can
-reach its spares on the lowest layers (integration notes, section 9.2).
+The router holds one ``M2`` and one ``M3`` track across the box of every
+group under obstructions, which the final stage removes, so that a fix can
+reach its spares on the lowest layers. In F12 the held ``M3`` track is free in
+47 of the 57 groups and the held ``M2`` track in only 6. The ``M2`` track is
+taken in the middle of a row, where the scan flops have ``M2`` pin shapes, and
+in some groups it crosses a macro. The integration notes, section 9.2, give
+the free tracks and their cause for every group.
 
 Release 1.3 used eight spares of release 1.2, in the two groups nearest the
 result queue, for the trigger rule of section 2.4. Each queue entry took an
