@@ -119,8 +119,8 @@ their versions are given in `tools/README.rst`.
   but it still drops the M2 pads of pin-access vias on the M2 track, and vias
   kept off the track too made it short 11 nets (run T14). For 17 group layers
   no track is clear of the power, macro and pin shapes at all.
-- Sign-off's DRC deck checks a draw of 113 of the die's 561 windows. The seven further draws with seeds 11 to 17 are
-  recorded in `runs/runs.rst`, section 13.
+- Sign-off's DRC deck checks a draw of 113 of the die's 561 windows. Seven more draws (seeds 11 to 17, runs D25 to
+  D31) passed on release 2.0.
   The windows that no draw took were not checked.
 - The own equivalence check names the reset, so it compares behaviour from
   reset. Without it the planted difference could not be shown at a port.
