@@ -76,8 +76,8 @@ four-state, random-start, spacing, queue-order, macro clock and unit
 simulations, the port trace against release 1.3, the layout of release 2.0
 from its RTL, a gate on the final database, the floorplan, SLVT, slot, spare,
 wiring and clock checks with their bad cases, equivalence and the scan shift
-simulation. It builds release 2.0 only. In a fresh clone with an empty HOME it passed in
-9.8 minutes at eight threads (commit `d3fd370`).
+simulation. It builds release 2.0 only. In a fresh clone with an empty HOME
+it passed in 9.8 minutes at eight threads (commit `d3fd370`).
 
 `make signoff` builds the layout and views from the checkout and rebuilds
 release 1.3 for the frozen check, then runs the sign-off command with the
