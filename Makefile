@@ -206,6 +206,40 @@ pin-table: $(START_1_3).verified flow/pin_table.py
 	python3 flow/pin_table.py --def $(START_1_3).def --out flow/pins.tsv
 
 # ------------------------------------------------------------------------------
+# Release 2.0, the start of release 3.0's frozen outline and pins
+# ------------------------------------------------------------------------------
+# Release 2.0 (laid out anew for power) is rebuilt from the RTL by the Makefile
+# and scripts of its release commit, and its DEF must equal the one that
+# release 2.0 was signed off on (F12, runs R25 to R27). Its build needs no
+# earlier release tree: its pins come from its committed pin table.
+
+RELEASE_2_0_COMMIT  := 288d282f4868fc1c9f448edf07017890d0cba6a6
+RELEASE_2_0_DEF_SHA := 4dafbffd51f1699357b6ebf06f01b34b7eb47b40d02633346d7e6fc9a45b9b04
+RELEASE_2_0_TREE    := build/release_2_0
+RELEASE_2_0_FLOW    := $(RELEASE_2_0_TREE)/build/flow
+START_2_0           := $(RELEASE_2_0_FLOW)/6_final
+
+.PHONY: release-2.0
+release-2.0: $(START_2_0).verified
+
+$(RELEASE_2_0_TREE)/Makefile:
+	@git cat-file -e $(RELEASE_2_0_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "release-2.0: this checkout lacks the release commit $(RELEASE_2_0_COMMIT)"; exit 1; }
+	@rm -rf $(RELEASE_2_0_TREE) && mkdir -p $(RELEASE_2_0_TREE)/build
+	@git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0_TREE)
+
+$(START_2_0).def: $(RELEASE_2_0_TREE)/Makefile
+	@echo "flow: release 2.0 layout"
+	@mkdir -p $(FLOW_LOGS)
+	@$(MAKE) --no-print-directory -C $(RELEASE_2_0_TREE) build/flow/6_final.odb THREADS=8 > $(FLOW_LOGS)/release_2_0.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_2_0.log; exit 1; }
+
+$(START_2_0).verified: $(START_2_0).def
+	@echo "$(RELEASE_2_0_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release-2.0: the rebuilt DEF differs from release 2.0"; exit 1; }
+	@touch $@
+
+# ------------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ------------------------------------------------------------------------------
 
@@ -516,6 +550,17 @@ check-slots: $(FLOW)/3_place.def
 check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_tt.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff.tsv
 	python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $^
 
+# The clock check must fail on the SS table with one register clocked 40 ps
+# later than it is, which puts it beyond the skew limit of 33.3 ps
+.PHONY: check-clock-bad
+check-clock-bad: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv
+	@awk 'BEGIN { FS = OFS = "\t" } NR > 2 && $$2 == "register" && !done { $$3 += 40; $$4 += 40; done = 1 } { print }' \
+	    $< > $(FLOW)/clock/bad_ss.tsv
+	@! python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $(FLOW)/clock/bad_ss.tsv > $(FLOW_LOGS)/clock_bad.log 2>&1 \
+	    || { echo "check-clock-bad: the clock check passed a register clocked 40 ps late"; exit 1; }
+	@grep -m1 "from the mean" $(FLOW_LOGS)/clock_bad.log
+	@echo "check-clock-bad: pass (the late register was found)"
+
 # SLVT share and register slots on the final database, after every repair
 check-final: $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/6_final.def
@@ -614,13 +659,13 @@ SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-own
-signoff: final views release-1.3
+signoff: final views release-2.0 release-1.3
 	@status=0; \
 	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-clock check-cases \
+signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-clock check-clock-bad check-cases \
     check-wiring check-wiring-bad check-handoff check-handoff-bad headroom headroom-bad equiv-planted-bad scan-sim
 
 # ==============================================================================

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.709,
-      "target_ns": 0.709
+      "period_ns": 0.666,
+      "target_ns": 0.666
     }
   ],
   "reset": {

@@ -73,24 +73,30 @@ def main():
         if len(macros) != arguments.macros:
             faults.append(f"{corner}: {len(macros)} macro clock pins, not {arguments.macros}")
 
-        # Skew: registers and macros against the mean late arrival of the registers
-        mean = statistics.fmean(sink[2] for sink in registers)
+        # Skew: the midpoint arrival (midway between early and late) of every
+        # register and macro against the mean midpoint arrival of the registers,
+        # the reference that the port budgets count from
+        def midpoint(sink):
+            return (sink[2] + sink[3]) / 2
+        mean = statistics.fmean(midpoint(sink) for sink in registers)
         timed = registers + macros
-        early = min(timed, key=lambda sink: sink[2])
-        late = max(timed, key=lambda sink: sink[2])
-        skew = late[2] - early[2]
-        print(f"{corner}: {len(registers)} registers, {len(macros)} macros, mean arrival {mean:.1f} ps, "
-              f"arrivals {early[2]:.1f} to {late[2]:.1f} ps, skew {skew:.1f} ps")
-        for pin, kind, arrival, _, _ in timed:
-            if abs(arrival - mean) > skew_limit:
-                faults.append(f"{corner}: {kind} {pin} arrives at {arrival:.1f} ps, "
-                              f"{arrival - mean:+.1f} ps from the mean (limit {skew_limit:.0f})")
+        early = min(timed, key=midpoint)
+        late = max(timed, key=midpoint)
+        skew = midpoint(late) - midpoint(early)
+        late_mean = statistics.fmean(sink[2] for sink in registers)
+        print(f"{corner}: {len(registers)} registers, {len(macros)} macros, mean midpoint arrival {mean:.1f} ps "
+              f"(mean late arrival {late_mean:.1f} ps), midpoint arrivals {midpoint(early):.1f} to "
+              f"{midpoint(late):.1f} ps, skew {skew:.1f} ps")
+        for sink in timed:
+            if abs(midpoint(sink) - mean) > skew_limit:
+                faults.append(f"{corner}: {sink[1]} {sink[0]} arrives at {midpoint(sink):.1f} ps (midpoint), "
+                              f"{midpoint(sink) - mean:+.1f} ps from the mean (limit {skew_limit:.1f})")
 
         # Insertion delay and slew at every sink, gates included
         worst = max(sinks, key=lambda sink: sink[2])
         print(f"{corner}: insertion delay {worst[2]:.1f} ps at {worst[0]}")
         if worst[2] > latency_limit:
-            faults.append(f"{corner}: insertion delay {worst[2]:.1f} ps at {worst[0]} (limit {latency_limit:.0f})")
+            faults.append(f"{corner}: insertion delay {worst[2]:.1f} ps at {worst[0]} (limit {latency_limit:.1f})")
         slowest = max(sinks, key=lambda sink: sink[4])
         print(f"{corner}: clock slew up to {slowest[4]:.1f} ps at {slowest[0]}")
         for pin, kind, _, _, slew in sinks:

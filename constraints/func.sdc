@@ -8,7 +8,7 @@
 # Clock
 # ------------------------------------------------------------------------------
 
-set period 709
+set period 666
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]

@@ -138,7 +138,7 @@ set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_
 set clock_wire_layer    M5
 set max_skew            25
 set clock_slew_target   50
-set clock_skew_limit    35
+set clock_skew_limit    33.3
 set clock_latency_limit 400
 set clock_slew_limit    60
 

@@ -14,10 +14,11 @@ ir_drop_pct = 3
 # Clock
 # ------------------------------------------------------------------------------
 
+# 1.50 GHz grade (release 3.0); release 2.0 was closed at 0.709 ns
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 0.709
+period_ns      = 0.666
 uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]
@@ -95,6 +96,11 @@ max    = 36000
 [[goal]]
 figure = "bench_gather_cycles"
 max    = 5
+
+# Power at TT on the sustained workload, the budget of release 2.0 kept at 1.50 GHz
+[[goal]]
+figure = "power_mw"
+max    = 110
 
 # Frozen outline: die 328.32 x 166.32 um (core 324.0 x 162.0 um at 63% starting utilization)
 [[goal]]

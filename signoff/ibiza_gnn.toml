@@ -85,19 +85,10 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
 
 # ------------------------------------------------------------------------------
-# Goals
-# ------------------------------------------------------------------------------
-
-# Power on the locked workload, release 2.0's target (release 1.3: 154.9 mW)
-[[goal]]
-figure = "power_mw"
-max    = 110
-
-# ------------------------------------------------------------------------------
 # Frozen layout
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/release_1_3/build/flow/6_final.def"
+start  = "build/release_2_0/build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out anew for power at the outline, pin shapes and pin order of release 1.3, so that it can take its place in the chip"
+reason = "release 3.0, the 1.50 GHz grade, is laid out anew at the outline, pin shapes and pin order of release 2.0, so that it can take its place in the chip"
