@@ -6,7 +6,7 @@
 SIM            ?= poppy sim
 SIM_LIST       := tests/xcheck/bench.f
 SIM_TOP        := ibiza_gnn_tb
-SIM_PERIOD     := +period_ns=0.709
+SIM_PERIOD     := +period_ns=0.666
 SIM_OUT        := build/tb/sim
 SIM_START_SEED ?= 7
 
