@@ -139,12 +139,14 @@ sim-macro-clock-bad:
 # Port traces against release 1.3
 # ------------------------------------------------------------------------------
 
-# Release 2.0 changes only the SRAM macro clocks, so the ports must match
-# release 1.3 on every cycle of every run of design.json. Both trees run the
-# working tree's testbench, which must still equal release 1.3's.
+# Release 3.0 changes no RTL and release 2.0 changed only the SRAM macro
+# clocks, so the ports must match release 2.0 on every cycle of every run of
+# design.json. Both trees run the working tree's testbench, which must still
+# equal release 2.0's.
 TRACE_OUT     := build/trace
 TRACE_CHECK   := tests/xcheck/port_trace.sv
 TRACE_COMPARE := python3 checks/trace_compare.py
+RELEASE_2_0   := 288d282
 RELEASE_1_3   := f92cb2a
 RELEASE_1_2   := 7fa0137
 
@@ -171,24 +173,24 @@ trace_run = $(SIM) -f $(1) $(TRACE_CHECK) --top $(SIM_TOP) $(2) $(SIM_PERIOD) \
 
 .PHONY: sim-port-trace sim-port-trace-bad
 sim-port-trace:
-	@$(call trace_tree,$(RELEASE_1_3),$(TRACE_OUT)/release_1_3)
-	@git diff --quiet $(RELEASE_1_3) -- tb/ibiza_gnn_tb.sv \
-	  || { echo "sim-port-trace: FAIL, tb/ibiza_gnn_tb.sv differs from release 1.3's"; exit 1; }
-	@$(call trace_list,$(TRACE_OUT)/release_1_3,$(TRACE_OUT)/release_1_3/list)
-	@$(call trace_list,.,$(TRACE_OUT)/release_2_0/list)
+	@$(call trace_tree,$(RELEASE_2_0),$(TRACE_OUT)/release_2_0)
+	@git diff --quiet $(RELEASE_2_0) -- tb/ibiza_gnn_tb.sv \
+	  || { echo "sim-port-trace: FAIL, tb/ibiza_gnn_tb.sv differs from release 2.0's"; exit 1; }
+	@$(call trace_list,$(TRACE_OUT)/release_2_0,$(TRACE_OUT)/release_2_0/list)
+	@$(call trace_list,.,$(TRACE_OUT)/current/list)
 	@rm -rf $(TRACE_OUT)/runs && mkdir -p $(TRACE_OUT)/runs
 	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
 	  { status=0; runs=0; while read -r args; do \
 	      runs=$$((runs + 1)); \
 	      name=$(TRACE_OUT)/runs/$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
-	      for release in 1_3 2_0; do \
-	        $(call trace_run,$(TRACE_OUT)/release_$$release/list/bench.f,$$args,$$name.$$release); \
+	      for release in release_2_0 current; do \
+	        $(call trace_run,$(TRACE_OUT)/$$release/list/bench.f,$$args,$$name.$$release); \
 	        if [ $$? -ne 0 ] || ! grep -q "^BENCH PASS$$" $$name.$$release.log; then \
 	          grep -m 3 "BENCH\|rror" $$name.$$release.log; \
-	          echo "  $$args: release $$(echo $$release | tr _ .) did not pass the bench"; status=1; \
+	          echo "  $$args: $$release did not pass the bench"; status=1; \
 	        fi; \
 	      done; \
-	      $(TRACE_COMPARE) --run "  $$args" --labels 1.3 2.0 $$name.1_3.trace $$name.2_0.trace || status=1; \
+	      $(TRACE_COMPARE) --run "  $$args" --labels 2.0 3.0 $$name.release_2_0.trace $$name.current.trace || status=1; \
 	    done; \
 	    test $$runs -gt 0 || { echo "  design.json lists no bench runs"; status=1; }; \
 	    test $$status -eq 0 && echo "sim-port-trace: pass" || { echo "sim-port-trace: FAIL"; exit 1; }; }
@@ -200,8 +202,8 @@ TRACE_BAD_EDGE := 1000
 
 sim-port-trace-bad:
 	@rm -rf $(TRACE_BAD_OUT)
-	@$(call trace_list,.,$(TRACE_BAD_OUT)/release_2_0)
-	@$(call trace_run,$(TRACE_BAD_OUT)/release_2_0/bench.f,+test=smoke,$(TRACE_BAD_OUT)/smoke) \
+	@$(call trace_list,.,$(TRACE_BAD_OUT)/current)
+	@$(call trace_run,$(TRACE_BAD_OUT)/current/bench.f,+test=smoke,$(TRACE_BAD_OUT)/smoke) \
 	  || { tail -n 5 $(TRACE_BAD_OUT)/smoke.log; echo "sim-port-trace-bad: FAIL, smoke run"; exit 1; }
 	@awk -v edge=$(TRACE_BAD_EDGE) '$$1 == edge && !/^#/ { if ($$12 !~ /^[01]$$/) exit 1; $$12 = 1 - $$12; done = 1 } \
 	    { print } END { exit !done }' $(TRACE_BAD_OUT)/smoke.trace > $(TRACE_BAD_OUT)/smoke_flipped.trace \
