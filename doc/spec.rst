@@ -23,7 +23,8 @@ and Fast Control", section 2). The 48-bit event tag travels with the event so
 that the readout can match each decision to its buffered waveforms.
 
 The block is one flat ASAP7 level, ``ibiza_gnn``, with one clock ``clk`` at
-1.41 GHz (709 ps) at the SS corner and 16 SRAM macros. Its size parameter is
+1.50 GHz (666 ps) at the SS corner and 16 SRAM macros. Release 3.0 is this
+1.50 GHz grade; releases 1.0 to 2.0 were closed at 1.41 GHz (709 ps). Its size parameter is
 ``LANES``, the number of node lanes, in the range 2 to 5. The chosen value is
 3, chosen from the cell counts of trial synthesis (section 9), and every
 figure below is for 3 unless stated.
@@ -33,12 +34,13 @@ The main figures are given in the following table.
 ======================================  ===================================
 Item                                    Value
 ======================================  ===================================
-Clock period, SS 0.63 V 100 C           709 ps
+Clock period, SS 0.63 V 100 C           666 ps (709 ps up to release 2.0)
 Node lanes (``LANES``)                  3
 Nodes per event                         0 to 128
 Features per node (F)                   16, int8
 Message-passing layers                  3
 Fixed latency (``LATENCY``)             36,000 / ``LANES`` = 12,000 cycles
+Fixed latency in time                   7.99 us at 666 ps (8.51 us at 709 ps)
 Worst-case compute (``CMAX``)           9,624 cycles (section 7.3)
 Sustained rate, 128-pixel events        one event per 8,634 cycles (testbench)
 Required rate                           60,000 events/s = 23,500 cycles
@@ -625,7 +627,7 @@ The modes are listed in the following table.
 =========  ===========  ==========  =========================================
 Mode       ``scan_en``  Period      Use
 =========  ===========  ==========  =========================================
-``func``   0            709 ps      operation
+``func``   0            666 ps      operation
 ``shift``  1            10 ns       scan load and unload through 16 chains
 =========  ===========  ==========  =========================================
 
@@ -843,3 +845,16 @@ now gates its macro's clock with its chip-enable register (section 5.1), and
 else changes, and the ports behave exactly as in release 1.3,
 cycle for cycle. Release 2.0 is laid out anew at the outline, pins and pin
 order of release 1.3.
+
+Release 3.0 changes no RTL. It closes the block at 666 ps (1.50 GHz) at SS.
+The path table of release 2.0's layout timed at 666 ps (run records, section
+14.1) shows 856 failing endpoints in 22 classes, the worst the gather
+accumulate stage (edge 5 of section 7.3) at -27.6 ps, the lane MAC
+accumulators at -26.5 ps, the crossbar into the gather word registers at
+-19.1 ps and ``m_axis_tready`` into the east output registers at -19.8 ps.
+Synthesis at 666 ps, timing repair with the scan flops free to be resized
+and given another threshold voltage, and the layout flow close every class
+without a change of logic, so every schedule figure of sections 7.2 to 7.5
+stays as it is and the ports behave exactly as in release 2.0, cycle for
+cycle. Release 3.0 is laid out anew at the outline, pins and pin order of
+release 2.0.

@@ -74,7 +74,11 @@ source $::env(PNR_HOOKS)
 # Cells
 # ------------------------------------------------------------------------------
 
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* FAx1_*}
+# The scan flops (SDFH) may be sized and given another threshold voltage by
+# timing repair once the scan swap has put them in: at 666 ps the launching
+# flop was the one cell of the worst path left on RVT (path table, T16).
+# SDFL, the falling-edge flops, stay barred.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDFL* ICG* FAx1_*}
 set site        asap7sc7p5t
 set tap_master  TAPCELL_ASAP7_75t_L
 set tie_high    {TIEHIx1_ASAP7_75t_L H}
@@ -156,7 +160,9 @@ set upper_adjustment      0.10
 # ------------------------------------------------------------------------------
 
 set eco_setup_margin 10
-set eco_hold_margin  5
+# Sign-off read the input hold at FF 4 ps below the ECO's own figure (T16:
+# +1.6 against +5.7 ps), so the ECO repairs hold to 10 ps.
+set eco_hold_margin  10
 
 # ------------------------------------------------------------------------------
 # Spares
