@@ -25,10 +25,11 @@ proc even_clock_tree {skew slew {extract_args {}}} {
 
 # repair_on_routes EXTRACT_ARGS SETUP_MARGIN HOLD_MARGIN: setup, hold, slew and
 # capacitance repair on extracted parasitics, each round routed and extracted
-# again, bad rounds undone
+# again, bad rounds undone. A round is routed for any gain, since at 666 ps
+# the last rounds stopped a few ps short for want of a large enough gain.
 proc repair_on_routes {extract_args setup_margin hold_margin} {
     repair_routed_timing -extract_args $extract_args \
-        -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds
+        -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains
 }
 
 # ------------------------------------------------------------------------------
