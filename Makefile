@@ -288,6 +288,7 @@ $(FLOW)/3_place.hash: $(FLOW)/3_3_scan.hash FORCE
 $(FLOW)/3_place.odb: $(FLOW)/3_place.hash $(FLOW)/3_3_scan.odb
 	$(call stage,detail_place)
 
+TECH_LEF   := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 SLOW_LIBS  := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -321,8 +322,20 @@ $(FLOW)/4_cts.hash: $(FLOW)/3_4_spares.hash FORCE
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.hash $(FLOW)/3_4_spares.odb
 	$(call stage,cts)
 
-$(FLOW)/5_2_route.hash: $(FLOW)/4_cts.hash FORCE
-	$(call hash,$@,$< flow/route.tcl)
+# One M2 and one M3 track per spare group, clear of the shapes fixed before
+# routing, which the route stage holds under obstructions
+export SPARE_TRACKS := $(FLOW)/spare_tracks.tsv
+SPARE_TRACKS_ARGS    = --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+                       --plan $(SPARE_PLAN) --settings $(SETTINGS)
+
+$(SPARE_TRACKS): $(FLOW)/4_cts.def flow/spare_tracks.py flow/free_tracks.py $(SETTINGS)
+	@echo "flow: spare tracks"
+	@python3 flow/spare_tracks.py --def $< $(SPARE_TRACKS_ARGS) --out $@.new > $(FLOW_LOGS)/spare_tracks.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/spare_tracks.log; exit 1; }
+	@mv $@.new $@
+
+$(FLOW)/5_2_route.hash: $(FLOW)/4_cts.hash $(SPARE_TRACKS) FORCE
+	$(call hash,$@,$< flow/route.tcl flow/spare_tracks.py $(SPARE_TRACKS))
 $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.hash $(FLOW)/4_cts.odb
 	$(call stage,route)
 
@@ -518,7 +531,6 @@ macro-input-buffers: $(FLOW)/6_final.odb $(START_1_3).verified
 
 # Free tracks per layer in the overflowed gcells and around each spare group,
 # counted from the routed wires
-TECH_LEF    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TRACKS_ARGS  = --def $(FLOW)/6_final.def --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
                --markers $(FLOW)/6_final_overflow.tsv
 
@@ -527,10 +539,10 @@ $(FLOW)/spare_groups.tsv: $(FLOW)/views/ibiza_gnn_spares.tsv
 
 .PHONY: headroom headroom-bad
 headroom: $(FLOW)/6_final_overflow.tsv $(FLOW)/spare_groups.tsv
-	python3 flow/free_tracks.py $(TRACKS_ARGS) --groups $(FLOW)/spare_groups.tsv \
+	python3 flow/free_tracks.py $(TRACKS_ARGS) --groups $(FLOW)/spare_groups.tsv --held $(SPARE_TRACKS) \
 	    --gcell-out $(FLOW)/free_tracks_gcells.tsv --group-out $(FLOW)/free_tracks_groups.tsv \
 	    --summary $(FLOW)/free_tracks.txt > $(FLOW_LOGS)/free_tracks.log 2>&1 || { tail -n 5 $(FLOW_LOGS)/free_tracks.log; exit 1; }
-	@grep -E "^  (Horizontal|Vertical) markers|Worst group|^Result" $(FLOW)/free_tracks.txt
+	@grep -E "^  (Horizontal|Vertical) markers|Worst group|Held tracks free|^Result" $(FLOW)/free_tracks.txt
 	python3 flow/lane_routes.py --groups $(FLOW)/free_tracks_groups.tsv --out $(FLOW)/lane_routes.tsv
 
 # A group over the features 0 macro, whose cells no track can reach
@@ -620,6 +632,20 @@ check-spares-bad: $(FLOW)/6_final.def
 	    --slots $(FLOW)/slots.tsv > $(SPARE_CASES)/group_removed.out; \
 	tail -n 1 $(SPARE_CASES)/group_removed.out; echo "check-spares-bad: the reach check failed without group $$group"
 
+# The DEF before routing without the cells of the plan's first group
+.PHONY: spare-tracks-bad
+spare-tracks-bad: $(FLOW)/4_cts.def
+	@mkdir -p $(SPARE_CASES)
+	@group=$$(awk -F '\t' 'NR == 2 { print $$1 }' $(SPARE_PLAN)); \
+	awk -v group=$$group '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    !(inside && $$2 ~ "^spare(tie)?_" group "_")' $< > $(SPARE_CASES)/tracks_group_removed.def; \
+	! python3 flow/spare_tracks.py --def $(SPARE_CASES)/tracks_group_removed.def $(SPARE_TRACKS_ARGS) \
+	    --out $(SPARE_CASES)/tracks_group_removed.tsv > $(SPARE_CASES)/tracks_group_removed.out 2>&1 \
+	    || { echo "spare-tracks-bad: the track choice passed without group $$group"; exit 1; }; \
+	grep "group $$group " $(SPARE_CASES)/tracks_group_removed.out \
+	    || { echo "spare-tracks-bad: the track choice failed, but not on group $$group"; exit 1; }; \
+	echo "spare-tracks-bad: the track choice failed without group $$group"
+
 # ------------------------------------------------------------------------------
 # Hand-off constraints
 # ------------------------------------------------------------------------------
@@ -688,7 +714,7 @@ signoff: final views release-2.0 release-1.3
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-clock check-clock-bad check-cases \
+signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad check-clock check-clock-bad check-cases \
     check-wiring check-wiring-bad check-handoff check-handoff-bad headroom headroom-bad equiv-planted-bad scan-sim
 
 # ==============================================================================

@@ -298,3 +298,71 @@ H4    61 dead ends of the metal fix stay in     Release 2.0 is routed anew, and 
 H5    DRC draws with seeds 11 to 17             Repeated on release 2.0, each with its own output folder,     ``runs/runs.rst``, section 13       covered
                                                 two at a time with nothing else running
 ====  ========================================  ============================================================  ==================================  ========
+
+9 Release 3.0 plan
+==================
+
+The plan for the 1.50 GHz grade (666 ps at SS) was reviewed by one reviewer
+before any design work, with the requirements, the planned change, the locked
+limits, the block's documents, the functional constraints, the clock-tree
+script and the kit's SRAM views. The findings and what covers each are given
+in the following table.
+
+====  ==========================================  ============  ==============================================  ============================
+ID    Finding                                     Class         Covered by                                      Status
+====  ==========================================  ============  ==============================================  ============================
+S1    Moving the own term into the crossbar       high          No RTL change is made: the flow closes every    covered
+      stage, or starting the gather a cycle                     class of the path table (run records, section
+      later, breaks the five-edge gather and                    14), so every schedule figure of the
+      the compute cycles of decision beat 1                     specification, sections 7.2 to 7.5, stays.
+                                                                The locked bench passes, and
+                                                                ``make sim-port-trace`` finds the ports equal
+                                                                to release 2.0 on all 1,590,512 cycles of the
+                                                                twelve bench runs
+S2    One more survivor in the default mutant     high          No RTL file is edited, so the default draw is   covered
+      draw fails sign-off's bar whether or not                  that of release 2.0; sign-off's ``mutants``
+      it is argued equivalent                                   check on the 3.0 layout's run (run records,
+                                                                section 14)
+S3    The skew bar kept at 35 ps on late          high          The own clock check takes midpoint arrivals     covered
+      arrivals, against sign-off's 5% of the                    against the registers' mean midpoint at SS, TT
+      period (33.3 ps) on midpoint arrivals                     and FF with a limit of 33.3 ps
+                                                                (``flow/settings.tcl``), and fails on a
+                                                                register moved 40 ps (``make check-clock-bad``).
+                                                                No register is clocked apart on purpose, so
+                                                                no ``[[timing.offset]]`` is listed; sign-off's
+                                                                ``clocks`` check passes
+====  ==========================================  ============  ==============================================  ============================
+
+The lesser remarks of the review were taken into the plan as follows. The
+period moves in one commit in the functional constraints, ``design.json`` and
+the simulator's period of the power run, and the project's own power goal
+leaves its sign-off configuration, since the locked limits now carry it. The
+power prediction starts from the dynamic part (run records, section 14.4).
+The macros keep their early clock arrival, as no macro class appears in the
+path table. The decision latency in time goes into the integration notes.
+
+10 Findings on release 2.0
+==========================
+
+Six points of the signed-off release 2.0 were taken up in release 3.0. They
+are answered as the following table gives.
+
+====  ========================================  ============================================================  ==================================  ========
+ID    Finding                                   Answer                                                        Covered by                          Status
+====  ========================================  ============================================================  ==================================  ========
+K1    Only 14 of 57 spare groups have a free    The held ``M2`` and ``M3`` tracks are chosen from the shapes  ``make headroom``, integration      covered
+      track on both ``M2`` and ``M3``; the      fixed before routing (``flow/spare_tracks.py``), clear of     notes, section 9.2; run records,
+      held ``M2`` track ran mid-row over scan   macros, power and placed pin shapes; groups still without     section 14.6
+      flop pins or across a macro               one are named with their cause
+K2    Two clock figures share one name: the     Each is named by what it measures: the mean midpoint          integration notes, section 5.1;     covered
+      run records' mean arrival at SS is        arrival (sign-off's budget reference) and the mean late       run records, section 14
+      sign-off's budget reference, the          arrival of the registers
+      README's is the mean late arrival
+K3    Macros clocked up to 20.4 ps early at     Kept, since the path table shows no macro class; the own     ``make check-clock``, ``make        covered
+      SS                                        clock check holds them within 33.3 ps of the mean             macro-input-buffers``
+K4    Worst hold +5.0 ps on a scan path; more   Hold repaired to 10 ps in the ECO stage; hold at FF is        sign-off's ``slack`` check;          covered
+      SLVT makes hold harder at FF              reported with the hold buffers counted                        run records, section 14
+K5    DRC draws with seeds 11 to 17             Repeated on release 3.0 last, two at a time with nothing      run records, section 14             covered
+                                                beside them
+K6    The plan's review findings S1 to S3       Rows in section 9                                             section 9                           covered
+====  ========================================  ============================================================  ==================================  ========

@@ -19,6 +19,7 @@ ORIENTS           = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 MARKER_HEADER = "direction\tx0\ty0\tx1\ty1\tcapacity\tusage\tcongestion"
 MARKER_LINE   = re.compile(r"^(Horizontal|Vertical)" + r"\t(-?\d+)" * 7 + r"$")
 GROUP_HEADER  = "group\tx_um\ty_um"
+HELD_HEADER   = "group\tlayer\ttrack_um\tfrom_um\tto_um\tshift_um\tnote"
 
 # Track keys pack a track number and a coordinate along the track into one
 # sortable integer, so the offset keeps coordinates just outside the die positive.
@@ -1187,7 +1188,10 @@ class TrackIndex:
         track_id = entry["base"] + first[owner] + (np.arange(total) - start)
         position = np.searchsorted(self.key, track_id * KEY_SCALE + along1[owner] + KEY_OFFSET, "left") - 1
         valid = position >= 0
-        reach = np.where(valid, self.reach[np.maximum(position, 0)], 0)
+        if len(self.reach):
+            reach = np.where(valid, self.reach[np.maximum(position, 0)], 0)
+        else:
+            reach = np.zeros(total, dtype=np.int64)
         blocked = valid & (reach > track_id * KEY_SCALE + along0[owner] + KEY_OFFSET)
         free = number - np.bincount(owner, weights=blocked, minlength=len(boxes)).astype(np.int64)
         return number, free
@@ -1283,6 +1287,37 @@ def gcells_in(edges, box):
     return [(xs[i], ys[j], xs[i + 1], ys[j + 1]) for j in rows for i in columns]
 
 
+def read_held(path, tech, die, units):
+    """Held spare tracks, each as a box one unit wide along its track"""
+    try:
+        with open(path) as table:
+            lines = table.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not lines or lines[0] != HELD_HEADER:
+        fail(f"{path}:1: header is not '{HELD_HEADER}'")
+    held = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[1] not in PIN_ACCESS_LAYERS:
+            fail(f"{path}:{number}: unparsed line: {line}")
+        if fields[2] == "-":
+            held.append((fields[0], fields[1], None))
+            continue
+        try:
+            track, low, high = (round(float(value) * units) for value in fields[2:5])
+        except ValueError:
+            fail(f"{path}:{number}: unparsed line: {line}")
+        if tech.layers[fields[1]]["direction"] == "HORIZONTAL":
+            box = (max(low, die[0]), track, min(high, die[2]), track + 1)
+        else:
+            box = (track, max(low, die[1]), track + 1, min(high, die[3]))
+        if box[2] <= box[0] or box[3] <= box[1]:
+            fail(f"{path}:{number}: held track of {fields[0]} lies outside the die")
+        held.append((fields[0], fields[1], box))
+    return held
+
+
 def count_boxes(fixed, every, layers, boxes):
     boxes = np.asarray(boxes, dtype=np.int64).reshape(-1, 4)
     counts = {}
@@ -1308,6 +1343,7 @@ def main():
     parser.add_argument("--gcell-out", required=True)
     parser.add_argument("--group-out", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--held", help="held spare tracks TSV (from spare_tracks.py)")
     args = parser.parse_args()
     began = time.time()
 
@@ -1325,6 +1361,7 @@ def main():
     design = read_def(args.design, tech, store)
     markers = read_markers(args.markers)
     groups = read_groups(args.groups, args.box_um, design.die, design.units)
+    held = read_held(args.held, tech, design.die, design.units) if args.held else []
     parsed = time.time()
 
     fixed = TrackIndex(tech, design, store, SIGNAL_LAYERS, (FIXED,))
@@ -1360,6 +1397,27 @@ def main():
         counts = count_boxes(fixed, every, SIGNAL_LAYERS, every_cell)
         grid = {layer: (int(tracks.sum()), int(unblocked.sum()), int(free.sum()), int((free == 0).sum()))
                 for layer, (tracks, unblocked, free) in counts.items()}
+
+    # Held spare tracks
+    held_state = {}
+    for layer in PIN_ACCESS_LAYERS:
+        rows = [row for row in held if row[1] == layer and row[2] is not None]
+        for group, _, _ in (row for row in held if row[1] == layer and row[2] is None):
+            held_state[group, layer] = "none held"
+        if not rows:
+            continue
+        _, held_clear = fixed.count(layer, [row[2] for row in rows])
+        _, held_free = every.count(layer, [row[2] for row in rows])
+        for (group, _, box), is_clear, is_free in zip(rows, held_clear, held_free):
+            if is_free:
+                state = "free"
+            elif is_clear:
+                state = "wires"
+            elif any(overlap(box, outline) for _, _, outline in design.macros):
+                state = "macro"
+            else:
+                state = "cell or power"
+            held_state[group, layer] = state
     counted = time.time()
 
     # Tables
@@ -1470,6 +1528,23 @@ def main():
                  f"{worst[2]['Vertical']} vertical free tracks across its box"
                  + (f", failing {len(worst[3])} rule{'s' if len(worst[3]) > 1 else ''}" if worst[3] else ""))
     lines.append("")
+
+    if held:
+        names = list(dict.fromkeys(row[0] for row in held))
+        width = max(len("group"), *(len(name) for name in names)) + 2
+        lines.append(f"Held spare tracks ({len(names)} groups from {args.held})")
+        lines.append("  Free across the held span, or what blocks it")
+        lines.append((f"  {'group':<{width}}" + "".join(f"{layer:<16}" for layer in PIN_ACCESS_LAYERS)).rstrip())
+        for name in names:
+            lines.append(f"  {name:<{width}}" +
+                         "".join(f"{held_state.get((name, layer), '-'):<16}" for layer in PIN_ACCESS_LAYERS).rstrip())
+        held_free = {layer: sum(held_state.get((name, layer)) == "free" for name in names)
+                     for layer in PIN_ACCESS_LAYERS}
+        both = sum(all(held_state.get((name, layer)) == "free" for layer in PIN_ACCESS_LAYERS) for name in names)
+        lines.append("  Held tracks free: " + ", ".join(f"{layer} {held_free[layer]} of {len(names)}"
+                                                       for layer in PIN_ACCESS_LAYERS) +
+                     f", both {both} of {len(names)}")
+        lines.append("")
 
     if grid:
         lines.append(f"Whole gcell grid ({len(edges[0]) - 1} x {len(edges[1]) - 1} gcells from GCELLGRID)")

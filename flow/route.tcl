@@ -17,45 +17,34 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # A metal-only fix must reach its spares on M2 and M3. One track of each runs
 # across every spare group's box under an obstruction, which the final stage
-# removes, so that the router leaves those tracks free. The M2 track is taken
-# from the middle of a row, away from the rails.
+# removes, so that the router leaves those tracks free. The tracks are chosen
+# before routing (spare_tracks.py), clear of the macros, power grid and pins.
+# A group without such a track on a layer gets no obstruction on that layer,
+# because a track that a fixed shape already blocks cannot be kept free.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
-set half  [expr {round($spare_track_half * $dbu)}]
-set row   [expr {round(0.27 * $dbu)}]
+set held  0
 
-set centres [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {^spare(?:tie)?_(g[0-9]+)_} [$inst getName] -> group]} continue
-    set box [$inst getBBox]
-    dict lappend centres $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc nearest_track {tracks centre {row 0}} {
-    set best ""
-    foreach track $tracks {
-        if {$row && (($track % $row) < $row * 2 / 5 || ($track % $row) > $row * 3 / 5)} continue
-        if {$best eq "" || abs($track - $centre) < abs($best - $centre)} { set best $track }
+set table [open $::env(SPARE_TRACKS)]
+gets $table
+while {[gets $table line] >= 0} {
+    lassign [split $line "\t"] group layer_name track from to
+    if {$track eq "-"} continue
+    set layer [$tech findLayer $layer_name]
+    set half  [expr {[$layer getWidth] / 2}]
+    set track [expr {round($track * $dbu)}]
+    set from  [expr {round($from * $dbu)}]
+    set to    [expr {round($to * $dbu)}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbObstruction_create $block $layer $from [expr {$track - $half}] $to [expr {$track + $half}]
+    } else {
+        odb::dbObstruction_create $block $layer [expr {$track - $half}] $from [expr {$track + $half}] $to
     }
-    return $best
+    incr held
 }
-
-set m2 [$tech findLayer M2]
-set m3 [$tech findLayer M3]
-set m2_tracks [[$block findTrackGrid $m2] getGridY]
-set m3_tracks [[$block findTrackGrid $m3] getGridX]
-dict for {group points} $centres {
-    set x [expr {round([::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
-    set y [expr {round([::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
-    set track_y [nearest_track $m2_tracks $y $row]
-    set track_x [nearest_track $m3_tracks $x]
-    set width [expr {[$m2 getWidth] / 2}]
-    odb::dbObstruction_create $block $m2 [expr {$x - $half}] [expr {$track_y - $width}] [expr {$x + $half}] [expr {$track_y + $width}]
-    set width [expr {[$m3 getWidth] / 2}]
-    odb::dbObstruction_create $block $m3 [expr {$track_x - $width}] [expr {$y - $half}] [expr {$track_x + $width}] [expr {$y + $half}]
-}
-puts "route: M2 and M3 tracks kept across [dict size $centres] spare groups"
+close $table
+puts "route: $held M2 and M3 spare tracks held"
 
 # ------------------------------------------------------------------------------
 # Global route

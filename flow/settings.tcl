@@ -77,8 +77,10 @@ source $::env(PNR_HOOKS)
 # The scan flops (SDFH) may be sized and given another threshold voltage by
 # timing repair once the scan swap has put them in: at 666 ps the launching
 # flop was the one cell of the worst path left on RVT (path table, T16).
-# SDFL, the falling-edge flops, stay barred.
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDFL* ICG* FAx1_*}
+# SDFHx4 stays barred, since its clock pin takes 0.62 fF against 0.47 fF for
+# x1 to x3, and leaves of x4 flops arrived up to 3.3 ps beyond the skew limit
+# (T17). SDFL, the falling-edge flops, stay barred.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDFL* SDFHx4_* ICG* FAx1_*}
 set site        asap7sc7p5t
 set tap_master  TAPCELL_ASAP7_75t_L
 set tie_high    {TIEHIx1_ASAP7_75t_L H}

@@ -1,0 +1,285 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# spare_tracks.py
+# Held M2 and M3 tracks of the spare groups
+# ==============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from free_tracks import (FIXED, Design, InputError, Store, Tech, TrackIndex, def_blockage,  # noqa: E402
+                         def_component, def_pin, def_special_net, def_statements, fail, place_rect,
+                         read_def, read_lef)
+
+LAYERS       = ["M2", "M3"]
+SOURCES      = ["macro", "power", "cell", "pin", "blockage"]
+TABLE_HEADER = "group\tlayer\ttrack_um\tfrom_um\tto_um\tshift_um\tnote"
+
+# Tracks are searched this far to either side of the group centre, and a
+# span slides along its track in steps of one track pitch.
+SEARCH_UM = 3.0
+STEP_UM   = 0.036
+
+
+def setting(path, name):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    match = re.search(rf"^\s*set\s+{name}\s+(\S+)\s*$", text, re.M)
+    if not match:
+        fail(f"{path} sets no {name}")
+    return match.group(1)
+
+
+def read_plan(path):
+    """Group names of the spare plan, in plan order"""
+    try:
+        with open(path) as plan:
+            lines = plan.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not lines or not lines[0].startswith("group\t"):
+        fail(f"{path}:1: header does not begin with group")
+    groups = []
+    for number, line in enumerate(lines[1:], start=2):
+        name = line.split("\t")[0]
+        if not re.fullmatch(r"g\d+", name):
+            fail(f"{path}:{number}: unparsed line: {line}")
+        if name not in groups:
+            groups.append(name)
+    if not groups:
+        fail(f"{path}: no groups")
+    return groups
+
+
+# ------------------------------------------------------------------------------
+# Shapes by source and the spare cells
+# ------------------------------------------------------------------------------
+
+def read_sources(path, tech, prefixes):
+    """Fixed shapes of M2 and M3 split by their source, and the spare cell outlines"""
+    stores = {source: Store(tech, LAYERS) for source in SOURCES}
+    scratch = Design()
+    pattern = re.compile(rf"^(?:{'|'.join(re.escape(prefix) for prefix in prefixes)})(g\d+)_")
+    cells = {}
+    section = None
+    for line, words in def_statements(path):
+        where = f"{path}:{line}"
+        if not words:
+            continue
+        if words[0] == "END" and words[1:] == [section]:
+            section = None
+            continue
+        if section is None:
+            if words[0] in ("COMPONENTS", "SPECIALNETS", "PINS", "BLOCKAGES", "FILLS"):
+                section = words[0]
+            continue
+        try:
+            if section == "COMPONENTS":
+                master = tech.macros.get(words[2])
+                if master is None:
+                    fail(f"{where}: component {words[1]} of unknown master {words[2]}")
+                source = "macro" if master["class"] == "BLOCK" else "cell"
+                def_component(words, where, tech, stores[source], scratch)
+                match = pattern.match(words[1])
+                if match:
+                    cells.setdefault(match.group(1), []).append(cell_outline(words, where, master))
+            elif section == "SPECIALNETS":
+                def_special_net(words, where, tech, stores["power"], scratch)
+            elif section == "PINS":
+                def_pin(words, where, tech, stores["pin"], scratch)
+            else:
+                def_blockage(words, where, tech, stores["blockage"], scratch, section)
+        except (ValueError, IndexError):
+            fail(f"{where}: {section.lower()} statement {words[1] if len(words) > 1 else ''} unparsed")
+    return stores, cells
+
+
+def cell_outline(words, where, master):
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED") and words[index - 1] == "+":
+            if words[index + 1] != "(" or words[index + 4] != ")":
+                fail(f"{where}: placement of {words[1]} unparsed")
+            x, y = int(words[index + 2]), int(words[index + 3])
+            width, height = master["size"]
+            return place_rect((0, 0, width, height), words[index + 5], width, height, x, y)
+    fail(f"{where}: spare cell {words[1]} is not placed")
+
+
+# ------------------------------------------------------------------------------
+# Track choice
+# ------------------------------------------------------------------------------
+
+def spans(index, layer, across, low, high):
+    """Boxes of one track each, from the track coordinates and the span along them"""
+    if index.layers[layer]["horizontal"]:
+        return np.column_stack((low, across, high, across + 1))
+    return np.column_stack((across, low, across + 1, high))
+
+
+def unblocked(index, layer, across, low, high):
+    _, free = index.count(layer, spans(index, layer, across, low, high))
+    return free == 1
+
+
+def choose(fixed, group, layer, centre, cells, half, search, step, die):
+    """Nearest unblocked track and its shift along the track, or the tracks tried"""
+    entry = fixed.layers[layer]
+    if entry["horizontal"]:
+        across, along, lowest, highest = centre[1], centre[0], die[0], die[2]
+        first, last = min(cell[0] for cell in cells), max(cell[2] for cell in cells)
+    else:
+        across, along, lowest, highest = centre[0], centre[1], die[1], die[3]
+        first, last = min(cell[1] for cell in cells), max(cell[3] for cell in cells)
+    tracks = entry["tracks"]
+    near = tracks[np.abs(tracks - across) <= search]
+    if not len(near):
+        fail(f"group {group} has no {layer} track within {SEARCH_UM:g} um of its centre")
+    near = near[np.argsort(np.abs(near - across), kind="stable")]
+
+    # The span may slide only as far as it still covers every cell of the group.
+    reach_low = -((along + half - last) // step)
+    reach_high = (first - along + half) // step
+    counts = sorted(range(reach_low, reach_high + 1), key=lambda count: (abs(count), count))
+    shifts = np.array([0] + [count for count in counts if count], dtype=np.int64) * step
+
+    # Unshifted spans first, the others only where none of those is clear
+    for chosen in (shifts[:1], shifts[1:]):
+        if not len(chosen):
+            continue
+        track = np.tile(near, len(chosen))
+        shift = np.repeat(chosen, len(near))
+        low = np.maximum(along + shift - half, lowest)
+        high = np.minimum(along + shift + half, highest)
+        clear = np.flatnonzero(unblocked(fixed, layer, track, low, high))
+        if len(clear):
+            best = clear[0]
+            return (int(track[best]), int(low[best]), int(high[best]), int(shift[best])), near, shifts
+    return None, near, shifts
+
+
+def cause(sources, layer, near, centre, half, shifts, die, search_um, units):
+    """The shapes that block every track tried, by source"""
+    entry = sources["macro"].layers[layer]
+    along = centre[0] if entry["horizontal"] else centre[1]
+    lowest, highest = (die[0], die[2]) if entry["horizontal"] else (die[1], die[3])
+    low = np.full(len(near), max(along - half, lowest))
+    high = np.full(len(near), min(along + half, highest))
+    blocked = {source: ~unblocked(index, layer, near, low, high) for source, index in sources.items()}
+    slide = int(np.abs(shifts).max()) / units
+    also = f", also slid up to {slide:.2f} um" if slide else ""
+    if blocked["macro"].all():
+        return f"every track within {search_um:g} um crosses a macro{also}"
+    counts = [f"{int(blocked[source].sum())} {label}" for source, label in
+              (("macro", "by a macro"), ("power", "by power shapes"), ("cell", "by cell pins"),
+               ("pin", "by block pins"), ("blockage", "by blockages")) if blocked[source].any()]
+    return (f"every track within {search_um:g} um is blocked{also}, "
+            f"of the {len(near)} centred spans " + ", ".join(counts))
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Held M2 and M3 tracks of the spare groups")
+    parser.add_argument("--def", dest="design", required=True, help="DEF of the stage before routing")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, repeated")
+    parser.add_argument("--plan", required=True, help="spare plan TSV")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    began = time.time()
+
+    half_um = float(setting(args.settings, "spare_track_half"))
+    prefixes = [setting(args.settings, name) for name in ("spare_prefix", "spare_tie_prefix")]
+    planned = read_plan(args.plan)
+
+    tech = Tech()
+    read_lef(args.tech_lef, tech)
+    for path in args.lef:
+        read_lef(path, tech)
+    for layer in LAYERS:
+        if layer not in tech.layers or tech.layers[layer]["type"] != "ROUTING":
+            fail(f"{args.tech_lef}: no routing layer {layer}")
+
+    store = Store(tech, LAYERS)
+    design = read_def(args.design, tech, store)
+    units = design.units
+    digits = round(math.log10(units))
+    if 10 ** digits != units:
+        fail(f"{args.design}: DEF units {units} are not a power of ten")
+    fixed = TrackIndex(tech, design, store, LAYERS, (FIXED,))
+    stores, cells = read_sources(args.design, tech, prefixes)
+    sources = {source: TrackIndex(tech, design, stores[source], LAYERS, (FIXED,)) for source in SOURCES}
+    parsed = time.time()
+
+    # Groups against the plan
+    missing = [group for group in planned if group not in cells]
+    if missing:
+        fail(f"{args.design}: group {', '.join(missing)} of the plan has no cells")
+    unknown = sorted(group for group in cells if group not in planned)
+    if unknown:
+        fail(f"{args.design}: group {', '.join(unknown)} is not in the plan")
+
+    half = round(half_um * units)
+    search = round(SEARCH_UM * units)
+    step = round(STEP_UM * units)
+    rows = []
+    tally = {layer: {"centred": 0, "shifted": 0, "none": 0} for layer in LAYERS}
+    for group in planned:
+        outlines = cells[group]
+        centre = (round(sum((cell[0] + cell[2]) // 2 for cell in outlines) / len(outlines)),
+                  round(sum((cell[1] + cell[3]) // 2 for cell in outlines) / len(outlines)))
+        for name, _, outline in design.macros:
+            if outline[0] < centre[0] < outline[2] and outline[1] < centre[1] < outline[3]:
+                fail(f"group {group} is centred at ({centre[0] / units:g}, {centre[1] / units:g}) um "
+                     f"over macro {name}")
+        for layer in LAYERS:
+            track, near, shifts = choose(fixed, group, layer, centre, outlines, half, search, step, design.die)
+            if track is None:
+                note = cause(sources, layer, near, centre, half, shifts, design.die, SEARCH_UM, units)
+                rows.append(f"{group}\t{layer}\t-\t-\t-\t-\tnone, {note}")
+                tally[layer]["none"] += 1
+                continue
+            across, low, high, shift = track
+            note = "shifted" if shift else "centred"
+            tally[layer][note] += 1
+            rows.append(f"{group}\t{layer}\t" + "\t".join(f"{value / units:.{digits}f}"
+                                                         for value in (across, low, high, shift)) + f"\t{note}")
+
+    # Table
+    try:
+        with open(args.out, "w") as out:
+            out.write(TABLE_HEADER + "\n" + "\n".join(rows) + "\n")
+    except OSError as error:
+        fail(f"cannot write {args.out}: {error.strerror}")
+
+    print(f"Spare tracks of {args.design}: {len(planned)} groups, spans of {2 * half_um:g} um, "
+          f"tracks within {SEARCH_UM:g} um of the centre")
+    for layer in LAYERS:
+        counts = tally[layer]
+        print(f"  {layer}: {counts['centred']} centred, {counts['shifted']} shifted, {counts['none']} none")
+    for row in rows:
+        fields = row.split("\t")
+        if fields[2] == "-":
+            print(f"  {fields[0]} {fields[1]}: {fields[6]}")
+    print(f"Run time: {parsed - began:.0f} s reading, {time.time() - parsed:.0f} s choosing")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except InputError as error:
+        sys.exit(f"spare_tracks: {error}")
