@@ -585,14 +585,16 @@ check-slots: $(FLOW)/3_place.def
 check-clock: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv $(FLOW)/clock/$(CLOCK_STAGE)_tt.tsv $(FLOW)/clock/$(CLOCK_STAGE)_ff.tsv
 	python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $^
 
-# The clock check must fail on the SS table with one register clocked 40 ps
-# later than it is, which puts it beyond the skew limit of 33.3 ps
+# The clock check must fail on the SS table with one register moved to 40 ps
+# after the registers' mean midpoint arrival, beyond the skew limit of 33.3 ps
 .PHONY: check-clock-bad
 check-clock-bad: $(FLOW)/clock/$(CLOCK_STAGE)_ss.tsv
-	@awk 'BEGIN { FS = OFS = "\t" } NR > 2 && $$2 == "register" && !done { $$3 += 40; $$4 += 40; done = 1 } { print }' \
-	    $< > $(FLOW)/clock/bad_ss.tsv
+	@awk 'BEGIN { FS = OFS = "\t" } \
+	    NR == FNR { if (FNR > 2 && $$2 == "register") { sum += ($$3 + $$4) / 2; count++ } next } \
+	    FNR > 2 && $$2 == "register" && !done { shift = sum / count + 40 - ($$3 + $$4) / 2; $$3 += shift; $$4 += shift; done = 1 } \
+	    { print }' $< $< > $(FLOW)/clock/bad_ss.tsv
 	@! python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 $(FLOW)/clock/bad_ss.tsv > $(FLOW_LOGS)/clock_bad.log 2>&1 \
-	    || { echo "check-clock-bad: the clock check passed a register clocked 40 ps late"; exit 1; }
+	    || { echo "check-clock-bad: the clock check passed a register 40 ps after the mean"; exit 1; }
 	@grep -m1 "from the mean" $(FLOW_LOGS)/clock_bad.log
 	@echo "check-clock-bad: pass (the late register was found)"
 
