@@ -8,7 +8,7 @@ CI := build/ci
 .PHONY: ci ci-rtl ci-flow ci-gate ci-checks ci-own-cases
 
 # Order matters: the RTL checks are quickest and fail first. The rebuild of
-# release 1.3 and the frozen check against it run in make signoff only.
+# release 2.0 and the frozen check against it run in make signoff only.
 ci: ci-rtl sim-checks ci-flow ci-gate ci-checks equiv scan-sim
 
 # ------------------------------------------------------------------------------
@@ -34,8 +34,8 @@ ci-gate: $(FLOW)/6_final.odb
 # Own checks
 # ------------------------------------------------------------------------------
 
-ci-checks: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad check-wiring check-clock \
-    check-cases ci-own-cases
+ci-checks: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad check-wiring \
+    check-clock check-clock-bad check-cases ci-own-cases
 
 # The gate must fail on a report with unrouted nets, a router violation and
 # negative slack.
