@@ -327,8 +327,9 @@ S3    The skew bar kept at 35 ps on late          high          The own clock ch
       arrivals, against sign-off's 5% of the                    against the registers' mean midpoint at SS, TT
       period (33.3 ps) on midpoint arrivals                     and FF with a limit of 33.3 ps
                                                                 (``flow/settings.tcl``), and fails on a
-                                                                register moved 40 ps (``make check-clock-bad``).
-                                                                No register is clocked apart on purpose, so
+                                                                register moved 40 ps after the mean
+                                                                (``make check-clock-bad``). No register is
+                                                                clocked apart on purpose, so
                                                                 no ``[[timing.offset]]`` is listed; sign-off's
                                                                 ``clocks`` check passes
 ====  ==========================================  ============  ==============================================  ============================
@@ -358,9 +359,9 @@ K2    Two clock figures share one name: the     Each is named by what it measure
       run records' mean arrival at SS is        arrival (sign-off's budget reference) and the mean late       run records, section 14
       sign-off's budget reference, the          arrival of the registers
       README's is the mean late arrival
-K3    Macros clocked up to 20.4 ps early at     Kept, since the path table shows no macro class; the own     ``make check-clock``, ``make        covered
-      SS                                        clock check holds them within 33.3 ps of the mean             macro-input-buffers``
-K4    Worst hold +5.0 ps on a scan path; more   Hold repaired to 10 ps in the ECO stage; hold at FF is        sign-off's ``slack`` check;          covered
+K3    Macros clocked up to 20.4 ps early at     Kept, since the path table shows no macro class; the own      ``make check-clock``,               covered
+      SS                                        clock check holds them within 33.3 ps of the mean             ``make macro-input-buffers``
+K4    Worst hold +5.0 ps on a scan path; more   Hold repaired to 10 ps in the ECO stage; hold at FF is        sign-off's ``slack`` check;         covered
       SLVT makes hold harder at FF              reported with the hold buffers counted                        run records, section 14
 K5    DRC draws with seeds 11 to 17             Repeated on release 3.0 last, two at a time with nothing      run records, section 14             covered
                                                 beside them

@@ -608,3 +608,13 @@ can catch a mutant of its enable. The own check ``make sim-macro-clock``
 compares every rising edge of each macro clock with the chip-enable register
 in the twelve bench runs, and it fails on a clock gate model that never
 closes (``make sim-macro-clock-bad``).
+
+7 Release 3.0
+=============
+
+Release 3.0 changes no RTL file, so sign-off draws the same default mutants as
+for release 2.0. In R29 the default draw catches 26 of 30 (86.7%) and 20 of 20
+control mutants, with the four survivors of section 1 (0, 10, 18 and 20) and
+the same two set aside as scan mode. The draws with seeds 2 to 4, which the
+requirement asks for on each RTL change, were not run again, since no RTL file
+changed; M17 to M19 of release 2.0 hold for the same files.
