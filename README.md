@@ -18,8 +18,10 @@ place of release 2.0 in the chip with new timing models (`doc/integration.rst`).
 Synthesis at 666 ps, timing repair with the scan flops free to be resized and
 given another threshold voltage, and the ECO stage close every path class
 that release 2.0's layout failed at 666 ps (`runs/runs.rst`, section 14). The
-spare groups' held routing tracks are now chosen from the layout's shapes, and
-45 of the 57 groups keep both free, against 14 in release 2.0. The whole
+spare groups' held routing tracks are now chosen from the layout's shapes:
+both held tracks stay free in 45 of the 57 groups (release 2.0: the held M2
+track in 6), and 40 groups have a free track across their box on both M2 and
+M3, against 14. The whole
 sign-off of the final layout F13 (R29, `--record`) and the release sign-off
 with the locked limits, bench and cases compared (R30) end in SIGNOFF PASS.
 `make signoff` in a fresh clone of commit `6605c74` with an empty `build/`
@@ -79,7 +81,7 @@ and records only.
 | Scan shift through 16 chains | pass | pass | met |
 | Register slots | within 2.0 um | 8,488 registers, 0.000 um | met |
 | Spare groups | every logic cell within 25 um | 57 groups, farthest cell 22.60 um | met |
-| Free spare tracks | one on M2 and one on M3 across each group, or the cause recorded | held M2 track free in 45 of 57 groups, held M3 track in 57; the causes of the rest are in `doc/integration.rst`, section 9 | recorded |
+| Free spare tracks | one on M2 and one on M3 across each group, or the cause recorded | held M2 track free in 45 of 57 groups, held M3 track in 57; 40 groups have a free track across their box on both layers (release 2.0: 14); the causes of the rest are in `doc/integration.rst`, section 9 | recorded |
 | Hand-off constraints | port slacks as the source | equal in both modes at SS, TT and FF | met |
 
 ## Use
