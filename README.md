@@ -63,7 +63,7 @@ and records only.
 | Frozen against release 2.0 | ports, pin shapes, pin order, outline | 0 changes (sign-off's frozen check) | met |
 | Outline | frozen | die 328.32 x 166.32 um (54,606 um2), core 324.0 x 162.0 um | met |
 | Port register skew | 5% of the period (33.3 ps) from the mean midpoint arrival | 13.5 ps at SS | met |
-| Own clock skew, all registers and macros, SS, TT, FF | 33.3 ps from the mean midpoint arrival | at most 21.2 ps at SS (267.3 to 309.6 ps, mean 288.4 ps) | met |
+| Own clock skew, all registers and macros, SS, TT, FF | 33.3 ps from the mean midpoint arrival | at most 21.3 ps at SS (267.3 to 309.6 ps, mean 288.4 ps) | met |
 | Clock slew | 60 ps at TT (own check: at every corner) | 52.1 ps at SS, 38.9 ps at TT | met |
 | Signal layers | M1 to M7 | routing check passes | met |
 | SLVT share | at most 35% | 15.6% after synthesis, 19.9% final | met |
