@@ -670,13 +670,13 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
-The placement of run F12, the layout of release 2.0, is shown in the
+The placement of run F13, the layout of release 3.0, is shown in the
 following figure, with every cell in the colour of its unit.
 
 .. figure:: ../runs/images/placement_units.png
    :width: 100%
 
-   Placement by unit, run F12
+   Placement by unit, run F13
 
 The data enters at the west edge, where the pixel maps, neighbor lists,
 feature and weight memories and the graph builder lie, and leaves through the
@@ -693,8 +693,9 @@ between them and along both edges of the band.
 Groups of spare cells let a later change of function be made in the metal
 layers alone. Release 1.2 added them to the final layout of release 1.1. From
 release 2.0 they are planned on the legal placement and placed with the logic
-(``flow/spares.tcl``), ahead of the clock tree and routing, and F12 holds 57
-groups with the farthest logic cell 22.96 um from a group's point. A group
+(``flow/spares.tcl``), ahead of the clock tree and routing, and F13, the
+layout of release 3.0, holds 57 groups with the farthest logic cell 22.60 um
+from a group's point (22.96 um in F12, release 2.0). A group
 holds 15 spare cells and two tie cells on free sites. Every input of a spare,
 the clock of a spare flop included, is tied to the group's own low tie cell,
 and every output is open. The high tie cell drives nothing and serves a fix
@@ -759,25 +760,32 @@ Clock tree, repair buffers             23,612  10.0          22.1
 =====================================  ======  ============  =============
 
 Every logic cell lies within 25 um of a group, and the farthest lies 22.63 um
-from one (``checks/spare_reach.py``, run E4), 22.96 um in F12. The spares and
-tie cells are 969 cells, 0.89% of the cells and 0.71% of the cell area. In
+from one (``checks/spare_reach.py``, run E4), 22.96 um in F12 and 22.60 um in
+F13. The spares and tie cells are 969 cells, 0.91% of the cells and 0.71% of
+the cell area in F13. In
 release 1.2 the five gates of release 1.0 that drove nothing since the 1.1 ECO
 were spares too. Release 2.0 has no such gates.
 
 The router holds one ``M2`` and one ``M3`` track across the box of every
 group under obstructions, which the final stage removes, so that a fix can
-reach its spares on the lowest layers. In F12 the held ``M3`` track is free in
-47 of the 57 groups and the held ``M2`` track in only 6. The ``M2`` track is
-taken in the middle of a row, where the scan flops have ``M2`` pin shapes, and
-in some groups it crosses a macro. The integration notes, section 9.2, give
-the free tracks and their cause for every group.
+reach its spares on the lowest layers. From release 3.0 the held tracks are
+chosen before routing from the shapes that are fixed by then
+(``flow/spare_tracks.py``): on each layer the track nearest the group's
+centre, within 3 um, that no macro, power, pin, blockage or placed cell shape
+blocks across the span. In F13 the held ``M3`` track is free after routing in
+all 57 groups and the held ``M2`` track in 45. Eleven groups hold no ``M2``
+track, since every ``M2`` track within 3 um of them crosses a macro, and in
+one the held track is blocked after routing. In F12, where the ``M2`` track
+was taken in the middle of a row over the scan flops' ``M2`` pin shapes, the
+held ``M2`` track was free in only 6 groups. The integration notes, section
+9.2, give the free tracks and their cause for every group.
 
 Release 1.3 used eight spares of release 1.2, in the two groups nearest the
 result queue, for the trigger rule of section 2.4. Each queue entry took an
 inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
 trigger's next state. Release 2.0 synthesizes that rule with the rest of the
-logic, so every spare of F12 is free, and the spare view lists the pool of
-each group.
+logic, so every spare of F12 and F13 is free, and the spare view lists the
+pool of each group.
 
 10 Power and threshold voltage
 ==============================
