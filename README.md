@@ -25,7 +25,8 @@ M3, against 14. The whole
 sign-off of the final layout F13 (R29, `--record`) and the release sign-off
 with the locked limits, bench and cases compared (R30) end in SIGNOFF PASS.
 `make signoff` in a fresh clone of commit `6605c74` with an empty `build/`
-(R31) is recorded in `runs/runs.rst`, section 14. `signoff/pending` is empty.
+(R31) rebuilt F13 byte for byte, ends in SIGNOFF PASS with the release bars,
+and every own check passes, in 61.5 minutes. `signoff/pending` is empty.
 The figures below are from R29 unless another run is named, and commit
 `6605c74` is the one they were made on; the commits after it change documents
 and records only.
@@ -77,7 +78,7 @@ and records only.
 | Synthesized cells | at most 160,000 | 84,840 | met |
 | Router DRC, wiring | 0 | 0 violations, no open or dead end (`make check-wiring`) | met |
 | KLayout DRC, LVS | clean | pass | met |
-| Equivalence, final netlist to the RTL | proved | proved by sign-off; the own check's planted bad case is refuted | met |
+| Equivalence, final netlist to the RTL | proved | proved by sign-off and by the own check (17 s, R31), which refutes a netlist with one swapped gate | met |
 | Scan shift through 16 chains | pass | pass | met |
 | Register slots | within 2.0 um | 8,488 registers, 0.000 um | met |
 | Spare groups | every logic cell within 25 um | 57 groups, farthest cell 22.60 um | met |
@@ -148,7 +149,10 @@ their versions are given in `tools/README.rst`.
   with seeds 11 to 17 on release 3.0 are recorded in `runs/runs.rst`, section
   14. The windows that no draw took were not checked.
 - The own equivalence check names the reset, so it compares behaviour from
-  reset. Without it the planted difference could not be shown at a port.
+  reset. Without it the planted difference could not be shown at a port. On
+  F13 its planted bad case took 1,045 s of its budget of 1,500 s to be
+  refuted (61 s on F12), so a slower machine could end it without an answer,
+  which fails the check.
 - A decision does not say which configuration set it used, so close to a
   commit a readout cannot recompute the compare of a forced trigger
   (`doc/design_review.rst`, F4).
