@@ -21,15 +21,16 @@ that release 2.0's layout failed at 666 ps (`runs/runs.rst`, section 14). The
 spare groups' held routing tracks are now chosen from the layout's shapes:
 both held tracks stay free in 45 of the 57 groups (release 2.0: the held M2
 track in 6), and 40 groups have a free track across their box on both M2 and
-M3, against 14. The whole
-sign-off of the final layout F13 (R29, `--record`) and the release sign-off
-with the locked limits, bench and cases compared (R30) end in SIGNOFF PASS.
-`make signoff` in a fresh clone of commit `6605c74` with an empty `build/`
-(R31) rebuilt F13 byte for byte, ends in SIGNOFF PASS with the release bars,
-and every own check passes, in 61.5 minutes. `signoff/pending` is empty.
-The figures below are from R29 unless another run is named, and commit
-`6605c74` is the one they were made on; the commits after it change documents
-and records only.
+M3, against 14.
+
+The whole sign-off of the final layout F13 (R29, `--record`) and the release
+sign-off with the locked limits, bench and cases compared (R30) end in SIGNOFF
+PASS. `make signoff` in a fresh clone of the release commit `6605c74` with an
+empty `build/` (R31) rebuilt F13 byte for byte, ends in SIGNOFF PASS with the
+release bars, and every own check passes, in 61.5 minutes. `signoff/pending`
+is empty. The figures below are from R29, which R30 and R31 repeat, unless
+another run is named. The commits after `6605c74` change documents and
+records only.
 
 | Figure | Release 2.0 (R25) | Release 3.0 (R29) |
 |---|---|---|
