@@ -159,12 +159,15 @@ F2    Bit 48 read as more than 128        gap           129 pixels, one at a rep
 F3    The trigger is forced on an event   gap           128 distinct pixels, then one out of      Intended; specification 2.4 states that the     covered
       whose 129th pixel would be dropped                range or at a stored position: bits 48    rule acts on the flag as section 4.1 defines
       anyway                                            and 49 at 1 and trigger 1                 it; ``test=prescale`` decisions 48 and 51
-F4    No bit carries the compare, so a    gap           A configured overflow event with compare  Interface 5: a forced trigger is known from     open: the decision does not
-      count of rejected events takes in                 0 carries trigger 1 and is not counted    bit 48 at 1 and bit 51 at 0, and the readout    carry its set, so close to a
-      forced triggers                                   as rejected                               leaves such events out or recomputes the        commit the threshold cannot be
-                                                                                                  compare from the scores and the threshold of    taken from it; carrying the
-                                                                                                  the event's set                                 set or the compare is a change
-                                                                                                                                                  of function
+F4    No bit carries the compare, so a    gap           A configured overflow event with compare  Release 3.1 carries the compare of the event's  closed by release 3.1 (section
+      count of rejected events takes in                 0 carries trigger 1 and is not counted    own set in bit 34 of beat 1, and interface 5    11)
+      forced triggers                                   as rejected                               gives the readout rule (rejected when bits 51
+                                                                                                  and 34 are 0, whatever bit 32 says). Case
+                                                                                                  ``compare`` of the release 3.1 bench
+                                                                                                  (``+test=smoke +then=compare``), decisions 22
+                                                                                                  and 23 of that run (overflow, compare 0) and
+                                                                                                  27 and 28 (overflow, compare 1), the second of
+                                                                                                  each pair also sampled
 F5    The trigger reads ``flags[0]``,     verification  An overflow event, three events, then a   Specification 6.1 (tail before result); queue   covered
       which the tail must write first;    need          configured header-only event with         order assertion (``make sim-queue-order``);
       stale flag when an entry is reused                compare 0 in the same entry: bit 48 at 0  ``test=prescale`` decisions 62 to 81
@@ -367,3 +370,161 @@ K5    DRC draws with seeds 11 to 17             Repeated on release 3.0 last, tw
                                                 beside them
 K6    The plan's review findings S1 to S3       Rows in section 9                                             section 9                           covered
 ====  ========================================  ============================================================  ==================================  ========
+
+11 Release 3.1 change
+=====================
+
+Release 3.1 carries the compare in decision beat 1, bit 34, and applies the
+trigger table where a result queue entry is read out (specification, sections
+2.4, 6.1 and 11, and interface, section 5). The change was reviewed with one
+reviewer, who got only the specification, the interface description, the
+change description and the changed RTL and model lines. The findings and what
+covers each are given in the following table.
+
+Decisions are numbered from 0 as the testbench reports them. In the run
+``+test=smoke +then=compare`` the decisions of the case ``compare`` follow the
+four of ``smoke``, so its first decision is decision 4. The case reaches the
+reviewer's scenarios with sets of its own. Thresholds of -32768 and 32767 give
+its small events compare 1 and 0, and a set whose threshold equals its
+bias-only score difference makes a header-only event compare 1 exactly at the
+threshold.
+
+====  ======================================  =============  ====================================  ====================================================  ==================================
+ID    Finding                                 Class          Failing case                          Covered by                                            Status
+====  ======================================  =============  ====================================  ====================================================  ==================================
+U1    The readout rule counts a configured    documentation  A configured overflow event with      Interface 5 replaces the old paragraph by the rule,   covered. No case is built so that
+      overflow event with compare 0 as                       compare 0. Bits 48 and 32 at 1 and    which counts such an event as rejected although it    the lost pixels alone would change
+      rejected, against the advice of                        bit 34 at 0, rejected by the new      triggers. Specification 2.4 says that an overflow     the compare
+      interface 5 to leave such events out                   rule and left out by the old text     event's compare covers its 128 stored nodes. Case
+      or recompute the compare, and the                                                            ``compare`` decisions 22 and 23 (overflow, compare
+      documents do not settle which count                                                          0) and 27 and 28 (overflow, compare 1)
+      the readout wants
+U2    Interface 5 gives bits 47:34 as 0 and   documentation  A configured event with compare 1,    Interface 5 (bit 34, bits 47:35 at 0, the compare     covered
+      says that no bit carries the compare,                  not sampled, has bit 34 at 1 against  paragraph). Specification 2.4 and 6.1 list the
+      and the lists of what a forced trigger                 the table's 0. Sampled, it has bits   compare as unchanged. ``make eco-expected-diff``
+      leaves unchanged (specification 2.4                    32, 33 and 34 at 1                    finds only bit 34 of beat 1 changed from release
+      and 6.1, interface 5) omit the compare                                                       3.0, so bits 47:35 stay 0. Case ``compare``
+                                                                                                   decisions 7 and 10 (compare 1), 26 and 30 (compare
+                                                                                                   1, sampled)
+U3    Specification 6.1, 7.1 and 7.6 and the  documentation  None at the ports. The text names a   Specification 6.1 (the table applied at the readout,  covered in the documents. The
+      interface 6 row on tail and result                     write of the forced trigger that      which follows both tail and result, and why release   comment in the RTL patch still
+      still describe the forcing at the                      release 3.1 no longer makes           3.0 needed the tail first), 7.1 and 7.6               argues from the result cycle of
+      result, which the RTL change moves to                                                        (``result_trigger`` is the compare). Interface 6.     release 3.0
+      the readout                                                                                  ``make eco-port-trace``: with bit 34 of beat 1
+                                                                                                   cleared the ports equal release 3.0's on every
+                                                                                                   cycle, so bit 32 formed at the readout equals bit 32
+                                                                                                   written at the result. ``make sim-queue-order``
+                                                                                                   checks tail before result on the release 3.0 RTL,
+                                                                                                   whose tail and result logic release 3.1 keeps
+U4    The specification does not define the   gap            Unconfigured events with pixels,      Specification 2.4 and interface 5 (bit 34 at 0 when   covered
+      compare of an unconfigured event. Its                  flagged overflow and header only,     unconfigured). The output head clears the compare of
+      formula gives 1 for scores of 0 under                  still waiting when a set under which  an event it does not compute. Case ``compare``
+      a threshold at or below 0                              they would compare 1 is committed.    decisions 4 (five pixels), 5 (overflow) and 6
+                                                             Bit 51 at 1 and bits 32, 33 and 34    (header only), which still wait for their release
+                                                             at 0                                  when the first commit is accepted with a set that
+                                                                                                   gives each of them compare 1, and 35 (after a
+                                                                                                   reset). ``test=prescale`` decisions 32 to 35 (after
+                                                                                                   a reset). ``make eco-expected-diff`` fails any
+                                                                                                   expected decision with bits 51 and 34 at 1
+U5    Configured events without nodes have    documentation  A configured header-only event whose  Specification 2.4 and interface 5 state it. Case      covered. No case holds a sampled
+      the compare of their bias-only scores.                 bias-only difference equals the       ``compare`` decisions 11 (difference exactly at the   header-only event or a configured
+      No fault found, but the documents                      threshold has bits 32 and 34 at 1.    threshold, compare 1), 24 (compare 0), 29 (compare    event whose every pixel is
+      should state it                                        Sampled with compare 0, it has bits   1) and 36 to 39 (compare 0, one in each entry after   dropped. Both take the readout
+                                                             32 and 33 at 1 and bit 34 at 0        a reset)                                              path of decision 11, with the
+                                                                                                                                                         sample added at the readout as for
+                                                                                                                                                         decisions 21 and 26
+U6    The readout reads the entry's sample    verification   An entry rewritten between result     Specification 6.1 (flags written at reservation and   covered at the ports. The entry
+      and flag bits long after the result,    need           and readout gives a waiting decision  tail only, the entry freed by the pop). Case          assertion that the reviewer
+      so they must not change between the                    the next occupant's overflow or       ``compare`` decisions 12 to 19 (the queue full        proposes is not added, since the
+      result and the pop. No fault found,                    sample bit in bit 32                  behind a held sink, every entry holding compare 1     port trace already holds bit 32 to
+      but the reservation and pop code was                                                         and compare 0 in turn). ``test=prescale`` decisions   release 3.0's
+      not shown                                                                                    62 to 86 (F5). ``make eco-port-trace`` holds bit 32
+                                                                                                   to release 3.0's, written at the result, on every
+                                                                                                   cycle
+U7    A late decision is read out later from  verification   Decisions held behind a stalled       Case ``compare`` decisions 13, 14 and 15 (late,       covered
+      the same entry, so bits 32 to 34 must   need           output, with compare 0 and 1 and      compare 0, 0 and 1), which the bench fails if one is
+      not depend on lateness. No fault found                 with overflow. Bit 50 at 1 and bits   presented at its release cycle. ``test=prescale``
+                                                             32 to 34 as when on time              decision 53 (overflow, due while the decision ahead
+                                                                                                   of it is held)
+U8    Across a commit, bit 34 must be the     risk           An overflow event in flight at an     Interface 6 (an overflow event across a commit, a     open for forced events. Prescale
+      compare of the event's own set, which                  accepted commit, compare 1 under its  write into the old set after the swap). Case          decisions 39 (sampled) and 58
+      release 3.0 never showed for a forced                  own set and 0 under the new one,      ``compare`` decisions 31 and 33, 128-node events in   (overflow) are accepted just
+      event. A write into the old set after                  then a threshold written into the     flight at an accepted commit whose own set and new    before a commit, but both sets
+      the swap must not reach a decision                     old set before its release. Bit 34    set give opposite compares, and 32 and 34, the first  give them compare 0, and no case
+      still waiting                                          at 1                                  events of the new set. ``test=prescale`` decision 40  writes the old set's threshold
+                                                                                                   (accepted just before a commit, compare 0 under its   before such a release. The compare
+                                                                                                   own set and 1 under the new one)                      is taken before the swap and kept
+                                                                                                                                                         in the entry, as the release 3.0
+                                                                                                                                                         trigger was
+U9    A reset with decisions waiting or in    verification   Decisions of compare 1 waiting at a   Case ``compare``: three decisions of compare 1 lost   covered
+      mid-event must lose them and leave no   need           reset inside an event, then           at a reset asserted inside an event with the source
+      stale entry bit in a later decision.                   unconfigured and header-only events   running, then decisions 35 (unconfigured) and 36 to
+      No fault found                                         in every entry. Bits 32 to 34 at 0    39 (header only, compare 0, one in each entry).
+                                                                                                   ``test=reset`` decisions 11 to 20 (F8).
+                                                                                                   ``test=prescale`` decisions 32 to 35 (unconfigured
+                                                                                                   after a reset at count 2 of prescale 3, none
+                                                                                                   sampled). ``make eco-port-trace`` compares
+                                                                                                   ``m_axis_tdata`` unmasked whenever no beat 1 is
+                                                                                                   presented, so through every reset
+U10   Release 3.0 never showed the compare    risk           Under a set of compare 0 and one of   Case ``compare`` decisions 20 to 24 (prescale 2,      covered
+      of a sampled or overflow event at the                  compare 1, events counted, sampled,   compare 0) and 25 to 29 (prescale 2, compare 1) in
+      ports, so the RTL and the model have                   flagged overflow, overflow and        that order, 30 (sampled, compare 1) and 5
+      never been compared on it                              sampled with a dropped pixel, and     (unconfigured overflow). ``make eco-port-trace``
+                                                             header only, and an unconfigured      finds bit 34 equal to the model's compare in every
+                                                             overflow event                        decision of every run. ``make eco-bench-on-3-0``
+                                                                                                   fails each run on release 3.0's RTL where a decision
+                                                                                                   compares 1, on bit 34 alone
+U11   The metal-only fix for bit 34 and for   risk           An ECO netlist with a wrong or slow   Specification 9.1 and 11 describe the fix. Its        covered by the release 3.1
+      the OR on bit 32 is not described or                   path from the entry registers to      timing and equivalence are covered by the release     sign-off (run records, section
+      checked: the selection of the head                     ``m_axis_tdata[32]`` or               3.1 sign-off (run records, section 15)                15). No bench case has a tag with
+      entry's compare beside tag bit 34,                     ``m_axis_tdata[34]``                                                                        bit 34 at 1, so only the
+      timing into the east output registers                                                                                                              equivalence check covers a 1 on
+      and equivalence with the release 3.1                                                                                                               that port bit in beat 0
+      RTL
+U12   The model takes bit 34 from the         risk           The model alone on a sampled event,   The model passes the compare of the event's own set,  covered
+      decision's trigger argument, whose                     a configured overflow event and an    and 0 for an unconfigured event. The generator of
+      caller was not shown. A caller passing                 unconfigured overflow event, each of  case ``compare`` checks the bits it states against
+      a forced value would go unnoticed                      compare 0. Bit 34 at 0, bit 32 at 1,  the model's decisions, among them decisions 21
+                                                             1 and 0                               (sampled), 22 (overflow) and 5 (unconfigured
+                                                                                                   overflow). ``make eco-port-trace`` finds the RTL's
+                                                                                                   bit 34 equal to the model's compare in every
+                                                                                                   decision
+U13   Specification 1, 9.1 and 11 have no     documentation  None at the ports                     Specification 1 (release 3.1, the metal-only fix of   covered
+      release 3.1 entry, and interface 1                                                           release 3.0 at 666 ps), 9.1 (six spare gates, listed
+      gives a clock of 709 ps where                                                                in the integration notes, section 9) and 11 (the
+      specification 1 gives 666 ps                                                                 change, its reason and the ECO on F13). Interface 1
+                                                                                                   gives ``clk`` at 666 ps at SS
+====  ======================================  =============  ====================================  ====================================================  ==================================
+
+The checks named in the table are the following.
+
+- The case ``compare`` of the release 3.1 bench, run as
+  ``+test=smoke +then=compare``. Its generator states the trigger, sampled,
+  compare, overflow, late and unconfigured bits of each decision and checks
+  them against the reference model when the cases are written, and the bench
+  holds the RTL to the expected decisions.
+- ``make eco-expected-diff`` compares every expected file of release 3.1 with
+  release 3.0's, and fails on any difference but bit 34 of beat 1. In every
+  expected decision it also requires bit 34 at 0 when bit 51 is 1, bit 32 at 1
+  when bit 34 is 1, and bit 32 equal to bit 34 in a configured decision that
+  neither the sample nor the overflow flag forces.
+- ``make eco-port-trace`` runs the bench of each release on its own RTL and
+  cases, and requires the port traces to be equal on every cycle with bit 34
+  of beat 1 cleared. In release 3.1 that bit must equal the model's compare in
+  every decision. The run ``+test=smoke +then=compare``, which release 3.0
+  does not have, is traced in release 3.1 alone.
+- ``make eco-bench-on-3-0`` runs the release 3.1 bench on the release 3.0 RTL
+  and requires each run that holds a decision of compare 1 to fail, on bit 34
+  of beat 1 alone.
+
+Each of the first three has a bad case that must fail: ``make eco-bench-bad``
+(a late mark on a decision presented at its release cycle, and a second case
+that does not exist), ``make eco-expected-diff-bad`` and
+``make eco-port-trace-bad``.
+
+The reviewer also asked for a check on every decision that bit 32 is bit 34
+ORed with the forcing terms and that bit 51 at 1 keeps bits 33 and 34 at 0.
+The bench holds no such assertion. ``make eco-expected-diff`` applies the
+terms that involve bit 34 to every expected decision, and the other terms are
+those of release 3.0, whose expected decisions release 3.1 keeps apart from
+bit 34.

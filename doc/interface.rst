@@ -19,7 +19,7 @@ beat transfers.
 ====================  =====  =====  =====  ===============================================
 Port                  Dir    Width  Edge   Function
 ====================  =====  =====  =====  ===============================================
-``clk``               in     1      south  clock, 709 ps
+``clk``               in     1      south  clock, 666 ps at SS (1.50 GHz)
 ``rst_n``             in     1      south  reset, active low, asynchronous assertion
 ``scan_en``           in     1      south  scan shift enable, 0 in operation
 ``scan_in``           in     16     south  scan chain inputs
@@ -191,7 +191,9 @@ Beat   Bits     Field
 1      31:16    score 1, int16
 1      32       trigger, as given below
 1      33       sampled: kept by the prescaled sample
-1      47:34    0
+1      34       compare with the event's own set, before the trigger
+                table, and 0 when unconfigured
+1      47:35    0
 1      63:48    compute cycles (specification, section 7.4)
 =====  =======  =====================================================
 
@@ -214,16 +216,20 @@ Any other                     compare
 
 An overflow event triggers whatever the compare gives, because the classifier
 saw only part of it (specification, section 2.4). The forced trigger leaves
-``sampled`` at 0 unless the event is also sampled, and the scores, the flags,
-the compute cycles and the release cycle are unchanged. An overflow event is
-counted and sampled like any other.
+``sampled`` at 0 unless the event is also sampled, and the compare, the
+scores, the flags, the compute cycles and the release cycle are unchanged. An
+overflow event is counted and sampled like any other.
 
-No bit carries the compare itself. A trigger forced by the overflow flag is
-known from beat 0 (bit 48 at 1 and bit 51 at 0). A readout that measures the
-events the classifier rejects must leave such events out, or recompute the
-compare from the scores and the threshold of the event's set. Note that the
-decision does not say which set the event used, so for an event accepted
-close to a commit the threshold cannot be taken from the decision alone.
+Bit 34 carries the compare that the event's own configuration set gives,
+before the table above forces the trigger, so the readout needs neither the
+threshold nor the set to know it. An unconfigured event has bit 34 at 0. The
+compare of an event without nodes and of an overflow event is given in the
+specification, section 2.4.
+
+An event was rejected by the classifier when bit 51 is 0 and bit 34 is 0,
+whatever bit 32 says. An overflow or sampled event with compare 0 therefore
+counts as rejected although it triggers, and an unconfigured event never
+counts. In release 3.0 bit 34 is always 0, so this rule does not apply to it.
 
 6 Requests on one resource
 ==========================
@@ -246,11 +252,14 @@ A second configuration straight after a commit     held until the swap, which ne
 An accepted commit while events are in flight      events accepted before the commit keep their sample numbers
                                                    and the old prescale; the next header is number 1 of the new
                                                    set
-An overflow event across an accepted commit        it keeps its set and sample number, and triggers whatever
-                                                   the compare of either set gives
-Tail and result of one event in its queue entry    the tail writes the overflow flag before the result arrives
+An overflow event across an accepted commit        it keeps its set and sample number, triggers, and carries the
+                                                   compare of its own set in bit 34
+A write into the old set after the swap            reaches no decision still waiting, because the compare is
+                                                   taken before the swap and kept in the event's queue entry
+Tail and result of one event in its queue entry    the entry is read out only after both have arrived, and the
+                                                   trigger table is applied there from the entry's own flags
                                                    (specification, section 6.1), so the trigger takes the
-                                                   event's own flag
+                                                   event's own overflow flag
 A header while its memory copy is busy             held until the copy's previous event finished compute and
                                                    map clear
 A header while four decisions are waiting          held until the oldest decision's second beat transfers

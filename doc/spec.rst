@@ -14,20 +14,26 @@ Ibiza-GNN is the event classifier of a Cherenkov camera trigger processor. It
 receives the cleaned pixels of each camera event on a 64-bit AXI4-Stream at
 its west edge, builds a hexagonal-neighbor graph of the pixels, runs a
 three-layer message-passing graph neural network over it, and returns two
-class scores and a trigger bit on a 64-bit AXI4-Stream at its east edge. Every
-decision leaves exactly ``LATENCY`` cycles after the last beat of its event,
-whatever the pixel count, because the readout behind the block holds waveforms
-for a fixed depth (Atlas TGC paper "Strategy for timing adjustment of ATLAS
-end-cap/forward muon trigger system", section 3; LHCb technical note "Timing
-and Fast Control", section 2). The 48-bit event tag travels with the event so
-that the readout can match each decision to its buffered waveforms.
+class scores, the classifier's compare and a trigger bit on a 64-bit
+AXI4-Stream at its east edge. Every decision leaves exactly ``LATENCY`` cycles
+after the last beat of its event, whatever the pixel count, because the
+readout behind the block holds waveforms for a fixed depth (Atlas TGC paper
+"Strategy for timing adjustment of ATLAS end-cap/forward muon trigger system",
+section 3; LHCb technical note "Timing and Fast Control", section 2). The
+48-bit event tag travels with the event so that the readout can match each
+decision to its buffered waveforms.
 
 The block is one flat ASAP7 level, ``ibiza_gnn``, with one clock ``clk`` at
 1.50 GHz (666 ps) at the SS corner and 16 SRAM macros. Release 3.0 is this
-1.50 GHz grade; releases 1.0 to 2.0 were closed at 1.41 GHz (709 ps). Its size parameter is
-``LANES``, the number of node lanes, in the range 2 to 5. The chosen value is
-3, chosen from the cell counts of trial synthesis (section 9), and every
-figure below is for 3 unless stated.
+1.50 GHz grade, and releases 1.0 to 2.0 were closed at 1.41 GHz (709 ps). Its
+size parameter is ``LANES``, the number of node lanes, in the range 2 to 5.
+The chosen value is 3, chosen from the cell counts of trial synthesis
+(section 9), and every figure below is for 3 unless stated.
+
+This specification describes release 3.1, the metal-only fix of the release
+3.0 layout at the same 666 ps grade. Release 3.1 adds the compare to the
+decision (section 2.4). At the ports, release 3.0 differs only in that bit 34
+of decision beat 1 is always 0.
 
 The main figures are given in the following table.
 
@@ -101,8 +107,16 @@ and ``p[16+o] = max_i h_i[o]``, which is 0 for an event with no nodes. The
 scores are ``score[c] = rq16(sum_k W_o[c][k] p[k] + b_o[c], shift_out)`` for
 ``c`` = 0, 1, with int8 weights ``W_o`` and int16 biases ``b_o``. The compare
 is 1 when ``score[1] - score[0]`` (17-bit signed) is greater than or equal to
-the int16 ``threshold``. The decision's trigger is the compare, except in the
-cases given in the following table. The first row that applies sets it.
+the int16 ``threshold``.
+
+The decision carries the compare in beat 1, bit 34 (interface, section 5),
+taken with the event's own configuration set and before the table below
+forces the trigger. An unconfigured event has compare 0, because its scores
+are 0 and no compare is taken for it. A configured event without nodes, such
+as a header-only event, has the compare of its bias-only scores.
+
+The decision's trigger is the compare, except in the cases given in the
+following table. The first row that applies sets it.
 
 =============================================  =======
 Event                                          Trigger
@@ -116,11 +130,13 @@ Any other                                      compare
 An event is flagged overflow when a pixel arrives while 128 nodes are already
 stored. Such an event is among the brightest showers that the camera sees, and
 the classifier sees only part of it, so its scores are no sound basis for
-rejecting it. It therefore triggers whatever the compare gives. The forced
-trigger changes nothing else. The ``sampled`` bit, the scores, the flags, the
-compute cycles and the latency are those the event would have without it, and
-the event is counted and sampled like any other (section 6.1). An unconfigured
-event keeps trigger 0 even when it is flagged overflow.
+rejecting it. It therefore triggers whatever the compare gives. Its compare is
+still carried, and it is taken over the 128 stored nodes only. The forced
+trigger changes nothing else. The ``sampled`` bit, the compare, the scores,
+the flags, the compute cycles and the latency are those the event would have
+without it, and the event is counted and sampled like any other
+(section 6.1). An unconfigured event keeps trigger 0 even when it is flagged
+overflow.
 
 The rule acts on the overflow flag as section 4.1 defines it, which counts the
 nodes stored and not the pixels lost. An event whose 129th pixel is out of
@@ -296,7 +312,7 @@ A commit makes the shadow set the set in force, provided that every weight word
 commit or since reset. Otherwise the commit is dropped and the configuration
 error flag is raised. Each event takes the index of the set in force when its
 header is accepted and uses that set from its input requantization to its
-trigger compare.
+compare.
 
 After an accepted commit the previous set is still used by every event accepted
 before the commit. The two sets swap roles (the old set's memory and registers
@@ -329,30 +345,40 @@ are counted like any other. Events flagged ``unconfigured`` are neither
 counted nor sampled.
 
 A sampled event's decision carries trigger 1 whatever the compare gives, and
-its ``sampled`` bit at 1. Its scores, its flags and its latency are those it
-would have without the sample. Every other decision has ``sampled`` at 0 and
-the trigger of section 2.4, which is 0 for an unconfigured event, 1 for an
-event flagged overflow and the compare otherwise. A trigger forced by the
-overflow flag therefore leaves ``sampled`` at 0, and an overflow event that is
-also sampled has both bits at 1. The outcomes at the ports, including those
-where the count meets a commit, a malformed packet or a reset, are given in the
-interface, sections 4.2, 5, 6 and 7.
+its ``sampled`` bit at 1. Its scores, its compare, its flags and its latency
+are those it would have without the sample. Every other decision has
+``sampled`` at 0 and the trigger of section 2.4, which is 0 for an
+unconfigured event, 1 for an event flagged overflow and the compare otherwise.
+A trigger forced by the overflow flag therefore leaves ``sampled`` at 0, and
+an overflow event that is also sampled has both bits at 1. The outcomes at the
+ports, including those where the count meets a commit, a malformed packet or a
+reset, are given in the interface, sections 4.2, 5, 6 and 7.
 
 The count is kept in ``config_loader``, which passes a sample flag with each
 accepted header to the result queue. The flag is set in the entry that the
-header reserves and is ORed into the trigger when the result arrives. The
-comparison of the count with the prescale is registered, so the flag of a
-header comes from the count after the previous header. This is exact because
-no header transfers in the cycle after a header or a commit (interface,
-section 2), and the testbench asserts that spacing.
+header reserves, together with the unconfigured flag. The comparison of the
+count with the prescale is registered, so the flag of a header comes from the
+count after the previous header. This is exact because no header transfers in
+the cycle after a header or a commit (interface, section 2), and the
+testbench asserts that spacing.
 
-The overflow flag, which the event's tail writes into the same entry, is ORed
-into the trigger at the same time unless the entry's unconfigured flag is set.
-The tail is written five cycles after the event's last beat, while the core
-takes the event six cycles after that beat at the earliest (section 7.5) and
-writes the result only when its compute ends. The tail of an entry therefore
-always comes before its result, so the trigger takes the event's own overflow
-flag. The testbench asserts this order for every entry.
+Each result queue entry keeps the compare of its event in its trigger
+register, which is written when the result arrives. The trigger table of
+section 2.4 is applied where the entry is read out for beat 1. There the
+trigger is the compare ORed with the sample flag, and with the overflow flag
+unless the unconfigured flag is set. The event's tail writes the overflow flag
+five cycles after the event's last beat and sets the entry's release cycle.
+An entry is read out only after both its tail and its result have arrived, so
+the readout always sees the event's own overflow flag. The flags and the
+sample flag are not written again until the decision's second beat transfers
+and frees the entry (section 7.5).
+
+Release 3.0 ORed the same terms into the trigger register when the result
+arrived. That took the event's own overflow flag only because the tail of an
+entry comes before its result, since the core takes the event six cycles
+after its last beat at the earliest (section 7.5) and writes the result only
+when its compute ends. The order still holds, and the testbench asserts it for
+every entry.
 
 7 Units and pipeline
 ====================
@@ -378,8 +404,8 @@ Unit                    Function
 ``gather_accumulate``   own term added, ReLU, sum per destination
 ``bank_write``          projection writes from the lanes into the banks
 ``pool``                sum and max over nodes
-``output_head``         output layer and trigger compare
-``result_queue``        decisions waiting for their release time, sample flags
+``output_head``         output layer and compare
+``result_queue``        decisions waiting for their release time, sample flags, trigger table
 ``stream_out``          east handshake, two-beat decisions, late flag
 ``sram_64x256``         wrapper of ``fakeram7_64x256``
 ``sram_256x128``        wrapper of ``fakeram_256x128``
@@ -571,10 +597,11 @@ Signal                     Dir   Meaning (direction seen from ``gnn_core``)
                                  wdata; ``feat_rdata`` in)
 ``nbr_*``                  out   neighbor list read port of ``core_copy``
 ``wgt_*``                  out   weight memory read port of ``core_set``
-``result_valid``           out   scores, trigger and compute cycles of the event are
+``result_valid``           out   scores, compare and compute cycles of the event are
                                  valid; the event's copy is released in this cycle
 ``result_score0/1[15:0]``  out   scores
-``result_trigger``         out   trigger bit
+``result_trigger``         out   compare of the event's own set, 0 for an unconfigured
+                                 event
 ``result_cycles[15:0]``    out   compute cycles
 =========================  ====  ========================================================
 
@@ -785,7 +812,8 @@ result queue, for the trigger rule of section 2.4. Each queue entry took an
 inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
 trigger's next state. Release 2.0 synthesizes that rule with the rest of the
 logic, so every spare of F12 and F13 is free, and the spare view lists the
-pool of each group.
+pool of each group. Release 3.1 uses six spare gates of F13, which are listed
+in the integration notes, section 9.
 
 10 Power and threshold voltage
 ==============================
@@ -866,3 +894,22 @@ without a change of logic, so every schedule figure of sections 7.2 to 7.5
 stays as it is and the ports behave exactly as in release 2.0, cycle for
 cycle. Release 3.0 is laid out anew at the outline, pins and pin order of
 release 2.0.
+
+Release 3.1 changes the RTL once, in ``result_queue``, so that decision beat 1
+carries the compare in bit 34 (section 2.4). Before it, a readout counting the
+events that the classifier rejects could not tell the compare of an event
+whose trigger was forced, and close to a commit it could not recompute the
+compare, because the decision does not name the event's set (design review,
+section 5). Each entry's trigger register now keeps the compare, and the
+trigger table is applied where the entry is read out (section 6.1). Every
+other bit, the trigger and the sampled bit included, the latency, the order
+of decisions, the flags and the sample count stay exactly as in release 3.0.
+The change reaches the layout as a metal-only ECO on F13, the final database
+of release 3.0, made of spare cells and rewiring alone (section 9.1).
+
+From release 3.1 on, the checkout's RTL, reference model, testbench and cases
+stay at release 3.0, and the RTL and test changes are patches in ``eco/``,
+which make applies to a copy of the design in the build folder. The release
+3.1 netlist, simulations and sign-off read that copy. A frozen design's RTL
+must stay as it is so that make rebuilds its database, and the ECO is a
+script on that database.

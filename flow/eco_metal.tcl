@@ -43,7 +43,26 @@ set lifted   {}
 set changed  [dict create]
 set links    {}
 foreach entry $metal_patch {
-    lassign $entry spare master cut_net wiring output_net loads
+    lassign $entry spare master cut_nets wiring output_net loads
+
+    # A move without a spare: the pins leave the cut net for a net of the start.
+    if {$spare eq "-"} {
+        set target [find_net $output_net]
+        foreach load $loads {
+            lassign $load name pin
+            set iterm [[find_inst $name] findITerm $pin]
+            if {[lsearch -exact $cut_nets [[$iterm getNet] getName]] < 0} { error "metal eco: $name/$pin is not on $cut_nets" }
+            dict lappend changed [[$iterm getNet] getName] cut
+            lappend links [list lost [[$iterm getNet] getName] $name $pin]
+            $iterm disconnect
+            $iterm connect $target
+            dict lappend changed $output_net joined
+            lappend links [list gained $output_net $name $pin]
+        }
+        puts "metal eco: [llength $loads] pins move from $cut_nets to $output_net"
+        continue
+    }
+
     set inst [find_inst $spare]
     if {[[$inst getMaster] getName] ne $master} { error "metal eco: $spare is not a $master" }
     if {![$inst isDoNotTouch]} { error "metal eco: $spare carries no dont_touch mark, so it is no spare of the start" }
@@ -86,7 +105,8 @@ foreach entry $metal_patch {
     foreach load $loads {
         lassign $load name pin
         set iterm [[find_inst $name] findITerm $pin]
-        if {[[$iterm getNet] getName] ne $cut_net} { error "metal eco: $name/$pin is not on $cut_net" }
+        set cut_net [[$iterm getNet] getName]
+        if {[lsearch -exact $cut_nets $cut_net] < 0} { error "metal eco: $name/$pin is not on $cut_nets" }
         $iterm disconnect
         $iterm connect $output
         dict lappend changed $cut_net cut

@@ -100,19 +100,38 @@ puts "metal route: [llength $routed] nets to route, $links of them links to star
 
 # Only the fix's nets are left to route, so the layer range binds them alone.
 set fix_nets [lmap name $routed { $block findNet $name }]
+if {[info exists ::env(METAL_LAYERS)]} { set metal_layers $::env(METAL_LAYERS) }
 set_routing_layers -signal $metal_layers -clock $metal_layers
 route_fix_nets $metal_layers $fix_nets $build/7_5_metal_route_drc.rpt
 
 # A link and the start wire it lands on are one net in the layout, so the
 # router's markers between the two are not violations. Any other marker is.
+# A tie of one link alone on the edge of its own anchor box is such a joint
+# too: the link lands on the anchor at a point.
 set markers 0
 set joints 0
+set kind ""
 set report [open $build/7_5_metal_route_drc.rpt]
 while {[gets $report line] >= 0} {
+    regexp {violation type:\s*(\S+)} $line -> kind
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     set names [regexp -all -inline {net:(\S+)} $sources]
     set names [lmap {match name} $names { set name }]
+    gets $report box_line
+    set on_anchor 0
+    if {$kind eq "Tie" && [llength $names] == 1 && [regexp {^metal_link_(.*)$} [lindex $names 0] -> start]
+        && [dict exists $anchors $start]
+        && [regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $box_line -> x1 y1 x2 y2]} {
+        lassign [dict get $anchors $start] layer ax1 ay1 ax2 ay2
+        set units [$block getDefUnits]
+        set x [expr {round($x1 * $units)}]
+        set y [expr {round($y1 * $units)}]
+        set on_anchor [expr {$x >= $ax1 && $x <= $ax2 && $y >= $ay1 && $y <= $ay2
+                             && ($x == $ax1 || $x == $ax2 || $y == $ay1 || $y == $ay2)}]
+    }
     if {[llength $names] == 2 && ([lindex $names 0] eq "metal_link_[lindex $names 1]" || [lindex $names 1] eq "metal_link_[lindex $names 0]")} {
+        incr joints
+    } elseif {$on_anchor} {
         incr joints
     } else {
         puts "metal route: marker left between $sources"

@@ -207,7 +207,7 @@ def read_spares(def_path):
 
 def read_places(def_path, names):
     places, units = {}, 1000
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(def_path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):

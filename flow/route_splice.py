@@ -11,7 +11,11 @@ import sys
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from route_diff import read_routes  # noqa: E402
 
-TOKEN = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\S+)")
+TOKEN = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\S+)")
+
+
+# Wires of a point with its own extension, by net
+EXTENDED = set()
 
 
 def primitives(text, name):
@@ -25,23 +29,28 @@ def primitives(text, name):
         words = path.split(None, 1)
         if not words:
             continue
-        layer, last = words[0], None
+        layer, last, extended = words[0], None, False
         for match in TOKEN.finditer(words[1] if len(words) > 1 else ""):
             if match.group(1) is not None:
                 x = last[0] if match.group(1) == "*" else int(match.group(1))
                 y = last[1] if match.group(2) == "*" else int(match.group(2))
+                # A point with its own extension is kept only where the
+                # start wire covers the piece, as checked below.
+                extended = extended or match.group(3) is not None
                 if last is not None and (x, y) != last:
                     found.append(("wire", layer, last, (x, y)))
+                    if extended:
+                        EXTENDED.add((name, layer, last, (x, y)))
                 last = (x, y)
-            elif match.group(3) is not None:
-                found.append(("rect", layer, last, match.group(3, 4, 5, 6)))
-            elif re.match(r"^VIA\d\d$", match.group(7)):
-                via = match.group(7)
+            elif match.group(4) is not None:
+                found.append(("rect", layer, last, match.group(4, 5, 6, 7)))
+            elif re.match(r"^VIA\d\d$", match.group(8)):
+                via = match.group(8)
                 found.append(("via", layer, last, via))
                 metals = ("M" + via[3], "M" + via[4])
                 layer = metals[1] if layer == metals[0] else metals[0]
             else:
-                raise SystemExit("route splice: %s: token %s not read" % (name, match.group(7)))
+                raise SystemExit("route splice: %s: token %s not read" % (name, match.group(8)))
     return found
 
 
@@ -76,6 +85,24 @@ def split(elements, others):
             result.append(("wire", layer, start, point))
             start = point
     return result
+
+
+# Half the default width of each routing layer, in DEF units
+HALF_WIDTH = {"M1": 9, "M2": 9, "M3": 9, "M4": 12, "M5": 12, "M6": 16, "M7": 16}
+
+
+def rect_inside(element, elements):
+    """True when a patch lies inside a wire of the others on its layer"""
+    kind, layer, point, offsets = element
+    box = [point[0] + int(offsets[0]), point[1] + int(offsets[1]), point[0] + int(offsets[2]), point[1] + int(offsets[3])]
+    half = HALF_WIDTH.get(layer, 0)
+    for other_kind, other_layer, start, end in elements:
+        if other_kind != "wire" or other_layer != layer:
+            continue
+        if (min(start[0], end[0]) - half <= box[0] and box[2] <= max(start[0], end[0]) + half
+                and min(start[1], end[1]) - half <= box[1] and box[3] <= max(start[1], end[1]) + half):
+            return True
+    return False
 
 
 def covered(element, elements):
@@ -175,9 +202,14 @@ def main():
             sets = [primitives(text, name) for text in texts]
             if len(sets) == 2:
                 sets = [split(sets[0], points(sets[1])), split(sets[1], points(sets[0]))]
-                sets[1] = [element for element in sets[1] if not covered(element, sets[0])]
+                sets[1] = [element for element in sets[1] if not covered(element, sets[0])
+                           and not (element[0] == "rect" and rect_inside(element, sets[0]))]
                 if not points(sets[0]) & points(sets[1]):
                     raise SystemExit("route splice: the link of %s meets its start wire at no point" % name)
+            for element in sets[-1]:
+                if element[0] == "wire" and (name,) + element[1:] in EXTENDED:
+                    raise SystemExit("route splice: %s keeps a wire with an extension of its own at %s"
+                                     % (name, element[2:]))
             for kind, layer, start, end in tree_order([element for elements in sets for element in elements]):
                 out.write("path %s\npoint %d %d\n" % (layer, *start))
                 if kind == "wire":

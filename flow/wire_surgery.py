@@ -174,6 +174,7 @@ def main():
     parser.add_argument("--anchors", required=True, help="TSV of the wire each gained pin joins")
     parser.add_argument("--report", required=True, help="TSV of the elements removed")
     parser.add_argument("--anchor-length", type=int, default=400, help="shortest wire a new pin joins, in DEF units")
+    parser.add_argument("--whole", default="", help="regular expression of the nets routed whole where they lie on the fix's layers")
     args = parser.parse_args()
 
     widths, vias = read_tech(args.tech_lef)
@@ -192,7 +193,7 @@ def main():
 
     places = {}
     for line in lines:
-        match = re.match(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIRM|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+        match = re.match(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIRM|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
         if match:
             places[match.group(1).replace("\\", "")] = (match.group(2), (int(match.group(3)), int(match.group(4))), match.group(5))
 
@@ -241,6 +242,15 @@ def main():
                 continue
             raise SystemExit("wire surgery: %s has no route" % net)
         shapes = {number: element_shapes(line, widths, vias) for number, line in elements}
+
+        # A tie net of a spare group is cut back in one piece: it is routed
+        # again whole, so that no stub of a freed pin is left on it.
+        if args.whole and re.search(args.whole, net) \
+                and all({shape[0] for shape in shapes[number]} <= allowed for number in shapes):
+            for number in sorted(shapes):
+                removed_lines.add(number)
+                report.write("%s\trouted whole\t%s\n" % (net, lines[number].strip()))
+            continue
         kept = [pin_shapes(cell, pin) for cell, pin in kept_pins if (cell, pin) not in gained.get(net, [])]
         freed = [pin_shapes(cell, pin) for cell, pin in lost.get(net, [])]
 
@@ -312,6 +322,14 @@ def main():
                     distance = max(box[0] - centre[0], 0, centre[0] - box[2]) + max(box[1] - centre[1], 0, centre[1] - box[3])
                     if best is None or (short, distance) < best[0]:
                         best = ((short, distance), layer, box)
+            # A net left with no wire, and nothing off the fix's layers, is
+            # routed whole by the fix.
+            if best is None and all({shape[0] for shape in shapes[number]} <= allowed for number in live):
+                for number in sorted(live):
+                    removed_lines.add(number)
+                    report.write("%s\trouted whole\t%s\n" % (net, lines[number].strip()))
+                live.clear()
+                continue
             if best is None:
                 raise SystemExit("wire surgery: %s keeps no wire on the fix's layers for its new pins" % net)
             anchors.write("%s\t%s\t%d\t%d\t%d\t%d\t%s\n" % (net, best[1], *best[2],
