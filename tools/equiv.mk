@@ -11,7 +11,11 @@ EQUIV_BUDGET   ?= 3600
 # Otherwise the final database of the flow is taken.
 EQUIV_DEFAULT := build/flow/6_final.odb
 EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQUIV_DEFAULT))
-EQUIV_STAGES  ?= build/flow/synth/stages
+
+# Reference RTL and synthesis stages of release 3.0
+EQUIV_RTL_FILES   ?= rtl/files.f
+EQUIV_RTL_INCLUDE ?= rtl
+EQUIV_STAGES      ?= build/flow/synth/stages
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # so it runs in the real folder behind build/, with its inputs in in/.
@@ -27,7 +31,7 @@ EQUIV_LIBS   = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE 
 REF_LIBS     = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(LIBERTY_DIR)/$(macro).lib)
 
-.PHONY: equiv equiv-inputs equiv-bad equiv-planted-bad
+.PHONY: equiv equiv-inputs equiv-bad equiv-planted-bad equiv-3-1 equiv-3-1-planted-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -40,8 +44,11 @@ equiv-inputs:
 	@test -n "$(realpath build)" || { echo "equiv: FAIL, no build folder"; exit 1; }
 	@test -f $(EQUIV_NETLIST) || { echo "equiv: FAIL, no netlist $(EQUIV_NETLIST)"; exit 1; }
 	@test -d $(EQUIV_STAGES) || { echo "equiv: FAIL, no synthesis stages $(EQUIV_STAGES)"; exit 1; }
+	@test -f $(EQUIV_RTL_FILES) || { echo "equiv: FAIL, no RTL file list $(EQUIV_RTL_FILES)"; exit 1; }
+	@test -d $(EQUIV_RTL_INCLUDE) || { echo "equiv: FAIL, no RTL include folder $(EQUIV_RTL_INCLUDE)"; exit 1; }
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_IN) $(EQUIV_DIR)/out
 	@echo "$(EQUIV_NETLIST)" > $(EQUIV_DIR)/source.txt
+	@echo "$(EQUIV_RTL_FILES)" > $(EQUIV_DIR)/reference.txt
 	@cp -r $(EQUIV_STAGES) $(EQUIV_IN)/stages
 	@case "$(EQUIV_NETLIST)" in \
 	  *.odb) cp $(EQUIV_NETLIST) $(EQUIV_DIR)/source.odb \
@@ -54,7 +61,8 @@ equiv-inputs:
 	esac
 	@python3 checks/remove_ports.py $(EQUIV_DIR)/source.v $(EQUIV_IN)/netlist.v --top ibiza_gnn --port scan_out
 	@gatesyn ref --top ibiza_gnn $(addprefix --lib ,$(REF_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_IN)/ref.findings -o $(EQUIV_IN)/ref.v -I rtl $$(cat rtl/files.f) \
+	    --findings $(EQUIV_IN)/ref.findings -o $(EQUIV_IN)/ref.v \
+	    -I $(EQUIV_RTL_INCLUDE) $$(cat $(EQUIV_RTL_FILES)) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL, no reference"; exit 1; }
 	@sed -e "s|@LIBERTY@|$(shell printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" \
 	     -e "s|@THREADS@|$(VERIFY_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
@@ -71,7 +79,7 @@ equiv-inputs:
 equiv: equiv-inputs
 	@cd $(EQUIV_DIR) && start=$$(date +%s); \
 	  timeout $$(( $(EQUIV_BUDGET) + 300 )) eqcheck --config job.yaml > out/eqcheck.out 2>&1; status=$$?; \
-	  echo "equiv: $$(cat source.txt) checked in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  echo "equiv: $$(cat source.txt) against $$(cat reference.txt) checked in $$(( $$(date +%s) - start )) s, exit $$status"; \
 	  grep "Verdict:" out/eqcheck.out | sed 's/^.*\] //'; \
 	  case $$status in \
 	    0)   echo "equiv: pass" ;; \
@@ -114,11 +122,14 @@ equiv-bad: equiv
 	@$(call equiv_refuted,$(EQUIV_DIR)/inverted.v,$(EQUIV_BAD),equiv-bad)
 	@echo "equiv-bad: pass (the inverted output was refuted)"
 
-# A copy with one gate swapped before a register, deep inside the logic. The
-# full flag of the result queue is set by the reset and holds back
-# s_axis_tready, so its fault reaches a port. The search for a relation between
-# the registers fails first and takes most of the budget.
-EQUIV_PLANTED_REGISTER ?= u_queue.full
+# A copy with one gate swapped before a register inside the logic. The check
+# compares from reset, so a fault that shows late is slow to refute (the gate
+# before u_queue.full needed 547 cycles and 1,045 s on F13). The map clear
+# counter runs from reset with no input. On F13 the gate before its bit 0 is
+# the reset AND, and as an OR it holds the bit at 1. The clear then writes odd
+# addresses only, which differ at the map macros' pins from frame 10, and it
+# ends 128 cycles early, as does the first rise of s_axis_tready.
+EQUIV_PLANTED_REGISTER ?= u_builder.clear_index[0]
 EQUIV_PLANTED_BUDGET   ?= 1500
 
 equiv-planted-bad: equiv
@@ -128,3 +139,18 @@ equiv-planted-bad: equiv
 	  test $$status -eq 0 || { echo "equiv-planted-bad: FAIL, nothing planted"; exit 1; }
 	@$(call equiv_refuted,$(EQUIV_DIR)/planted.v,$(EQUIV_PLANTED),equiv-planted-bad,EQUIV_BUDGET=$(EQUIV_PLANTED_BUDGET))
 	@echo "equiv-planted-bad: pass (the swapped gate before $(EQUIV_PLANTED_REGISTER) was refuted)"
+
+# ------------------------------------------------------------------------------
+# Release 3.1
+# ------------------------------------------------------------------------------
+
+# The final database of release 3.1 against the RTL of its patched copy
+EQUIV_3_1 = NETLIST=build/flow_3_1/7_final.odb EQUIV_DIR=$(realpath build)/verify/equiv_3_1 \
+            EQUIV_RTL_FILES=build/eco_3_1/rtl/files.f EQUIV_RTL_INCLUDE=build/eco_3_1/rtl \
+            EQUIV_STAGES=build/flow_3_1/synth/stages
+
+equiv-3-1:
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv $(EQUIV_3_1)
+
+equiv-3-1-planted-bad:
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv-planted-bad $(EQUIV_3_1)
