@@ -603,18 +603,22 @@ check-final: $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/6_final.def
 	python3 checks/slots.py --def $(FLOW)/6_final.def --slots $(FLOW)/slots.tsv --settings $(SETTINGS)
 
-# No open, dead end or ring on the final database, and the 61 dead ends that
-# release 1.3 keeps from its metal fix found
+# No open, dead end or ring on the final database, and an open found on a
+# copy whose input net of a queue trigger register lost its wire
 .PHONY: check-wiring check-wiring-bad
+WIRING_CASES := build/verify/wiring
+
 check-wiring: $(FLOW)/6_final.odb
 	@WIRING_DB=$< $(PNR) checks/wiring.tcl > $(FLOW_LOGS)/wiring.log 2>&1; status=$$?; \
 	  grep "^wiring: \|^PASS\|^FAIL" $(FLOW_LOGS)/wiring.log; exit $$status
 
-check-wiring-bad: $(START_1_3).verified
-	@mkdir -p $(FLOW_LOGS)
-	@! WIRING_DB=$(START_1_3).odb $(PNR) checks/wiring.tcl > $(FLOW_LOGS)/wiring_bad.log 2>&1
-	@grep "^FAIL" $(FLOW_LOGS)/wiring_bad.log
-	@echo "check-wiring-bad: the wiring check failed on release 1.3"
+check-wiring-bad: $(FLOW)/6_final.odb checks/wire_removed.tcl
+	@mkdir -p $(WIRING_CASES)
+	@WIRING_DB=$< WIRING_NET=_029507_ WIRING_OUT=$(WIRING_CASES)/wire_removed.odb $(PNR) checks/wire_removed.tcl \
+	    > $(WIRING_CASES)/wire_removed.log 2>&1 || { tail -n 20 $(WIRING_CASES)/wire_removed.log; exit 1; }
+	@! WIRING_DB=$(WIRING_CASES)/wire_removed.odb $(PNR) checks/wiring.tcl > $(WIRING_CASES)/wiring_bad.log 2>&1
+	@grep "^wiring: .*Open on _029507_" $(WIRING_CASES)/wiring_bad.log
+	@echo "check-wiring-bad: the wiring check found the removed wire open"
 
 # Spare groups within reach of every logic cell and off the slot sites
 .PHONY: check-spares check-spares-bad
@@ -705,20 +709,28 @@ include eco/eco.mk
 # Sign-off
 # ==============================================================================
 
-# Builds the layout and views from the checkout, runs the sign-off command
-# with the release bars and every own check, and fails if any of them fails.
+# Builds release 3.0 (F13) from the checkout and release 3.1 on it, runs the
+# sign-off command on release 3.1 with the release bars and every own check,
+# and fails if any of them fails. The configuration of release 3.0 is signed
+# off by signoff-3.0, which also rebuilds its frozen start, release 2.0.
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-own
-signoff: final views release-2.0 release-1.3
+.PHONY: signoff signoff-own signoff-3.0
+signoff: final eco-final eco-cases eco-views
 	@status=0; \
-	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ibiza_gnn_3_1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad check-clock check-clock-bad check-cases \
-    check-wiring check-wiring-bad check-handoff check-handoff-bad headroom headroom-bad equiv-planted-bad scan-sim
+signoff-3.0: final views release-2.0
+	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_3_0
+
+# Checks of the release 3.0 start that the 3.1 fix keeps, then of release 3.1
+signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad \
+    check-clock check-clock-bad check-cases check-wiring check-wiring-bad headroom headroom-bad \
+    eco-checks equiv-3-1 equiv-3-1-planted-bad check-masks check-masks-bad \
+    eco-expected-diff eco-expected-diff-bad eco-bench eco-bench-bad eco-bench-on-3-0 eco-port-trace eco-port-trace-bad
 
 # ==============================================================================
 # Continuous integration

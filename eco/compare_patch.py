@@ -44,7 +44,7 @@ SINGLE_FIRST = set()
 STAND_IN_PENALTY = 5.0
 
 # Pins of a readout net within this reach (um) of a freed readout pin
-RELINK_REACH = 3.0
+RELINK_REACH = float(os.environ.get("RELINK_REACH", "3.0"))
 
 # Spare kinds that can stand in for each gate of the patch, with the pins of
 # the stand-in. An AND of two takes an AO21 with its B pin left on the group's

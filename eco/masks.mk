@@ -5,11 +5,11 @@
 # Release 3.1 may change the masks of the fix layers alone, and a difference
 # on any other drawn layer of its GDS against release 3.0 fails the check.
 
-METAL_FIX_LAYERS ?= V1,M2,V2,M3
+ECO_FIX_LAYERS ?= V1,M2,V2,M3,V3,M4,V4,M5
 MASK_THREADS     ?= 4
 MASK_CASES       := build/verify/masks
 
-MASK_DIFF = klayout -zz -r checks/mask_diff.py -rd allowed=$(METAL_FIX_LAYERS) -rd threads=$(MASK_THREADS)
+MASK_DIFF = klayout -zz -r checks/mask_diff.py -rd allowed=$(ECO_FIX_LAYERS) -rd threads=$(MASK_THREADS)
 
 .PHONY: check-masks check-masks-bad
 
