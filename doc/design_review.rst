@@ -490,7 +490,7 @@ U12   The model takes bit 34 from the         risk           The model alone on 
                                                                                                    bit 34 equal to the model's compare in every
                                                                                                    decision
 U13   Specification 1, 9.1 and 11 have no     documentation  None at the ports                     Specification 1 (release 3.1, the metal-only fix of   covered
-      release 3.1 entry, and interface 1                                                           release 3.0 at 666 ps), 9.1 (six spare gates, listed
+      release 3.1 entry, and interface 1                                                           release 3.0 at 666 ps), 9.1 (13 spare cells, listed 
       gives a clock of 709 ps where                                                                in the integration notes, section 9) and 11 (the
       specification 1 gives 666 ps                                                                 change, its reason and the ECO on F13). Interface 1
                                                                                                    gives ``clk`` at 666 ps at SS

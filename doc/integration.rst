@@ -13,7 +13,22 @@ Ibiza-GNN: integration notes
 ``ibiza_gnn`` is delivered as one hard macro with one clock domain, ``clk``
 at 666 ps (1.50 GHz) at the SS corner (0.63 V, 100 C). Its ports, beat formats
 and reset behaviour are given in the interface specification, and its function
-in the block specification. This is release 3.0 of the block.
+in the block specification. This is release 3.1 of the block.
+
+Release 3.1 carries the classifier's compare in bit 34 of decision beat 1. It
+is the metal-only fix of release 3.0 (F13), and its final layout is run E8.
+The outline, pins, pin order, placement, clock tree and base layers are those
+of F13, which sign-off's frozen check confirms with no change (R32). Eight
+masks change: ``V1``, ``M2``, ``V2``, ``M3``, ``V3``, ``M4``, ``V4`` and
+``M5``. ``M1`` and every layer from ``V5`` up are those of F13. Release 3.1
+therefore takes the place of release 3.0 with the same pins and port budgets
+(LEF: see section 2).
+
+The figures given below with run R29 or F13 are those of release 3.0's F13.
+They hold for release 3.1 wherever the fix does not touch them, which is the
+case for the clock tree, the IR drop, the scan chains and the register slots.
+The power of R32 equals that of R29 within 0.1 mW. Figures that the fix
+changes are given for R32 or E8.
 
 Release 3.0 is the 1.50 GHz grade of release 2.0. Its RTL is that of release
 2.0, unchanged, so the ports behave as in release 2.0, cycle for cycle. It is
@@ -35,17 +50,26 @@ repairs hold to a margin of 10 ps. The routing tracks that each spare group
 holds free during routing are now chosen from the shapes fixed before routing
 (section 9.2).
 
-For the chip, the LEF view, the pins and the supply stripes are those of
-release 2.0, so the block takes its place in the floorplan unchanged. The
-following items are new and must be taken again:
+For the chip, the pins and the supply stripes of release 3.1 are those of
+releases 3.0 and 2.0, so the block takes its place in the floorplan
+unchanged. Against release 3.0 the following items are new and must be taken
+again:
+
+- the layout, the netlist and the parasitics, with 13 spare cells joined and
+  33 nets routed again (section 9.3)
+- the Liberty views and the resolved constraints of every corner, built from
+  E8 (sections 2 and 4.1)
+- the spare cell view, in which the 13 spares are marked as used (section 9)
+
+A chip that moves from release 2.0 must also take the items that release 3.0
+changed:
 
 - the clock period of 666 ps, at which the top level must time the block
-- the Liberty views and the resolved constraints of every corner, with new
-  port slacks and pin capacitances (sections 2 and 4)
+- the port slacks and pin capacitances (section 4)
 - the clock insertion delay and skew (section 5)
 - the power and IR drop figures (section 6)
 - the scan chains, their order and inversions (section 7)
-- the spare cell view and the free routing at the spare groups (section 9)
+- the free routing at the spare groups (section 9.2)
 
 A decision still leaves the block 12,000 cycles after the last beat of its
 event. At 666 ps that is 7.99 us, against 8.51 us at the 709 ps of release
@@ -53,15 +77,24 @@ event. At 666 ps that is 7.99 us, against 8.51 us at the 709 ps of release
 must be deep enough for this latency at the clock that the chip runs the block
 at.
 
-The function at the ports is that of releases 2.0 and 1.3. Release 2.0 clocks
+The function at the ports is that of release 3.0, with one addition. From
+release 3.1, bit 34 of decision beat 1 carries the compare of the event's own
+configuration set, taken before the trigger table, and 0 for an unconfigured
+event (interface specification, section 5). Release 3.0 keeps that bit at 0.
+Every other bit, the latency and the order of decisions are those of release
+3.0, cycle for cycle. A readout counts an event as rejected by the classifier
+when bits 51 and 34 are both 0, whatever the trigger in bit 32 gives.
+
+The function of release 3.0 is that of releases 2.0 and 1.3. Release 2.0 clocks
 each of the 16 SRAM macros through an ``ICGx8DC`` clock gate of its own,
 enabled by the chip-enable register of the macro's wrapper, to cut power
 (block specification, sections 5.1 and 8.1), with the ports cycle for cycle
 as in release 1.3. From release 1.3, a decision whose overflow flag (beat 0,
 bit 48) is set and whose unconfigured flag (bit 51) is not carries trigger 1
-(interface specification, section 5). A readout that measures the events the
-classifier rejects must leave these decisions out, or compute the compare
-again from the scores and the threshold. From release 1.1, a registers packet
+(interface specification, section 5). Up to release 3.0, a readout that
+measures the events the classifier rejects must leave these decisions out, or
+compute the compare again from the scores and the threshold. From release 3.1
+it reads the compare in bit 34. From release 1.1, a registers packet
 carries a 16-bit prescale in bits 31:16 of its first beat, and the decision of
 a sampled event has ``sampled`` (bit 33 of beat 1) at 1 and its trigger at 1
 (interface specification, sections 4.1 and 5). A configuration written for
@@ -77,24 +110,32 @@ their spare cells is left in it. Release 3.0 synthesizes the same RTL again at
 666 ps and lays it out from the start as well. The RTL changes since the
 freeze are those of release 1.1 (commit ``54bc62e``), release 1.3
 (``400a28e``) and release 2.0 (``23dd19e``). Release 3.0 changes no RTL, and
-its clock period moves in commit ``eb6313e``.
+its clock period moves in commit ``eb6313e``. Release 3.1 changes
+``result_queue`` alone. Its RTL, model, bench and case changes are patches in
+``eco/``, which make applies to a copy of the design under ``build/eco_3_1``,
+so that the checkout keeps the RTL of release 3.0 and rebuilds F13 from it.
+The release 3.1 netlist is synthesized from that copy, and the metal stage
+maps its changes onto F13 with spare cells and rewiring alone.
 
 The releases are given in the following table. Each is rebuilt from its
 release commit by the Makefile and scripts of that commit. The DEFs of
 releases 1.0 to 1.3 were checked byte for byte against those of their
 release runs. The DEF of release 2.0, which ``make release-2.0`` rebuilt for
-the frozen check of R29, has the hash of its release run.
+the frozen check of R29, has the hash of its release run. Release 3.1 starts
+from F13, which ``make final`` rebuilds from the checkout and which must equal
+the DEF of release 3.0's sign-off byte for byte before the metal stage runs.
 
-=======  ==============  ===========  =======================================================
-Release  Commit          Sign-off     Change
-=======  ==============  ===========  =======================================================
-1.0      ``809cd80``     R6, R7       first layout (F9)
-1.1      ``fdc98a8``     R11 to R13   prescaled sample trigger, a functional ECO on F9 (E2)
-1.2      ``7fa0137``     R16 to R20   spare cells, an ECO on E2 (E4)
-1.3      ``f92cb2a``     R21 to R23   overflow events trigger, a metal-only ECO on E4 (E7)
-2.0      ``288d282``     R25 to R27   macro clock gates, laid out anew (F12)
-3.0      ``6605c74``     R29 to R31   1.50 GHz grade at 666 ps, laid out anew (F13)
-=======  ==============  ===========  =======================================================
+=======  ================  ===========  =======================================================
+Release  Commit            Sign-off     Change
+=======  ================  ===========  =======================================================
+1.0      ``809cd80``       R6, R7       first layout (F9)
+1.1      ``fdc98a8``       R11 to R13   prescaled sample trigger, a functional ECO on F9 (E2)
+1.2      ``7fa0137``       R16 to R20   spare cells, an ECO on E2 (E4)
+1.3      ``f92cb2a``       R21 to R23   overflow events trigger, a metal-only ECO on E4 (E7)
+2.0      ``288d282``       R25 to R27   macro clock gates, laid out anew (F12)
+3.0      ``6605c74``       R29 to R31   1.50 GHz grade at 666 ps, laid out anew (F13)
+3.1      (release commit)  R32 to R35   compare bit, a metal-only ECO on F13 (E8)
+=======  ================  ===========  =======================================================
 
 The main figures are given in the following table. Release 2.0 drew 99.3 mW
 on the same workload at 709 ps (R25).
@@ -105,9 +146,9 @@ Figure                                 Value               Run
 Die                                    328.32 x 166.32 um  R29
 Core, 2.16 um inside the die edge      324.0 x 162.0 um    R29
 Clock period at SS                     666 ps              R29
-Setup slack, func mode at SS           +8.4 ps             R29
-Hold slack, func mode at FF            +8.7 ps             R29
-Power, sustained workload at TT        102.9 mW            R29
+Setup slack, func mode at SS           +7.8 ps             R32
+Hold slack, func mode at FF            +8.7 ps             R32
+Power, sustained workload at TT        102.9 mW            R32
 Static IR drop, VDD / VSS              1.73% / 1.66%       R29
 Decision latency, 12,000 cycles        7.99 us             R29
 Mean midpoint clock arrival, SS        288.2 ps            R29
@@ -116,8 +157,14 @@ Midpoint arrivals, registers, SS       267.3 to 309.6 ps   F13
 Skew of midpoint arrivals, SS          42.3 ps             F13
 Spare groups                           57                  F13
 Spare and tie cells                    855 and 114         F13
-Spares used                            none                F13
+Spares used                            13 in 3 groups      E8
 =====================================  ==================  ======
+
+The worst setup path of release 3.1 at SS is the new path of bit 34, from
+``m_axis_tready`` to the output register of ``m_axis_tdata[34]``. It holds
++7.817 ps in R32, 0.6 ps less than the worst path of release 3.0 (+8.4 ps in
+R29, from ``m_axis_tready`` into the east output registers), and section 4.1
+gives its cells.
 
 The two clock arrivals of the table measure different things. The mean
 midpoint arrival is taken midway between the early and the late arrival of
@@ -157,7 +204,12 @@ input, so every input holds by at least +9.2 ps there.
 
 The views are built from the routed database by ``make final views`` and
 stand under ``build/flow/``, as listed in the following table. Those of
-release 3.0 are built at 666 ps.
+release 3.0 are built at 666 ps. The views of release 3.1 are built in the
+same way from E8, its final database and the parasitics of the metal stage,
+by ``make eco-views``. They carry the same file names under
+``build/flow_3_1/``, where the layout is ``7_final.gds``.
+
+.. LEF comparison of release 3.1 against 3.0: to be filled from run eco-views-lef-diff
 
 ===============  ================================================  ==================================
 View             File                                              Use
@@ -197,11 +249,13 @@ and SPEF in plain OpenSTA under each resolved file and under its source, and
 compares the setup and hold slack of every port. On F13 they are equal in
 both modes at all three corners (337 port slacks in func and 319 in shift,
 largest difference 0.00 ps). The check failed on a copy of the func SS file
-without the reference pin, with 334 differences (F13).
+without the reference pin, with 334 differences (F13). Its figures on the
+views of E8 are not given here.
 
 The netlist leaves out the filler, decap and tap cells. It holds the 16 macro
 clock gates and their clock drivers (section 5.3). The parasitics are those of
-the routed database.
+the routed database. In release 3.1 the netlist holds the 13 spare cells of the
+fix joined to their nets (section 9.3).
 
 3 Pins
 ======
@@ -212,8 +266,9 @@ the routed database.
 The streams leave the block on opposite edges, so that the block sits between
 the cleaning stage to the west and the trigger distribution to the east. No
 pin is on the north edge. The signal pins of the LEF view (F13, the same as
-those of releases 1.3 and 2.0) are listed in the following table, with their
-position along the edge from the south-west corner.
+those of releases 1.3 and 2.0, and kept by release 3.1) are listed in the
+following table, with their position along the edge from the south-west
+corner.
 
 ======  =====  ====  =============================================  ===================
 Edge    Layer  Pins  Ports                                          Centres, um
@@ -299,6 +354,33 @@ extraction, and reads 3.0 ps less there. No other input comes as close to its
 budget, so the top level must keep the arrival of ``m_axis_tready`` within its
 355 ps.
 
+The slacks of release 3.1 that differ from release 3.0 are given in the
+following table (R32). The shift mode and the other figures of the table above
+are not repeated.
+
+======================  ==========  ==========
+Slack                   3.0 (R29)   3.1 (R32)
+======================  ==========  ==========
+Setup, func at SS       +8.4 ps     +7.8 ps
+Setup, func at TT       +88.5 ps    +82.5 ps
+Output setup, func, SS  +64.0 ps    +48.2 ps
+Hold, func at SS        +20.2 ps    +20.2 ps
+Hold, func at FF        +8.7 ps     +8.7 ps
+======================  ==========  ==========
+
+In release 3.1 the worst setup path at SS, +7.817 ps, runs from
+``m_axis_tready`` to the D pin of the output register of ``m_axis_tdata[34]``.
+The fix joins that register's hold term, so ``m_axis_tready`` now reaches it
+inverted through the spare ``BUFx4`` of group ``g057``, a 57 um wire, and the
+spare ``NOR2`` and ``OR2`` of group ``g056`` before the register's ``AO221``.
+The loss against release 3.0 is 0.6 ps. The hold slack at FF is +8.688 ps,
+as in R29. The worst output setup path is at ``m_axis_tlast``, +48.2 ps. The
+register of that output now also drives the spare inverter ``spare_g057_13``,
+whose farthest joined cell is 75.9 um away, and the loss of output setup was
+not analysed further. The hand-off timing of E8, with the input setup slack
+of ``m_axis_tready`` against the resolved constraints, is not given here, so
+the +5.4 ps above is the figure of F13.
+
 4.2 Pin capacitance and drive
 -----------------------------
 
@@ -330,7 +412,8 @@ Ports              Dir   Pins  SS, fF        FF, fF        Buffer (count)
 
 Every output is therefore driven with the strength of a BUFx2 and is limited
 to 92.16 fF and 320 ps in every view. The inputs carry a max_transition of
-302.9 ps (``s_axis_tdata`` at FF) to 319.9 ps and no max_capacitance.
+302.9 ps (``s_axis_tdata`` at FF) to 319.9 ps and no max_capacitance. The fix
+of release 3.1 keeps every port buffer and routes no port net again.
 
 The port table ``views/ibiza_gnn_ports.tsv`` holds these figures for every
 group, with the pin span, spacing and shape and the Liberty arcs. It is
@@ -345,6 +428,10 @@ without its dot and on a missing netlist.
 
 5.1 Clock
 ---------
+
+The clock tree of release 3.1 is that of F13. R32's frozen check finds no
+change of it, and the fix joins no spare flop, so the figures of this section
+hold for release 3.1.
 
 The clock tree is built inside the block from the south ``clk`` pin and
 reaches the 16,034 registers, the 34 clock gates of the register groups and
@@ -474,7 +561,9 @@ The least enable setup slack at SS is that of the gate of the idle weight set
 
 The power is taken by sign-off at TT (0.7 V, 25 C) over the sustained
 workload, a 54.5 us run in the func mode at 666 ps. The figures of release
-2.0 (R25) and release 3.0 (R29) are given in the following table.
+2.0 (R25) and release 3.0 (R29) are given in the following table. Release
+3.1 draws 102.9 mW in R32, the total of R29 within 0.1 mW, and the breakdowns
+and IR drop of this section are those of R29. R32 passes the IR check on E8.
 
 ===============================  ===========  ===========
 Group                            2.0 (R25)    3.0 (R29)
@@ -603,7 +692,9 @@ Every chain of release 3.0 is new, with a new order of flops and new
 inversion counts, so test patterns made for release 2.0 must be generated
 again. The lengths and parities are those of release 2.0. The 114 spare flops
 are on no chain, with ``SI``, ``SE`` and ``D`` tied low, and the chain trace
-checks that none is on a chain.
+checks that none is on a chain. The fix of release 3.1 uses no spare flop and
+moves no scan connection, so its chains, their order and their inversions are
+those of F13.
 
 The order file ``views/ibiza_gnn_scan_order.tsv`` lists every flop by chain
 and position from ``scan_in``, with the parity of the inversions between
@@ -656,7 +747,8 @@ in the placement settings). ``checks/slots.py`` measures this on a DEF against
 the slot list, on the placed layout in ``make check-slots`` and on the final
 one in ``make check-final``. The check reads the tolerance from the placement
 settings. On the final layout of F13 all 8,488 registers stand on their slots
-(the farthest is 0.000 um away), and the check passes.
+(the farthest is 0.000 um away), and the check passes. Release 3.1 moves no
+cell (R32).
 
 9 Spare cells and metal-only fixes
 ==================================
@@ -668,7 +760,8 @@ routing. A group holds two scan flops (``SDFHx1``), three ``INVx1`` and one
 ``INVx2``, ``BUFx2`` and ``BUFx4``, two ``AO32``, ``AO21``, ``NAND2``,
 ``NOR2``, ``AND2`` and ``OR2``, with one low and one high tie cell. The block
 specification, section 9.1, gives the mix and the placement of the groups.
-The pool of F13 is given in the following table. No spare is used.
+The pool of F13 is given in the following table. Release 3.1 uses 13 of these
+spares and no tie cell (section 9.3).
 
 ===================  =========  ======  =====
 Cell                 Threshold  Group   Pool
@@ -697,7 +790,8 @@ the unit whose cells the group mostly serves, the group's centre, the cell
 type, its threshold flavour, its place and its orientation, and for a spare
 that a fix uses, the role ``used`` and the net that it drives. Release 3.0
 reuses no logic gate as a spare, so the view lists the spares and tie cells
-alone.
+alone. The view of release 3.1 (``make eco-spares-view``) marks the 13 spares
+of its fix as used, each with the net that it drives.
 
 Every spare input is tied to the low tie of its group through a short net
 (``sparetie_gNNN_net``), and every spare output is open. A spare flop's clock
@@ -708,13 +802,16 @@ netlist does not see that mark, and the prefixes ``spare_`` and ``sparetie_``
 must then be kept from optimization by name.
 
 A metal-only fix starts from the final database and the netlist of the new
-RTL (``make metal``, ``runs/runs.rst``, section 12), in this way.
+RTL (``make metal`` in release 1.3 and ``make eco-metal`` in release 3.1, run
+records, sections 12 and 15), in this way.
 
 1. The changed registers are found by comparing the synthesized netlist of
    the new RTL with the final netlist, and each changed cone is mapped onto
    the spare gates nearest the cells that it joins, with a spare inverter
    where a signal is needed in the other polarity. A constant takes the
-   group's high tie, or stays on the low tie.
+   group's high tie, or stays on the low tie. A change that start cells can
+   make with pins moved takes no spare, and release 3.1 chose its groups by
+   the rules of section 9.4.
 2. The chosen spares, their tie cells and tie nets lose their dont_touch mark
    while their pins are joined to the fix nets, and take it again after. No
    other mark, cell, fill cell or place may change, and the stage stops if
@@ -725,8 +822,9 @@ RTL (``make metal``, ``runs/runs.rst``, section 12), in this way.
    flop beside them (trial T3), so that leaf must be timed again.
 4. Every start wire stays where it is. A wire is cut back only from a pin that
    the fix frees, on the fix's own layers, and the new connections are routed
-   on those layers (``V1``, ``M2``, ``V2`` and ``M3``) with every other net
-   held, so the router can move no other wire.
+   on those layers with every other net held, so the router can move no other
+   wire. The layers were ``V1`` to ``M3`` in release 1.3 and ``V1`` to ``M5``
+   in release 3.1.
 5. The fixed layout is compared with the start by sign-off's frozen check,
    with the base layers, pins, pin order, outline and clock tree kept, and by
    the project's own wire comparison (``make check-metal``).
@@ -738,24 +836,26 @@ Release 1.3 made its trigger change with eight spares of release 1.2, an
 inverter for the overflow flag and an AO21 or AO32 for the trigger's next
 state of each result queue entry, in the two groups of E4 nearest the queue.
 Releases 2.0 and 3.0 synthesize that logic with the rest, so every spare of
-F13 is free. The groups of each layout are planned anew, and a group name of
-release 3.0 does not denote the group of the same name in an earlier
-release.
+F13 was free until release 3.1. The groups of each layout are planned anew,
+and a group name of release 3.0 does not denote the group of the same name in
+an earlier release.
 
 9.2 Free routing
 ----------------
 
-A fix reaches its spares on ``M2`` and ``M3``. During routing, one ``M2`` and
-one ``M3`` track across each group's box (12 um long, centred on the group's
-cells) is held under an obstruction, which the final stage removes. The held
-tracks are chosen by ``flow/spare_tracks.py`` on the DEF written after the
-clock tree, before routing, and listed in ``build/flow/spare_tracks.tsv``,
-from which ``flow/route.tcl`` creates the obstructions. On each layer the
-track nearest the group's centre within 3 um is taken, provided no macro,
-power, pin, blockage or placed cell shape blocks it across the span. The span
-slides along its track only where no such track is clear at the centre, and
-only as far as it still covers every cell of the group. A group with no such
-track on a layer gets no obstruction there, and the table gives the cause.
+A fix is planned to reach its spares on ``M2`` and ``M3``, and release 3.1
+needed ``M2`` to ``M5`` by the queue (section 9.4). During routing, one ``M2``
+and one ``M3`` track across each group's box (12 um long, centred on the
+group's cells) is held under an obstruction, which the final stage removes.
+The held tracks are chosen by ``flow/spare_tracks.py`` on the DEF written
+after the clock tree, before routing, and listed in
+``build/flow/spare_tracks.tsv``, from which ``flow/route.tcl`` creates the
+obstructions. On each layer the track nearest the group's centre within 3 um
+is taken, provided no macro, power, pin, blockage or placed cell shape blocks
+it across the span. The span slides along its track only where no such track
+is clear at the centre, and only as far as it still covers every cell of the
+group. A group with no such track on a layer gets no obstruction there, and
+the table gives the cause.
 
 In release 2.0 the ``M2`` track was taken from the middle of a row, where the
 scan flops have pins and an obstruction on ``M2``, or across a macro, and the
@@ -902,6 +1002,150 @@ layer to rise on in every band group but these two, which have one free
 ``M3`` track. The exits keep 3 to 100 free tracks on ``M6``, and the longest
 way out is 98.9 um, from ``g039`` to ``g051``.
 
+9.3 Spares of release 3.1
+-------------------------
+
+The fix of release 3.1 changes the trigger registers of the four queue entries
+and the output registers of ``m_axis_tdata[32]`` and ``m_axis_tdata[34]``. The
+trigger registers and bit 32 are fixed with pins of start cells moved, and
+take no spare (run records, section 15.1). Bit 34 joins the hold term of its
+output register, because every select of that register's readout carries
+``m_axis_tready``. The two hold pins of the register's ``AO221`` move to hold
+OR taken and q OR taken, where taken is the AND of ``m_axis_tready``, beat 1
+offered and the compare of the head entry. This needs 13 spares in three
+groups. The head multiplexer of the four trigger registers stands in ``g057``
+by the queue, its second level and the rest of the term in ``g056`` by the
+output register, and one OR in ``g052``. The spares used are given in the
+following table (``build/flow_3_1/metal_patch.tsv``), with the distance to the
+farthest cell that each joins.
+
+========  =================  ======================  ================================  ========================  ========
+Group     Cell               Master                  Function                          Output net                Farthest
+                                                                                                                 (um)
+========  =================  ======================  ================================  ========================  ========
+``g057``  ``spare_g057_3``   ``AO32x1_ASAP7_75t_R``  head multiplexer, entries 0, 1    ``eco31_head01_n``        63.9
+``g057``  ``spare_g057_4``   ``AO32x1_ASAP7_75t_R``  head multiplexer, entries 2, 3    ``eco31_head23_n``        64.0
+``g057``  ``spare_g057_11``  ``BUFx2_ASAP7_75t_R``   copy of head bit 1                ``eco31_head1_n``         63.9
+``g057``  ``spare_g057_12``  ``INVx2_ASAP7_75t_R``   copy of valid                     ``eco31_valid_n``         76.0
+``g057``  ``spare_g057_13``  ``INVx1_ASAP7_75t_R``   copy of last                      ``eco31_last``            75.9
+``g057``  ``spare_g057_5``   ``BUFx4_ASAP7_75t_L``   copy of inverted m_axis_tready    ``eco31_ready_n``         64.2
+``g056``  ``spare_g056_14``  ``INVx1_ASAP7_75t_R``   head bit 1                        ``eco31_head1``           63.9
+``g056``  ``spare_g056_3``   ``AO32x1_ASAP7_75t_R``  head multiplexer, level 2         ``eco31_head_n``          64.0
+``g056``  ``spare_g056_4``   ``AO32x1_ASAP7_75t_R``  beat 1 and head compare, as OR    ``eco31_beat1_head_n``    17.7
+``g056``  ``spare_g056_8``   ``NOR2x1_ASAP7_75t_R``  taken                             ``eco31_taken``           64.2
+``g056``  ``spare_g056_10``  ``OR2x2_ASAP7_75t_R``   hold OR taken                     ``eco31_hold_or_taken``   9.2
+``g056``  ``spare_g056_6``   ``AO21x1_ASAP7_75t_R``  q OR taken, as OR                 ``eco31_q_or_taken``      10.4
+``g052``  ``spare_g052_4``   ``AO32x1_ASAP7_75t_R``  beat 1 offered, as OR             ``eco31_beat1_n``         76.0
+========  =================  ======================  ================================  ========================  ========
+
+No tie cell is used. The unused inputs of the 13 spares stay on their
+group's low tie, no input needs a high tie, and the tie nets of the three
+groups are routed again whole. ``spare_g053_4`` is kept out of the choice
+(``eco/avoid_spares.tsv``), because in the trial routes its ``B1`` and ``B2``
+pins took two nets only with an ``M2`` end-of-line violation.
+
+The held tracks and the free tracks of the three groups on F13 are given in
+the following table. The held ``M2`` and ``M3`` tracks were free in all three
+(section 9.2), and the free tracks are counted across the 10 um box on ``M2``
+to ``M4`` together.
+
+========  =============  ===========  ========  ========  ===============
+Group     Centre (um)    Spares used  Held M2   Held M3   Free, M2 to M4
+========  =============  ===========  ========  ========  ===============
+``g057``  321.2, 126.2   6            free      free      3
+``g056``  314.7, 69.1    6            free      free      9
+``g052``  298.7, 70.9    1            free      free      14
+========  =============  ===========  ========  ========  ===============
+
+The spares left free in the three groups after release 3.1 are given in the
+following table, with a group of F13 for comparison. The other 54 groups are
+unchanged, so 842 of the 855 spares are free.
+
+==========  ====  ====  ======  =====  =====  =====  =====  ====  ====  =====  ====  ====  ====
+Group       Used  Free  SDFHx1  INVx1  INVx2  BUFx2  BUFx4  AO32  AO21  NAND2  NOR2  AND2  OR2
+==========  ====  ====  ======  =====  =====  =====  =====  ====  ====  =====  ====  ====  ====
+``g052``    1     14    2       3      1      1      1      1     1     1      1     1     1
+``g056``    6     9     2       2      1      1      1      0     0     1      0     1     0
+``g057``    6     9     2       2      0      0      0      0     1     1      1     1     1
+any other   0     15    2       3      1      1      1      2     1     1      1     1     1
+==========  ====  ====  ======  =====  =====  =====  =====  ====  ====  =====  ====  ====  ====
+
+Neither ``g056`` nor ``g057`` keeps an ``AO32``, and ``g057`` keeps no buffer
+and no ``INVx2``, so a later fix by the queue or the output head must reach
+further groups.
+
+The metal stage's own wiring check accepts only the dead ends of cut nets and
+the joints of its links. Nine dead ends remain in E8, all on ``_015603_``,
+the trigger net of entry 0, on ``M5`` to ``M7`` at x 316.3 to 318.2 um and
+y 126.3 to 129.2 um. They are the old branch to the bit 32 readout, whose
+pins moved away, and the branch keeps its shapes.
+
+9.4 Later metal fixes
+---------------------
+
+The spares by the queue lie in ``g057``, which keeps 3 free tracks across its
+box on ``M2`` to ``M4``. On ``M2`` and ``M3`` alone, and then on ``M2`` to
+``M4``, the router left violations at the pins of ``g057``'s spares in every
+trial of the metal stage, because the links of the ``m_axis_tlast`` and
+``m_axis_tvalid`` nets walled them in. With the final choice of spares,
+``M2`` to ``M4`` still left one violation at ``g057`` in each of three
+placements, and only ``M2`` to ``M5`` routed clean, which doubles the masks
+of the fix from four to eight. Spares in groups with 8 or more free tracks
+alone did route, but the nets of the trigger registers then ran 50 to 77 um
+to the far groups, with a slew of 350 to 438 ps against the limit of 320 ps.
+A choice with chains of small spares over that distance missed setup by 47 to
+104 ps.
+
+A later metal fix should therefore use the groups in the following way.
+
+- A multi-input spare goes only to a group that keeps at least 8 free tracks
+  across its box on the fix's layers. A free track in the count of section
+  9.2 does not guarantee pin access, because the count models no end-of-line
+  or via rule (``spare_g053_4`` in section 9.3).
+- A single-input copy, buffer or inverter stands next to its source, and a
+  cell on a path as tight as ``m_axis_tready`` takes a cell of its own kind
+  next to the cells that it drives.
+- A group with few free tracks, such as ``g057``, takes only the cells that
+  must sit on short nets there, and the fix plans its layers up to ``M5``
+  from the start.
+- A fix in ``g032`` reaches its spares from ``M3``, because no ``M2`` track
+  is free there, as given below.
+
+In ``g032`` the held ``M2`` track is blocked by the flop
+``u_core.g_lane[1].u_lane.g_column[4].result_q[7]$_DFF_P_``
+(``SDFHx1_ASAP7_75t_SL`` at 172.044, 90.990 um). The route stage's repair on
+global routes resized it from ``SDFHx2``, whose ``D`` and ``SI`` pins are on
+``M1``, to ``SDFHx1``, whose ``D`` and ``SI`` pins lie on ``M2`` on the track,
+after the track had been chosen on the clock tree database. Two ``SDFHx2``
+flops in the same row (``weight_q[3]`` and ``result_q[13]``) have ``M1`` pins
+whose only ``M2`` access is the held track. The DRC reports of the route and
+ECO stages (``5_2_route_drc.rpt`` and ``5_3_eco_drc.rpt``) list four ``M2``
+shorts with the obstruction. The final stage removes the obstruction, so its
+check does not see them, and the final DRC is empty. The next layout should place a hard placement
+blockage over the 12 um row segment under each held ``M2`` track when the
+spares are placed (185 um2 over the 57 groups, 0.35% of the core), or mark
+the cells under a held track dont_touch before that repair. Its track choice
+should reject a track that is the only ``M2`` access of an ``M1`` pin, and a
+non-empty ``5_2_route_drc.rpt`` should fail the route stage.
+
+The held tracks cost little detailed routing time. The detailed routing of
+releases 2.0 and 3.0, both at eight threads, is given in the following table.
+
+=======  ======  =======  ======================================  ===================  ===================
+Release  Wall    CPU      Violations, first five iterations       Left                 Reruns, wall
+=======  ======  =======  ======================================  ===================  ===================
+2.0      85.8 s  412.9 s  33,340 / 3,256 / 518 / 46 / 7           0 after iteration 5  106.0 s and 111.4 s
+3.0      88.8 s  483.7 s  40,461 / 11,659 / 1,136 / 285 / 47      4 after 13 rounds    93.7 s and 101.2 s
+=======  ======  =======  ======================================  ===================  ===================
+
+A rerun of release 3.0 with every obstruction removed took 125.0 s, so the
+held tracks do not double the routing time. The 254 s against 125 s of the
+first trial of the held tracks had no logs kept. The four violations left in
+release 3.0 are the walled-in pins of ``g032``. Release 3.0 takes more CPU
+time because repair leaves more congestion (1,007 gcell edges over the
+adjusted capacity by 1,042 tracks, against 654 edges by 673 tracks) and
+because the router spends about 23 s on retries at ``g032``'s walled-in pins.
+
 10 Estimates and figures not measured
 =====================================
 
@@ -920,3 +1164,17 @@ The following figures were not measured, and are not given above:
   paths of each corner, and none of them starts at an input.
 - The routing room of a metal-only fix beyond free tracks. The count of
   section 9.2 models no end-of-line, corner, cut or via landing rule.
+
+For release 3.1 the following figures are those of F13 or R29 and are not
+given for E8:
+
+- the hand-off timing and the comparison of ``make check-handoff``
+  (sections 2 and 4.1)
+- the clock tables of section 5, whose tree the fix keeps
+- the power breakdowns and the IR drop figures of section 6, where R32 gives
+  the total and passes its IR check
+- the DRC of the windows that R32's draw did not take, since no further draw
+  of E8 is given here
+
+The nine dead ends on ``_015603_`` (section 9.3) were judged by no check other
+than the metal stage's wiring check and the sign-off of R32.

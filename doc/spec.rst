@@ -812,8 +812,9 @@ result queue, for the trigger rule of section 2.4. Each queue entry took an
 inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
 trigger's next state. Release 2.0 synthesizes that rule with the rest of the
 logic, so every spare of F12 and F13 is free, and the spare view lists the
-pool of each group. Release 3.1 uses six spare gates of F13, which are listed
-in the integration notes, section 9.
+pool of each group. Release 3.1 uses 13 spare cells of F13 in three groups,
+and four gates that the change frees, listed in the integration notes,
+section 9.
 
 10 Power and threshold voltage
 ==============================

@@ -618,3 +618,151 @@ control mutants, with the four survivors of section 1 (0, 10, 18 and 20) and
 the same two set aside as scan mode. The draws with seeds 2 to 4, which the
 requirement asks for on each RTL change, were not run again, since no RTL file
 changed; M17 to M19 of release 2.0 hold for the same files.
+
+8 Release 3.1
+=============
+
+Release 3.1 changes ``result_queue`` alone (specification, section 11). Each
+queue entry's ``trigger`` register now keeps the classifier's compare, and
+the trigger table is applied where the entry is read out, so beat 1 carries
+the compare in bit 34 and the forced trigger in bit 32. The RTL, bench and
+cases of release 3.1 are patches applied to a copy of the design under
+``build/eco_3_1``, and sign-off of the 3.1 configuration reads that copy.
+
+The four draws were run on the copy, two at a time with ``-j 3`` each, with
+``signoff run signoff/ibiza_gnn_3_1.toml --only mutants -j 3``, and with
+``--seed 2``, 3 and 4, each with an output folder of its own
+(``build/signoff_m31_s1`` to ``build/signoff_m31_s4``), as runs M20 to M23.
+Before them, ``make eco-tree eco-cases`` rebuilt nothing, and the input hashes
+of the copy and of its cases equalled the recorded ones. Every draw passes
+both bars, as the following table gives.
+
+====  =======  ============  ============  ===========================  ===============  =========
+Run   Seed     All           Control       Survivors                    Last record      Wall time
+====  =======  ============  ============  ===========================  ===============  =========
+M20   default  26/30, 86.7%  20/20, 100%   0, 10, 18, 20                M16, R29         385.7 s
+M21   2        29/30, 96.7%  18/20, 90%    27, 94, 107                  M17              350.5 s
+M22   3        29/30, 96.7%  18/20, 90%    5, 103, 106                  M18              387.9 s
+M23   4        28/30, 93.3%  17/20, 85%    10, 26, 95, 104, 105         M19              375.5 s
+====  =======  ============  ============  ===========================  ===============  =========
+
+The first start of M20 was stopped after about ten seconds and started again,
+because its log folder had been removed, and its output folder holds the
+second run alone. R32, the whole sign-off of release 3.1, gives the figures
+and survivors of M20 in its default draw.
+
+8.1 Survivors
+-------------
+
+No survivor lies on the logic that release 3.1 changes, and each was already
+known. The default draw is R29's draw row for row: all 56 mutants of R29 have
+the same change and verdict in M20, and only the run named as the first to
+fail differs (mutant 3, ``score0_q[1]`` inverted, is now reported on
+``smoke,then=compare``). The draws with seeds 2 to 4 agree with M17 to M19
+in their figures and survivors. No run folder of M17 to M19 is kept, so they
+were not compared row by row. The survivors of seeds 2 to 4 are given in the
+following table, with the section of this record that gives their reason and
+the earlier draws that left them. Places are given in the copy's RTL.
+
+===  ======  =====================================  ========================================  ======  ====================
+Run  Number  Place                                  Change                                    Reason  Earlier runs, number
+===  ======  =====================================  ========================================  ======  ====================
+M21  27      ``sram_64x256.v:37``, bank 7           ``addr_q[5]`` stuck at 0                  4.2.1   M1 and M5, 26
+M21  94      ``bank_write.v:43``                    ``bank_ce[1]`` stuck at 1                 4.2.2   M1 and M5, 94
+M21  107     ``graph_builder.v:176``                ``valid2`` reset to 1                     4.2.3   M1 and M5, 107
+M22  5       ``sram_64x256.v:38``, bank 7           address bit 5 stuck at 0 into ``addr_q``  4.2.1   M2 and M6, 5
+M22  103     ``sram_64x256.v:45``, bank 4           ``read_q`` stuck at 1                     4.2.2   M2 and M6, 103
+M22  106     ``bank_write.v:43``, bank 6            ``selected`` stuck at 1 in ``bank_ce``    4.2.2   M2 and M6, 106
+M23  10      ``sram_256x128.v:45``, weights, set 1  ``read_q`` stuck at 1                     4.2.4   M3, 10
+M23  26      ``sequencer.v:313``                    ``state_q == A_PREFETCH`` stuck at 1      4.2.5   M3, 25
+M23  95      ``sram_256x128.v:28``, weights, set 1  ``ce_q`` reset to 1                       4.2.4   M3, 95
+M23  104     ``sequencer.v:409``                    constant of ``issue_column`` inverted     4.2.7   M3, 104
+M23  105     ``output_head.v:123``                  reset of ``result_valid_q`` lost          4.2.8   M3, 105
+===  ======  =====================================  ========================================  ======  ====================
+
+Two survivors carry other numbers than in M1 to M3, 27 against 26 and 26
+against 25, and the record of M17 to M19 gives no numbers. Reason 4.2.8 cites
+the score, trigger and cycle registers of entry 0, and release 3.1 changes the
+trigger register. The reason still holds, because the register now loads the
+compare alone, on ``result_here`` as before, and the entry is presented only
+after a later result has loaded it again. The forced term reads ``sampled``
+and the flags, which are written at the reservation and at the tail, not at
+the result.
+
+M22 sets aside control mutant 91 (``config_loader.v:354``, the enable of
+``u_gate_set1`` stuck at 1, into ``cfg_set1``). Section 6 names only the test
+enable of the macro clock gate for the seed 3 draw, so it cannot be told
+whether M18 set it aside as well.
+
+The places of section 1 carry the line numbers from before the clock gates
+of release 2.0. ``sram_128x64.v:43`` is now line 45, ``sram_64x256.v:55`` is
+now 57, and ``sram_64x256.v:35`` and 36 are now 37 and 38.
+
+8.2 Changed logic
+-----------------
+
+None of the 200 counted mutants of the four draws, nor any replaced one, lies
+on the changed logic. The draws took 15 mutants in ``result_queue`` and
+``stream_out``, and the bench caught all of them. Hand mutants of the new
+logic were therefore applied to a copy of the RTL outside the project, one at
+a time and each on one queue entry, and the twelve runs of the copy's design
+description were run on each with the simulator. The unchanged copy passed
+all twelve. The 63 mutants are given in the following table, with the entries
+caught by the first ``compare`` case.
+
+==============================================  ===========  ================
+Mutant                                          Entries      Caught
+==============================================  ===========  ================
+Compare register stuck at 0, at 1, inverted     0 to 3 each  all 12
+Compare register enable stuck at 0 or at 1      0 to 3 each  all 8
+Release 3.0 trigger line kept in the register   0 to 3       all 4
+Forced term stuck at 1                          0 to 3       all 4
+Forced term without ``sampled``                 0 to 3       0, 1, 3
+Forced term without the overflow flag           0 to 3       all 4
+Forced term without ``~flags[2]``               0 to 3       0, 1
+Config error flag in place of ``flags[2]``      0 to 3       0, 1
+Dropped flag in place of the overflow flag      0 to 3       all 4
+Bit 34 forced, bit 32 not forced, both swapped  0 to 3 each  all 12
+``stream_out`` bit 34 stuck at 0 or 1           output path  both
+``stream_out`` bit 32 taken from bit 34         output path  caught
+==============================================  ===========  ================
+
+Of the 63 mutants, 58 were caught and 5 survived: ``sampled`` dropped from the
+forced term in entry 2, ``~flags[2]`` dropped in entries 2 and 3, and the
+config error flag in place of ``flags[2]`` in entries 2 and 3. Each forcing
+term changes bit 32 only on a decision whose compare is 0 and which no other
+term forces. In the twelve runs no such decision with the sample flag landed
+in entry 2, and the unconfigured overflow events, which come only among the
+first events after a reset, landed in entries 0 and 1 alone.
+
+The ``compare`` case was extended to close both gaps. After a second reset,
+four unconfigured overflow events fill the four entries, and under the set
+that compares 0 with prescale 1 four further events are each sampled, so
+that only the sample forces the trigger, again in every entry. The figures of
+the run ``smoke,then=compare`` before and after the extension are given in
+the following table.
+
+==============================================  ==========  ==========
+Figure                                          Before      After
+==============================================  ==========  ==========
+Decisions of ``smoke,then=compare``             40          48
+Cycles of the run                               181,503     209,314
+Stream entries of the run (limit 16,384)        4,585       5,628
+Hand mutants caught, of 63                      58          63
+Unchanged RTL                                   pass        pass
+==============================================  ==========  ==========
+
+Each of the five survivors now fails ``smoke,then=compare`` on a new
+decision, for example the unconfigured term and the sampled term of entry 2.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 196033: decision 42 beat 1 is 0003000100000000, expected 0000000000000000 in bits 47:0
+   BENCH FAIL: cycle 208050: decision 46 beat 1 is 01fd0002086527d9, expected 00000003086527d9 in bits 47:0
+
+The cases patch carries the extension together with further decisions of
+the case, so that the run of release 3.1 holds 58 decisions (run records,
+section 15). The hand mutants were run on the case of 48 decisions, with the
+simulator directly and not through sign-off, and only the run
+``smoke,then=compare`` was repeated with the extended case, since no other
+case file changes. The four draws were not run again after the extension.
