@@ -209,7 +209,16 @@ same way from E8, its final database and the parasitics of the metal stage,
 by ``make eco-views``. They carry the same file names under
 ``build/flow_3_1/``, where the layout is ``7_final.gds``.
 
-.. LEF comparison of release 3.1 against 3.0: to be filled from run eco-views-lef-diff
+The abstract of release 3.1 equals that of release 3.0 apart from its
+comment line (``make eco-views-lef-diff``), so the same LEF, pins and port
+budgets serve both releases. The Liberty views and the constraints must be
+taken again. Against release 3.0, the largest change of a port's timing arc
+is +17.9 ps at SS and +11.7 ps at TT in the clock-to-output of
+``m_axis_tlast``, whose register now also drives a spare inverter, and +8.3 ps
+at FF in the setup of ``m_axis_tready``. The clock-to-output of
+``m_axis_tdata[34]`` changes by at most +12.4 ps at SS. No pin capacitance
+changes by more than 0.04 fF. The whole list is written to
+``build/flow_3_1/checks/port_tables.tsv``.
 
 ===============  ================================================  ==================================
 View             File                                              Use
