@@ -30,7 +30,9 @@ The whole sign-off of the 3.1 configuration (`signoff/ibiza_gnn_3_1.toml`)
 on the final layout E8 (R32, `--record`) and its release sign-off with the
 locked limits compared (R33) end in SIGNOFF PASS, with 0 cells added,
 removed, moved or resized and 33 nets rerouted, each one a net of the fix.
-<!-- R34: the 3.0 configuration on the rebuilt F13; R35: make signoff in a fresh clone -->
+The configuration of release 3.0 still passes on F13 as this checkout
+rebuilds it (R34, SIGNOFF PASS).
+<!-- R35: make signoff in a fresh clone -->
 The figures below are from R32 unless another run is named.
 
 | Figure | Release 3.0 (R29) | Release 3.1 (R32) |
