@@ -32,7 +32,13 @@ locked limits compared (R33) end in SIGNOFF PASS, with 0 cells added,
 removed, moved or resized and 33 nets rerouted, each one a net of the fix.
 The configuration of release 3.0 still passes on F13 as this checkout
 rebuilds it (R34, SIGNOFF PASS).
-<!-- R35: make signoff in a fresh clone -->
+`make signoff` in a fresh clone of the release commit `b13a979` with an
+empty `build/` (R35) rebuilt F13 and the 3.1 layout E8 byte for byte, ends in
+SIGNOFF PASS with the release bars, and every own check passes, in 50.2
+minutes, against 61.5 for release 3.0, since it rebuilds no earlier release.
+`signoff/pending` is empty. The figures below come from R32 on the code of
+`b13a979`, which R33 and R35 repeat; the commits after it change documents
+and records only.
 The figures below are from R32 unless another run is named.
 
 | Figure | Release 3.0 (R29) | Release 3.1 (R32) |
