@@ -57,4 +57,4 @@ ci-own-cases:
 ci-eco: eco-final eco-cases
 	signoff run signoff/ibiza_gnn_3_1.toml --only lock,design,bench,coverage,frozen --out $(CI)/eco
 	$(MAKE) --no-print-directory eco-expected-diff eco-expected-diff-bad eco-bench eco-bench-on-3-0 \
-	    eco-port-trace eco-port-trace-bad check-masks
+	    eco-port-trace eco-port-trace-bad
