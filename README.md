@@ -105,8 +105,8 @@ spare track, wiring and clock checks with their bad cases, equivalence and the
 scan shift simulation. It then builds release 3.1: the patched copy and its
 cases, the metal stage on the rebuilt F13, sign-off's lock, design, bench,
 coverage and frozen groups on the 3.1 configuration, the comparison of the
-3.1 expected files with release 3.0's, the 3.1 bench on both RTLs, the port
-trace of 3.0 against 3.1 and the mask comparison.
+3.1 expected files with release 3.0's, the 3.1 bench on both RTLs and the
+port trace of 3.0 against 3.1. The mask comparison runs in `make signoff`.
 <!-- CI time of release 3.1 -->
 
 `make signoff` builds release 3.0's layout F13 from the checkout and checks
