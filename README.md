@@ -107,7 +107,9 @@ cases, the metal stage on the rebuilt F13, sign-off's lock, design, bench,
 coverage and frozen groups on the 3.1 configuration, the comparison of the
 3.1 expected files with release 3.0's, the 3.1 bench on both RTLs and the
 port trace of 3.0 against 3.1. The mask comparison runs in `make signoff`.
-<!-- CI time of release 3.1 -->
+In a fresh clone of `5992865` (the code of `b13a979` with the mask
+comparison moved out of CI) with an empty HOME it passed in 19.0 minutes at
+eight threads.
 
 `make signoff` builds release 3.0's layout F13 from the checkout and checks
 its DEF byte for byte against the one that R29 signed off, applies the
