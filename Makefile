@@ -16,13 +16,25 @@ all: final
 # when that hash changes. Outputs depend on the hash file, so a stage reruns
 # when the content of its inputs changes, not when a file is merely touched.
 
-FLOW        := build/flow
+# The outline is a setting of the flow (OUTLINE=NAME reads flow/outlines/NAME.tcl).
+# Both outlines lay out the one netlist, which synthesis writes beside the
+# block's own outline.
+OUTLINE     ?= ibiza_gnn
+OUTLINES    := ibiza_gnn ibiza_gnn_compact
+SYNTH_FLOW  := build/flow
+FLOW        := $(if $(filter ibiza_gnn,$(OUTLINE)),$(SYNTH_FLOW),build/flow_$(OUTLINE:ibiza_gnn_%=%))
 FLOW_LOGS   := $(FLOW)/logs
 RTL_SOURCES := rtl/files.f $(wildcard rtl/*.v rtl/*.vh rtl/*.sv)
 SETTINGS    := flow/settings.tcl
-NETLIST     := $(FLOW)/synth/ibiza_gnn.v
+OUTLINE_SETTINGS := flow/outlines/$(OUTLINE).tcl
+NETLIST     := $(SYNTH_FLOW)/synth/ibiza_gnn.v
+
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of $(OUTLINES))
+endif
 
 export FLOW_BUILD := $(FLOW)
+export FLOW_OUTLINE := $(OUTLINE)
 export NETLIST
 
 # hash OUTPUT, INPUTS: records the hash of the inputs' names and contents
@@ -48,13 +60,14 @@ FORCE:
 .PHONY: synth
 synth: $(NETLIST)
 
-$(FLOW)/synth.hash: FORCE
+$(SYNTH_FLOW)/synth.hash: FORCE
 	$(call hash,$@,$(RTL_SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
-$(NETLIST): $(FLOW)/synth.hash
+$(NETLIST): $(SYNTH_FLOW)/synth.hash
 	@echo "flow: synthesis"
-	@mkdir -p $(FLOW)/synth
-	@$(SYNTH) rtl/files.f constraints/func.sdc $(FLOW)/synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
+	@mkdir -p $(SYNTH_FLOW)/synth $(SYNTH_FLOW)/logs
+	@$(SYNTH) rtl/files.f constraints/func.sdc $(SYNTH_FLOW)/synth > $(SYNTH_FLOW)/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_FLOW)/logs/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Release 1.0, the start of the ECO
@@ -240,14 +253,79 @@ $(START_2_0).verified: $(START_2_0).def
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# Release 3.0, the 1.50 GHz layout F13
+# ------------------------------------------------------------------------------
+# Release 3.0 is rebuilt from the RTL by the Makefile and scripts of its
+# release commit, and its DEF must equal the one that release 3.0 was signed
+# off on (F13, runs R29 and R30).
+
+RELEASE_3_0_COMMIT  := 6605c74318fabbe69ff3e95c5e1b3d076a34b09b
+RELEASE_3_0_DEF_SHA := 567a98afd789497cf8710b90539bfdbf8db220d1a7f2c14b7085bfd5ab2c6f37
+RELEASE_3_0_TREE    := build/release_3_0
+START_3_0           := $(RELEASE_3_0_TREE)/build/flow/6_final
+
+.PHONY: release-3.0
+release-3.0: $(START_3_0).verified
+
+$(RELEASE_3_0_TREE)/Makefile:
+	@git cat-file -e $(RELEASE_3_0_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "release-3.0: this checkout lacks the release commit $(RELEASE_3_0_COMMIT)"; exit 1; }
+	@rm -rf $(RELEASE_3_0_TREE) && mkdir -p $(RELEASE_3_0_TREE)/build
+	@git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASE_3_0_TREE)
+
+$(START_3_0).def: $(RELEASE_3_0_TREE)/Makefile
+	@echo "flow: release 3.0 layout"
+	@mkdir -p $(FLOW_LOGS)
+	@$(MAKE) --no-print-directory -C $(RELEASE_3_0_TREE) build/flow/6_final.odb THREADS=8 > $(FLOW_LOGS)/release_3_0.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_3_0.log; exit 1; }
+
+$(START_3_0).verified: $(START_3_0).def
+	@echo "$(RELEASE_3_0_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release-3.0: the rebuilt DEF differs from release 3.0"; exit 1; }
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Release 3.1, the start of release 4.0's frozen outline and pins
+# ------------------------------------------------------------------------------
+# Release 3.1 (the metal-only fix E8 on F13) is rebuilt by the Makefile and
+# scripts of its release commit, which lay out F13 from the RTL, check it by
+# its hash and apply the fix. Its final DEF must equal the one that release 3.1
+# was signed off on (E8, runs R32 to R35).
+
+RELEASE_3_1_COMMIT  := b13a979702ed12a2403b40fba12798c7c6e41bdf
+RELEASE_3_1_DEF_SHA := ef4d122ab491cb01fad15b0f2c8b70e803596325144d82878783ea165116b5e0
+RELEASE_3_1_TREE    := build/release_3_1
+START_3_1           := $(RELEASE_3_1_TREE)/build/flow_3_1/7_final
+
+.PHONY: release-3.1
+release-3.1: $(START_3_1).verified
+
+$(RELEASE_3_1_TREE)/Makefile:
+	@git cat-file -e $(RELEASE_3_1_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "release-3.1: this checkout lacks the release commit $(RELEASE_3_1_COMMIT)"; exit 1; }
+	@rm -rf $(RELEASE_3_1_TREE) && mkdir -p $(RELEASE_3_1_TREE)/build
+	@git archive $(RELEASE_3_1_COMMIT) | tar -x -C $(RELEASE_3_1_TREE)
+
+$(START_3_1).def: $(RELEASE_3_1_TREE)/Makefile
+	@echo "flow: release 3.1 layout"
+	@mkdir -p $(FLOW_LOGS)
+	@$(MAKE) --no-print-directory -C $(RELEASE_3_1_TREE) eco-final THREADS=8 > $(FLOW_LOGS)/release_3_1.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/release_3_1.log; exit 1; }
+
+$(START_3_1).verified: $(START_3_1).def
+	@echo "$(RELEASE_3_1_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release-3.1: the rebuilt DEF differs from release 3.1"; exit 1; }
+	@touch $@
+
+# ------------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan
 floorplan: $(FLOW)/2_3_pdn.odb
 
-$(FLOW)/2_1_floorplan.hash: $(FLOW)/synth.hash FORCE
-	$(call hash,$@,$< $(SETTINGS) $(PNR_HOOKS) flow/floorplan.tcl flow/pins.tsv constraints/func.sdc)
+$(FLOW)/2_1_floorplan.hash: $(SYNTH_FLOW)/synth.hash FORCE
+	$(call hash,$@,$< $(SETTINGS) $(OUTLINE_SETTINGS) $(PNR_HOOKS) flow/floorplan.tcl flow/pins.tsv constraints/func.sdc)
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.hash | $(NETLIST)
 	$(call stage,floorplan)
 
@@ -574,7 +652,7 @@ $(FLOW)/clock/$(CLOCK_STAGE)_%.tsv: $(FLOW)/$(CLOCK_STAGE).odb flow/clock_report
 .PHONY: check-floorplan check-slvt check-slots check-clock check-cases check-final
 
 check-floorplan: $(FLOW)/3_place.def
-	python3 checks/floorplan.py --def $(FLOW)/3_place.def --netlist $(NETLIST) --settings $(SETTINGS)
+	python3 checks/floorplan.py --def $(FLOW)/3_place.def --netlist $(NETLIST) --settings $(SETTINGS) --settings $(OUTLINE_SETTINGS)
 
 check-slvt: $(FLOW)/3_place.def
 	python3 checks/slvt_share.py $(NETLIST) $(FLOW)/3_place.def
@@ -694,7 +772,7 @@ check-handoff-bad: $(FLOW)/views/ibiza_gnn_func_ss.sdc
 check-cases:
 	@! python3 checks/slvt_share.py tests/cases/slvt_heavy.v
 	@! python3 checks/slots.py --def tests/cases/slots_moved.def --slots tests/cases/slots_moved.tsv --settings $(SETTINGS)
-	@! python3 checks/floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS)
+	@! python3 checks/floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v --settings $(SETTINGS) --settings $(OUTLINE_SETTINGS)
 	@! python3 checks/clock_tree.py --settings $(SETTINGS) --macros 16 tests/cases/clock_macros_late.tsv
 	@echo "check-cases: every own check failed on its bad case"
 
@@ -703,34 +781,27 @@ check-cases:
 # ------------------------------------------------------------------------------
 
 include tools/sim.mk tools/equiv.mk tools/scan.mk power.mk
-include eco/eco.mk
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# Builds release 3.0 (F13) from the checkout and release 3.1 on it, runs the
-# sign-off command on release 3.1 with the release bars and every own check,
-# and fails if any of them fails. The configuration of release 3.0 is signed
-# off by signoff-3.0, which also rebuilds its frozen start, release 2.0.
+# Builds both outlines from the checkout, release 3.1 for the frozen check,
+# runs the sign-off command on each configuration with the release bars and
+# every own check of both layouts, and fails if any of them fails.
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-own signoff-3.0
-signoff: final eco-final eco-cases eco-views
+.PHONY: signoff signoff-own
+signoff: final views release-3.1
 	@status=0; \
-	signoff run signoff/ibiza_gnn_3_1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ibiza_gnn || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
-signoff-3.0: final views release-2.0
-	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_3_0
-
-# Checks of the release 3.0 start that the 3.1 fix keeps, then of release 3.1
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad \
     check-clock check-clock-bad check-cases check-wiring check-wiring-bad headroom headroom-bad \
-    eco-checks equiv-3-1 equiv-3-1-planted-bad check-masks check-masks-bad \
-    eco-expected-diff eco-expected-diff-bad eco-bench eco-bench-bad eco-bench-on-3-0 eco-port-trace eco-port-trace-bad
+    equiv equiv-planted-bad scan-sim
 
 # ==============================================================================
 # Continuous integration

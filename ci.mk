@@ -5,12 +5,11 @@
 
 CI := build/ci
 
-.PHONY: ci ci-rtl ci-flow ci-gate ci-checks ci-own-cases
+.PHONY: ci ci-rtl ci-flow ci-early ci-gate ci-checks ci-own-cases
 
-# Order matters: the RTL checks are quickest and fail first. Release 3.1 is
-# then built on the layout of release 3.0, with its frozen figures checked
-# against it. The rebuild of release 2.0 runs in make signoff-3.0 only.
-ci: ci-rtl sim-checks ci-flow ci-gate ci-checks equiv scan-sim ci-eco
+# Order matters: the RTL checks are quickest and fail first. The rebuilds of
+# earlier releases run in make signoff only.
+ci: ci-rtl sim-checks ci-flow ci-early ci-gate ci-checks equiv scan-sim
 
 # ------------------------------------------------------------------------------
 # RTL, testbench, coverage and mutants
@@ -24,6 +23,10 @@ ci-rtl:
 # ------------------------------------------------------------------------------
 
 ci-flow: final
+
+# Constraints and taps of the placed layout in every mode and corner
+ci-early: $(FLOW)/3_place.def
+	signoff run signoff/ibiza_gnn.toml --early $(FLOW)/3_place.def --out $(CI)/early
 
 # The final database, after the spare track obstructions are removed
 ci-gate: $(FLOW)/6_final.odb
@@ -46,15 +49,3 @@ ci-own-cases:
 	@grep -q "FAIL router_violations: 1" $(CI)/route_gate_bad.txt
 	@grep -q "FAIL setup_slack_ss_ps" $(CI)/route_gate_bad.txt
 	@echo "ci-own-cases: the route gate failed on its bad case"
-
-# ------------------------------------------------------------------------------
-# Release 3.1
-# ------------------------------------------------------------------------------
-
-# The patched copy's bench and cases, the metal stage on the rebuilt release
-# 3.0 layout, and sign-off's frozen check of its cells, pins and layers
-.PHONY: ci-eco
-ci-eco: eco-final eco-cases
-	signoff run signoff/ibiza_gnn_3_1.toml --only lock,design,bench,coverage,frozen --out $(CI)/eco
-	$(MAKE) --no-print-directory eco-expected-diff eco-expected-diff-bad eco-bench eco-bench-on-3-0 \
-	    eco-port-trace eco-port-trace-bad

@@ -62,7 +62,7 @@
       "+test=output",
       "+test=reset",
       "+test=review",
-      "+test=smoke",
+      "+test=smoke +then=compare",
       "+test=prescale"
     ]
   },

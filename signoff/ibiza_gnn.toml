@@ -89,6 +89,6 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/release_2_0/build/flow/6_final.def"
+start  = "build/release_3_1/build/flow_3_1/7_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0, the 1.50 GHz grade, is laid out anew at the outline, pin shapes and pin order of release 2.0, so that it can take its place in the chip"
+reason = "release 4.0 is laid out anew from its RTL at the outline, pin shapes and pin order of release 3.1, so that it can take its place in the chip"
