@@ -17,12 +17,14 @@ FOLLOWED = re.compile(r"^(BUF|INV|CKINV|HB)")
 SIDES = {"s_axis_": "west", "m_axis_": "east", "scan_": "south", "clk": "south", "rst_n": "south"}
 
 
-def settings(path):
+def settings(paths):
+    """Values of the flow settings and of the outline, a later file overriding"""
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
     return values
 
 
@@ -114,7 +116,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, then the outline's settings")
     arguments = parser.parse_args()
 
     try:
@@ -127,7 +130,7 @@ def main():
     checks = Checks()
     for key in ("utilization", "halo", "scan_chains", "signal_layers"):
         if key not in values:
-            fail(f"{arguments.settings} sets no {key}")
+            fail(f"{' and '.join(arguments.settings)} set no {key}")
     target = float(values["utilization"])
     halo = float(values["halo"])
     chain_count = int(values["scan_chains"])

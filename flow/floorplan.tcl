@@ -83,6 +83,10 @@ proc place_pair {names x y width channel {side north}} {
 
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
+if {$macro_arrangement ne "row"} {
+    error "floorplan: unknown macro arrangement $macro_arrangement"
+}
+
 set map_names       [find_macros fakeram_256x128 u_map]
 set neighbor_names  [find_macros fakeram7_128x64 u_neighbors]
 set feature_names   [find_macros fakeram_256x128 u_features]
@@ -163,19 +167,79 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins
 # ------------------------------------------------------------------------------
 
-# The signal pins keep the shapes and places of release 1.3, so that the
-# block can take its place in the chip.
+# The pin table holds the signal pins of release 1.3, on the frozen outline.
+# That outline places them as the table gives them, so that the block can
+# take its place in the chip. Another outline keeps each pin's edge, layer,
+# shape and order along the edge, and scales its place along the edge from
+# the table's outline to its own, on the table's track grid.
+set pins {}
 set table [open flow/pins.tsv]
-set placed 0
 while {[gets $table line] >= 0} {
     if {[string match "#*" $line] || [string match "pin\t*" $line]} continue
-    lassign [split $line "\t"] pin layer x y width height
-    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
-    incr placed
+    lappend pins [split $line "\t"]
 }
 close $table
-if {$placed != [llength [$block getBTerms]]} {
-    error "floorplan: $placed pins placed of [llength [$block getBTerms]]"
+if {[llength $pins] != [llength [$block getBTerms]]} {
+    error "floorplan: the pin table holds [llength $pins] pins of [llength [$block getBTerms]]"
+}
+
+if {$pin_placement eq "edges"} {
+    set handle [open flow/outlines/$pin_table_outline.tcl]
+    set text [read $handle]
+    close $handle
+    foreach name {core_width core_height} {
+        if {![regexp "\nset $name +(\\S+)" $text -> table_$name]} {
+            error "floorplan: outline $pin_table_outline sets no $name"
+        }
+    }
+    set table_width  [expr {$table_core_width + 2 * $core_margin}]
+    set table_height [expr {$table_core_height + 2 * $core_margin}]
+    set pitch 0.048
+
+    set edges {}
+    foreach pin $pins {
+        lassign $pin name layer x y width height
+        if {$y < $height} {
+            dict lappend edges south [list $x $pin]
+        } elseif {$x < $width} {
+            dict lappend edges west [list $y $pin]
+        } elseif {$x > $table_width - $width} {
+            dict lappend edges east [list $y $pin]
+        } else {
+            error "floorplan: pin $name of the table lies on no west, east or south edge"
+        }
+    }
+
+    set placed_pins {}
+    dict for {edge members} $edges {
+        set scale [expr {$edge eq "south" ? $die_width / $table_width : $die_height / $table_height}]
+        set last {}
+        foreach member [lsort -real -index 0 $members] {
+            lassign $member along pin
+            lassign $pin name layer x y width height
+            set position [expr {$along + round(($along * $scale - $along) / $pitch) * $pitch}]
+            if {$last ne ""} {
+                lassign $last last_along last_position
+                set gap [expr {min($along - $last_along, 2 * $pitch)}]
+                set position [expr {max($position, $last_position + $gap)}]
+            }
+            set last [list $along $position]
+            switch $edge {
+                south { set x $position }
+                west  { set y $position }
+                east  { set x [expr {$die_width - ($table_width - $x)}]; set y $position }
+            }
+            lappend placed_pins [list $name $layer [format %.3f $x] [format %.3f $y] $width $height]
+        }
+    }
+    set pins $placed_pins
+} elseif {$pin_placement ne "table"} {
+    error "floorplan: unknown pin placement $pin_placement"
+}
+
+foreach pin $pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
 }
 
 # ------------------------------------------------------------------------------

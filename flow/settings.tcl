@@ -4,6 +4,7 @@
 # ==============================================================================
 
 set design   ibiza_gnn
+set outline  [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "ibiza_gnn"}]
 set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
@@ -99,13 +100,15 @@ foreach flavour {L R SL} {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline is frozen at that of release 1.0, which synthesis sized at 63%
-# utilization. Its core snaps to 2.16 um in height, the common step of the rows
-# (0.27) and the macro pin tracks (0.048), and to 0.432 um in width (sites and
-# M5 tracks).
-set utilization    0.63
-set core_width     324.0
-set core_height    162.0
+# Core size, starting utilization, macro arrangement and pin placement are
+# those of the outline. A core snaps to 2.16 um in height, the common step of
+# the rows (0.27) and the macro pin tracks (0.048), and to 0.432 um in width
+# (sites and M5 tracks).
+if {![file exists flow/outlines/$outline.tcl]} {
+    error "settings: no outline $outline in flow/outlines"
+}
+source flow/outlines/$outline.tcl
+
 set core_margin    2.16
 set halo           2.0
 set pin_channel    10.0
