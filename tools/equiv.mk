@@ -9,17 +9,17 @@ EQUIV_BUDGET   ?= 3600
 
 # NETLIST=FILE on the command line names a netlist (.v) or a database (.odb).
 # Otherwise the final database of the flow is taken.
-EQUIV_DEFAULT := build/flow/6_final.odb
+EQUIV_DEFAULT := $(or $(FLOW),build/flow)/6_final.odb
 EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQUIV_DEFAULT))
 
-# Reference RTL and synthesis stages of release 3.0
+# Reference RTL and synthesis stages
 EQUIV_RTL_FILES   ?= rtl/files.f
 EQUIV_RTL_INCLUDE ?= rtl
 EQUIV_STAGES      ?= build/flow/synth/stages
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # so it runs in the real folder behind build/, with its inputs in in/.
-EQUIV_DIR     := $(realpath build)/verify/equiv
+EQUIV_DIR     := $(realpath build)/verify/equiv$(if $(filter-out ibiza_gnn,$(OUTLINE)),_$(OUTLINE))
 EQUIV_IN       = $(EQUIV_DIR)/in
 EQUIV_BAD      = $(EQUIV_DIR)_bad
 EQUIV_PLANTED  = $(EQUIV_DIR)_planted
@@ -31,7 +31,7 @@ EQUIV_LIBS   = $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE 
 REF_LIBS     = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(LIBERTY_DIR)/$(macro).lib)
 
-.PHONY: equiv equiv-inputs equiv-bad equiv-planted-bad equiv-3-1 equiv-3-1-planted-bad
+.PHONY: equiv equiv-inputs equiv-bad equiv-planted-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -139,18 +139,3 @@ equiv-planted-bad: equiv
 	  test $$status -eq 0 || { echo "equiv-planted-bad: FAIL, nothing planted"; exit 1; }
 	@$(call equiv_refuted,$(EQUIV_DIR)/planted.v,$(EQUIV_PLANTED),equiv-planted-bad,EQUIV_BUDGET=$(EQUIV_PLANTED_BUDGET))
 	@echo "equiv-planted-bad: pass (the swapped gate before $(EQUIV_PLANTED_REGISTER) was refuted)"
-
-# ------------------------------------------------------------------------------
-# Release 3.1
-# ------------------------------------------------------------------------------
-
-# The final database of release 3.1 against the RTL of its patched copy
-EQUIV_3_1 = NETLIST=build/flow_3_1/7_final.odb EQUIV_DIR=$(realpath build)/verify/equiv_3_1 \
-            EQUIV_RTL_FILES=build/eco_3_1/rtl/files.f EQUIV_RTL_INCLUDE=build/eco_3_1/rtl \
-            EQUIV_STAGES=build/flow_3_1/synth/stages
-
-equiv-3-1:
-	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv $(EQUIV_3_1)
-
-equiv-3-1-planted-bad:
-	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv-planted-bad $(EQUIV_3_1)

@@ -8,9 +8,9 @@ VERIFY_ROUTER  ?= laypnr -exit -no_splash -threads $(VERIFY_THREADS)
 SCAN_SIM       ?= poppy sim
 
 # The final database of the flow and its stitch report
-SCAN_DB     ?= build/flow/6_final.odb
-SCAN_STITCH ?= build/flow/scan_chains.tsv
-SCAN_OUT    := build/verify/scan
+SCAN_DB     ?= $(or $(FLOW),build/flow)/6_final.odb
+SCAN_STITCH ?= $(or $(FLOW),build/flow)/scan_chains.tsv
+SCAN_OUT    := build/verify/scan$(if $(filter-out ibiza_gnn,$(OUTLINE)),_$(OUTLINE))
 SCAN_MODELS := $(SCAN_OUT)/models
 SCAN_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
