@@ -18,7 +18,7 @@ bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
 .PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order
 sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order sim-macro-clock sim-macro-clock-bad \
-    sim-port-trace sim-port-trace-bad \
+    sim-bench-bad sim-port-trace sim-port-trace-bad \
     unit unit-bad-expected
 
 # ------------------------------------------------------------------------------
@@ -136,24 +136,91 @@ sim-macro-clock-bad:
 	  fi
 
 # ------------------------------------------------------------------------------
-# Port traces against release 1.3
+# Bad cases of the bench: a late mark and a missing second case
 # ------------------------------------------------------------------------------
 
-# Release 3.0 changes no RTL and release 2.0 changed only the SRAM macro
-# clocks, so the ports must match release 2.0 on every cycle of every run of
-# design.json. Both trees run the working tree's testbench, which must still
-# equal release 2.0's.
+# A copy of the compare case's expected decisions with the late mark (bit 133,
+# KIND_LATE) set on its first decision, which is presented at its release
+# cycle, must fail the bench on that mark alone, and a second case that does
+# not exist must fail it before the run. The unchanged copy must pass, so that
+# the failure comes from the flipped bit.
+SIM_BENCH_BAD  := $(SIM_OUT)/bench_bad
+SIM_LATE_LINE  := 2
+SIM_LATE_BIT   := 133
+
+# sim_flip FILE,LINE,BIT: bit BIT of the decision on line LINE inverted, bit
+# 64 + N being bit N of beat 1 and bit 128 + N bit N of the kind. It fails on
+# a comment line and where the bit is set already.
+sim_flip = python3 -c 'import sys; path, line, bit = sys.argv[1], int(sys.argv[2]), int(sys.argv[3]); \
+	lines = open(path).read().splitlines(); text = lines[line - 1]; \
+	sys.exit("%s line %d is no decision" % (path, line)) if text.startswith("//") else None; \
+	sys.exit("%s line %d has bit %d set already" % (path, line, bit)) if int(text, 16) >> bit & 1 else None; \
+	lines[line - 1] = "%036x" % (int(text, 16) ^ 1 << bit); \
+	open(path, "w").write("\n".join(lines) + "\n")' $(1) $(2) $(3)
+
+.PHONY: sim-bench-bad
+sim-bench-bad:
+	@rm -rf $(SIM_BENCH_BAD) && mkdir -p $(SIM_BENCH_BAD)
+	@cp tests/cases/compare.exp.hex $(SIM_BENCH_BAD)/compare.exp.hex
+	@cp tests/cases/compare.exp.hex $(SIM_BENCH_BAD)/compare_late.exp.hex
+	@$(call sim_flip,$(SIM_BENCH_BAD)/compare_late.exp.hex,$(SIM_LATE_LINE),$(SIM_LATE_BIT)) \
+	  || { echo "sim-bench-bad: FAIL, late mark not set"; exit 1; }
+	@$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=compare +expected=$(SIM_BENCH_BAD)/compare.exp.hex $(SIM_PERIOD) \
+	    > $(SIM_BENCH_BAD)/copy.log 2>&1; \
+	  $(call bench_passes,$(SIM_BENCH_BAD)/copy.log) \
+	  || { tail -n 5 $(SIM_BENCH_BAD)/copy.log; echo "sim-bench-bad: FAIL, the unchanged copy did not pass"; exit 1; }
+	@! $(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=compare +expected=$(SIM_BENCH_BAD)/compare_late.exp.hex $(SIM_PERIOD) \
+	    > $(SIM_BENCH_BAD)/late.log 2>&1 || { echo "sim-bench-bad: FAIL, the late mark passed"; exit 1; }
+	@if grep -q "^BENCH FAIL: .*decision 0 presented at its release cycle .*expects it late" $(SIM_BENCH_BAD)/late.log \
+	      && [ $$(grep -c "^BENCH FAIL: cycle " $(SIM_BENCH_BAD)/late.log) -eq 1 ] \
+	      && ! $(call bench_passes,$(SIM_BENCH_BAD)/late.log); then \
+	    echo "  late mark: $$(grep -m 1 '^BENCH FAIL: cycle ' $(SIM_BENCH_BAD)/late.log)"; \
+	  else \
+	    grep -m 5 "BENCH" $(SIM_BENCH_BAD)/late.log; echo "sim-bench-bad: FAIL, not failed on the late mark alone"; exit 1; \
+	  fi
+	@! $(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=smoke +then=missing $(SIM_PERIOD) \
+	    > $(SIM_BENCH_BAD)/missing.log 2>&1 || { echo "sim-bench-bad: FAIL, a missing second case passed"; exit 1; }
+	@if grep -q "^BENCH FAIL: no readable case .*missing.in.hex" $(SIM_BENCH_BAD)/missing.log \
+	      && ! $(call bench_passes,$(SIM_BENCH_BAD)/missing.log); then \
+	    echo "  missing case: $$(grep -m 1 '^BENCH FAIL: no readable case' $(SIM_BENCH_BAD)/missing.log)"; \
+	  else \
+	    tail -n 5 $(SIM_BENCH_BAD)/missing.log; echo "sim-bench-bad: FAIL, not failed on the missing case"; exit 1; \
+	  fi
+	@echo "sim-bench-bad: pass (the bench failed on the late mark and on the missing case)"
+
+# ------------------------------------------------------------------------------
+# Port traces against release 3.1
+# ------------------------------------------------------------------------------
+
+# Release 4.0 takes the patches of release 3.1 into the sources, so its ports
+# must match release 3.1 on every cycle of every run of design.json, the
+# +then runs included. Release 3.1's RTL is the rtl/ of its release commit
+# with that commit's eco/rtl.patch applied, extracted into a tree of its own.
+# Both trees run the working tree's bench and cases.
 TRACE_OUT     := build/trace
 TRACE_CHECK   := tests/xcheck/port_trace.sv
 TRACE_COMPARE := python3 checks/trace_compare.py
-RELEASE_2_0   := 288d282
-RELEASE_1_3   := f92cb2a
-RELEASE_1_2   := 7fa0137
+RELEASE_3_1   := b13a979
+RELEASE_3_1_PATCH := eco/rtl.patch
+RELEASE_3_0   := 6605c74
+TRACE_3_1     := $(TRACE_OUT)/release_3_1
+
+# trace_runs: the bench runs of design.json, one a line
+trace_runs = python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
 
 # trace_tree COMMIT,DIR: the commit's RTL and bench file list, extracted into DIR
 trace_tree = git cat-file -e "$(1)^{commit}" 2>/dev/null \
 	  || { echo "$@: FAIL, commit $(1) is missing from the repository"; exit 1; }; \
 	rm -rf $(2) && mkdir -p $(2) && git archive $(1) rtl tests/xcheck | tar -x -C $(2)
+
+# trace_patch COMMIT,PATCH,DIR: the commit's PATCH applied to DIR with patch -p1.
+# A hunk that does not apply, or a patch applied already, fails.
+trace_patch = git cat-file -e "$(1):$(2)" 2>/dev/null \
+	  || { echo "$@: FAIL, commit $(1) holds no $(2)"; exit 1; }; \
+	git show "$(1):$(2)" > $(3)/$(notdir $(2)) \
+	  && patch -p1 --batch --forward --no-backup-if-mismatch -d $(3) < $(3)/$(notdir $(2)) > $(3)/patch.log 2>&1 \
+	  && ! find $(3) -name '*.rej' | grep -q . \
+	  || { cat $(3)/patch.log; echo "$@: FAIL, $(2) of $(1) does not apply"; exit 1; }
 
 # trace_list TREE,DIR: the tree's own bench.f with its design paths moved into
 # TREE, written to DIR/bench.f. Any design path left outside TREE would quietly
@@ -173,63 +240,73 @@ trace_run = $(SIM) -f $(1) $(TRACE_CHECK) --top $(SIM_TOP) $(2) $(SIM_PERIOD) \
 
 .PHONY: sim-port-trace sim-port-trace-bad
 sim-port-trace:
-	@$(call trace_tree,$(RELEASE_2_0),$(TRACE_OUT)/release_2_0)
-	@git diff --quiet $(RELEASE_2_0) -- tb/ibiza_gnn_tb.sv \
-	  || { echo "sim-port-trace: FAIL, tb/ibiza_gnn_tb.sv differs from release 2.0's"; exit 1; }
-	@$(call trace_list,$(TRACE_OUT)/release_2_0,$(TRACE_OUT)/release_2_0/list)
+	@$(call trace_tree,$(RELEASE_3_1),$(TRACE_3_1))
+	@$(call trace_patch,$(RELEASE_3_1),$(RELEASE_3_1_PATCH),$(TRACE_3_1))
+	@$(call trace_list,$(TRACE_3_1),$(TRACE_3_1)/list)
 	@$(call trace_list,.,$(TRACE_OUT)/current/list)
 	@rm -rf $(TRACE_OUT)/runs && mkdir -p $(TRACE_OUT)/runs
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
+	@$(trace_runs) | \
 	  { status=0; runs=0; while read -r args; do \
 	      runs=$$((runs + 1)); \
 	      name=$(TRACE_OUT)/runs/$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
-	      for release in release_2_0 current; do \
+	      for release in release_3_1 current; do \
 	        $(call trace_run,$(TRACE_OUT)/$$release/list/bench.f,$$args,$$name.$$release); \
 	        if [ $$? -ne 0 ] || ! grep -q "^BENCH PASS$$" $$name.$$release.log; then \
 	          grep -m 3 "BENCH\|rror" $$name.$$release.log; \
 	          echo "  $$args: $$release did not pass the bench"; status=1; \
 	        fi; \
 	      done; \
-	      $(TRACE_COMPARE) --run "  $$args" --labels 2.0 3.0 $$name.release_2_0.trace $$name.current.trace || status=1; \
+	      $(TRACE_COMPARE) --run "  $$args" --labels 3.1 4.0 $$name.release_3_1.trace $$name.current.trace || status=1; \
 	    done; \
 	    test $$runs -gt 0 || { echo "  design.json lists no bench runs"; status=1; }; \
-	    test $$status -eq 0 && echo "sim-port-trace: pass" || { echo "sim-port-trace: FAIL"; exit 1; }; }
+	    test $$status -eq 0 && echo "sim-port-trace: pass ($$runs runs against release 3.1)" || { echo "sim-port-trace: FAIL"; exit 1; }; }
 
 # One flipped bit of m_axis_tvalid on one cycle must fail the comparison, and
-# release 1.2, whose overflow events trigger otherwise, must differ from 1.3.
+# release 3.0, which leaves the compare bit at 0, must differ from the working
+# tree on the smoke run, whose decisions 1 and 3 compare 1, in bit 34 of
+# m_axis_tdata alone.
 TRACE_BAD_OUT  := $(TRACE_OUT)/bad
 TRACE_BAD_EDGE := 1000
+TRACE_BAD_RUN  := smoke
 
 sim-port-trace-bad:
 	@rm -rf $(TRACE_BAD_OUT)
 	@$(call trace_list,.,$(TRACE_BAD_OUT)/current)
-	@$(call trace_run,$(TRACE_BAD_OUT)/current/bench.f,+test=smoke,$(TRACE_BAD_OUT)/smoke) \
-	  || { tail -n 5 $(TRACE_BAD_OUT)/smoke.log; echo "sim-port-trace-bad: FAIL, smoke run"; exit 1; }
+	@$(call trace_run,$(TRACE_BAD_OUT)/current/bench.f,+test=$(TRACE_BAD_RUN),$(TRACE_BAD_OUT)/$(TRACE_BAD_RUN)) \
+	  && grep -q "^BENCH PASS$$" $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).log \
+	  || { tail -n 5 $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).log; echo "sim-port-trace-bad: FAIL, $(TRACE_BAD_RUN) run"; exit 1; }
 	@awk -v edge=$(TRACE_BAD_EDGE) '$$1 == edge && !/^#/ { if ($$12 !~ /^[01]$$/) exit 1; $$12 = 1 - $$12; done = 1 } \
-	    { print } END { exit !done }' $(TRACE_BAD_OUT)/smoke.trace > $(TRACE_BAD_OUT)/smoke_flipped.trace \
+	    { print } END { exit !done }' $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).trace > $(TRACE_BAD_OUT)/flipped.trace \
 	  || { echo "sim-port-trace-bad: FAIL, m_axis_tvalid of cycle $(TRACE_BAD_EDGE) not flipped"; exit 1; }
-	@$(TRACE_COMPARE) --run smoke --labels traced flipped $(TRACE_BAD_OUT)/smoke.trace \
-	    $(TRACE_BAD_OUT)/smoke_flipped.trace > $(TRACE_BAD_OUT)/flipped.log; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "^smoke: cycle $(TRACE_BAD_EDGE): m_axis_tvalid " $(TRACE_BAD_OUT)/flipped.log \
-	      && grep -q "^smoke: differing cycles: 1$$" $(TRACE_BAD_OUT)/flipped.log; then \
+	@$(TRACE_COMPARE) --run $(TRACE_BAD_RUN) --labels traced flipped $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).trace \
+	    $(TRACE_BAD_OUT)/flipped.trace > $(TRACE_BAD_OUT)/flipped.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^$(TRACE_BAD_RUN): cycle $(TRACE_BAD_EDGE): m_axis_tvalid " $(TRACE_BAD_OUT)/flipped.log \
+	      && grep -q "^$(TRACE_BAD_RUN): differing cycles: 1$$" $(TRACE_BAD_OUT)/flipped.log; then \
 	    echo "  flipped bit: $$(grep -m 1 ': cycle ' $(TRACE_BAD_OUT)/flipped.log)"; \
 	  else \
 	    cat $(TRACE_BAD_OUT)/flipped.log; echo "sim-port-trace-bad: FAIL, flipped bit not found"; exit 1; \
 	  fi
-	@$(call trace_tree,$(RELEASE_1_2),$(TRACE_BAD_OUT)/release_1_2)
-	@$(call trace_tree,$(RELEASE_1_3),$(TRACE_BAD_OUT)/release_1_3)
-	@$(call trace_list,$(TRACE_BAD_OUT)/release_1_2,$(TRACE_BAD_OUT)/release_1_2/list)
-	@$(call trace_list,$(TRACE_BAD_OUT)/release_1_3,$(TRACE_BAD_OUT)/release_1_3/list)
-	@for release in 1_2 1_3; do \
-	  $(call trace_run,$(TRACE_BAD_OUT)/release_$$release/list/bench.f,+test=prescale,$(TRACE_BAD_OUT)/prescale.$$release); \
-	done; \
-	grep -q "^BENCH PASS$$" $(TRACE_BAD_OUT)/prescale.1_3.log \
-	  || { echo "sim-port-trace-bad: FAIL, release 1.3 did not pass the prescale bench"; exit 1; }; \
-	$(TRACE_COMPARE) --run prescale --labels 1.2 1.3 $(TRACE_BAD_OUT)/prescale.1_2.trace \
-	    $(TRACE_BAD_OUT)/prescale.1_3.trace > $(TRACE_BAD_OUT)/release_1_2.log; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "^prescale: cycle [0-9]*: m_axis_" $(TRACE_BAD_OUT)/release_1_2.log; then \
-	    echo "  release 1.2: $$(grep -m 1 ': cycle ' $(TRACE_BAD_OUT)/release_1_2.log)"; \
+	@$(call trace_tree,$(RELEASE_3_0),$(TRACE_BAD_OUT)/release_3_0)
+	@$(call trace_list,$(TRACE_BAD_OUT)/release_3_0,$(TRACE_BAD_OUT)/release_3_0/list)
+	@ones=$$(python3 -c 'import sys; print(sum(1 for line in open(sys.argv[1]) \
+	    if not line.startswith("//") and int(line, 16) >> 98 & 1))' tests/cases/$(TRACE_BAD_RUN).exp.hex); \
+	  test "$$ones" -gt 0 2>/dev/null \
+	    || { echo "sim-port-trace-bad: FAIL, no decision of $(TRACE_BAD_RUN) compares 1"; exit 1; }; \
+	  $(call trace_run,$(TRACE_BAD_OUT)/release_3_0/list/bench.f,+test=$(TRACE_BAD_RUN),$(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).3_0); \
+	  $(TRACE_COMPARE) --run $(TRACE_BAD_RUN) --labels 3.0 4.0 --shown 1000000 $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).3_0.trace \
+	    $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).trace > $(TRACE_BAD_OUT)/release_3_0.log; status=$$?; \
+	  others=0; lines=0; \
+	  while read -r _ _ _ port _ first _ second; do \
+	    lines=$$((lines + 1)); \
+	    [ "$$port" = m_axis_tdata ] && (( (0x$$first ^ 0x$$second) == 1 << 34 )) || others=$$((others + 1)); \
+	  done < <(grep "^$(TRACE_BAD_RUN): cycle " $(TRACE_BAD_OUT)/release_3_0.log); \
+	  cycles=$$(sed -n 's/^$(TRACE_BAD_RUN): differing cycles: \([0-9]*\)$$/\1/p' $(TRACE_BAD_OUT)/release_3_0.log); \
+	  if [ $$status -eq 1 ] && [ $$lines -gt 0 ] && [ $$others -eq 0 ] && [ "$$cycles" = "$$lines" ] \
+	      && ! grep -q "unequal lengths\|FAIL," $(TRACE_BAD_OUT)/release_3_0.log; then \
+	    echo "  release 3.0: $$(grep -m 1 ': cycle ' $(TRACE_BAD_OUT)/release_3_0.log), $$cycles cycles differ, each in bit 34 of m_axis_tdata alone ($$ones decisions compare 1)"; \
 	  else \
-	    cat $(TRACE_BAD_OUT)/release_1_2.log; echo "sim-port-trace-bad: FAIL, release 1.2 not told apart"; exit 1; \
+	    head -n 20 $(TRACE_BAD_OUT)/release_3_0.log; \
+	    echo "  $$lines differing ports, $$others not bit 34 of m_axis_tdata alone"; \
+	    echo "sim-port-trace-bad: FAIL, release 3.0 not told apart on bit 34 alone"; exit 1; \
 	  fi
-	@echo "sim-port-trace-bad: pass (the comparison failed on a flipped bit and on release 1.2)"
+	@echo "sim-port-trace-bad: pass (the comparison failed on a flipped bit and on release 3.0's bit 34)"
