@@ -59,7 +59,7 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=config",
-      "+test=output",
+      "+test=output +then=forced",
       "+test=reset",
       "+test=review",
       "+test=smoke +then=compare",

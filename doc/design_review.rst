@@ -383,22 +383,30 @@ covers each are given in the following table.
 
 Decisions are numbered from 0 as the testbench reports them. In the run
 ``+test=smoke +then=compare`` the decisions of the case ``compare`` follow the
-four of ``smoke``, so its first decision is decision 4. The case reaches the
-reviewer's scenarios with sets of its own. Thresholds of -32768 and 32767 give
-its small events compare 1 and 0, and a set whose threshold equals its
-bias-only score difference makes a header-only event compare 1 exactly at the
-threshold.
+four of ``smoke``, so its first decision is decision 4. In the run
+``+test=output +then=forced`` the decisions of the case ``forced`` follow the
+22 of ``output``, so its first decision is decision 22. The case ``compare``
+reaches the reviewer's scenarios with sets of its own. Thresholds of -32768
+and 32767 give its small events compare 1 and 0, and a set whose threshold
+equals its bias-only score difference makes a header-only event compare 1
+exactly at the threshold.
 
 ====  ======================================  =============  ====================================  ====================================================  ==================================
 ID    Finding                                 Class          Failing case                          Covered by                                            Status
 ====  ======================================  =============  ====================================  ====================================================  ==================================
-U1    The readout rule counts a configured    documentation  A configured overflow event with      Interface 5 replaces the old paragraph by the rule,   covered. No case is built so that
-      overflow event with compare 0 as                       compare 0. Bits 48 and 32 at 1 and    which counts such an event as rejected although it    the lost pixels alone would change
-      rejected, against the advice of                        bit 34 at 0, rejected by the new      triggers. Specification 2.4 says that an overflow     the compare
+U1    The readout rule counts a configured    documentation  A configured overflow event with      Interface 5 replaces the old paragraph by the rule,   covered
+      overflow event with compare 0 as                       compare 0. Bits 48 and 32 at 1 and    which counts such an event as rejected although it
+      rejected, against the advice of                        bit 34 at 0, rejected by the new      triggers. Specification 2.4 says that an overflow
       interface 5 to leave such events out                   rule and left out by the old text     event's compare covers its 128 stored nodes. Case
       or recompute the compare, and the                                                            ``compare`` decisions 22 and 23 (overflow, compare
-      documents do not settle which count                                                          0) and 27 and 28 (overflow, compare 1)
-      the readout wants
+      documents do not settle which count                                                          0) and 27 and 28 (overflow, compare 1). Case
+      the readout wants                                                                            ``forced`` (run ``+test=output +then=forced``)
+                                                                                                   decisions 22 and 23, overflow events under one set
+                                                                                                   whose fresh in-range lost pixels alone turn the
+                                                                                                   compare: 22 compares 0 over its 128 stored nodes and
+                                                                                                   would compare 1 over all its pixels, so the rule
+                                                                                                   counts it as rejected, and 23 the other way round.
+                                                                                                   The generator checks both compares with the model
 U2    Interface 5 gives bits 47:34 as 0 and   documentation  A configured event with compare 1,    Interface 5 (bit 34, bits 47:35 at 0, the compare     covered
       says that no bit carries the compare,                  not sampled, has bit 34 at 1 against  paragraph). Specification 2.4 and 6.1 list the
       and the lists of what a forced trigger                 the table's 0. Sampled, it has bits   compare as unchanged. ``make eco-expected-diff``
@@ -426,13 +434,16 @@ U4    The specification does not define the   gap            Unconfigured events
                                                                                                    reset). ``test=prescale`` decisions 32 to 35 (after
                                                                                                    a reset). ``make eco-expected-diff`` fails any
                                                                                                    expected decision with bits 51 and 34 at 1
-U5    Configured events without nodes have    documentation  A configured header-only event whose  Specification 2.4 and interface 5 state it. Case      covered. No case holds a sampled
-      the compare of their bias-only scores.                 bias-only difference equals the       ``compare`` decisions 11 (difference exactly at the   header-only event or a configured
-      No fault found, but the documents                      threshold has bits 32 and 34 at 1.    threshold, compare 1), 24 (compare 0), 29 (compare    event whose every pixel is
-      should state it                                        Sampled with compare 0, it has bits   1) and 36 to 39 (compare 0, one in each entry after   dropped. Both take the readout
-                                                             32 and 33 at 1 and bit 34 at 0        a reset)                                              path of decision 11, with the
-                                                                                                                                                         sample added at the readout as for
-                                                                                                                                                         decisions 21 and 26
+U5    Configured events without nodes have    documentation  A configured header-only event whose  Specification 2.4 and interface 5 state it. Case      covered
+      the compare of their bias-only scores.                 bias-only difference equals the       ``compare`` decisions 11 (difference exactly at the
+      No fault found, but the documents                      threshold has bits 32 and 34 at 1.    threshold, compare 1), 24 (compare 0), 29 (compare
+      should state it                                        Sampled with compare 0, it has bits   1), 36 to 39 (compare 0, one in each entry after a
+                                                             32 and 33 at 1 and bit 34 at 0        reset), 48 (sampled header-only event, compare 0:
+                                                                                                   bits 32 and 33 at 1, bit 34 at 0) and 49
+                                                                                                   (configured, every pixel dropped, compare 0). Case
+                                                                                                   ``forced`` decisions 30 and 31 (every pixel dropped
+                                                                                                   under a set whose bias-only scores compare 1, the
+                                                                                                   second sampled)
 U6    The readout reads the entry's sample    verification   An entry rewritten between result     Specification 6.1 (flags written at reservation and   covered at the ports. The entry
       and flag bits long after the result,    need           and readout gives a waiting decision  tail only, the entry freed by the pop). Case          assertion that the reviewer
       so they must not change between the                    the next occupant's overflow or       ``compare`` decisions 12 to 19 (the queue full        proposes is not added, since the
@@ -446,16 +457,25 @@ U7    A late decision is read out later from  verification   Decisions held behi
       not depend on lateness. No fault found                 with overflow. Bit 50 at 1 and bits   presented at its release cycle. ``test=prescale``
                                                              32 to 34 as when on time              decision 53 (overflow, due while the decision ahead
                                                                                                    of it is held)
-U8    Across a commit, bit 34 must be the     risk           An overflow event in flight at an     Interface 6 (an overflow event across a commit, a     open for forced events. Prescale
-      compare of the event's own set, which                  accepted commit, compare 1 under its  write into the old set after the swap). Case          decisions 39 (sampled) and 58
-      release 3.0 never showed for a forced                  own set and 0 under the new one,      ``compare`` decisions 31 and 33, 128-node events in   (overflow) are accepted just
-      event. A write into the old set after                  then a threshold written into the     flight at an accepted commit whose own set and new    before a commit, but both sets
-      the swap must not reach a decision                     old set before its release. Bit 34    set give opposite compares, and 32 and 34, the first  give them compare 0, and no case
-      still waiting                                          at 1                                  events of the new set. ``test=prescale`` decision 40  writes the old set's threshold
-                                                                                                   (accepted just before a commit, compare 0 under its   before such a release. The compare
-                                                                                                   own set and 1 under the new one)                      is taken before the swap and kept
-                                                                                                                                                         in the entry, as the release 3.0
-                                                                                                                                                         trigger was
+U8    Across a commit, bit 34 must be the     risk           An overflow event in flight at an     Interface 6 (an overflow event across a commit, a     covered. The compare is taken
+      compare of the event's own set, which                  accepted commit, compare 1 under its  write into the old set after the swap). Case          before the swap and kept in the
+      release 3.0 never showed for a forced                  own set and 0 under the new one,      ``compare`` decisions 31 and 33, 128-node events in   entry, as the release 3.0 trigger
+      event. A write into the old set after                  then a threshold written into the     flight at an accepted commit whose own set and new    was
+      the swap must not reach a decision                     old set before its release. Bit 34    set give opposite compares, and 32 and 34, the first
+      still waiting                                          at 1                                  events of the new set. ``test=prescale`` decision 40
+                                                                                                   (accepted just before a commit, compare 0 under its
+                                                                                                   own set and 1 under the new one). Case ``forced``
+                                                                                                   decisions 24 (overflow) and 25 (sampled), in flight
+                                                                                                   at an accepted commit with compare 1 under their own
+                                                                                                   set and 0 under the new one, and 27 (sampled) and 28
+                                                                                                   (overflow), 0 under their own set and 1 under the
+                                                                                                   new one. After each commit a registers packet writes
+                                                                                                   into the old set the threshold that would turn both
+                                                                                                   compares over (32767, then -32768). It follows the
+                                                                                                   first event of the new set (26, 29), and its last
+                                                                                                   beat transfers at cycles 112,317 and 135,417, before
+                                                                                                   the releases of 24 and 27 at cycles 114,675 and
+                                                                                                   137,480. Bit 34 is 1 in 24 and 25 and 0 in 27 and 28
 U9    A reset with decisions waiting or in    verification   Decisions of compare 1 waiting at a   Case ``compare``: three decisions of compare 1 lost   covered
       mid-event must lose them and leave no   need           reset inside an event, then           at a reset asserted inside an event with the source
       stale entry bit in a later decision.                   unconfigured and header-only events   running, then decisions 35 (unconfigured) and 36 to
@@ -503,6 +523,12 @@ The checks named in the table are the following.
   compare, overflow, late and unconfigured bits of each decision and checks
   them against the reference model when the cases are written, and the bench
   holds the RTL to the expected decisions.
+- The case ``forced`` of release 4.0, run as ``+test=output +then=forced``.
+  Its generator states the same bits of each decision and checks them against
+  the reference model, and also checks with the model that the lost pixels
+  of decisions 22 and 23 turn their compare over all their pixels, and that
+  the threshold written into the old set after each commit turns the compare
+  of decisions 24, 25, 27 and 28.
 - ``make eco-expected-diff`` compares every expected file of release 3.1 with
   release 3.0's, and fails on any difference but bit 34 of beat 1. In every
   expected decision it also requires bit 34 at 0 when bit 51 is 1, bit 32 at 1

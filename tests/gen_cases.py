@@ -1672,6 +1672,113 @@ def case_compare():
     return case
 
 
+def score_difference(pixels, config):
+    score0, score1, _ = model.classify(pixels, config)
+    return score1 - score0
+
+
+def lost_pixel_events(rng, config, tries=80):
+    """Two overflow events, each of 128 stored nodes and fresh in-range lost
+    pixels, and a threshold under which the lost pixels alone change the
+    compare: the first compares 0 over its stored nodes and would compare 1
+    over all its pixels, the second the other way round."""
+    below, above = [], []
+    for _ in range(tries):
+        words = distinct_pixels(rng, model.MAX_NODES + rng.randint(4, 24))
+        stored = score_difference(pixels_of(words[:model.MAX_NODES]), config)
+        whole = score_difference(pixels_of(words), config)
+        if stored == whole:
+            continue
+        # A threshold in (low, high] separates the two compares.
+        (below if stored < whole else above).append((min(stored, whole), max(stored, whole), words))
+        for low_a, high_a, words_a in below:
+            for low_b, high_b, words_b in above:
+                low, high = max(low_a, low_b, -32769), min(high_a, high_b, 32767)
+                if low < high:
+                    return high, words_a, words_b
+    raise AssertionError("no pair of overflow events whose lost pixels change the compare")
+
+
+def case_forced():
+    case = Case("forced", 93, "forced triggers: lost pixels and the compare, forced events across a commit")
+    rng = case.rng
+    mixed = lively_set(rng, sample_event(rng))
+    quiet = with_registers(swapped_classes(mixed), threshold=32767)
+    loud = with_registers(mixed, threshold=-32768)
+
+    case.reset()
+    case.clean_start()
+    case.source(20, 3)
+    case.sink(SINK_RANDOM, 80)
+
+    # Overflow events whose lost pixels alone would change the compare. The
+    # compare is taken over the 128 stored nodes (specification, section
+    # 2.4), so the first counts as rejected by the readout rule although the
+    # whole event would pass the threshold, and the second the other way round.
+    threshold, rejected, kept = lost_pixel_events(rng, mixed.config())
+    lost_set = with_registers(mixed, threshold=threshold)
+    config = lost_set.config()
+    for words, compare in ((rejected, 0), (kept, 1)):
+        assert len(words) > model.MAX_NODES and stored_pixels(words)[1]
+        assert compare_of(words, config) == compare
+        assert model.classify(pixels_of(words), config)[2] == 1 - compare
+    case.configure(lost_set)
+    case.event(rejected)
+    case.claim("overflow, compare 0, 1 with the lost pixels", 1, 0, 0, 1, 0)
+    case.event(kept)
+    case.claim("overflow, compare 1, 0 with the lost pixels", 1, 0, 1, 1, 0)
+    case.sync()
+
+    # Forced events in flight at an accepted commit, whose own set and new set
+    # give opposite compares: an overflow event (sample number 1 of prescale 2)
+    # and a sampled one (number 2) accepted before the commit, and the first
+    # event of the new set behind it. After the commit a registers packet
+    # writes into the old set a threshold that would turn both compares over.
+    # It is held until the swap, which follows the compute of both events, and
+    # lands before their release. Then the same with the sets exchanged.
+    case.configure(with_registers(loud, prescale=2))
+    phases = ((loud, quiet, 1, 32767), (quiet, loud, 0, -32768))
+    for own, new, compare, flipped in phases:
+        own_config, new_config = own.config(), new.config()
+        case.load(with_registers(new, prescale=2))
+        words = distinct_pixels(rng, model.MAX_NODES + 2)
+        while compare_of(words, own_config) != compare or compare_of(words, new_config) == compare:
+            words = distinct_pixels(rng, model.MAX_NODES + 2)
+        small = event_with_compare(rng, own_config, compare)
+        while compare_of(small, new_config) == compare:
+            small = event_with_compare(rng, own_config, compare)
+        assert compare_of(words, with_registers(own, threshold=flipped).config()) != compare
+        assert compare_of(small, with_registers(own, threshold=flipped).config()) != compare
+        if own is loud:
+            case.event(words)
+            case.claim("overflow in flight at a commit, compare %d" % compare, 1, 0, compare, 1, 0)
+            case.event(small)
+            case.claim("sampled in flight at a commit, compare %d" % compare, 1, 1, compare, 0, 0)
+        else:
+            case.event(small)
+            case.claim("sampled in flight at a commit, compare %d" % compare, 1, 1, compare, 0, 0)
+            case.event(words)
+            case.claim("overflow in flight at a commit, compare %d" % compare, 1, 0, compare, 1, 0)
+        case.commit()
+        case.event(event_with_compare(rng, new_config, 1 - compare))
+        case.claim("after the commit, new set", 1 - compare, 0, 1 - compare, 0, 0)
+        case.registers(with_registers(own, prescale=2, threshold=flipped).registers)
+        case.sync()
+
+    # Events whose every pixel is dropped, under a set that compares 1, so
+    # that they take the compare of the bias-only scores: sample number 1 of
+    # prescale 2, then number 2, which is sampled.
+    case.configure(with_registers(loud, prescale=2))
+    assert compare_of([], loud.config()) == 1
+    for sampled in (0, 1):
+        words = random_event_pixels(rng, rng.randint(3, 8), bad_rate=1.0)
+        assert stored_pixels(words) == ([], False)
+        case.event(words)
+        case.claim("compare 1, every pixel dropped%s" % (", sampled" if sampled else ""), 1, sampled,
+                   1, 0, 0, beat0={49: 1})
+    return case
+
+
 def bad_expected(smoke_expected):
     """Copy of the smoke case's expected decisions with one score bit flipped."""
     path = os.path.join(CASES_DIR, "bad_expected_smoke.hex")
@@ -1688,7 +1795,7 @@ def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     cases = [case_smoke(), case_workload(), case_random(1), case_random(2),
              case_random(3), case_mixed(1), case_mixed(2), case_config(), case_output(),
-             case_reset(), case_review(), case_prescale(), case_compare()]
+             case_reset(), case_review(), case_prescale(), case_compare(), case_forced()]
     for case in cases:
         decisions, expected = case.write()
         flags = sum(1 for d in expected if d.overflow or d.dropped or d.config_error)
