@@ -324,8 +324,15 @@ $(START_3_1).verified: $(START_3_1).def
 .PHONY: floorplan
 floorplan: $(FLOW)/2_3_pdn.odb
 
+# A trial of another macro arrangement (MACRO_ARRANGEMENT=NAME, read by the
+# outline's settings) reruns the floorplan when the name changes.
+ARRANGEMENT_FILE := $(if $(MACRO_ARRANGEMENT),$(FLOW)/macro_arrangement.txt)
+export MACRO_ARRANGEMENT
+
 $(FLOW)/2_1_floorplan.hash: $(SYNTH_FLOW)/synth.hash FORCE
-	$(call hash,$@,$< $(SETTINGS) $(OUTLINE_SETTINGS) $(PNR_HOOKS) flow/floorplan.tcl flow/pins.tsv constraints/func.sdc)
+	@$(if $(ARRANGEMENT_FILE),mkdir -p $(FLOW) && echo "$(MACRO_ARRANGEMENT)" > $(ARRANGEMENT_FILE).new \
+	    && { cmp -s $(ARRANGEMENT_FILE).new $(ARRANGEMENT_FILE) && rm $(ARRANGEMENT_FILE).new || mv $(ARRANGEMENT_FILE).new $(ARRANGEMENT_FILE); },true)
+	$(call hash,$@,$< $(SETTINGS) $(OUTLINE_SETTINGS) $(ARRANGEMENT_FILE) $(PNR_HOOKS) flow/floorplan.tcl flow/pins.tsv constraints/func.sdc)
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.hash | $(NETLIST)
 	$(call stage,floorplan)
 
@@ -400,13 +407,15 @@ $(FLOW)/4_cts.hash: $(FLOW)/3_4_spares.hash FORCE
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.hash $(FLOW)/3_4_spares.odb
 	$(call stage,cts)
 
-# One M2 and one M3 track per spare group, clear of the shapes fixed before
-# routing, which the route stage holds under obstructions
+# One M2 and one M3 track per spare group, and more on M2 to M4 in the wide
+# groups nearest the registers of the units below, clear of the shapes fixed
+# before routing, which the route stage holds under obstructions
 export SPARE_TRACKS := $(FLOW)/spare_tracks.tsv
+SPARE_WIDE_UNITS    := u_queue. u_stream_out.
 SPARE_TRACKS_ARGS    = --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
-                       --plan $(SPARE_PLAN) --settings $(SETTINGS)
+                       --plan $(SPARE_PLAN) --settings $(SETTINGS) $(addprefix --wide-unit ,$(SPARE_WIDE_UNITS))
 
-$(SPARE_TRACKS): $(FLOW)/4_cts.def flow/spare_tracks.py flow/free_tracks.py $(SETTINGS)
+$(SPARE_TRACKS): $(FLOW)/4_cts.def flow/spare_tracks.py flow/free_tracks.py $(SETTINGS) Makefile
 	@echo "flow: spare tracks"
 	@python3 flow/spare_tracks.py --def $< $(SPARE_TRACKS_ARGS) --out $@.new > $(FLOW_LOGS)/spare_tracks.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/spare_tracks.log; exit 1; }
@@ -615,16 +624,25 @@ TRACKS_ARGS  = --def $(FLOW)/6_final.def --tech-lef $(TECH_LEF) $(addprefix --le
 $(FLOW)/spare_groups.tsv: $(FLOW)/views/ibiza_gnn_spares.tsv
 	@awk -F '\t' 'BEGIN { print "group\tx_um\ty_um" } !/^#/ && $$1 != "group" && !seen[$$1]++ { print $$1 "\t" $$3 "\t" $$4 }' $< > $@
 
+# Every held track must be free after routing, and every wide group must keep
+# spare_wide_tracks free tracks across its box on each wide layer.
+HELD_ARGS = --held $(SPARE_TRACKS) --settings $(SETTINGS)
+
 .PHONY: headroom headroom-bad
 headroom: $(FLOW)/6_final_overflow.tsv $(FLOW)/spare_groups.tsv
-	python3 flow/free_tracks.py $(TRACKS_ARGS) --groups $(FLOW)/spare_groups.tsv --held $(SPARE_TRACKS) \
+	python3 flow/free_tracks.py $(TRACKS_ARGS) --groups $(FLOW)/spare_groups.tsv $(HELD_ARGS) \
+	    --held-out $(FLOW)/free_tracks_held.tsv \
 	    --gcell-out $(FLOW)/free_tracks_gcells.tsv --group-out $(FLOW)/free_tracks_groups.tsv \
-	    --summary $(FLOW)/free_tracks.txt > $(FLOW_LOGS)/free_tracks.log 2>&1 || { tail -n 5 $(FLOW_LOGS)/free_tracks.log; exit 1; }
-	@grep -E "^  (Horizontal|Vertical) markers|Worst group|Held tracks free|^Result" $(FLOW)/free_tracks.txt
+	    --summary $(FLOW)/free_tracks.txt > $(FLOW_LOGS)/free_tracks.log 2>&1; status=$$?; \
+	grep -E "^  (Horizontal|Vertical) markers|Worst group|Held tracks free|^FAIL|^Result" $(FLOW)/free_tracks.txt \
+	    || tail -n 5 $(FLOW_LOGS)/free_tracks.log; \
+	test $$status -eq 0
 	python3 flow/lane_routes.py --groups $(FLOW)/free_tracks_groups.tsv --out $(FLOW)/lane_routes.tsv
 
-# A group over the features 0 macro, whose cells no track can reach
-headroom-bad: $(FLOW)/6_final_overflow.tsv
+# A group over the features 0 macro, whose cells no track can reach, then a
+# wire along the first held M2 track of a single group, and an M4 patch over
+# the box of the first wide group
+headroom-bad: $(FLOW)/6_final_overflow.tsv $(FLOW)/spare_groups.tsv
 	@mkdir -p $(SPARE_CASES)
 	@printf 'group\tx_um\ty_um\nover_features_0\t56\t40\n' > $(SPARE_CASES)/groups_over_macro.tsv
 	@! python3 flow/free_tracks.py $(TRACKS_ARGS) --groups $(SPARE_CASES)/groups_over_macro.tsv \
@@ -632,6 +650,34 @@ headroom-bad: $(FLOW)/6_final_overflow.tsv
 	    --summary $(SPARE_CASES)/tracks.txt > $(SPARE_CASES)/tracks.out 2>&1
 	@grep "^FAIL: group over_features_0" $(SPARE_CASES)/tracks.out
 	@echo "headroom-bad: the track count failed on a group over a macro"
+	@read group track from to <<< $$(awk -F '\t' '$$2 == "M2" && $$3 == "single" && $$4 != "-" \
+	    { print $$1, $$4, $$5, $$6; exit }' $(SPARE_TRACKS)); \
+	test -n "$$group" || { echo "headroom-bad: no single group holds an M2 track"; exit 1; }; \
+	awk -v track=$$track -v from=$$from -v to=$$to '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	    /^END NETS/ { printf "- held_track_bad + ROUTED M2 ( %d %d ) ( %d * ) ;\n", \
+	        from * units, track * units, to * units } { print }' $(FLOW)/6_final.def > $(SPARE_CASES)/held_wire.def; \
+	! python3 flow/free_tracks.py $(TRACKS_ARGS) --def $(SPARE_CASES)/held_wire.def \
+	    --groups $(FLOW)/spare_groups.tsv $(HELD_ARGS) --held-out $(SPARE_CASES)/held_wire_held.tsv \
+	    --gcell-out $(SPARE_CASES)/held_wire_gcells.tsv --group-out $(SPARE_CASES)/held_wire_groups.tsv \
+	    --summary $(SPARE_CASES)/held_wire.txt > $(SPARE_CASES)/held_wire.out 2>&1 \
+	    || { echo "headroom-bad: the held tracks passed with a wire along the M2 track of $$group"; exit 1; }; \
+	grep "^FAIL: held M2 track of $$group at $$track um.*(wires)" $(SPARE_CASES)/held_wire.out \
+	    || { echo "headroom-bad: the held tracks failed, but not on the M2 track of $$group"; exit 1; }; \
+	echo "headroom-bad: the held tracks failed with a wire along the M2 track of $$group"
+	@group=$$(awk -F '\t' '$$3 == "wide" { print $$1; exit }' $(SPARE_TRACKS)); \
+	test -n "$$group" || { echo "headroom-bad: no wide group in $(SPARE_TRACKS)"; exit 1; }; \
+	read x y <<< $$(awk -F '\t' -v group=$$group '$$1 == group { print $$2, $$3 }' $(FLOW)/spare_groups.tsv); \
+	awk -v x=$$x -v y=$$y '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	    /^END NETS/ { printf "- wide_box_bad + ROUTED M4 ( %d %d ) RECT ( -7000 -7000 7000 7000 ) ;\n", \
+	        x * units, y * units } { print }' $(FLOW)/6_final.def > $(SPARE_CASES)/wide_patch.def; \
+	! python3 flow/free_tracks.py $(TRACKS_ARGS) --def $(SPARE_CASES)/wide_patch.def \
+	    --groups $(FLOW)/spare_groups.tsv $(HELD_ARGS) --held-out $(SPARE_CASES)/wide_patch_held.tsv \
+	    --gcell-out $(SPARE_CASES)/wide_patch_gcells.tsv --group-out $(SPARE_CASES)/wide_patch_groups.tsv \
+	    --summary $(SPARE_CASES)/wide_patch.txt > $(SPARE_CASES)/wide_patch.out 2>&1 \
+	    || { echo "headroom-bad: wide group $$group passed under an M4 patch"; exit 1; }; \
+	grep "^FAIL: wide group $$group has 0 free M4 tracks" $(SPARE_CASES)/wide_patch.out \
+	    || { echo "headroom-bad: the track count failed, but not on the M4 tracks of $$group"; exit 1; }; \
+	echo "headroom-bad: the track count failed on wide group $$group under an M4 patch"
 
 # ------------------------------------------------------------------------------
 # Clock sink tables
@@ -684,7 +730,8 @@ check-final: $(NETLIST) $(FLOW)/6_final.def
 # No open, dead end or ring on the final database, and an open found on a
 # copy whose input net of a queue trigger register lost its wire
 .PHONY: check-wiring check-wiring-bad
-WIRING_CASES := build/verify/wiring
+WIRING_CASES    := build/verify/wiring$(if $(filter-out ibiza_gnn,$(OUTLINE)),_$(OUTLINE))
+WIRING_REGISTER := u_queue.g_entry\[0\].trigger*
 
 check-wiring: $(FLOW)/6_final.odb
 	@WIRING_DB=$< $(PNR) checks/wiring.tcl > $(FLOW_LOGS)/wiring.log 2>&1; status=$$?; \
@@ -692,10 +739,12 @@ check-wiring: $(FLOW)/6_final.odb
 
 check-wiring-bad: $(FLOW)/6_final.odb checks/wire_removed.tcl
 	@mkdir -p $(WIRING_CASES)
-	@WIRING_DB=$< WIRING_NET=_029507_ WIRING_OUT=$(WIRING_CASES)/wire_removed.odb $(PNR) checks/wire_removed.tcl \
+	@WIRING_DB=$< WIRING_REGISTER='$(WIRING_REGISTER)' WIRING_NAME=$(WIRING_CASES)/net.txt \
+	    WIRING_OUT=$(WIRING_CASES)/wire_removed.odb $(PNR) checks/wire_removed.tcl \
 	    > $(WIRING_CASES)/wire_removed.log 2>&1 || { tail -n 20 $(WIRING_CASES)/wire_removed.log; exit 1; }
+	@grep "^wire removed: " $(WIRING_CASES)/wire_removed.log
 	@! WIRING_DB=$(WIRING_CASES)/wire_removed.odb $(PNR) checks/wiring.tcl > $(WIRING_CASES)/wiring_bad.log 2>&1
-	@grep "^wiring: .*Open on _029507_" $(WIRING_CASES)/wiring_bad.log
+	@grep -F "Open on $$(cat $(WIRING_CASES)/net.txt)" $(WIRING_CASES)/wiring_bad.log | grep "^wiring: "
 	@echo "check-wiring-bad: the wiring check found the removed wire open"
 
 # Spare groups within reach of every logic cell and off the slot sites
@@ -716,7 +765,9 @@ check-spares-bad: $(FLOW)/6_final.def
 	    --slots $(FLOW)/slots.tsv > $(SPARE_CASES)/group_removed.out; \
 	tail -n 1 $(SPARE_CASES)/group_removed.out; echo "check-spares-bad: the reach check failed without group $$group"
 
-# The DEF before routing without the cells of the plan's first group
+# The DEF before routing without the cells of the plan's first group, with a
+# wide unit that holds no register, and with more tracks for a wide group than
+# its box holds
 .PHONY: spare-tracks-bad
 spare-tracks-bad: $(FLOW)/4_cts.def
 	@mkdir -p $(SPARE_CASES)
@@ -729,6 +780,17 @@ spare-tracks-bad: $(FLOW)/4_cts.def
 	grep "group $$group " $(SPARE_CASES)/tracks_group_removed.out \
 	    || { echo "spare-tracks-bad: the track choice failed, but not on group $$group"; exit 1; }; \
 	echo "spare-tracks-bad: the track choice failed without group $$group"
+	@! python3 flow/spare_tracks.py --def $< $(SPARE_TRACKS_ARGS) --wide-unit u_none. \
+	    --out $(SPARE_CASES)/tracks_unit_unknown.tsv > $(SPARE_CASES)/tracks_unit_unknown.out 2>&1 \
+	    || { echo "spare-tracks-bad: the track choice passed with a unit of no register"; exit 1; }
+	@grep "no register name begins with u_none." $(SPARE_CASES)/tracks_unit_unknown.out
+	@echo "spare-tracks-bad: the track choice failed with a unit of no register"
+	@sed 's/^set spare_wide_tracks .*/set spare_wide_tracks 1000/' $(SETTINGS) > $(SPARE_CASES)/settings_wide.tcl
+	@! python3 flow/spare_tracks.py --def $< $(SPARE_TRACKS_ARGS) --settings $(SPARE_CASES)/settings_wide.tcl \
+	    --out $(SPARE_CASES)/tracks_too_wide.tsv > $(SPARE_CASES)/tracks_too_wide.out 2>&1 \
+	    || { echo "spare-tracks-bad: the track choice passed with 1000 tracks for a wide group"; exit 1; }
+	@grep "wide group g[0-9]* has no span on which 1000 M2 tracks" $(SPARE_CASES)/tracks_too_wide.out
+	@echo "spare-tracks-bad: the track choice failed with 1000 tracks for a wide group"
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
@@ -786,22 +848,28 @@ include tools/sim.mk tools/equiv.mk tools/scan.mk power.mk
 # Sign-off
 # ==============================================================================
 
-# Builds both outlines from the checkout, release 3.1 for the frozen check,
-# runs the sign-off command on each configuration with the release bars and
-# every own check of both layouts, and fails if any of them fails.
+# Builds release 3.0 (F13) from the checkout and release 3.1 on it, runs the
+# sign-off command on release 3.1 with the release bars and every own check,
+# and fails if any of them fails. The configuration of release 3.0 is signed
+# off by signoff-3.0, which also rebuilds its frozen start, release 2.0.
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-own
-signoff: final views release-3.1
+.PHONY: signoff signoff-own signoff-3.0
+signoff: final eco-final eco-cases eco-views
 	@status=0; \
-	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ibiza_gnn || status=1; \
+	signoff run signoff/ibiza_gnn_3_1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
+signoff-3.0: final views release-2.0
+	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_3_0
+
+# Checks of the release 3.0 start that the 3.1 fix keeps, then of release 3.1
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad \
     check-clock check-clock-bad check-cases check-wiring check-wiring-bad headroom headroom-bad \
-    equiv equiv-planted-bad scan-sim
+    eco-checks equiv-3-1 equiv-3-1-planted-bad check-masks check-masks-bad \
+    eco-expected-diff eco-expected-diff-bad eco-bench eco-bench-bad eco-bench-on-3-0 eco-port-trace eco-port-trace-bad
 
 # ==============================================================================
 # Continuous integration

@@ -12,6 +12,8 @@ load_stage 5_3_eco {SS FF} 0
 # Fill
 # ------------------------------------------------------------------------------
 
+# The rows under the held M2 tracks open again first, so that fill reaches them.
+lift_spare_rows
 filler_placement $fillers
 global_connect
 check_placement

@@ -19,7 +19,9 @@ ORIENTS           = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 MARKER_HEADER = "direction\tx0\ty0\tx1\ty1\tcapacity\tusage\tcongestion"
 MARKER_LINE   = re.compile(r"^(Horizontal|Vertical)" + r"\t(-?\d+)" * 7 + r"$")
 GROUP_HEADER  = "group\tx_um\ty_um"
-HELD_HEADER   = "group\tlayer\ttrack_um\tfrom_um\tto_um\tshift_um\tnote"
+HELD_HEADER   = "group\tlayer\thold\ttrack_um\tfrom_um\tto_um\tshift_um\tnote"
+HOLDS         = ("single", "wide")
+NO_SPAN       = "-\t-\t-"
 
 # Track keys pack a track number and a coordinate along the track into one
 # sortable integer, so the offset keeps coordinates just outside the die positive.
@@ -1299,23 +1301,37 @@ def read_held(path, tech, die, units):
     held = []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
-        if len(fields) != 7 or fields[1] not in PIN_ACCESS_LAYERS:
+        if len(fields) != 8 or fields[1] not in SIGNAL_LAYERS or fields[2] not in HOLDS:
             fail(f"{path}:{number}: unparsed line: {line}")
-        if fields[2] == "-":
-            held.append((fields[0], fields[1], None))
+        group, layer, hold = fields[:3]
+        if fields[3] == "-":
+            held.append((group, layer, hold, None, None, 0))
             continue
         try:
-            track, low, high = (round(float(value) * units) for value in fields[2:5])
+            track, low, high, shift = (round(float(value) * units) for value in fields[3:7])
         except ValueError:
             fail(f"{path}:{number}: unparsed line: {line}")
-        if tech.layers[fields[1]]["direction"] == "HORIZONTAL":
+        if tech.layers[layer]["direction"] == "HORIZONTAL":
             box = (max(low, die[0]), track, min(high, die[2]), track + 1)
         else:
             box = (track, max(low, die[1]), track + 1, min(high, die[3]))
         if box[2] <= box[0] or box[3] <= box[1]:
-            fail(f"{path}:{number}: held track of {fields[0]} lies outside the die")
-        held.append((fields[0], fields[1], box))
+            fail(f"{path}:{number}: held track of {group} lies outside the die")
+        held.append((group, layer, hold, box, "\t".join(fields[3:6]), shift))
     return held
+
+
+def read_setting(path, name):
+    """One value or braced list of a Tcl settings file"""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    match = re.search(rf"^\s*set\s+{name}\s+(\S+|\{{[^}}]*\}})\s*$", text, re.M)
+    if not match:
+        fail(f"{path} sets no {name}")
+    return match.group(1).strip("{}")
 
 
 def count_boxes(fixed, every, layers, boxes):
@@ -1344,6 +1360,8 @@ def main():
     parser.add_argument("--group-out", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--held", help="held spare tracks TSV (from spare_tracks.py)")
+    parser.add_argument("--held-out", help="state of every held track, TSV")
+    parser.add_argument("--settings", help="flow settings, for the free tracks of the wide groups")
     args = parser.parse_args()
     began = time.time()
 
@@ -1356,6 +1374,13 @@ def main():
             fail(f"{args.tech_lef}: no routing layer {layer}")
     if args.box_um <= 0:
         fail("--box-um must be positive")
+    if args.held and not (args.settings and args.held_out):
+        fail("--held needs --settings and --held-out")
+    wide_count = int(read_setting(args.settings, "spare_wide_tracks")) if args.held else 0
+    wide_layers = read_setting(args.settings, "spare_wide_layers").split() if args.held else []
+    for layer in wide_layers:
+        if layer not in SIGNAL_LAYERS:
+            fail(f"{args.settings}: wide layer {layer} is not a signal layer")
 
     store = Store(tech, SIGNAL_LAYERS)
     design = read_def(args.design, tech, store)
@@ -1398,26 +1423,32 @@ def main():
         grid = {layer: (int(tracks.sum()), int(unblocked.sum()), int(free.sum()), int((free == 0).sum()))
                 for layer, (tracks, unblocked, free) in counts.items()}
 
-    # Held spare tracks
-    held_state = {}
-    for layer in PIN_ACCESS_LAYERS:
-        rows = [row for row in held if row[1] == layer and row[2] is not None]
-        for group, _, _ in (row for row in held if row[1] == layer and row[2] is None):
-            held_state[group, layer] = "none held"
+    # Held spare tracks, each free, taken by wires, or blocked by a macro or by
+    # a cell or power shape
+    held_state = []
+    for layer in SIGNAL_LAYERS:
+        rows = [row for row in held if row[1] == layer and row[3] is not None]
+        held_state += [(row, "none held") for row in held if row[1] == layer and row[3] is None]
         if not rows:
             continue
-        _, held_clear = fixed.count(layer, [row[2] for row in rows])
-        _, held_free = every.count(layer, [row[2] for row in rows])
-        for (group, _, box), is_clear, is_free in zip(rows, held_clear, held_free):
+        _, held_clear = fixed.count(layer, [row[3] for row in rows])
+        _, held_free = every.count(layer, [row[3] for row in rows])
+        for row, is_clear, is_free in zip(rows, held_clear, held_free):
             if is_free:
                 state = "free"
             elif is_clear:
                 state = "wires"
-            elif any(overlap(box, outline) for _, _, outline in design.macros):
+            elif any(overlap(row[3], outline) for _, _, outline in design.macros):
                 state = "macro"
             else:
                 state = "cell or power"
-            held_state[group, layer] = state
+            held_state.append((row, state))
+    held_layers = [layer for layer in SIGNAL_LAYERS if any(row[1] == layer for row in held)]
+    wide = list(dict.fromkeys(row[0] for row in held if row[2] == "wide"))
+    group_row = {group[0]: row for row, group in enumerate(groups)}
+    for name in wide:
+        if name not in group_row:
+            fail(f"wide group {name} of {args.held} is not in {args.groups}")
     counted = time.time()
 
     # Tables
@@ -1441,6 +1472,11 @@ def main():
                               if group_gcells else "-\t-")
                     out.write(f"{name}\t{x:g}\t{y:g}\t" + "\t".join(str(value) for value in box) +
                               f"\t{layer}\t{direction[layer]}\t{tracks}\t{unblocked}\t{free}\t{around}\n")
+        if args.held:
+            with open(args.held_out, "w") as out:
+                out.write("group\tlayer\thold\ttrack_um\tfrom_um\tto_um\tstate\n")
+                for (group, layer, hold, _, span, _), state in held_state:
+                    out.write(f"{group}\t{layer}\t{hold}\t{span or NO_SPAN}\t{state}\n")
     except OSError as error:
         fail(f"cannot write {error.filename}: {error.strerror}")
 
@@ -1532,18 +1568,66 @@ def main():
     if held:
         names = list(dict.fromkeys(row[0] for row in held))
         width = max(len("group"), *(len(name) for name in names)) + 2
-        lines.append(f"Held spare tracks ({len(names)} groups from {args.held})")
-        lines.append("  Free across the held span, or what blocks it")
-        lines.append((f"  {'group':<{width}}" + "".join(f"{layer:<16}" for layer in PIN_ACCESS_LAYERS)).rstrip())
+        states = {}
+        for (group, layer, _, _, _, _), state in held_state:
+            states.setdefault((group, layer), []).append(state)
+
+        def summary(group, layer):
+            found = states.get((group, layer))
+            if not found:
+                return "-"
+            if len(found) == 1:
+                return found[0]
+            kinds = {state: found.count(state) for state in dict.fromkeys(found)}
+            return ", ".join(f"{count} {state}" for state, count in kinds.items())
+
+        lines.append(f"Held spare tracks ({len(held_state)} rows for {len(names)} groups from {args.held})")
+        lines.append("  Free across the held span, or what blocks it, with the count where a group holds several")
+        lines.append((f"  {'group':<{width}}{'hold':<8}" + "".join(f"{layer:<20}" for layer in held_layers)).rstrip())
         for name in names:
-            lines.append(f"  {name:<{width}}" +
-                         "".join(f"{held_state.get((name, layer), '-'):<16}" for layer in PIN_ACCESS_LAYERS).rstrip())
-        held_free = {layer: sum(held_state.get((name, layer)) == "free" for name in names)
-                     for layer in PIN_ACCESS_LAYERS}
-        both = sum(all(held_state.get((name, layer)) == "free" for layer in PIN_ACCESS_LAYERS) for name in names)
-        lines.append("  Held tracks free: " + ", ".join(f"{layer} {held_free[layer]} of {len(names)}"
-                                                       for layer in PIN_ACCESS_LAYERS) +
-                     f", both {both} of {len(names)}")
+            hold = "wide" if name in wide else "single"
+            lines.append((f"  {name:<{width}}{hold:<8}" +
+                          "".join(f"{summary(name, layer):<20}" for layer in held_layers)).rstrip())
+        totals = []
+        for layer in held_layers:
+            tracks = [state for (_, row_layer, _, box, _, _), state in held_state if row_layer == layer and box]
+            totals.append(f"{layer} {tracks.count('free')} of {len(tracks)}")
+        every_free = sum(all(state in ("free", "none held") for key, found in states.items() if key[0] == name
+                             for state in found) for name in names)
+        lines.append("  Held tracks free: " + ", ".join(totals) +
+                     f"; groups with every held track free {every_free} of {len(names)}")
+        for (group, layer, _, box, span, _), state in held_state:
+            if box is None or state == "free":
+                continue
+            track, low, high = span.split("\t")
+            problems.append(f"held {layer} track of {group} at {track} um, from {low} to {high} um, "
+                            f"is not free ({state})")
+
+        # A wide group needs its free tracks across the whole box on every wide
+        # layer. Where its held spans slid clear of a macro, the box slides with them.
+        if wide:
+            lines.append(f"  Wide groups, free tracks across the box (at least {wide_count} on "
+                         f"{', '.join(wide_layers)}), and the box's slide along the track")
+            lines.append(f"  {'group':<{width}}" + "".join(f"{layer:>6}" for layer in wide_layers) +
+                         "".join(f"{'slide ' + layer:>11}" for layer in wide_layers))
+            for name in wide:
+                box = groups[group_row[name]][3]
+                free, slides = {}, {}
+                for layer in wide_layers:
+                    shifts = {row[5] for row in held if row[0] == name and row[1] == layer and row[3]}
+                    if len(shifts) > 1:
+                        fail(f"{args.held}: the {layer} tracks of wide group {name} slide by different shifts")
+                    shift = shifts.pop() if shifts else 0
+                    if direction[layer] == "Horizontal":
+                        slid = (box[0] + shift, box[1], box[2] + shift, box[3])
+                    else:
+                        slid = (box[0], box[1] + shift, box[2], box[3] + shift)
+                    free[layer] = int(every.count(layer, [slid])[1][0])
+                    slides[layer] = shift / design.units
+                lines.append(f"  {name:<{width}}" + "".join(f"{free[layer]:>6}" for layer in wide_layers) +
+                             "".join(f"{slides[layer]:>11.3f}" for layer in wide_layers))
+                problems += [f"wide group {name} has {free[layer]} free {layer} tracks across its box, "
+                             f"fewer than {wide_count}" for layer in wide_layers if free[layer] < wide_count]
         lines.append("")
 
     if grid:

@@ -17,10 +17,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # A metal-only fix must reach its spares on M2 and M3. One track of each runs
 # across every spare group's box under an obstruction, which the final stage
-# removes, so that the router leaves those tracks free. The tracks are chosen
-# before routing (spare_tracks.py), clear of the macros, power grid and pins.
-# A group without such a track on a layer gets no obstruction on that layer,
-# because a track that a fixed shape already blocks cannot be kept free.
+# removes, so that the router leaves those tracks free. The wide groups by the
+# queue and the output stream hold several tracks on M2, M3 and M4. The tracks
+# are chosen before routing (spare_tracks.py), clear of the macros, power grid
+# and pins. A group without such a track on a layer gets no obstruction on that
+# layer, because a track that a fixed shape already blocks cannot be kept free.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
@@ -29,7 +30,7 @@ set held  0
 set table [open $::env(SPARE_TRACKS)]
 gets $table
 while {[gets $table line] >= 0} {
-    lassign [split $line "\t"] group layer_name track from to
+    lassign [split $line "\t"] group layer_name hold track from to
     if {$track eq "-"} continue
     set layer [$tech findLayer $layer_name]
     set half  [expr {[$layer getWidth] / 2}]
@@ -44,7 +45,7 @@ while {[gets $table line] >= 0} {
     incr held
 }
 close $table
-puts "route: $held M2 and M3 spare tracks held"
+puts "route: $held spare tracks held"
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -60,6 +61,8 @@ global_route -congestion_report_file $build/5_1_congestion.rpt
 # ------------------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------------------
+
+hold_spare_rows $::env(SPARE_TRACKS)
 
 global_route -start_incremental
 estimate_parasitics -global_routing

@@ -112,7 +112,6 @@ source flow/outlines/$outline.tcl
 set core_margin    2.16
 set halo           2.0
 set pin_channel    10.0
-set bank_channel   20.0
 set tap_distance   25
 set east_area      800
 set west_end_depth 12.0
@@ -184,6 +183,14 @@ set spare_tie_prefix  sparetie_
 # kept free, a little over the 10 um box that the track count uses
 set spare_track_half  6.0
 
+# Wide groups hold spare_wide_tracks tracks on each of spare_wide_layers, so
+# that a fix of the decision bits can route multi-input spares there. A group
+# is wide when it is the nearest group of at least spare_wide_share of the
+# registers of a unit that the Makefile names.
+set spare_wide_tracks 8
+set spare_wide_layers {M2 M3 M4}
+set spare_wide_share  0.2
+
 set spare_cells {
     SDFHx1_ASAP7_75t_R
     SDFHx1_ASAP7_75t_R
@@ -200,6 +207,126 @@ set spare_cells {
     NOR2x1_ASAP7_75t_R
     AND2x2_ASAP7_75t_R
     OR2x2_ASAP7_75t_R
+}
+
+# Held M2 rows
+#
+# A repair that resizes a cell under a held M2 track can bring M2 pin shapes
+# onto it (SDFH, SDFL, ICG, XOR2x1, XNOR2x1, NAND3x2, NOR3x2, FAx1 and
+# DFFASRHQNx1 have them). Every repair therefore runs with the row segment under
+# each held M2 track closed: the cells standing on it are marked dont_touch and
+# its free sites lie under placement blockages. No cell is moved for it. The
+# final stage lifts both before the fill.
+proc hold_spare_rows {table_path} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Row grid
+    set core   [$block getCoreArea]
+    set rows   [$block getRows]
+    set height [[[lindex $rows 0] getSite] getHeight]
+    set bottom [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
+
+    # Segments under the held M2 tracks, merged within each row
+    set table [open $table_path]
+    gets $table
+    set spans {}
+    while {[gets $table line] >= 0} {
+        lassign [split $line "\t"] group layer hold track from to
+        if {$layer ne "M2" || $track eq "-"} continue
+        set row_y [expr {$bottom + (round($track * $dbu) - $bottom) / $height * $height}]
+        dict lappend spans $row_y [list [expr {max(round($from * $dbu), [$core xMin])}] \
+                                         [expr {min(round($to * $dbu), [$core xMax])}]]
+    }
+    close $table
+    set segments {}
+    dict for {row_y list} $spans {
+        set merged {}
+        foreach span [lsort -integer -index 0 $list] {
+            lassign $span low high
+            if {[llength $merged] && $low <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+            } else {
+                lappend merged [list $low $high]
+            }
+        }
+        dict set segments $row_y $merged
+    }
+
+    # Cells on the segments
+    set marked 0
+    set held   0
+    set taken  [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set row_y [$box yMin]
+        if {![dict exists $segments $row_y]} continue
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        foreach segment [dict get $segments $row_y] {
+            lassign $segment low high
+            if {$x1 <= $low || $x0 >= $high} continue
+            dict lappend taken $row_y [list [expr {max($x0, $low)}] [expr {min($x1, $high)}]]
+            if {[odb::dbBoolProperty_find $inst spare_row_hold] ne "NULL"} {
+                incr held
+            } elseif {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                odb::dbBoolProperty_create $inst spare_row_hold 1
+                incr marked
+            }
+        }
+    }
+
+    # Blockages over the free sites, made anew at each call
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[dict exists $segments [$box yMin]]} { odb::dbBlockage_destroy $blockage }
+    }
+    set blockages 0
+    set area 0
+    dict for {row_y merged} $segments {
+        set cells [expr {[dict exists $taken $row_y] ? [lsort -integer -index 0 [dict get $taken $row_y]] : {}}]
+        foreach segment $merged {
+            lassign $segment low high
+            set next $low
+            foreach cell $cells {
+                lassign $cell x0 x1
+                if {$x1 <= $low || $x0 >= $high} continue
+                if {$x0 > $next} {
+                    odb::dbBlockage_create $block $next $row_y $x0 [expr {$row_y + $height}]
+                    incr blockages
+                    set area [expr {$area + ($x0 - $next) * $height}]
+                }
+                set next [expr {max($next, $x1)}]
+            }
+            if {$next < $high} {
+                odb::dbBlockage_create $block $next $row_y $high [expr {$row_y + $height}]
+                incr blockages
+                set area [expr {$area + ($high - $next) * $height}]
+            }
+        }
+    }
+    set count [tcl::mathop::+ {*}[lmap {row_y merged} $segments { llength $merged }]]
+    puts [format "spare rows: %d segments in %d rows, %d cells marked dont_touch (%d marked before),\
+        %d blockages over %.1f um2" $count [dict size $segments] $marked $held $blockages \
+        [expr {double($area) / $dbu / $dbu}]]
+}
+
+# lift_spare_rows: lifts the marks and blockages of hold_spare_rows
+proc lift_spare_rows {} {
+    set block [ord::get_db_block]
+    set lifted 0
+    foreach inst [$block getInsts] {
+        set property [odb::dbBoolProperty_find $inst spare_row_hold]
+        if {$property eq "NULL"} continue
+        $inst setDoNotTouch 0
+        odb::dbProperty_destroy $property
+        incr lifted
+    }
+    set blockages [$block getBlockages]
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    puts "spare rows: $lifted dont_touch marks and [llength $blockages] blockages lifted"
 }
 
 # ------------------------------------------------------------------------------

@@ -122,6 +122,37 @@ def box_sum(grid, half_x, half_y):
             + total[:height, :width])
 
 
+def clock_pins(paths):
+    """Centre of the clk pin of each block master, in its own frame"""
+    pins = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            pin = re.search(r"^\s*PIN clk\b(.*?)^\s*END clk", macro.group(2), re.M | re.S)
+            if not pin:
+                continue
+            rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(1))
+            if not rect:
+                fail(f"{path}: pin clk of {macro.group(1)} has no shape")
+            x0, y0, x1, y1 = (float(value) for value in rect.groups())
+            pins[macro.group(1)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return pins
+
+
+def placed_point(point, size, orient):
+    """A point of a master's frame placed in the given DEF orientation"""
+    x, y = point
+    width, height = size
+    flips = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y)}
+    if orient not in flips:
+        fail(f"macro orientation {orient} is not supported")
+    return flips[orient]
+
+
 def plan_points(centres, free_bins, group_area, reach):
     """Greedy cover of the logic cells by discs at points with free sites"""
     height, width = free_bins.shape
@@ -230,6 +261,7 @@ def main():
     tap = setting(arguments.settings, "tap_master")
 
     sizes, blocks = read_lef_sizes(arguments.lef)
+    macro_clocks = clock_pins(arguments.lef)
     for master in spare_cells + tie_cells:
         if master not in sizes:
             fail(f"no LEF size for {master}")
@@ -268,7 +300,18 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         sites.mark(x, y, round(width * units), round(height * units))
-        if master in blocks or master == tap:
+
+        # The clock tree stage moves each macro's clock gate to the macro's
+        # clock pin, where a gate and its hold buffers stood 25.4 um from the
+        # nearest group when the plan counted the gate where placement left it.
+        if master in blocks:
+            if master not in macro_clocks:
+                fail(f"macro master {master} has no clk pin in the LEFs")
+            pin_x, pin_y = placed_point(macro_clocks[master], (width, height), orient)
+            centres.append((x / units + pin_x, y / units + pin_y))
+            logic.append(number)
+            continue
+        if master == tap:
             continue
         centres.append((x / units + width / 2, y / units + height / 2))
         logic.append(number)

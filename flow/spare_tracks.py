@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # spare_tracks.py
-# Held M2 and M3 tracks of the spare groups
+# Held spare tracks of the spare groups
 # ==============================================================================
 
 import argparse
@@ -20,7 +20,12 @@ from free_tracks import (FIXED, Design, InputError, Store, Tech, TrackIndex, def
 
 LAYERS       = ["M2", "M3"]
 SOURCES      = ["macro", "power", "cell", "pin", "blockage"]
-TABLE_HEADER = "group\tlayer\ttrack_um\tfrom_um\tto_um\tshift_um\tnote"
+TABLE_HEADER = "group\tlayer\thold\ttrack_um\tfrom_um\tto_um\tshift_um\tnote"
+REGISTER     = re.compile(r"^(SDF[HL]|DFF[HL]|DFFASRHQN|ASYNC_DFFH|DHL|DLL)")
+
+# Cells reach their M1 pins through M2, so a cell row keeps at most one held
+# M2 track, and a wide group spreads its M2 tracks over as many rows.
+ROW_LAYERS   = ["M2"]
 
 # Tracks are searched this far to either side of the group centre, and a
 # span slides along its track in steps of one track pitch.
@@ -34,10 +39,10 @@ def setting(path, name):
             text = handle.read()
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
-    match = re.search(rf"^\s*set\s+{name}\s+(\S+)\s*$", text, re.M)
+    match = re.search(rf"^\s*set\s+{name}\s+(\S+|\{{[^}}]*\}})\s*$", text, re.M)
     if not match:
         fail(f"{path} sets no {name}")
-    return match.group(1)
+    return match.group(1).strip("{}")
 
 
 def read_plan(path):
@@ -65,16 +70,25 @@ def read_plan(path):
 # Shapes by source and the spare cells
 # ------------------------------------------------------------------------------
 
-def read_sources(path, tech, prefixes):
-    """Fixed shapes of M2 and M3 split by their source, and the spare cell outlines"""
-    stores = {source: Store(tech, LAYERS) for source in SOURCES}
+def read_sources(path, tech, layers, prefixes, units):
+    """Fixed shapes split by their source, the spare cell outlines and the
+    register centres of each unit"""
+    stores = {source: Store(tech, layers) for source in SOURCES}
     scratch = Design()
     pattern = re.compile(rf"^(?:{'|'.join(re.escape(prefix) for prefix in prefixes)})(g\d+)_")
     cells = {}
+    registers = {unit: [] for unit in units}
+    rows = set()
     section = None
     for line, words in def_statements(path):
         where = f"{path}:{line}"
         if not words:
+            continue
+        if section is None and words[0] == "ROW":
+            try:
+                rows.add(int(words[4]))
+            except (ValueError, IndexError):
+                fail(f"{where}: row unparsed")
             continue
         if words[0] == "END" and words[1:] == [section]:
             section = None
@@ -93,6 +107,11 @@ def read_sources(path, tech, prefixes):
                 match = pattern.match(words[1])
                 if match:
                     cells.setdefault(match.group(1), []).append(cell_outline(words, where, master))
+                name = words[1].replace("\\", "")
+                for unit in units:
+                    if name.startswith(unit) and REGISTER.match(words[2]):
+                        outline = cell_outline(words, where, master)
+                        registers[unit].append(((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2))
             elif section == "SPECIALNETS":
                 def_special_net(words, where, tech, stores["power"], scratch)
             elif section == "PINS":
@@ -101,7 +120,7 @@ def read_sources(path, tech, prefixes):
                 def_blockage(words, where, tech, stores["blockage"], scratch, section)
         except (ValueError, IndexError):
             fail(f"{where}: {section.lower()} statement {words[1] if len(words) > 1 else ''} unparsed")
-    return stores, cells
+    return stores, cells, registers, np.array(sorted(rows), dtype=np.int64)
 
 
 def cell_outline(words, where, master):
@@ -112,7 +131,7 @@ def cell_outline(words, where, master):
             x, y = int(words[index + 2]), int(words[index + 3])
             width, height = master["size"]
             return place_rect((0, 0, width, height), words[index + 5], width, height, x, y)
-    fail(f"{where}: spare cell {words[1]} is not placed")
+    fail(f"{where}: cell {words[1]} is not placed")
 
 
 # ------------------------------------------------------------------------------
@@ -131,8 +150,9 @@ def unblocked(index, layer, across, low, high):
     return free == 1
 
 
-def choose(fixed, group, layer, centre, cells, half, search, step, die):
-    """Nearest unblocked track and its shift along the track, or the tracks tried"""
+def choose(fixed, group, layer, centre, cells, half, search, step, die, count=1, rows=None):
+    """The count nearest unblocked tracks, each with its shift along the track,
+    and the tracks and shifts tried"""
     entry = fixed.layers[layer]
     if entry["horizontal"]:
         across, along, lowest, highest = centre[1], centre[0], die[0], die[2]
@@ -153,18 +173,33 @@ def choose(fixed, group, layer, centre, cells, half, search, step, die):
     shifts = np.array([0] + [count for count in counts if count], dtype=np.int64) * step
 
     # Unshifted spans first, the others only where none of those is clear
-    for chosen in (shifts[:1], shifts[1:]):
-        if not len(chosen):
-            continue
-        track = np.tile(near, len(chosen))
-        shift = np.repeat(chosen, len(near))
-        low = np.maximum(along + shift - half, lowest)
-        high = np.minimum(along + shift + half, highest)
-        clear = np.flatnonzero(unblocked(fixed, layer, track, low, high))
-        if len(clear):
-            best = clear[0]
-            return (int(track[best]), int(low[best]), int(high[best]), int(shift[best])), near, shifts
-    return None, near, shifts
+    if count == 1:
+        for chosen in (shifts[:1], shifts[1:]):
+            if not len(chosen):
+                continue
+            track = np.tile(near, len(chosen))
+            shift = np.repeat(chosen, len(near))
+            low = np.maximum(along + shift - half, lowest)
+            high = np.minimum(along + shift + half, highest)
+            clear = np.flatnonzero(unblocked(fixed, layer, track, low, high))
+            if len(clear):
+                best = clear[0]
+                return [(int(track[best]), int(low[best]), int(high[best]), int(shift[best]))], near, shifts
+        return [], near, shifts
+
+    # Several tracks slide together, by the least shift that clears enough of them.
+    for shift in shifts:
+        low = np.full(len(near), max(along + shift - half, lowest))
+        high = np.full(len(near), min(along + shift + half, highest))
+        clear = np.flatnonzero(unblocked(fixed, layer, near, low, high))
+        if rows is not None:
+            row = np.searchsorted(rows, near[clear], "right")
+            clear = clear[np.unique(row, return_index=True)[1]]
+            clear = clear[np.argsort(np.abs(near[clear] - across), kind="stable")]
+        if len(clear) >= count:
+            return [(int(near[index]), int(low[index]), int(high[index]), int(shift)) for index in clear[:count]], \
+                near, shifts
+    return [], near, shifts
 
 
 def cause(sources, layer, near, centre, half, shifts, die, search_um, units):
@@ -187,41 +222,70 @@ def cause(sources, layer, near, centre, half, shifts, die, search_um, units):
 
 
 # ------------------------------------------------------------------------------
+# Wide groups
+# ------------------------------------------------------------------------------
+
+def wide_groups(registers, centres, share):
+    """Groups that are the nearest group of at least the share of a unit's registers"""
+    names = list(centres)
+    points = np.array([centres[name] for name in names], dtype=float)
+    found = {}
+    for unit, cells in registers.items():
+        if not cells:
+            fail(f"no register name begins with {unit}")
+        cells = np.array(cells, dtype=float)
+        distance = np.hypot(cells[:, None, 0] - points[None, :, 0], cells[:, None, 1] - points[None, :, 1])
+        nearest = np.bincount(np.argmin(distance, axis=1), minlength=len(names))
+        chosen = [(names[index], int(nearest[index])) for index in np.flatnonzero(nearest >= share * len(cells))]
+        if not chosen:
+            fail(f"no group is the nearest of {share:g} of the {len(cells)} registers of {unit}")
+        for name, count in chosen:
+            found.setdefault(name, []).append((unit, count, len(cells)))
+    return found
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Held M2 and M3 tracks of the spare groups")
+    parser = argparse.ArgumentParser(description="Held spare tracks of the spare groups")
     parser.add_argument("--def", dest="design", required=True, help="DEF of the stage before routing")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, repeated")
     parser.add_argument("--plan", required=True, help="spare plan TSV")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--wide-unit", action="append", default=[],
+                        help="name prefix of a unit whose nearest groups are wide, repeated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     began = time.time()
 
     half_um = float(setting(args.settings, "spare_track_half"))
     prefixes = [setting(args.settings, name) for name in ("spare_prefix", "spare_tie_prefix")]
+    wide_count = int(setting(args.settings, "spare_wide_tracks"))
+    wide_layers = setting(args.settings, "spare_wide_layers").split()
+    wide_share = float(setting(args.settings, "spare_wide_share"))
+    layers = list(dict.fromkeys(LAYERS + wide_layers))
     planned = read_plan(args.plan)
 
     tech = Tech()
     read_lef(args.tech_lef, tech)
     for path in args.lef:
         read_lef(path, tech)
-    for layer in LAYERS:
+    for layer in layers:
         if layer not in tech.layers or tech.layers[layer]["type"] != "ROUTING":
             fail(f"{args.tech_lef}: no routing layer {layer}")
 
-    store = Store(tech, LAYERS)
+    store = Store(tech, layers)
     design = read_def(args.design, tech, store)
     units = design.units
     digits = round(math.log10(units))
     if 10 ** digits != units:
         fail(f"{args.design}: DEF units {units} are not a power of ten")
-    fixed = TrackIndex(tech, design, store, LAYERS, (FIXED,))
-    stores, cells = read_sources(args.design, tech, prefixes)
-    sources = {source: TrackIndex(tech, design, stores[source], LAYERS, (FIXED,)) for source in SOURCES}
+    fixed = TrackIndex(tech, design, store, layers, (FIXED,))
+    stores, cells, registers, rows_y = read_sources(args.design, tech, layers, prefixes, args.wide_unit)
+    sources = {source: TrackIndex(tech, design, stores[source], layers, (FIXED,)) for source in SOURCES}
     parsed = time.time()
 
     # Groups against the plan
@@ -232,11 +296,7 @@ def main():
     if unknown:
         fail(f"{args.design}: group {', '.join(unknown)} is not in the plan")
 
-    half = round(half_um * units)
-    search = round(SEARCH_UM * units)
-    step = round(STEP_UM * units)
-    rows = []
-    tally = {layer: {"centred": 0, "shifted": 0, "none": 0} for layer in LAYERS}
+    centres = {}
     for group in planned:
         outlines = cells[group]
         centre = (round(sum((cell[0] + cell[2]) // 2 for cell in outlines) / len(outlines)),
@@ -245,18 +305,34 @@ def main():
             if outline[0] < centre[0] < outline[2] and outline[1] < centre[1] < outline[3]:
                 fail(f"group {group} is centred at ({centre[0] / units:g}, {centre[1] / units:g}) um "
                      f"over macro {name}")
-        for layer in LAYERS:
-            track, near, shifts = choose(fixed, group, layer, centre, outlines, half, search, step, design.die)
-            if track is None:
-                note = cause(sources, layer, near, centre, half, shifts, design.die, SEARCH_UM, units)
-                rows.append(f"{group}\t{layer}\t-\t-\t-\t-\tnone, {note}")
+        centres[group] = centre
+    wide = wide_groups(registers, centres, wide_share) if args.wide_unit else {}
+
+    half = round(half_um * units)
+    search = round(SEARCH_UM * units)
+    step = round(STEP_UM * units)
+    rows = []
+    tally = {layer: {"centred": 0, "shifted": 0, "none": 0} for layer in layers}
+    for group in planned:
+        is_wide = group in wide
+        hold = "wide" if is_wide else "single"
+        for layer in (layers if is_wide else LAYERS):
+            count = wide_count if is_wide and layer in wide_layers else 1
+            found, near, shifts = choose(fixed, group, layer, centres[group], cells[group], half, search, step,
+                                         design.die, count, rows_y if layer in ROW_LAYERS else None)
+            if is_wide and len(found) < count:
+                fail(f"wide group {group} has no span on which {count} {layer} tracks within {SEARCH_UM:g} um "
+                     f"of its centre are clear")
+            if not found:
+                note = cause(sources, layer, near, centres[group], half, shifts, design.die, SEARCH_UM, units)
+                rows.append(f"{group}\t{layer}\t{hold}\t-\t-\t-\t-\tnone, {note}")
                 tally[layer]["none"] += 1
                 continue
-            across, low, high, shift = track
-            note = "shifted" if shift else "centred"
-            tally[layer][note] += 1
-            rows.append(f"{group}\t{layer}\t" + "\t".join(f"{value / units:.{digits}f}"
-                                                         for value in (across, low, high, shift)) + f"\t{note}")
+            for across, low, high, shift in found:
+                note = "shifted" if shift else "centred"
+                tally[layer][note] += 1
+                rows.append(f"{group}\t{layer}\t{hold}\t" + "\t".join(
+                    f"{value / units:.{digits}f}" for value in (across, low, high, shift)) + f"\t{note}")
 
     # Table
     try:
@@ -267,13 +343,17 @@ def main():
 
     print(f"Spare tracks of {args.design}: {len(planned)} groups, spans of {2 * half_um:g} um, "
           f"tracks within {SEARCH_UM:g} um of the centre")
-    for layer in LAYERS:
+    for layer in layers:
         counts = tally[layer]
         print(f"  {layer}: {counts['centred']} centred, {counts['shifted']} shifted, {counts['none']} none")
+    for group, shares in wide.items():
+        x, y = (value / units for value in centres[group])
+        print(f"  wide group {group} at ({x:.3f}, {y:.3f}) um, {wide_count} tracks on {', '.join(wide_layers)}, "
+              "nearest of " + ", ".join(f"{count} of {total} {unit} registers" for unit, count, total in shares))
     for row in rows:
         fields = row.split("\t")
-        if fields[2] == "-":
-            print(f"  {fields[0]} {fields[1]}: {fields[6]}")
+        if fields[3] == "-":
+            print(f"  {fields[0]} {fields[1]}: {fields[7]}")
     print(f"Run time: {parsed - began:.0f} s reading, {time.time() - parsed:.0f} s choosing")
     return 0
 
