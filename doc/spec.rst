@@ -667,7 +667,10 @@ before use. No chain ends on the first stage of the reset synchronizer.
 ===========
 
 The core is twice as wide as it is tall, and its area is the cell area plus
-the macro area over the starting utilization of 0.63. The macro area is
+the macro area over the starting utilization of 0.63. This section describes
+``ibiza_gnn``, the frozen outline, and the 0.63 is its figure. Release 4.0
+adds a second outline of the same netlist, ``ibiza_gnn_compact``, whose
+floorplan is given in section 9.2. The macro area is
 8 x 1,556.1 + 6 x 1,404.5 + 2 x 361.2 = 21,598 um2. The outline was frozen
 with the RTL after the first full pass, at a core of 324.0 x 162.0 um
 (52,488 um2) and a die of 328.32 x 166.32 um.
@@ -815,6 +818,251 @@ logic, so every spare of F12 and F13 is free, and the spare view lists the
 pool of each group. Release 3.1 uses 13 spare cells of F13 in three groups,
 and four gates that the change frees, listed in the integration notes,
 section 9.
+
+9.2 Compact outline
+-------------------
+
+``ibiza_gnn_compact`` is an area-recovery derivative of the block. It lays
+out the netlist of ``ibiza_gnn`` under the same mode constraints, clock, port
+budgets and limits, with the same pin edges and pin order, on a die of at most
+49,145 um2, 10% below the frozen die of 54,606 um2. Its core is twice as wide
+as tall. The core height is a multiple of 2.16 um, the common step of the rows
+(0.27 um) and the macro pin tracks (0.048 um), and the width a multiple of
+0.432 um (eight sites of 0.054 um). The largest such core under the goal is
+306.72 x 153.36 um (71 steps of 2.16 um), and the die, with the 2.16 um
+margin, 311.04 x 157.68 um (49,044.8 um2). The next step, a core of
+311.04 x 155.52 um, gives a die of 50,407 um2.
+
+The outlines are compared in the following table. Cells and macros are those
+of the current netlist (84,921 cells of 11,829.5 um2 and 16 macros of
+21,598.0 um2, counted from their LEF sizes by the floorplan stage). The
+standard-cell density is the cell area over the row area that the macro halos
+leave.
+
+=========================================  ===============  ==========================
+Figure                                     ``ibiza_gnn``    ``ibiza_gnn_compact``
+=========================================  ===============  ==========================
+Die, um                                    328.32 x 166.32  311.04 x 157.68
+Die area, um2                              54,606           49,045
+Core, um                                   324.0 x 162.0    306.72 x 153.36
+Core area, um2                             52,488           47,039
+Starting utilization, setting              0.63             0.71
+Starting utilization, current netlist      63.7%            71.1%
+Row area outside macros and halos, um2     26,713           21,226 (A, B), 21,238 (C)
+Standard-cell density, synthesized cells   44.3%            55.7%
+Standard-cell density at F13's cell area   55.7%            70.1% (predicted)
+=========================================  ===============  ==========================
+
+9.2.1 Why the row does not fit
+..............................
+
+The row of ``ibiza_gnn`` needs three tall pairs at a pitch of 45.792 um and
+two bank pairs at 88.56 um, 314.5 um of the 306.72 um core before the east
+zone. A bank pair channel needs only its slots: 2.5 um from the macro, two
+flops of 1.35 um at a 3.5 um pitch, so 7.35 um on each side and a channel of
+15 um. That gives a bank pair pitch of 83.808 um and back 9.5 um, and the row
+would still need 303.0 um of macros and halos, which leaves 1.7 um for the east
+zone. The west pin channels of 10 um hold the wrapper registers of the tall
+macros and cannot shrink. Two full bank rows in 153.36 um also leave a lane
+band of 55.0 um instead of 63.7 um, and that band held 93% of the global-route
+overflow of F9 ("Ibiza-GNN: routing congestion of F9", section 3).
+
+The arrangements below therefore take a tall pair out of the west. A column
+holds at most one tall pair with the neighbor lists (107.6 um with the halo),
+or one bank pair over one tall pair (46.8 + 2 + 84 = 132.8 um), or two bank
+pairs with the band between them. Eight banks need two bank pair columns of
+83.808 um in every arrangement, since one row of four pairs needs 335 um.
+
+9.2.2 Data flow and arrangements
+................................
+
+The data flow is that of section 9. Pixels enter at the middle of the west
+edge, ``graph_builder`` writes the pixel maps, the neighbor lists and the input
+features, and ``config_loader`` writes the weights. The lanes read operands
+from the feature memory and write their updates back, write projections into
+the banks and gather from them, and take one weight column per cycle from the
+broadcast, whose head register (``west_q``) sits at the weight pins. After
+layer 3 ``pool`` takes the words written to the feature memory
+(``feat_wdata``), and the scores leave through the
+output head and result queue at the east edge. The lanes and banks must share
+one band, the maps and neighbor lists must stay by ``stream_in``, and the
+tall pair that leaves the west is the one whose other end is nearest the band.
+
+The three arrangements are given in the following table. Each is selected by
+the setting ``macro_arrangement`` of the outline file, which the environment
+variable ``MACRO_ARRANGEMENT`` overrides for a trial.
+
+====  ========================  ==============================================================
+Name  Setting                   Arrangement
+====  ========================  ==============================================================
+A     ``weights_east``          Maps, neighbor lists and features in two west columns as in
+                                ``ibiza_gnn``. Two bank columns with four banks north and four
+                                south of the band. The weight pair at the east end of the
+                                band, with the broadcast head and the east zone over it.
+B     ``features_east``         As A, with the weights in the west and the features at the
+                                east end of the band, under the east zone.
+C     ``banks_over_memories``   Maps over the neighbor lists in one west column. Six banks in
+                                the north row, over the features and weights and over banks
+                                6 and 7, which stand alone in the south row. The band starts
+                                east of the weights.
+====  ========================  ==============================================================
+
+A is the first arrangement to be judged. It keeps the west of ``ibiza_gnn``
+where the graph is built and read, and moves the memory with the fewest
+writes from the west. The weights are written only by configuration packets,
+and one weight column a cycle feeds every lane from the broadcast head, which
+works as well from the east end of the band as from the west. The output
+head, which takes the output weights from the broadcast (``head_word``), sits
+beside them in the east zone. The cost is the write port of the weights
+(128 data bits, 8 address bits and the enables) from ``config_loader`` across
+the die, a single-cycle path of about 200 um.
+
+B keeps the configuration path short and moves the feature memory instead.
+``pool`` takes layer 3's updates from the write port of the feature memory,
+so both lie at the east end of the band, by the output units. The cost is the input
+feature writes of ``graph_builder`` (128 data bits) across the die, on every
+pixel of the read-in.
+
+C keeps all memories that ``graph_builder`` and ``config_loader`` write in the
+west, as ``ibiza_gnn`` does, and the broadcast head at the west end of the
+band. It trades the band's width for room under it: only banks 6 and 7 stand
+south of the band, and a free block of 74.4 x 46.8 um lies under its west half
+for the gather and bank write logic. Banks 0 to 3 stand over the features and
+weights, and their read data reach the crossbar through the 17.8 um gap above
+those macros.
+
+9.2.3 Macro places
+..................
+
+The macro places are given in the following tables, in core coordinates (the
+core origin is at 2.16, 2.16 um of the die), for the lower left corner of each
+macro. Pairs face across their channel as in ``ibiza_gnn``. A pair in the
+south row is flipped so that its read data face north, and lifted 0.024 um to
+bring its pins onto the M4 tracks. Every pair pitch includes one halo of 2 um,
+since halos may overlap.
+
+The places of arrangement A are given in the following table. B is A with the
+features and the weights exchanged.
+
+===============================  =====================  ==========  =========
+Macros                           x, um                  y, um       Orient
+===============================  =====================  ==========  =========
+Pixel maps 0, 1                  0.000, 26.720          69.120      MY, R0
+Neighbor lists 0, 1              45.792, 72.512         131.760     MY, R0
+Features 0, 1                    45.792, 72.512         0.024       R180, MX
+Banks 0, 1                       91.584, 139.834        105.840     MY, R0
+Banks 2, 3                       175.392, 223.642       105.840     MY, R0
+Banks 4, 5                       91.584, 139.834        0.024       R180, MX
+Banks 6, 7                       175.392, 223.642       0.024       R180, MX
+Weights 0, 1                     259.200, 285.920       0.024       R180, MX
+===============================  =====================  ==========  =========
+
+The places of arrangement C are given in the following table.
+
+===============================  =====================  ==========  =========
+Macros                           x, um                  y, um       Orient
+===============================  =====================  ==========  =========
+Pixel maps 0, 1                  0.000, 26.720          69.120      MY, R0
+Neighbor lists 0, 1              0.000, 26.720          0.024       R180, MX
+Banks 0, 1                       45.792, 94.042         105.840     MY, R0
+Banks 2, 3                       129.600, 177.850       105.840     MY, R0
+Banks 4, 5                       213.408, 261.658       105.840     MY, R0
+Features 0, 1                    45.792, 72.512         0.024       R180, MX
+Weights 0, 1                     91.584, 118.304        0.024       R180, MX
+Banks 6, 7                       213.408, 261.658       0.024       R180, MX
+===============================  =====================  ==========  =========
+
+The channels and halos are given in the following table.
+
+============================================  ===============  =====================
+Space                                         ``ibiza_gnn``    ``ibiza_gnn_compact``
+============================================  ===============  =====================
+Macro halo                                    2.0 um           2.0 um
+Tall pair channel                             10.0 um          10.0 um
+Tall pair pitch                               45.792 um        45.792 um
+Bank pair channel                             20.0 um          15.0 um
+Bank pair pitch                               88.56 um         83.808 um
+Rows between a tall pair and the banks over   none             17.8 um (C)
+============================================  ===============  =====================
+
+9.2.4 Zones
+...........
+
+The zones that the floorplan writes for the placement stages are given in the
+following table, in core coordinates. The lane band is split into three lane
+strips and 16 channel columns, with a write stripe of 16 slot rows for every
+four banks on each of its edges, as in section 9. The east zone keeps the
+800 um2 of ``ibiza_gnn``.
+
+======================  ========================  ========================  ========================  ========================
+Zone                    ``ibiza_gnn``             A                         B                         C
+======================  ========================  ========================  ========================  ========================
+Lane band, x            137.376 to 312.496        91.584 to 257.200         91.584 to 257.200         137.376 to 295.216
+Lane band, y            48.824 to 112.480         48.824 to 103.840         48.824 to 103.840         48.824 to 103.840
+Lane band, size         175.1 x 63.7 um           165.6 x 55.0 um           165.6 x 55.0 um           157.8 x 55.0 um
+Lane band, area         11,146 um2                9,111 um2                 9,111 um2                 8,684 um2
+Channel column          10.95 um                  10.35 um                  10.35 um                  9.87 um
+Write stripes, N / S    4.32 / 4.32 um            4.32 / 4.32 um            4.32 / 4.32 um            6.48 / 2.16 um
+Lane strip height       18.3 um                   15.5 um                   15.5 um                   15.5 um
+Broadcast head          91.6 to 135.0, y 86.0     259.2 to 302.6, y 86.0    45.8 to 89.2, y 86.0      91.6 to 135.0, y 86.0
+East zone               314.5 to 324.0,           259.2 to 306.7,           259.2 to 306.7,           297.2 to 306.7,
+                        y 38.9 to 123.1           y 98.3 to 115.1           y 86.1 to 103.0           y 34.6 to 118.7
+======================  ========================  ========================  ========================  ========================
+
+Each broadcast head zone is 12 um deep. In C the band has no south banks over
+x = 137.0 to 211.4 um, and the rows there reach down to the core edge.
+
+9.2.5 Pins
+..........
+
+The pins keep the edge, layer, shape and order of ``ibiza_gnn``, and each
+pin's place along its edge is scaled by the ratio of the die edges, on the
+0.048 um track grid and at least two tracks from its neighbor. The pin spans
+are given in the following table, in die coordinates.
+
+======  ====  =====  =====================  =====================  ===========
+Edge    Pins  Layer  ``ibiza_gnn``, um      Compact, um            Least gap
+======  ====  =====  =====================  =====================  ===========
+West    68    M4     y 53.196 to 93.132     y 50.412 to 88.332     0.096 um
+East    67    M4     y 62.604 to 125.196    y 59.340 to 118.716    0.096 um
+South   35    M5     x 1.068 to 308.940     x 1.020 to 292.668     0.096 um
+======  ====  =====  =====================  =====================  ===========
+
+9.2.6 Predicted figures
+.......................
+
+The figures of arrangement A are predicted against F13 in the following
+table. The lane band congestion of F13 is counted from the first global route
+of its rebuild (``5_1_congestion.rpt``), over the band of section 9. The
+prediction scales the band's overflow with its lost area and horizontal
+tracks, the wire length with the die's side, and the supply current density
+with the core area. Power and IR drop rest on the typical-only SRAM views and
+the 3 mW allowance per macro, so they are estimates. None of the compact
+figures is measured.
+
+======================================  ====================================  ======================================
+Figure                                  F13 (``ibiza_gnn``)                   A (``ibiza_gnn_compact``), predicted
+======================================  ====================================  ======================================
+Lane band, first global route           249 gcells over, by 296 tracks        about 600 gcells, by 700 tracks
+Worst gcell in the lane band            13 on 10 tracks (130%)                about 150%
+Whole die, first global route           534 gcells over, by 616 tracks        about 900 gcells, by 1,050 tracks
+Hold buffers, all / at macro inputs     6,237 / 1,411                         about 6,300 / 1,400
+Wire length                             1.350e6 um                            about 1.31e6 um
+Power, sustained workload at TT         102.9 mW (estimate)                   about 101.5 mW (estimate)
+Static IR drop, VDD / VSS               1.73% / 1.66% (estimate)              about 1.9% / 1.8% (estimate)
+======================================  ====================================  ======================================
+
+The band of A has 14% fewer horizontal tracks than F13's band for the same
+nets, so its overflow is expected to grow more than in proportion. The wire
+length falls by the die's side (5.2%), less the weight write port across the
+die (about 140 nets of 200 um). The hold buffers follow the clock skew and the
+short scan paths, which the outline does not change. Power falls by the wire
+capacitance only, since the allowance, the macros and the registers stay. The
+grid keeps its pitches and carries the same current on 10% less area.
+
+Only the floorplan stage has been run on the three arrangements. Every macro
+lies within the core, no macro lies within another's halo, no macro is
+turned, and all 6,046 signal pin shapes of the macros are on the M4 tracks.
 
 10 Power and threshold voltage
 ==============================

@@ -83,10 +83,6 @@ proc place_pair {names x y width channel {side north}} {
 
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-if {$macro_arrangement ne "row"} {
-    error "floorplan: unknown macro arrangement $macro_arrangement"
-}
-
 set map_names       [find_macros fakeram_256x128 u_map]
 set neighbor_names  [find_macros fakeram7_128x64 u_neighbors]
 set feature_names   [find_macros fakeram_256x128 u_features]
@@ -107,28 +103,13 @@ set bank_pair    [snap [expr {2 * $bank_width + $bank_channel + $halo + 0.431}] 
 set top_tall     [snap [expr {$core_height - $tall_height}] 2.16]
 set top_small    [snap [expr {$core_height - $small_height}] 2.16]
 set top_bank     [snap [expr {$core_height - $bank_height}] 2.16]
+set tall_pair    [expr {2 * $tall_width + $west_channel}]
+set above_tall   [expr {$tall_height + $halo + 0.024}]
 
-# West, north part: pixel maps at the west edge, neighbor lists beside them
-place_pair $map_names      0                      $top_tall  $tall_width $west_channel
-place_pair $neighbor_names $west_pair             $top_small $tall_width $west_channel
-
-# West, south part: node features under the neighbor lists, then weights
-place_pair $feature_names  $west_pair             0          $tall_width $west_channel south
-place_pair $weight_names   [expr {2 * $west_pair}] 0         $tall_width $west_channel south
-
-# Centre: four projection banks in the north row and four in the south row
-set centre_left  [expr {3 * $west_pair}]
-set centre_right [expr {$centre_left + 2 * $bank_pair - $halo}]
-if {$centre_right + $halo > $core_width} {
-    error "floorplan: the macros need [format %.1f $centre_right] um of the [format %.1f $core_width] um core width"
-}
-place_pair [lrange $bank_names 0 1] $centre_left                   $top_bank $bank_width $bank_channel
-place_pair [lrange $bank_names 2 3] [expr {$centre_left + $bank_pair}] $top_bank $bank_width $bank_channel
-place_pair [lrange $bank_names 4 5] $centre_left                   0         $bank_width $bank_channel south
-place_pair [lrange $bank_names 6 7] [expr {$centre_left + $bank_pair}] 0         $bank_width $bank_channel south
-
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+proc check_width {right} {
+    if {$right > $::core_width + 1e-6} {
+        error "floorplan: the macros need [format %.2f $right] um of the [format %.2f $::core_width] um core width"
+    }
 }
 
 # Zones read by the placement stages, in die coordinates: the lane band
@@ -137,17 +118,117 @@ foreach inst [$block getInsts] {
 # m_axis pins, sized to the output units
 proc die_box {box} { lmap value $box { expr {$value + $::core_margin} } }
 
-set lane_band [die_box [list $centre_left [expr {$bank_height + $halo + 0.024}] $centre_right [expr {$top_bank - $halo}]]]
-set bank_channels {}
-foreach pair {0 1} {
-    lappend bank_channels [expr {$core_margin + $centre_left + $pair * $bank_pair + $bank_width + $bank_channel / 2}]
+switch $macro_arrangement {
+    row {
+        # West, north part: pixel maps at the west edge, neighbor lists beside them
+        place_pair $map_names      0                      $top_tall  $tall_width $west_channel
+        place_pair $neighbor_names $west_pair             $top_small $tall_width $west_channel
+
+        # West, south part: node features under the neighbor lists, then weights
+        place_pair $feature_names  $west_pair             0          $tall_width $west_channel south
+        place_pair $weight_names   [expr {2 * $west_pair}] 0         $tall_width $west_channel south
+
+        # Centre: four projection banks in the north row and four in the south row
+        set centre_left  [expr {3 * $west_pair}]
+        set centre_right [expr {$centre_left + 2 * $bank_pair - $halo}]
+        if {$centre_right + $halo > $core_width} {
+            error "floorplan: the macros need [format %.1f $centre_right] um of the [format %.1f $core_width] um core width"
+        }
+        place_pair [lrange $bank_names 0 1] $centre_left                   $top_bank $bank_width $bank_channel
+        place_pair [lrange $bank_names 2 3] [expr {$centre_left + $bank_pair}] $top_bank $bank_width $bank_channel
+        place_pair [lrange $bank_names 4 5] $centre_left                   0         $bank_width $bank_channel south
+        place_pair [lrange $bank_names 6 7] [expr {$centre_left + $bank_pair}] 0         $bank_width $bank_channel south
+
+        set lane_band [die_box [list $centre_left [expr {$bank_height + $halo + 0.024}] $centre_right [expr {$top_bank - $halo}]]]
+        set bank_channels {}
+        foreach pair {0 1} {
+            lappend bank_channels [expr {$core_margin + $centre_left + $pair * $bank_pair + $bank_width + $bank_channel / 2}]
+        }
+        set weight_left [expr {2 * $west_pair}]
+        set west_end [die_box [list $weight_left [expr {$tall_height + $halo + 0.024}] \
+            [expr {$weight_left + 2 * $tall_width + $west_channel}] [expr {$tall_height + $halo + 0.024 + $west_end_depth}]]]
+        set east_height [expr {min($core_height, $east_area / ($core_width - $centre_right - $halo))}]
+        set east_bottom [snap [expr {($core_height - $east_height) / 2}] 0.27]
+        set east_zone [die_box [list [expr {$centre_right + $halo}] $east_bottom $core_width [expr {$east_bottom + $east_height}]]]
+    }
+    weights_east - features_east {
+        if {$macro_arrangement eq "weights_east"} {
+            lassign [list $feature_names $weight_names] west_names east_names
+        } else {
+            lassign [list $weight_names $feature_names] west_names east_names
+        }
+
+        # West: pixel maps at the edge, neighbor lists over the other tall pair
+        place_pair $map_names      0          $top_tall  $tall_width $west_channel
+        place_pair $neighbor_names $west_pair $top_small $tall_width $west_channel
+        place_pair $west_names     $west_pair 0          $tall_width $west_channel south
+
+        # Centre: two bank pairs north and two south of the lane band
+        set centre_left  [expr {2 * $west_pair}]
+        set centre_right [expr {$centre_left + 2 * $bank_pair - $halo}]
+        place_pair [lrange $bank_names 0 1] $centre_left                       $top_bank $bank_width $bank_channel
+        place_pair [lrange $bank_names 2 3] [expr {$centre_left + $bank_pair}] $top_bank $bank_width $bank_channel
+        place_pair [lrange $bank_names 4 5] $centre_left                       0         $bank_width $bank_channel south
+        place_pair [lrange $bank_names 6 7] [expr {$centre_left + $bank_pair}] 0         $bank_width $bank_channel south
+
+        # East: the third tall pair at the east end of the band
+        set east_left [expr {$centre_left + 2 * $bank_pair}]
+        check_width [expr {$east_left + $tall_pair}]
+        place_pair $east_names $east_left 0 $tall_width $west_channel south
+
+        set pair_columns [list $centre_left [expr {$centre_left + $bank_pair}]]
+        set lane_band [die_box [list $centre_left [expr {$bank_height + $halo + 0.024}] $centre_right [expr {$top_bank - $halo}]]]
+        set weight_left [expr {$macro_arrangement eq "weights_east" ? $east_left : $west_pair}]
+        set west_end [die_box [list $weight_left $above_tall [expr {$weight_left + $tall_pair}] [expr {$above_tall + $west_end_depth}]]]
+
+        # The east zone stands over the east pair, and over the broadcast head
+        # where that pair holds the weights.
+        set east_width  [expr {$core_width - $east_left}]
+        set east_bottom [expr {$macro_arrangement eq "weights_east" ? $above_tall + $west_end_depth : $above_tall}]
+        set east_bottom [expr {ceil($east_bottom / 0.27 - 1e-9) * 0.27}]
+        set east_zone [die_box [list $east_left $east_bottom $core_width [expr {$east_bottom + $east_area / $east_width}]]]
+    }
+    banks_over_memories {
+        # West: pixel maps at the edge over the neighbor lists
+        place_pair $map_names      0 $top_tall $tall_width $west_channel
+        place_pair $neighbor_names 0 0         $tall_width $west_channel south
+
+        # Six banks in the north row, over the features and weights in the
+        # west and over banks 6 and 7 in the east
+        foreach pair {0 1 2} {
+            place_pair [lrange $bank_names [expr {2 * $pair}] [expr {2 * $pair + 1}]] \
+                [expr {$west_pair + $pair * $bank_pair}] $top_bank $bank_width $bank_channel
+        }
+        place_pair $feature_names  $west_pair             0 $tall_width $west_channel south
+        place_pair $weight_names   [expr {2 * $west_pair}] 0 $tall_width $west_channel south
+        place_pair [lrange $bank_names 6 7] [expr {$west_pair + 2 * $bank_pair}] 0 $bank_width $bank_channel south
+
+        set centre_right [expr {$west_pair + 3 * $bank_pair - $halo}]
+        check_width [expr {$centre_right + $halo}]
+        if {3 * $west_pair > $west_pair + 2 * $bank_pair - $halo} {
+            error "floorplan: the weights reach under banks 6 and 7"
+        }
+
+        # The band starts east of the weights, at the broadcast head.
+        set pair_columns [lmap pair {0 1 2} { expr {$west_pair + $pair * $bank_pair} }]
+        set lane_band [die_box [list [expr {3 * $west_pair}] [expr {$bank_height + $halo + 0.024}] $centre_right [expr {$top_bank - $halo}]]]
+        set weight_left [expr {2 * $west_pair}]
+        set west_end [die_box [list $weight_left $above_tall [expr {$weight_left + $tall_pair}] [expr {$above_tall + $west_end_depth}]]]
+        set east_height [expr {min($core_height, $east_area / ($core_width - $centre_right - $halo))}]
+        set east_bottom [snap [expr {($core_height - $east_height) / 2}] 0.27]
+        set east_zone [die_box [list [expr {$centre_right + $halo}] $east_bottom $core_width [expr {$east_bottom + $east_height}]]]
+    }
+    default {
+        error "floorplan: unknown macro arrangement $macro_arrangement"
+    }
 }
-set weight_left [expr {2 * $west_pair}]
-set west_end [die_box [list $weight_left [expr {$tall_height + $halo + 0.024}] \
-    [expr {$weight_left + 2 * $tall_width + $west_channel}] [expr {$tall_height + $halo + 0.024 + $west_end_depth}]]]
-set east_height [expr {min($core_height, $east_area / ($core_width - $centre_right - $halo))}]
-set east_bottom [snap [expr {($core_height - $east_height) / 2}] 0.27]
-set east_zone [die_box [list [expr {$centre_right + $halo}] $east_bottom $core_width [expr {$east_bottom + $east_height}]]]
+if {$macro_arrangement ne "row"} {
+    set bank_channels [lmap left $pair_columns { expr {$core_margin + $left + $bank_width + $bank_channel / 2} }]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
 
 set zone_file [open $build/zones.tcl w]
 foreach name {lane_band bank_channels west_end east_zone} {

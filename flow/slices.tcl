@@ -138,7 +138,26 @@ set flop_width   [[[lindex [dict values [dict get $banks 0]] 0] getMaster] getWi
 set bank_pitch   [expr {round($bank_slot_pitch * $dbu)}]
 set edge_width   [expr {round(($halo + 0.5) * $dbu)}]
 set write_pitch  [expr {$column_width / $write_slots_per_row}]
-set write_rows   [expr {4 * 16 / $write_slots_per_row}]
+
+# A bank lies north of the band when it stands above it, and on the west of
+# its pair when mirrored, with its pins to the east. Each side of the band
+# takes one write stripe for the banks on that side, in bank order.
+set north_banks {}
+set south_banks {}
+foreach bank [lsort -integer [dict keys $banks]] {
+    set macro [$block findInst "u_core.g_bank\\\[$bank\\\].u_bank.u_macro"]
+    if {$macro eq "NULL"} { error "slices: no macro for bank $bank" }
+    dict set bank_macros $bank $macro
+    if {[[$macro getBBox] yMin] >= $band_y1} {
+        lappend north_banks $bank
+    } elseif {[[$macro getBBox] yMax] <= $band_y0} {
+        lappend south_banks $bank
+    } else {
+        error "slices: bank $bank lies across the lane band"
+    }
+}
+set north_rows [expr {[llength $north_banks] * 16 / $write_slots_per_row}]
+set south_rows [expr {[llength $south_banks] * 16 / $write_slots_per_row}]
 
 set slots [open $build/slots.tsv w]
 puts $slots "instance\tx_um\ty_um"
@@ -148,11 +167,11 @@ proc record_slot {inst x y} {
 }
 
 foreach bank [lsort -integer [dict keys $banks]] {
-    set macro [$block findInst "u_core.g_bank\\\[$bank\\\].u_bank.u_macro"]
-    if {$macro eq "NULL"} { error "slices: no macro for bank $bank" }
+    set macro [dict get $bank_macros $bank]
     set box   [$macro getBBox]
-    set west  [expr {$bank % 2 == 0}]
-    set north [expr {$bank < 4}]
+    set west  [expr {[$macro getOrient] in {MY R180}}]
+    set north [expr {$bank in $north_banks}]
+    set side  [lsearch [expr {$north ? $north_banks : $south_banks}] $bank]
     set index 0
     foreach key [lsort [dict keys [dict get $banks $bank]]] {
         set inst [dict get $banks $bank $key]
@@ -160,7 +179,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
         set bit [scan $bit %d]
         if {$rank == 1} {
             set column [expr {$bit / 16}]
-            set slot   [expr {($bank % 4) * 16 + $bit % 16}]
+            set slot   [expr {$side * 16 + $bit % 16}]
             set row    [expr {$slot / $write_slots_per_row}]
             set x [expr {$band_x0 + $column * $column_width + ($slot % $write_slots_per_row) * $write_pitch}]
             set y [expr {$north ? $band_y1 - ($row + 1) * $row_height : $band_y0 + ($row + 1) * $row_height - 1}]
@@ -183,7 +202,8 @@ foreach bank [lsort -integer [dict keys $banks]] {
         record_slot $inst $placed_x $placed_y
     }
 }
-set stripe_depth [expr {$write_rows * $row_height}]
+set north_depth [expr {$north_rows * $row_height}]
+set south_depth [expr {$south_rows * $row_height}]
 
 # The lane band is split into one strip per lane, lane 0 to the south, and
 # each strip into one column per channel, channel 0 to the west. In each
@@ -192,8 +212,8 @@ set stripe_depth [expr {$write_rows * $row_height}]
 # sum stacked on top of them. The broadcast registers of a column stand in
 # one stack east of the accumulators, at the middle of the band, where they
 # reach every lane alike.
-set strip_y0     [expr {$band_y0 + $stripe_depth}]
-set strip_height [expr {($band_y1 - $band_y0 - 2 * $stripe_depth) / [llength $lanes]}]
+set strip_y0     [expr {$band_y0 + $south_depth}]
+set strip_height [expr {($band_y1 - $band_y0 - $north_depth - $south_depth) / [llength $lanes]}]
 set stack_pitch  [expr {round(2.0 * $dbu)}]
 
 # Places the registers of one stack upwards from y and returns the row above it.

@@ -9,4 +9,5 @@ set utilization       0.63
 set core_width        324.0
 set core_height       162.0
 set macro_arrangement row
+set bank_channel      20.0
 set pin_placement     table

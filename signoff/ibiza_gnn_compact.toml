@@ -1,0 +1,94 @@
+# ==============================================================================
+# ibiza_gnn_compact.toml
+# Sign-off configuration of the compact outline
+# ==============================================================================
+
+include = "signoff/ibiza_gnn_compact.limits.toml"
+design  = "design.json"
+
+# The compact outline lays out the netlist of the block's own outline. The
+# flow folder can be set on the command line (-D flow=FOLDER) for a trial.
+[vars]
+flow = "build/flow_compact"
+
+[files]
+synth = "build/flow/synth/ibiza_gnn.v"
+def   = "$flow/6_final.def"
+gds   = "$flow/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# The scan ports carry no functional data, but the functional constraints keep
+# them timed, at a budget of their own.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.25]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops before its fan-out"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["ports", "pin_order"]
+reason = "the compact outline is an area-recovery derivative of the release 4.0 layout at the frozen outline, with the same ports and the same pin order along each edge, its pins placed anew on its smaller edges"
