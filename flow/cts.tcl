@@ -207,6 +207,45 @@ even_clock_tree $max_skew $clock_slew_target
 detailed_placement
 estimate_parasitics -placement
 
+# East output registers
+# The east input budget counts from the registers' mean clock arrival, and
+# m_axis_tready reaches the 66 output registers through its buffer tree and
+# their load enables, the block's worst setup class (+6.5 ps at sign-off on
+# the first layout). Their clock pins move behind one more buffer on each of
+# their leaf nets, which clocks them later than the mean, within the port
+# register skew limit.
+set east_master [[ord::get_db] findMaster $east_clock_buffer]
+set east_nets {}
+foreach inst [$block getInsts] {
+    if {![string match u_stream_out.m_axis_* [string map {\\ ""} [$inst getName]]]} continue
+    set pin [$inst findITerm CLK]
+    dict lappend east_nets [[$pin getNet] getName] $pin
+}
+if {![dict size $east_nets]} { error "cts: no east output register found" }
+set east_buffers 0
+dict for {net_name pins} $east_nets {
+    set leaf_net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block $east_master east_clock_delay_[incr east_buffers]]
+    set net [odb::dbNet_create $block east_clock_[set east_buffers]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+}
+puts "cts: [tcl::mathop::+ {*}[lmap {net pins} $east_nets { llength $pins }]] east output registers behind $east_buffers clock buffers"
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -19,7 +19,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # long lane paths, so setup is repaired to a margin. Each round is routed and
 # extracted again, and a round that loses is undone.
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-hold_spare_rows $::env(SPARE_TRACKS)
+hold_spare_rows $build/spare_tracks_routed.tsv
 repair_on_routes $extract_args $eco_setup_margin $eco_hold_margin
 global_connect
 

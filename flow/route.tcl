@@ -28,21 +28,26 @@ set dbu   [$tech getDbUnitsPerMicron]
 set held  0
 
 set table [open $::env(SPARE_TRACKS)]
-gets $table
+set track_header [gets $table]
+set track_rows {}
 while {[gets $table line] >= 0} {
-    lassign [split $line "\t"] group layer_name hold track from to
-    if {$track eq "-"} continue
-    set layer [$tech findLayer $layer_name]
-    set half  [expr {[$layer getWidth] / 2}]
-    set track [expr {round($track * $dbu)}]
-    set from  [expr {round($from * $dbu)}]
-    set to    [expr {round($to * $dbu)}]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-        odb::dbObstruction_create $block $layer $from [expr {$track - $half}] $to [expr {$track + $half}]
-    } else {
-        odb::dbObstruction_create $block $layer [expr {$track - $half}] $from [expr {$track + $half}] $to
+    set fields [split $line "\t"]
+    lassign $fields group layer_name hold track from to
+    set obstruction ""
+    if {$track ne "-"} {
+        set layer [$tech findLayer $layer_name]
+        set half  [expr {[$layer getWidth] / 2}]
+        set track [expr {round($track * $dbu)}]
+        set from  [expr {round($from * $dbu)}]
+        set to    [expr {round($to * $dbu)}]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set obstruction [odb::dbObstruction_create $block $layer $from [expr {$track - $half}] $to [expr {$track + $half}]]
+        } else {
+            set obstruction [odb::dbObstruction_create $block $layer [expr {$track - $half}] $from [expr {$track + $half}] $to]
+        }
+        incr held
     }
-    incr held
+    lappend track_rows [list $fields $obstruction]
 }
 close $table
 puts "route: $held spare tracks held"
@@ -79,15 +84,65 @@ report_worst_slack -min
 report_tns
 write_db $build/5_1_global_route.odb
 
+# A trial is judged at global route and stops here when ROUTE_STOP is global.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    puts "route: stopped after global route"
+    exit
+}
+
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-detailed_route -output_drc $build/5_2_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1] \
-    -verbose 1
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+detailed_route -output_drc $build/5_2_route_drc.rpt {*}$route_args
+
+# Held tracks given up
+# Where a pin can be reached only across a held track, the router leaves a
+# short against its obstruction. Such a track is given up: its obstruction
+# goes, the design is routed again, and the track is marked released in the
+# table that the final checks read.
+set report [open $build/5_2_route_drc.rpt]
+set text [read $report]
+close $report
+set shorts {}
+foreach {match x0 y0 x1 y1 layer_name} [regexp -all -inline \
+        {srcs:[^\n]*obstruction:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\w+)} $text] {
+    lappend shorts [list $layer_name [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+set released 0
+set routed_rows {}
+foreach row $track_rows {
+    lassign $row fields obstruction
+    if {$obstruction ne ""} {
+        set box [$obstruction getBBox]
+        set layer_name [[$box getTechLayer] getName]
+        foreach short $shorts {
+            lassign $short short_layer x0 y0 x1 y1
+            if {$short_layer eq $layer_name && $x0 <= [$box xMax] && [$box xMin] <= $x1
+                    && $y0 <= [$box yMax] && [$box yMin] <= $y1} {
+                odb::dbObstruction_destroy $obstruction
+                set fields [lreplace $fields 3 6 - - - -]
+                lset fields 7 [format "released, a pin is reached only across it at (%.3f, %.3f) um" \
+                    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+                incr released
+                break
+            }
+        }
+    }
+    lappend routed_rows [join $fields "\t"]
+}
+set routed_table [open $build/spare_tracks_routed.tsv w]
+puts $routed_table $track_header
+puts $routed_table [join $routed_rows "\n"]
+close $routed_table
+puts "route: [llength $shorts] shorts against held tracks, $released held tracks released"
+if {$released} {
+    detailed_route -output_drc $build/5_2_route_drc.rpt {*}$route_args
+}
 
 # ------------------------------------------------------------------------------
 # Routed clock tree

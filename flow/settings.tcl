@@ -150,6 +150,11 @@ set clock_skew_limit    33.3
 set clock_latency_limit 400
 set clock_slew_limit    60
 
+# The east output registers take one more clock buffer (east_clock_buffer),
+# which clocks them about 20 ps after the mean arrival, within the port
+# register skew limit of 33.3 ps.
+set east_clock_buffer   BUFx8_ASAP7_75t_SL
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -164,9 +169,10 @@ set upper_adjustment      0.10
 # ------------------------------------------------------------------------------
 
 set eco_setup_margin 10
-# Sign-off read the input hold at FF 4 ps below the ECO's own figure (T16:
-# +1.6 against +5.7 ps), so the ECO repairs hold to 10 ps.
-set eco_hold_margin  10
+# Sign-off read hold at FF 4 to 5 ps below the ECO's own figure (T16: +1.6
+# against +5.7 ps; release 4.0, Q8: +5.7 against +10.2 ps on a scan path),
+# so the ECO repairs hold to 14 ps.
+set eco_hold_margin  14
 
 # ------------------------------------------------------------------------------
 # Spares
@@ -212,14 +218,41 @@ set spare_cells {
 # Held M2 rows
 #
 # A repair that resizes a cell under a held M2 track can bring M2 pin shapes
-# onto it (SDFH, SDFL, ICG, XOR2x1, XNOR2x1, NAND3x2, NOR3x2, FAx1 and
-# DFFASRHQNx1 have them). Every repair therefore runs with the row segment under
-# each held M2 track closed: the cells standing on it are marked dont_touch and
-# its free sites lie under placement blockages. No cell is moved for it. The
-# final stage lifts both before the fill.
+# onto it, since some sizes of a few cell families have them (SDFHx1, XOR2x1,
+# NAND3x2 and others). Every repair therefore runs with the row segment under
+# each held M2 track closed: the cells of those families on it are marked
+# dont_touch and FIRM, and its free sites lie under placement blockages. Other
+# cells on it stay free to be sized, so that the m_axis_tready cone beside
+# the wide groups keeps its repair. The final stage lifts all of it before
+# the fill.
+proc m2_families {} {
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock]} continue
+            set on_m2 0
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} { set on_m2 1 }
+                    }
+                }
+            }
+            foreach box [$master getObstructions] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} { set on_m2 1 }
+            }
+            if {$on_m2} { dict set families [cell_family [$master getName]] 1 }
+        }
+    }
+    return $families
+}
+
+proc cell_family {name} { regsub {x[0-9p]+(DC|f)?_ASAP7_75t_\w+$} $name "" }
+
 proc hold_spare_rows {table_path} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set families [m2_families]
 
     # Row grid
     set core   [$block getCoreArea]
@@ -268,11 +301,13 @@ proc hold_spare_rows {table_path} {
             lassign $segment low high
             if {$x1 <= $low || $x0 >= $high} continue
             dict lappend taken $row_y [list [expr {max($x0, $low)}] [expr {min($x1, $high)}]]
-            if {[odb::dbBoolProperty_find $inst spare_row_hold] ne "NULL"} {
+            if {![dict exists $families [cell_family [[$inst getMaster] getName]]]} continue
+            if {[odb::dbStringProperty_find $inst spare_row_hold] ne "NULL"} {
                 incr held
             } elseif {![$inst isDoNotTouch]} {
+                odb::dbStringProperty_create $inst spare_row_hold [$inst getPlacementStatus]
                 $inst setDoNotTouch 1
-                odb::dbBoolProperty_create $inst spare_row_hold 1
+                $inst setPlacementStatus FIRM
                 incr marked
             }
         }
@@ -308,7 +343,7 @@ proc hold_spare_rows {table_path} {
         }
     }
     set count [tcl::mathop::+ {*}[lmap {row_y merged} $segments { llength $merged }]]
-    puts [format "spare rows: %d segments in %d rows, %d cells marked dont_touch (%d marked before),\
+    puts [format "spare rows: %d segments in %d rows, %d cells marked dont_touch and FIRM (%d marked before),\
         %d blockages over %.1f um2" $count [dict size $segments] $marked $held $blockages \
         [expr {double($area) / $dbu / $dbu}]]
 }
@@ -318,9 +353,10 @@ proc lift_spare_rows {} {
     set block [ord::get_db_block]
     set lifted 0
     foreach inst [$block getInsts] {
-        set property [odb::dbBoolProperty_find $inst spare_row_hold]
+        set property [odb::dbStringProperty_find $inst spare_row_hold]
         if {$property eq "NULL"} continue
         $inst setDoNotTouch 0
+        $inst setPlacementStatus [$property getValue]
         odb::dbProperty_destroy $property
         incr lifted
     }

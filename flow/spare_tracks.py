@@ -22,6 +22,15 @@ LAYERS       = ["M2", "M3"]
 SOURCES      = ["macro", "power", "cell", "pin", "blockage"]
 TABLE_HEADER = "group\tlayer\thold\ttrack_um\tfrom_um\tto_um\tshift_um\tnote"
 REGISTER     = re.compile(r"^(SDF[HL]|DFF[HL]|DFFASRHQN|ASYNC_DFFH|DHL|DLL)")
+OUTPUT_PINS  = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+
+# A wide group stands by the output stream, whose registers and the cells of
+# the m_axis_tready cone are the block's worst setup class. A held M2 row
+# freezes the cells of the families with M2 pin shapes for every repair, so
+# no wide group's M2 track runs over such a cell of that class.
+KEEP_PORT    = "m_axis_tready"
+KEEP_DEPTH   = 16
+FAMILY       = re.compile(r"x[0-9p]+(DC|f)?_ASAP7_75t_\w+$")
 
 # Cells reach their M1 pins through M2, so a cell row keeps at most one held
 # M2 track, and a wide group spreads its M2 tracks over as many rows.
@@ -30,6 +39,10 @@ ROW_LAYERS   = ["M2"]
 # Tracks are searched this far to either side of the group centre, and a
 # span slides along its track in steps of one track pitch.
 SEARCH_UM = 3.0
+
+# A wide group's tracks may lie anywhere across the 10 um box that its free
+# tracks are counted on.
+WIDE_SEARCH_UM = 5.0
 STEP_UM   = 0.036
 
 
@@ -78,6 +91,8 @@ def read_sources(path, tech, layers, prefixes, units):
     pattern = re.compile(rf"^(?:{'|'.join(re.escape(prefix) for prefix in prefixes)})(g\d+)_")
     cells = {}
     registers = {unit: [] for unit in units}
+    outlines = {}
+    nets = {}
     rows = set()
     section = None
     for line, words in def_statements(path):
@@ -94,10 +109,15 @@ def read_sources(path, tech, layers, prefixes, units):
             section = None
             continue
         if section is None:
-            if words[0] in ("COMPONENTS", "SPECIALNETS", "PINS", "BLOCKAGES", "FILLS"):
+            if words[0] in ("COMPONENTS", "SPECIALNETS", "PINS", "BLOCKAGES", "FILLS", "NETS"):
                 section = words[0]
             continue
         try:
+            if section == "NETS":
+                if words[0] == "-":
+                    nets[words[1]] = [(words[index + 1], words[index + 2])
+                                      for index, word in enumerate(words) if word == "(" and words[index + 3] == ")"]
+                continue
             if section == "COMPONENTS":
                 master = tech.macros.get(words[2])
                 if master is None:
@@ -108,6 +128,8 @@ def read_sources(path, tech, layers, prefixes, units):
                 if match:
                     cells.setdefault(match.group(1), []).append(cell_outline(words, where, master))
                 name = words[1].replace("\\", "")
+                if master["class"] != "BLOCK":
+                    outlines[words[1]] = (words[2], cell_outline(words, where, master))
                 for unit in units:
                     if name.startswith(unit) and REGISTER.match(words[2]):
                         outline = cell_outline(words, where, master)
@@ -120,7 +142,7 @@ def read_sources(path, tech, layers, prefixes, units):
                 def_blockage(words, where, tech, stores["blockage"], scratch, section)
         except (ValueError, IndexError):
             fail(f"{where}: {section.lower()} statement {words[1] if len(words) > 1 else ''} unparsed")
-    return stores, cells, registers, np.array(sorted(rows), dtype=np.int64)
+    return stores, cells, registers, np.array(sorted(rows), dtype=np.int64), outlines, nets
 
 
 def cell_outline(words, where, master):
@@ -150,7 +172,7 @@ def unblocked(index, layer, across, low, high):
     return free == 1
 
 
-def choose(fixed, group, layer, centre, cells, half, search, step, die, count=1, rows=None):
+def choose(fixed, group, layer, centre, cells, half, search, step, die, count=1, rows=None, kept=None):
     """The count nearest unblocked tracks, each with its shift along the track,
     and the tracks and shifts tried"""
     entry = fixed.layers[layer]
@@ -194,6 +216,10 @@ def choose(fixed, group, layer, centre, cells, half, search, step, die, count=1,
         clear = np.flatnonzero(unblocked(fixed, layer, near, low, high))
         if rows is not None:
             row = np.searchsorted(rows, near[clear], "right")
+            if kept is not None:
+                free_rows = [not any(box[1] == rows[index - 1] and box[0] < high[0] and low[0] < box[2]
+                                     for box in kept) if index > 0 else False for index in row]
+                clear, row = clear[np.array(free_rows, dtype=bool)], row[np.array(free_rows, dtype=bool)]
             clear = clear[np.unique(row, return_index=True)[1]]
             clear = clear[np.argsort(np.abs(near[clear] - across), kind="stable")]
         if len(clear) >= count:
@@ -224,6 +250,37 @@ def cause(sources, layer, near, centre, half, shifts, die, search_um, units):
 # ------------------------------------------------------------------------------
 # Wide groups
 # ------------------------------------------------------------------------------
+
+def port_cone(nets, outlines, port, depth):
+    """Cells that a port reaches through logic, up to the registers, and the
+    registers at its end"""
+    loads = {}
+    drives = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            if pin in OUTPUT_PINS:
+                drives.setdefault(instance, []).append(net)
+            else:
+                loads.setdefault(net, []).append(instance)
+    start = [net for net, connections in nets.items() if ("PIN", port) in connections]
+    if len(start) != 1:
+        fail(f"port {port} is on {len(start)} nets")
+    reached = set()
+    frontier = start
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            for instance in loads.get(net, []):
+                if instance in reached or instance not in outlines:
+                    continue
+                reached.add(instance)
+                if not REGISTER.match(outlines[instance][0]):
+                    following.extend(drives.get(instance, []))
+        frontier = following
+    return reached
+
 
 def wide_groups(registers, centres, share):
     """Groups that are the nearest group of at least the share of a unit's registers"""
@@ -284,7 +341,8 @@ def main():
     if 10 ** digits != units:
         fail(f"{args.design}: DEF units {units} are not a power of ten")
     fixed = TrackIndex(tech, design, store, layers, (FIXED,))
-    stores, cells, registers, rows_y = read_sources(args.design, tech, layers, prefixes, args.wide_unit)
+    stores, cells, registers, rows_y, placed, nets = read_sources(args.design, tech, layers, prefixes,
+                                                                    args.wide_unit)
     sources = {source: TrackIndex(tech, design, stores[source], layers, (FIXED,)) for source in SOURCES}
     parsed = time.time()
 
@@ -307,6 +365,18 @@ def main():
                      f"over macro {name}")
         centres[group] = centre
     wide = wide_groups(registers, centres, wide_share) if args.wide_unit else {}
+    kept = []
+    if wide:
+        cone = port_cone(nets, placed, KEEP_PORT, KEEP_DEPTH)
+        if not cone:
+            fail(f"port {KEEP_PORT} reaches no cell")
+        families = {FAMILY.sub("", name) for name, macro in tech.macros.items()
+                    if macro["class"] != "BLOCK" and any(shape[0] == "M2" for shape in macro["shapes"])}
+        kept = [outline for name, (master, outline) in placed.items()
+                if (name in cone or name.replace("\\", "").startswith("u_stream_out.m_axis_"))
+                and FAMILY.sub("", master) in families]
+        print(f"  {len(kept)} cells of the {KEEP_PORT} cone and east output registers with M2 pin families "
+              f"kept off wide M2 rows")
 
     half = round(half_um * units)
     search = round(SEARCH_UM * units)
@@ -318,10 +388,12 @@ def main():
         hold = "wide" if is_wide else "single"
         for layer in (layers if is_wide else LAYERS):
             count = wide_count if is_wide and layer in wide_layers else 1
-            found, near, shifts = choose(fixed, group, layer, centres[group], cells[group], half, search, step,
-                                         design.die, count, rows_y if layer in ROW_LAYERS else None)
+            reach = round(WIDE_SEARCH_UM * units) if is_wide else search
+            found, near, shifts = choose(fixed, group, layer, centres[group], cells[group], half, reach, step,
+                                         design.die, count, rows_y if layer in ROW_LAYERS else None,
+                                         kept if is_wide and layer in ROW_LAYERS else None)
             if is_wide and len(found) < count:
-                fail(f"wide group {group} has no span on which {count} {layer} tracks within {SEARCH_UM:g} um "
+                fail(f"wide group {group} has no span on which {count} {layer} tracks within {WIDE_SEARCH_UM:g} um "
                      f"of its centre are clear")
             if not found:
                 note = cause(sources, layer, near, centres[group], half, shifts, design.die, SEARCH_UM, units)

@@ -49,6 +49,14 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
 # ------------------------------------------------------------------------------
+# Clock offsets
+# ------------------------------------------------------------------------------
+
+[[timing.offset]]
+name   = ["u_stream_out.m_axis_*"]
+reason = "the east output registers take one more clock buffer, so that m_axis_tready, whose budget counts from the mean arrival, reaches their load enables later in the cycle; they stay within the port register skew limit"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
