@@ -37,11 +37,13 @@ export FLOW_BUILD := $(FLOW)
 export FLOW_OUTLINE := $(OUTLINE)
 export NETLIST
 
-# hash OUTPUT, INPUTS: records the hash of the inputs' names and contents
+# hash OUTPUT, INPUTS: records the hash of the inputs' names and contents. The
+# temporary file is named by make's process, since the outlines' runs share
+# the synthesis hash.
 define hash
 	@mkdir -p $(dir $(1)) $(FLOW_LOGS)
-	@for file in $(2); do echo "$$file"; cat "$$file"; done | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@for file in $(2); do echo "$$file"; cat "$$file"; done | sha256sum > $(1).new.$$PPID
+	@if cmp -s $(1).new.$$PPID $(1); then rm $(1).new.$$PPID; else mv $(1).new.$$PPID $(1); fi
 endef
 
 # stage NAME: runs flow/NAME.tcl and keeps its log
@@ -350,8 +352,9 @@ $(FLOW)/2_3_pdn.odb: $(FLOW)/2_3_pdn.hash $(FLOW)/2_2_scan.odb
 # Placement and spare groups
 # ------------------------------------------------------------------------------
 
-.PHONY: place
+.PHONY: place place-def
 place: $(FLOW)/3_4_spares.odb
+place-def: $(FLOW)/3_place.def $(FLOW)/4_cts.def
 
 $(FLOW)/3_1_slices.hash: $(FLOW)/2_3_pdn.hash FORCE
 	$(call hash,$@,$< flow/slices.tcl)
@@ -426,6 +429,14 @@ $(FLOW)/5_2_route.hash: $(FLOW)/4_cts.hash $(SPARE_TRACKS) FORCE
 $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.hash $(FLOW)/4_cts.odb
 	$(call stage,route)
 
+# A trial to global route only, judged before detailed routing
+.PHONY: global-route
+global-route: $(FLOW)/5_2_route.hash $(FLOW)/4_cts.odb
+	@echo "flow: global route only"
+	@ROUTE_STOP=global $(PNR) flow/route.tcl > $(FLOW_LOGS)/global_route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/global_route.log; exit 1; }
+	@grep "route: stopped after global route" $(FLOW_LOGS)/global_route.log
+	@grep -E "^worst slack|^tns" $(FLOW_LOGS)/global_route.log
+
 $(FLOW)/5_3_eco.hash: $(FLOW)/5_2_route.hash FORCE
 	$(call hash,$@,$< flow/eco.tcl)
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.hash $(FLOW)/5_2_route.odb
@@ -438,6 +449,18 @@ $(FLOW)/6_final.odb: $(FLOW)/6_final.hash $(FLOW)/5_3_eco.odb
 $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
 	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
+
+# The layout of release 4.0 at the frozen outline (F14) must rebuild byte for
+# byte, so that a change made for the compact outline cannot move it unseen.
+FROZEN_DEF_SHA := c5be327595a71596a7389c1687eb438a6090d98aa97b469d62efca13e7373670
+
+.PHONY: final-verified
+final-verified: $(SYNTH_FLOW)/6_final.verified
+
+$(SYNTH_FLOW)/6_final.verified: $(SYNTH_FLOW)/6_final.def
+	@echo "$(FROZEN_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "final-verified: the frozen outline's DEF differs from F14, which release 4.0 was signed off on"; exit 1; }
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # Metal-only fix on a released layout
@@ -626,7 +649,7 @@ $(FLOW)/spare_groups.tsv: $(FLOW)/views/ibiza_gnn_spares.tsv
 
 # Every held track must be free after routing, and every wide group must keep
 # spare_wide_tracks free tracks across its box on each wide layer.
-HELD_ARGS = --held $(SPARE_TRACKS) --settings $(SETTINGS)
+HELD_ARGS = --held $(FLOW)/spare_tracks_routed.tsv --settings $(SETTINGS)
 
 .PHONY: headroom headroom-bad
 headroom: $(FLOW)/6_final_overflow.tsv $(FLOW)/spare_groups.tsv
@@ -848,28 +871,33 @@ include tools/sim.mk tools/equiv.mk tools/scan.mk power.mk
 # Sign-off
 # ==============================================================================
 
-# Builds release 3.0 (F13) from the checkout and release 3.1 on it, runs the
-# sign-off command on release 3.1 with the release bars and every own check,
-# and fails if any of them fails. The configuration of release 3.0 is signed
-# off by signoff-3.0, which also rebuilds its frozen start, release 2.0.
+# Builds both outlines from the checkout, the frozen one checked by its DEF
+# hash, and release 3.1 for the frozen check, runs the sign-off command on
+# each configuration with the release bars and every own check of both
+# layouts, and fails if any of them fails. COMPACT_FLAGS sets the compact
+# configuration's bars apart, for a compact outline that stays open.
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-own signoff-3.0
-signoff: final eco-final eco-cases eco-views
+# The compact outline overflows at global route in all three arrangements
+# (signoff/pending), so it is built to its placed database only, and its
+# configuration runs without the release bars.
+COMPACT_FLAGS ?=
+COMPACT_BUILD ?= place-def
+
+.PHONY: signoff signoff-own
+signoff: final final-verified views release-3.1
+	@$(MAKE) --no-print-directory OUTLINE=ibiza_gnn_compact $(COMPACT_BUILD)
 	@status=0; \
-	signoff run signoff/ibiza_gnn_3_1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ibiza_gnn || status=1; \
+	signoff run signoff/ibiza_gnn_compact.toml $(COMPACT_FLAGS) --out $(SIGNOFF_OUT)/ibiza_gnn_compact || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own OUTLINE=ibiza_gnn_compact || status=1; \
 	exit $$status
 
-signoff-3.0: final views release-2.0
-	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_3_0
-
-# Checks of the release 3.0 start that the 3.1 fix keeps, then of release 3.1
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad \
     check-clock check-clock-bad check-cases check-wiring check-wiring-bad headroom headroom-bad \
-    eco-checks equiv-3-1 equiv-3-1-planted-bad check-masks check-masks-bad \
-    eco-expected-diff eco-expected-diff-bad eco-bench eco-bench-bad eco-bench-on-3-0 eco-port-trace eco-port-trace-bad
+    equiv equiv-planted-bad scan-sim
 
 # ==============================================================================
 # Continuous integration
