@@ -554,3 +554,91 @@ The bench holds no such assertion. ``make eco-expected-diff`` applies the
 terms that involve bit 34 to every expected decision, and the other terms are
 those of release 3.0, whose expected decisions release 3.1 keeps apart from
 bit 34.
+
+The ``eco-`` targets named in this section are those of release 3.1, which
+``make release-3.1`` rebuilds from its release commit. In release 4.0 the
+change is part of the sources. ``make sim-port-trace`` holds the RTL of
+release 4.0 to that of release 3.1 on every cycle of every bench run, and
+``make sim-port-trace-bad`` requires release 3.0 to differ from it in bit 34
+of ``m_axis_tdata`` alone. ``make sim-bench-bad`` carries the two bad cases of
+``make eco-bench-bad``.
+
+12 Release 4.0 plan
+===================
+
+Release 4.0 takes the release 3.1 change into the sources, lays the block out
+anew at the frozen outline, pin shapes and pin order, and adds the compact
+outline ``ibiza_gnn_compact`` of the same RTL and netlist. The plan was
+reviewed once by one reviewer, with the requirements, the plan, both limits
+files, the specification's floorplan and spare sections, the integration
+notes, the run and congestion records, the sign-off configurations, the
+Makefile, the ECO files and the flow. The findings and what covers each are
+given in the following table.
+
+====  ========================================  ======  ==============================================  ======================================
+ID    Finding                                   Class   Covered by                                      Status
+====  ========================================  ======  ==============================================  ======================================
+V1    A 2:1 core under a die of 49,145 um2 is   high    The compact outline is an area-recovery         covered
+      at most 306.72 x 153.36 um, so the same           derivative with its own starting utilization
+      cells and macros take 69 to 71% of it.            (specification 9.2, setting 0.71 in its
+      A floorplan check held to 63 +/- 1%               outline file). ``checks/floorplan.py`` reads
+      would fail, or move its target silently          the target of the outline it checks, and its
+                                                        bad case fails with either outline's settings
+V2    The core size and pin places live in      high    The outline is a setting (``flow/outlines/``)   covered by the DEF hash check in
+      the flow's settings and pin table, so             before the layout of the frozen outline. Its    ``make signoff`` and the run record of
+      work on the compact outline would edit            final DEF hash stands in the Makefile, and      each rebuild
+      files whose hash starts the frozen                ``make signoff`` checks it, so a change made
+      outline's floorplan and lay it out                for the compact outline that moves it is
+      again after its sign-off                          caught
+V3    The frozen outline's macro row needs      medium  Three macro arrangements chosen from the data   covered (run records, section 16)
+      314.5 um of core width against at most            flow (specification 9.2.2), each judged at
+      306.72 um, and the lane band would fall           global route
+      from 63.7 to about 55 um
+V4    With the compact's area goal open after   medium  ``make signoff`` then runs the compact          covered
+      three attempts, the release bars fail             configuration without the release bars
+      on both configurations                            (``COMPACT_FLAGS``), with its pending row, and
+                                                        the README says that it is not signed off
+V5    Four in-tree whole runs, a fresh-clone    medium  One ``--record`` run per configuration, no      covered (run table, section 16)
+      ``make signoff`` of two layouts, 14 DRC           separate in-tree ``--release`` run, DRC draws
+      draws and CI take about 4.5 hours after           once on the final layouts, compact attempts
+      both layouts are final                            judged at global route
+====  ========================================  ======  ==============================================  ======================================
+
+13 Compact floorplan and spare changes
+======================================
+
+The compact floorplan of specification 9.2 and the spare changes of release
+4.0 (wide groups by the result queue and the output stream, and held rows
+closed to repair) were reviewed by one reviewer who had no part in them,
+before the first compact layout. The reviewer read the specification, the
+outline files, the floorplan, slot and spare scripts and their uncommitted
+changes, the macro views and the first layout of the frozen outline with the
+spare changes. The findings are given in the following table.
+
+====  ========================================  ======  ==============================================  ======================================
+ID    Finding                                   Class   Fix                                             Status
+====  ========================================  ======  ==============================================  ======================================
+W1    The wide group by the queue held 8        high    A wide group's held ``M2`` rows avoid the       covered (run records, section 16)
+      ``M2`` rows over the top of the east              cells of the ``m_axis_tready`` cone and the
+      zone, and the hold marked 15 cells of             east output registers whose families have
+      the ``m_axis_tready`` cone dont_touch             ``M2`` pin shapes
+      (tree buffers, four output registers,             (``flow/spare_tracks.py``). The hold marks
+      their multiplexers), which then stayed            only cells of those families, so the rest of
+      on LVT and RVT through every repair of            the cone keeps its repair
+      the block's worst setup class
+W2    dont_touch stops sizing but not           medium  The marked cells are also FIRM during the       covered, with a residual risk: a
+      legalization: 10 marked cells moved, 4            hold, and get their status back when it is      cell of another family can still be
+      left their segments, and 5 new or moved           lifted. The blockages still cover the free      moved off a segment by legalization,
+      cells were placed onto segments                   sites at each repair                            and ``make headroom`` fails if a held
+                                                                                                        track ends blocked
+W3    Arrangement C stretches the crossbar to   medium  Specification 9.2.2 gives the crossbar budget   covered (run records, section 16)
+      198 to 205 um, about 37 ps more wire              of C, which is kept only if its first trial's
+      than F13's +16.1 ps class allows                  path table shows the crossbar class at 0 ps
+                                                        or above
+====  ========================================  ======  ==============================================  ======================================
+
+The reviewer found the compact core on the grid, the die area, the macro
+places against the specification's tables, their pins on the ``M4`` tracks,
+the zones, the pin edges, order and gaps, the 15 um bank channel against the
+slot widths, the slot stripes, the east zone's load, the arrangement's rerun
+of the floorplan, and the held-track checks sound.

@@ -931,6 +931,15 @@ for the gather and bank write logic. Banks 0 to 3 stand over the features and
 weights, and their read data reach the crossbar through the 17.8 um gap above
 those macros.
 
+C also stretches the crossbar. Its longest reach, from the read data
+registers of banks 0 and 1 (x about 83 to 90 um) to the gather word registers
+of column 15 (about 288 um), is 198 to 205 um, against about 135 um in
+``ibiza_gnn`` and 126 um in A. The crossbar class held +16.1 ps in F13 with
+70.9 ps of wire on its worst path, so at the same delay per um the longer
+reach costs about 37 ps and leaves about -21 ps. The gather cannot take
+another stage within its five edges (section 7.3), so C is kept only if the
+path table of its first trial shows the crossbar class at 0 ps or above.
+
 9.2.3 Macro places
 ..................
 
