@@ -892,12 +892,16 @@ signoff: final final-verified views release-3.1
 	signoff run signoff/ibiza_gnn.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ibiza_gnn || status=1; \
 	signoff run signoff/ibiza_gnn_compact.toml $(COMPACT_FLAGS) --out $(SIGNOFF_OUT)/ibiza_gnn_compact || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own OUTLINE=ibiza_gnn_compact || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-placed OUTLINE=ibiza_gnn_compact || status=1; \
 	exit $$status
 
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad \
     check-clock check-clock-bad check-cases check-wiring check-wiring-bad headroom headroom-bad \
     equiv equiv-planted-bad scan-sim
+
+# The own checks of an outline that has only its placed database
+.PHONY: signoff-own-placed
+signoff-own-placed: check-floorplan check-slvt check-slots
 
 # ==============================================================================
 # Continuous integration

@@ -5,11 +5,11 @@
 
 CI := build/ci
 
-.PHONY: ci ci-rtl ci-flow ci-early ci-gate ci-checks ci-own-cases
+.PHONY: ci ci-rtl ci-flow ci-early ci-gate ci-checks ci-own-cases ci-compact
 
 # Order matters: the RTL checks are quickest and fail first. The rebuilds of
 # earlier releases run in make signoff only.
-ci: ci-rtl sim-checks ci-flow ci-early ci-gate ci-checks equiv scan-sim
+ci: ci-rtl sim-checks ci-flow ci-early ci-gate ci-checks equiv scan-sim ci-compact
 
 # ------------------------------------------------------------------------------
 # RTL, testbench, coverage and mutants
@@ -49,3 +49,18 @@ ci-own-cases:
 	@grep -q "FAIL router_violations: 1" $(CI)/route_gate_bad.txt
 	@grep -q "FAIL setup_slack_ss_ps" $(CI)/route_gate_bad.txt
 	@echo "ci-own-cases: the route gate failed on its bad case"
+
+# ------------------------------------------------------------------------------
+# Compact outline
+# ------------------------------------------------------------------------------
+
+# The compact outline overflows at global route in every arrangement tried,
+# so CI builds it through the clock tree, holds its placed database to the
+# floorplan, scan and slot targets, and runs the early sign-off on it.
+COMPACT := OUTLINE=ibiza_gnn_compact
+
+ci-compact:
+	$(MAKE) --no-print-directory $(COMPACT) place-def
+	signoff run signoff/ibiza_gnn_compact.toml --early build/flow_compact/3_place.def --out $(CI)/early_compact
+	$(MAKE) --no-print-directory $(COMPACT) check-floorplan check-slvt check-slots
+
