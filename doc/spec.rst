@@ -24,16 +24,19 @@ section 3; LHCb technical note "Timing and Fast Control", section 2). The
 decision to its buffered waveforms.
 
 The block is one flat ASAP7 level, ``ibiza_gnn``, with one clock ``clk`` at
-1.50 GHz (666 ps) at the SS corner and 16 SRAM macros. Release 3.0 is this
-1.50 GHz grade, and releases 1.0 to 2.0 were closed at 1.41 GHz (709 ps). Its
+1.50 GHz (666 ps) at the SS corner and 16 SRAM macros. Releases 3.0 to 4.0
+are this 1.50 GHz grade, and releases 1.0 to 2.0 were closed at 1.41 GHz
+(709 ps). Its
 size parameter is ``LANES``, the number of node lanes, in the range 2 to 5.
 The chosen value is 3, chosen from the cell counts of trial synthesis
 (section 9), and every figure below is for 3 unless stated.
 
-This specification describes release 3.1, the metal-only fix of the release
-3.0 layout at the same 666 ps grade. Release 3.1 adds the compare to the
-decision (section 2.4). At the ports, release 3.0 differs only in that bit 34
-of decision beat 1 is always 0.
+This specification describes release 4.0 at the same 666 ps grade. Release
+4.0 carries the compare of the decision (section 2.4) in its RTL, as release
+3.1 did with a metal-only fix of the release 3.0 layout, and is laid out anew
+at the outline, pin shapes and pin order of release 3.1. Its ports behave
+exactly as in release 3.1. At the ports, release 3.0 differs only in that bit
+34 of decision beat 1 is always 0.
 
 The main figures are given in the following table.
 
@@ -626,6 +629,21 @@ in for a leaf, and the macro is clocked with the registers. On the leaf's own
 input net, the gate's clock pin of 6.2 fF at the far end of the net raised
 the slew there to 81 ps at TT (run records, section 13).
 
+The 66 east output registers (``u_stream_out.m_axis_*``) are clocked later
+than the other registers on purpose. The east input budget of 355 ps counts
+from the registers' mean midpoint arrival, and ``m_axis_tready`` reaches these
+registers through its buffer tree and their load enables, which made it the
+worst setup class of releases 3.0 and 3.1. After the tree is evened, the clock
+tree stage puts one more ``BUFx8_ASAP7_75t_SL`` on each of the 12 leaf nets
+that clock them, between the leaf buffer and the registers. In F14 their late
+arrival lies 22.1 ps after the registers' mean at SS, and their midpoint
+arrivals 18.4 to 21.7 ps after the mean midpoint arrival, within the port
+register skew limit of 33.3 ps. Sign-off is told of the offset under
+``[[timing.offset]]`` of the block's configuration. The offset took sign-off
+setup at SS from +8.6 ps on the ``m_axis_tready`` class (trial T26, run Q9)
+to +14.9 ps on a lane MAC path (T27, Q10), and F14 holds +15.5 ps with
+``m_axis_tready`` at +19.8 ps (R36).
+
 8.2 Reset
 ---------
 
@@ -700,13 +718,13 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
-The placement of run F13, the layout of release 3.0, is shown in the
+The placement of run F14, the layout of release 4.0, is shown in the
 following figure, with every cell in the colour of its unit.
 
 .. figure:: ../runs/images/placement_units.png
    :width: 100%
 
-   Placement by unit, run F13
+   Placement by unit, run F14
 
 The data enters at the west edge, where the pixel maps, neighbor lists,
 feature and weight memories and the graph builder lie, and leaves through the
@@ -723,9 +741,10 @@ between them and along both edges of the band.
 Groups of spare cells let a later change of function be made in the metal
 layers alone. Release 1.2 added them to the final layout of release 1.1. From
 release 2.0 they are planned on the legal placement and placed with the logic
-(``flow/spares.tcl``), ahead of the clock tree and routing, and F13, the
-layout of release 3.0, holds 57 groups with the farthest logic cell 22.60 um
-from a group's point (22.96 um in F12, release 2.0). A group
+(``flow/spares.tcl``), ahead of the clock tree and routing, and F14, the
+layout of release 4.0, holds 57 groups with the farthest logic cell 23.72 um
+from a group's centre (22.60 um in F13, release 3.0, and 22.96 um in F12,
+release 2.0). A group
 holds 15 spare cells and two tie cells on free sites. Every input of a spare,
 the clock of a spare flop included, is tied to the group's own low tie cell,
 and every output is open. The high tie cell drives nothing and serves a fix
@@ -790,9 +809,13 @@ Clock tree, repair buffers             23,612  10.0          22.1
 =====================================  ======  ============  =============
 
 Every logic cell lies within 25 um of a group, and the farthest lies 22.63 um
-from one (``checks/spare_reach.py``, run E4), 22.96 um in F12 and 22.60 um in
-F13. The spares and tie cells are 969 cells, 0.91% of the cells and 0.71% of
-the cell area in F13. In
+from one (``checks/spare_reach.py``, run E4), 22.96 um in F12, 22.60 um in
+F13 and 23.72 um in F14. From release 4.0 the plan counts each macro's clock
+gate at the macro's clock pin, where the clock tree stage places it, because
+a map macro's gate and its hold buffers ended 25.4 um from the nearest group
+when the gate was counted where placement had left it. The spares and tie
+cells are 969 cells, 0.90% of the placed cells and 0.71% of the cell area in
+F14 (run R36). In
 release 1.2 the five gates of release 1.0 that drove nothing since the 1.1 ECO
 were spares too. Release 2.0 has no such gates.
 
@@ -802,22 +825,51 @@ reach its spares on the lowest layers. From release 3.0 the held tracks are
 chosen before routing from the shapes that are fixed by then
 (``flow/spare_tracks.py``): on each layer the track nearest the group's
 centre, within 3 um, that no macro, power, pin, blockage or placed cell shape
-blocks across the span. In F13 the held ``M3`` track is free after routing in
-all 57 groups and the held ``M2`` track in 45. Eleven groups hold no ``M2``
-track, since every ``M2`` track within 3 um of them crosses a macro, and in
-one the held track is blocked after routing. In F12, where the ``M2`` track
-was taken in the middle of a row over the scan flops' ``M2`` pin shapes, the
-held ``M2`` track was free in only 6 groups. The integration notes, section
-9.2, give the free tracks and their cause for every group.
+blocks across the span. In F12, where the ``M2`` track was taken in the
+middle of a row over the scan flops' ``M2`` pin shapes, the held ``M2`` track
+was free in only 6 groups. In F13 the held ``M3`` track was free after
+routing in all 57 groups and the held ``M2`` track in 45, and in one group a
+repair had resized a flop under the held track to a size with ``M2`` pins on
+it.
+
+Release 4.0 adds three rules, drawn from the fix of release 3.1.
+
+- Wide groups. A group that is the nearest group of at least a fifth of the
+  registers of the result queue or of the output stream holds 8 tracks on
+  each of ``M2``, ``M3`` and ``M4``, anywhere across its 10 um box, so that a
+  fix of the decision bits can route multi-input spares there. Its ``M2``
+  tracks avoid the cells of the ``m_axis_tready`` cone and the east output
+  registers whose families have ``M2`` pin shapes.
+- Closed rows. Before each timing repair the row segment under every held
+  ``M2`` track is closed. The cells of the families with ``M2`` pin shapes on
+  it are marked dont_touch and FIRM, and placement blockages cover its free
+  sites. The final stage lifts both before the fill.
+- Released tracks. Where the router can reach a pin only across a held
+  track, it leaves a short against the obstruction. That track is released,
+  the design is routed again, and the release is written to the routed track
+  table, which the later checks read.
+
+F14 has two wide groups, ``g053`` and ``g057``, beside the result queue and
+the output stream. The rows closed before the repair on global routes are 59
+segments in 53 rows, with 170 cells marked and 68.1 um2 of blockages. The
+held ``M2`` track of ``g020`` was released, because a pin at
+(114.367, 86.274) um could be reached only across it, and the second route
+left no violation. Every held track of F14 is free after routing, 58 on
+``M2``, 71 on ``M3`` and 16 on ``M4``. Thirteen groups hold no ``M2`` track:
+``g020``, whose track was released, and twelve in which every ``M2`` track
+within 3 um crosses a macro. The wide groups keep 8, 14 and 10 free tracks
+(``g053``) and 8, 8 and 8 (``g057``, whose box slid 1.512 um) on ``M2``,
+``M3`` and ``M4`` across their boxes. The integration notes, section 9.2,
+give the free tracks and their cause for every group.
 
 Release 1.3 used eight spares of release 1.2, in the two groups nearest the
 result queue, for the trigger rule of section 2.4. Each queue entry took an
 inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
 trigger's next state. Release 2.0 synthesizes that rule with the rest of the
-logic, so every spare of F12 and F13 is free, and the spare view lists the
-pool of each group. Release 3.1 uses 13 spare cells of F13 in three groups,
-and four gates that the change frees, listed in the integration notes,
-section 9.
+logic. Release 3.1 used 13 spare cells of F13 in three groups, and four gates
+that the change freed, listed in the integration notes, section 9.3. Release
+4.0 synthesizes that logic as well, so every spare of F14 is free, and the
+spare view lists the pool of each group.
 
 9.2 Compact outline
 -------------------
@@ -1073,6 +1125,46 @@ Only the floorplan stage has been run on the three arrangements. Every macro
 lies within the core, no macro lies within another's halo, no macro is
 turned, and all 6,046 signal pin shapes of the macros are on the M4 tracks.
 
+9.2.7 Results
+.............
+
+After the predictions above were written, each arrangement was built through
+the clock tree and judged at global route, as runs C1 to C3. Global route
+overflowed in all three and stopped, so no arrangement reached detailed
+routing, and none of the predicted figures of 9.2.6 could be measured beyond
+the congestion. The router's figures are given in the following table, with
+those of F14, the layout of ``ibiza_gnn`` for release 4.0.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 C1, A       C2, B       C3, C       F14
+=====================================  ==========  ==========  ==========  ==========
+Die over capacity, global route        50%         42%         54%         22%
+Worst gcell demand                     185%        175%        294%        135%
+Gcell edges short of free tracks       2,190       3,612       26,706      0
+Nets across the worst area's edge      4,338       4,247       8,203       n/a
+Tracks across that edge                3,791       3,780       6,461       n/a
+=====================================  ==========  ==========  ==========  ==========
+
+The prediction for A expected the overflow to grow more than in proportion to
+the lost tracks, and it did: half the die asks for more than detailed routing
+can fill, and 2,190 gcell edges have no free track, against none in F14. The
+worst area of A and B is the west of the die from (0, 0) to (142.5, 157.7) um,
+where ten macros stand and the nets that leave it outnumber its tracks by 14%
+in A and 12% in B. The worst gcell of A lies at (93.5, 112.9) um, at the west
+mouth of the lane band. C is the worst of the
+three, with the middle column from (136.2, 0) to (223.4, 157.7) um short by
+27%. Its crossbar budget (9.2.2) was not judged, because no path table could
+be taken after its global route failed. B was run without wide spare groups,
+since its wide group ``g052`` found no 8 clear ``M2`` rows.
+
+``ibiza_gnn_compact`` is therefore not signed off. It has no routed layout and
+no hand-off views. ``make signoff`` builds it to its placed database and runs
+its configuration without the release bars, with every check that needs a
+routed layout written down as pending with its reason. CI builds it through
+the clock tree and runs the early sign-off on it. The router judged that each
+arrangement would need a larger die, other macro places or more layers to
+close.
+
 10 Power and threshold voltage
 ==============================
 
@@ -1165,9 +1257,21 @@ of decisions, the flags and the sample count stay exactly as in release 3.0.
 The change reaches the layout as a metal-only ECO on F13, the final database
 of release 3.0, made of spare cells and rewiring alone (section 9.1).
 
-From release 3.1 on, the checkout's RTL, reference model, testbench and cases
-stay at release 3.0, and the RTL and test changes are patches in ``eco/``,
-which make applies to a copy of the design in the build folder. The release
-3.1 netlist, simulations and sign-off read that copy. A frozen design's RTL
-must stay as it is so that make rebuilds its database, and the ECO is a
-script on that database.
+In release 3.1 the checkout's RTL, reference model, testbench and cases
+stayed at release 3.0, and the RTL and test changes were patches in ``eco/``,
+which make applied to a copy of the design in the build folder, so that make
+could still rebuild F13 from the RTL.
+
+Release 4.0 changes the RTL once, in ``result_queue``, at commit ``0aadbcd``,
+with the change of release 3.1, so that the compare of bit 34 is a register
+path of its own instead of spare gates on F13. The metal fix had departed from
+the rule that no net driven by ``m_axis_tready`` be a cut point, at a cost of
+0.6 ps of setup margin (run records, section 15.1). The model, testbench and
+cases carry it too, the patches and the copy are removed, and one case
+(``forced``) is added. The ports behave exactly as in release 3.1, cycle for
+cycle, which the port trace against the RTL of release 3.1 checks on every
+cycle of every bench run. Release 4.0 is laid out anew at the outline, pin
+shapes and pin order of release 3.1 (F14), and its netlist is also laid out on
+the compact outline of section 9.2, which is not signed off.
+``make release-3.0`` and ``make release-3.1`` rebuild F13 and E8 from their
+release commits, and E8 is the start of the frozen check.
