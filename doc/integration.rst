@@ -216,9 +216,12 @@ FF      ``u_core.g_lane[0].u_lane.g_column[14].u_mac.product_q[14]$_DFF_P_``    
 
 The hand-off constraints resolve the same rule on the parasitics of the routed
 database (section 2). On F13 the two picks differed and moved the port slacks
-by up to 2.6 ps (TT). The hand-off views of F14 had not been built when these
-notes were written, so their reference registers and port slacks are not
-given here (section 11).
+by up to 2.6 ps (TT). On F14 the hand-off constraints pick
+``g_copy[0].u_features.rdata[65]`` at SS,
+``u_core.u_gather_accumulate.g_lane[0].g_channel[5].sum_q[4]`` at TT and
+``u_core.u_weight_broadcast.tag_q2[8]`` at FF, so they differ from sign-off's
+picks again, and the port slacks of the two were not compared register by
+register (section 11).
 
 2 Hand-off views
 ================
@@ -270,9 +273,10 @@ The project's own check (``make check-handoff``) times the hand-off netlist
 and SPEF in plain OpenSTA under each resolved file and under its source, and
 compares the setup and hold slack of every port. On F13 they are equal in
 both modes at all three corners (337 port slacks in func and 319 in shift,
-largest difference 0.00 ps). The check failed on a copy of the func SS file
-without the reference pin, with 334 differences (F13). It has not been run on
-the views of F14.
+largest difference 0.00 ps). On F14 they are equal too (337 port slacks in
+func and 325 in shift at SS, TT and FF, largest difference 0.00 ps). The
+check failed on a copy of the func SS file without the reference pin, with
+334 differences (F13); that bad case was not run on F14.
 
 The netlist leaves out the filler, decap and tap cells. It holds the 16 macro
 clock gates and their clock drivers (section 5.3) and the 12 clock buffers of
@@ -1367,8 +1371,8 @@ The following figures were not measured, and are not given above:
 For release 4.0 the following figures were not taken on F14, and those given
 are of F13 or R29 where named:
 
-- the hand-off views, their timing arcs, pin capacitances and reference
-  registers, and the comparison of ``make check-handoff`` (sections 1, 2, 4
-  and 5.1), because the views of F14 had not been built
+- the hand-off views' timing arcs, pin capacitances and reference registers
+  (sections 1, 4 and 5.1); the views of F14 were built after these notes were
+  written, and ``make check-handoff`` passes on them (section 2)
 - the power breakdowns and the idle power of section 6
 - every figure of the compact outline after global route (section 10)
