@@ -17,8 +17,12 @@ shapes and pin order (layout F14). Its whole sign-off R36 ends in SIGNOFF PASS.
 The same netlist was also tried on a compact outline, `ibiza_gnn_compact`, at
 a die 10% smaller. That outline is **not signed off**: its global route
 overflows in each of the three macro arrangements tried (runs C1 to C3), and
-it has no routed layout. The figures below come from R36 and the own checks
-on F14, built from the code of commit `a96e3d7`.
+it has no routed layout. `make signoff` in a fresh clone of `2bc8d5d` with an
+empty `build/` (R37) rebuilt F14 byte for byte and ends in SIGNOFF PASS for
+`ibiza_gnn` with the release bars, SIGNOFF OPEN for the compact outline, and
+every own check passing, in 49.8 minutes. The figures below come from R36 and
+the own checks on F14, built from the code of commit `a96e3d7`, which R37
+repeats; the commits after `2bc8d5d` change documents and records only.
 
 ## Targets and results
 
@@ -66,6 +70,8 @@ with the early sign-off on its placed database, a gate on the final database,
 the own floorplan, SLVT, slot, spare, track, wiring and clock checks with their
 bad cases, equivalence and the scan shift simulation, and then the compact
 outline through its clock tree with its early sign-off and placement checks.
+In a fresh clone of `75e4dd2` with an empty HOME, `.ci/run` passed in 21.2
+minutes at eight threads.
 
 `make signoff` builds F14 from the checkout and checks its DEF by hash,
 rebuilds release 3.1 (`make release-3.1`) for the frozen check, builds the
@@ -96,9 +102,12 @@ each runs are given in `tools/README.rst`.
   mouth, with 4,338 nets across the west area's edge against 3,791 tracks.
   The band between two full bank rows is 55 um tall in a 153.36 um core. It
   stays in `signoff/pending`; its prediction of 150% was far off.
-- Not yet run for release 4.0: `make signoff` in a fresh clone, the CI time in
-  a fresh clone with an empty HOME, and the DRC draws with seeds 11 to 17.
-  R36's DRC check took its default draw of windows only.
+- Sign-off's DRC deck checks a draw of 113 of the die's 561 windows. Seven
+  more draws (seeds 11 to 17, runs D46 to D52) pass on F14; the windows that
+  no draw took were not checked.
+- Hand-off views exist for `ibiza_gnn` only. Their constraints pick other
+  reference registers than sign-off does, so their port slacks equal the
+  source constraints' under the hand-off SPEF only (`make check-handoff`).
 - One held `M2` track (`g020`) was released by the router, since a pin there
   can be reached only across it; twelve groups hold no `M2` track because every
   track within 3 um crosses a macro.
