@@ -16,7 +16,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from free_tracks import (FIXED, Design, InputError, Store, Tech, TrackIndex, def_blockage,  # noqa: E402
                          def_component, def_pin, def_special_net, def_statements, fail, place_rect,
-                         read_def, read_lef)
+                         read_def, read_lef, read_setting)
 
 LAYERS       = ["M2", "M3"]
 SOURCES      = ["macro", "power", "cell", "pin", "blockage"]
@@ -44,18 +44,6 @@ SEARCH_UM = 3.0
 # tracks are counted on.
 WIDE_SEARCH_UM = 5.0
 STEP_UM   = 0.036
-
-
-def setting(path, name):
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    match = re.search(rf"^\s*set\s+{name}\s+(\S+|\{{[^}}]*\}})\s*$", text, re.M)
-    if not match:
-        fail(f"{path} sets no {name}")
-    return match.group(1).strip("{}")
 
 
 def read_plan(path):
@@ -318,11 +306,11 @@ def main():
     args = parser.parse_args()
     began = time.time()
 
-    half_um = float(setting(args.settings, "spare_track_half"))
-    prefixes = [setting(args.settings, name) for name in ("spare_prefix", "spare_tie_prefix")]
-    wide_count = int(setting(args.settings, "spare_wide_tracks"))
-    wide_layers = setting(args.settings, "spare_wide_layers").split()
-    wide_share = float(setting(args.settings, "spare_wide_share"))
+    half_um = float(read_setting(args.settings, "spare_track_half"))
+    prefixes = [read_setting(args.settings, name) for name in ("spare_prefix", "spare_tie_prefix")]
+    wide_count = int(read_setting(args.settings, "spare_wide_tracks"))
+    wide_layers = read_setting(args.settings, "spare_wide_layers").split()
+    wide_share = float(read_setting(args.settings, "spare_wide_share"))
     layers = list(dict.fromkeys(LAYERS + wide_layers))
     planned = read_plan(args.plan)
 
