@@ -38,11 +38,56 @@ def read_slacks(path):
     return slacks
 
 
+def read_untimed(path, mode):
+    listed = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    for number, line in enumerate(lines, start=1):
+        if not line.strip() or line.startswith("#") or line.startswith("mode\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[2] not in ("setup", "hold"):
+            fail(f"{path}:{number}: unparsed line: {line}")
+        if fields[0] == mode:
+            listed.add((fields[1], fields[2]))
+    return listed
+
+
+def compare(name, expected, got, untimed, tolerance, errors):
+    """Equal slacks on both sides, or no slack on both sides where listed"""
+    if sorted(expected) != sorted(got):
+        errors.append(f"{name}: port lists differ: {sorted(set(expected) ^ set(got))[:5]}")
+    worst = 0.0
+    compared = {"setup": 0, "hold": 0}
+    listed = 0
+    for port in sorted(set(expected) & set(got)):
+        for check, want, have in zip(("setup", "hold"), expected[port][1], got[port][1]):
+            if math.isinf(want) or math.isinf(have):
+                if (port, check) in untimed and math.isinf(want) and math.isinf(have):
+                    listed += 1
+                else:
+                    errors.append(f"{name}: {port} {check}: {want} against {have}, and not listed as untimed")
+                continue
+            if (port, check) in untimed:
+                errors.append(f"{name}: {port} {check}: listed as untimed but timed ({want:.2f}, {have:.2f})")
+                continue
+            compared[check] += 1
+            worst = max(worst, abs(want - have))
+            if abs(want - have) > tolerance:
+                errors.append(f"{name}: {port} {check}: {want:.2f} ps against {have:.2f} ps")
+    return compared, listed, worst
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare port slacks under the hand-off SDC with those under its source.")
     parser.add_argument("--sdc", required=True, help="hand-off SDC")
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--source", required=True, help="port slacks under the source SDC")
     parser.add_argument("--resolved", required=True, help="port slacks under the hand-off SDC")
+    parser.add_argument("--top", help="port slacks under the top-level form of the hand-off SDC")
+    parser.add_argument("--untimed", required=True, help="port checks that may have no slack")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
     args = parser.parse_args()
 
@@ -56,26 +101,16 @@ def main():
         if SOURCE_ONLY.search(code):
             errors.append(f"{args.sdc}:{number}: needs the sign-off installation: {line.strip()}")
 
+    untimed = read_untimed(args.untimed, args.mode)
     source = read_slacks(args.source)
     resolved = read_slacks(args.resolved)
-    if sorted(source) != sorted(resolved):
-        errors.append(f"port lists differ: {sorted(set(source) ^ set(resolved))[:5]}")
-
-    worst = 0.0
-    compared = 0
-    for port in sorted(set(source) & set(resolved)):
-        direction, expected = source[port]
-        for check, want, got in zip(("setup", "hold"), expected, resolved[port][1]):
-            if math.isinf(want) or math.isinf(got):
-                if want != got:
-                    errors.append(f"{port} {check}: {want} under the source, {got} under the hand-off SDC")
-                continue
-            compared += 1
-            worst = max(worst, abs(want - got))
-            if abs(want - got) > args.tolerance:
-                errors.append(f"{port} {check}: {want:.2f} ps under the source, {got:.2f} ps under the hand-off SDC")
-
-    print(f"handoff sdc: {args.sdc}: {compared} port slacks compared, largest difference {worst:.2f} ps")
+    pairs = [("resolved", source, resolved)]
+    if args.top:
+        pairs.append(("top-level form", resolved, read_slacks(args.top)))
+    for name, expected, got in pairs:
+        compared, listed, worst = compare(name, expected, got, untimed, args.tolerance, errors)
+        print(f"handoff sdc: {args.sdc}: {name}: {compared['setup']} setup and {compared['hold']} hold port slacks "
+              f"compared, {listed} listed as untimed, largest difference {worst:.2f} ps")
     for error in errors[:20]:
         print(f"handoff sdc: ERROR {error}")
     if errors:

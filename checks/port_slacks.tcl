@@ -8,3 +8,6 @@ source flow/view_design.tcl
 
 read_sdc $::env(SLACK_SDC)
 write_port_slacks $::env(SLACK_REPORT)
+if {[info exists ::env(SLEW_REPORT)]} {
+    write_port_slews $::env(SLEW_REPORT)
+}

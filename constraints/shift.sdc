@@ -18,8 +18,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Scan enable is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is not held here. Held at 1, it would stop the clock edge at every
+# clock gate's test enable in a plain timing tool, and leave itself untimed, so
+# it is timed as an input like the other ports.
 
 # ------------------------------------------------------------------------------
 # Derates
@@ -48,7 +49,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set timed_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser m_axis_tready scan_in[*]}]
+set timed_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser m_axis_tready scan_in[*] scan_en}]
 set timed_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tlast scan_out[*]}]
 
 # Every port, streams and scan alike

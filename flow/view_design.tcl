@@ -26,19 +26,4 @@ link_design ibiza_gnn
 read_spef $views/ibiza_gnn.spef
 set ::clock_tree_built 1
 
-# Setup and hold slack of every port but the clock, in ps
-proc write_port_slacks {path} {
-    set rows {}
-    foreach object [get_ports *] {
-        set port [get_full_name $object]
-        if {$port eq "clk"} {
-            continue
-        }
-        lappend rows [format "%s\t%s\t%s\t%s" $port [get_property $object direction] \
-            [get_property $object slack_max] [get_property $object slack_min]]
-    }
-    set handle [open $path w]
-    puts $handle "port\tdirection\tsetup\thold"
-    puts $handle [join [lsort $rows] \n]
-    close $handle
-}
+source flow/port_facts.tcl
