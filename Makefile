@@ -524,8 +524,9 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(corner).lib) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(mode)_$(corner).sdc)) \
+                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ibiza_gnn_$(mode)_$(corner)_top.sdc)) \
                 $(FLOW)/views/ibiza_gnn_scan_order.tsv $(FLOW)/views/ibiza_gnn_ports.tsv \
-                $(FLOW)/views/ibiza_gnn_spares.tsv
+                $(FLOW)/views/ibiza_gnn_spares.tsv $(FLOW)/views/ibiza_gnn_spares_dont_touch.tcl
 views:
 	@$(MAKE) --no-print-directory -s -j 6 $(VIEW_FILES)
 
@@ -534,8 +535,15 @@ $(FLOW)/views/func_views.sdc: constraints/func.sdc
 	@mkdir -p $(dir $@)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(FLOW)/views/ibiza_gnn_%.lib: $(FLOW)/6_final.odb $(FLOW)/views/func_views.sdc flow/views.tcl
+# Each output's max_capacitance is then set to what its driver leaves after
+# the port net's wire, which the model writer does not subtract.
+CELL_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_$(1)_nldm_*.lib.gz)
+
+$(FLOW)/views/ibiza_gnn_%.lib: $(FLOW)/6_final.odb $(FLOW)/views/func_views.sdc flow/views.tcl flow/view_limits.py checks/liberty.py
 	@VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	@python3 flow/view_limits.py --lib $@ --netlist $(FLOW)/6_final.v --spef $(FLOW)/6_final.spef \
+	    $(addprefix --cell-lib ,$(call CELL_LIBS,$(shell echo $* | tr a-z A-Z))) >> $(FLOW_LOGS)/views_$*.log 2>&1 \
+	    || { tail -n 10 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 # Mode constraints with the port budgets resolved, one mode and corner a
 # session, so that a timing tool without the sign-off installation reads them.
@@ -543,11 +551,14 @@ $(FLOW)/views/ibiza_gnn_%.lib: $(FLOW)/6_final.odb $(FLOW)/views/func_views.sdc 
 HANDOFF := build/verify/handoff
 
 define view_sdc
-$(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc: $(FLOW)/views/ibiza_gnn_ss.lib constraints/$(1).sdc flow/resolve_sdc.tcl flow/view_design.tcl
+$(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc: $(FLOW)/views/ibiza_gnn_ss.lib constraints/$(1).sdc flow/resolve_sdc.tcl flow/view_design.tcl \
+    flow/port_facts.tcl
 	@mkdir -p $(HANDOFF)
 	@SDC_MODE=$(1) VIEW_CORNER=$(2) VIEWS=$(FLOW)/views SLACK_REPORT=$(HANDOFF)/$(1)_$(2)_source.tsv \
 	    sta -no_splash -exit flow/resolve_sdc.tcl > $(FLOW_LOGS)/sdc_$(1)_$(2).log 2>&1 \
 	    || { tail -n 30 $(FLOW_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+$(FLOW)/views/ibiza_gnn_$(1)_$(2)_top.sdc: $(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc
+	@test -f $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
@@ -572,6 +583,14 @@ $(FLOW)/views/ibiza_gnn_spares.tsv: $(FLOW)/6_final.odb $(SPARE_PLAN) flow/spare
 	@python3 flow/spare_view.py --def $(FLOW)/6_final.def --plan $(SPARE_PLAN) \
 	    --reused $(FLOW)/spare_reused.tsv --out $@.new \
 	    > $(FLOW_LOGS)/views_spares.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_spares.log; exit 1; }
+	@mv $@.new $@
+
+# Dont_touch of the spare and tie cells and their tie nets, for the hand-off
+SPARE_DONT_TOUCH := $(FLOW)/views/ibiza_gnn_spares_dont_touch.tcl
+
+$(SPARE_DONT_TOUCH): $(FLOW)/views/ibiza_gnn_spares.tsv $(FLOW)/views/ibiza_gnn_ss.lib flow/spare_dont_touch.py checks/layout_files.py
+	@python3 flow/spare_dont_touch.py --spares $< --netlist $(FLOW)/views/ibiza_gnn.v --out $@.new \
+	    > $(FLOW_LOGS)/views_dont_touch.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_dont_touch.log; exit 1; }
 	@mv $@.new $@
 
 # ------------------------------------------------------------------------------
@@ -788,6 +807,52 @@ check-spares-bad: $(FLOW)/6_final.def
 	    --slots $(FLOW)/slots.tsv > $(SPARE_CASES)/group_removed.out; \
 	tail -n 1 $(SPARE_CASES)/group_removed.out; echo "check-spares-bad: the reach check failed without group $$group"
 
+# The dont_touch file holds every spare and tie cell of the view and every tie
+# net of the netlist exactly once, and the timer holds the same after reading it.
+.PHONY: check-spare-dont-touch check-spare-dont-touch-bad
+DONT_TOUCH_ARGS = --spares $(FLOW)/views/ibiza_gnn_spares.tsv --netlist $(FLOW)/views/ibiza_gnn.v
+DONT_TOUCH_LOAD = openroad -exit -no_splash checks/spare_dont_touch.tcl
+
+check-spare-dont-touch: $(SPARE_DONT_TOUCH)
+	@mkdir -p $(SPARE_CASES)
+	@rm -f $(SPARE_CASES)/dont_touch_loaded.tsv
+	@VIEWS=$(FLOW)/views DONT_TOUCH=$< DONT_TOUCH_LOADED=$(SPARE_CASES)/dont_touch_loaded.tsv \
+	    $(DONT_TOUCH_LOAD) > $(SPARE_CASES)/dont_touch_loaded.log 2>&1 \
+	    || { tail -n 20 $(SPARE_CASES)/dont_touch_loaded.log; exit 1; }
+	python3 checks/spare_dont_touch.py --tcl $< $(DONT_TOUCH_ARGS) --loaded $(SPARE_CASES)/dont_touch_loaded.tsv
+
+# A cell line dropped, an unknown cell and an unparsed line added, no file at
+# all, and the unknown cell, which the timer only warns of, missing from its
+# dont_touch
+check-spare-dont-touch-bad: $(SPARE_DONT_TOUCH)
+	@mkdir -p $(SPARE_CASES)
+	@cell=$$(awk '/^set_dont_touch \[get_cells / { sub(/\]$$/, "", $$3); print $$3; exit }' $<); \
+	test -n "$$cell" || { echo "check-spare-dont-touch-bad: no cell line in $<"; exit 1; }; \
+	grep -v -F "[get_cells $$cell]" $< > $(SPARE_CASES)/dont_touch_bad.tcl; \
+	printf 'set_dont_touch [get_cells spare_g999_1]\nset_dont_touch spare_g999_2\n' >> $(SPARE_CASES)/dont_touch_bad.tcl; \
+	! python3 checks/spare_dont_touch.py --tcl $(SPARE_CASES)/dont_touch_bad.tcl $(DONT_TOUCH_ARGS) \
+	    > $(SPARE_CASES)/dont_touch_bad.out \
+	    || { echo "check-spare-dont-touch-bad: the check passed a bad file"; exit 1; }; \
+	grep "ERROR cell $$cell of the spare view is missing from the file" $(SPARE_CASES)/dont_touch_bad.out \
+	    && grep "ERROR cell spare_g999_1 of the file is not in the spare view" $(SPARE_CASES)/dont_touch_bad.out \
+	    && grep "unparsed line: set_dont_touch spare_g999_2" $(SPARE_CASES)/dont_touch_bad.out \
+	    && tail -n 1 $(SPARE_CASES)/dont_touch_bad.out \
+	    || { echo "check-spare-dont-touch-bad: the check failed, but not on each fault"; exit 1; }
+	@! python3 checks/spare_dont_touch.py --tcl $(SPARE_CASES)/dont_touch_none.tcl $(DONT_TOUCH_ARGS) \
+	    > $(SPARE_CASES)/dont_touch_none.out || { echo "check-spare-dont-touch-bad: the check passed without a file"; exit 1; }
+	@grep "^FAIL: .*No such file" $(SPARE_CASES)/dont_touch_none.out
+	@grep -v "^set_dont_touch spare_g999_2" $(SPARE_CASES)/dont_touch_bad.tcl > $(SPARE_CASES)/dont_touch_unknown.tcl
+	@VIEWS=$(FLOW)/views DONT_TOUCH=$(SPARE_CASES)/dont_touch_unknown.tcl \
+	    DONT_TOUCH_LOADED=$(SPARE_CASES)/dont_touch_unknown_loaded.tsv \
+	    $(DONT_TOUCH_LOAD) > $(SPARE_CASES)/dont_touch_unknown.log 2>&1 \
+	    || { tail -n 20 $(SPARE_CASES)/dont_touch_unknown.log; exit 1; }
+	@grep "spare_g999_1' not found" $(SPARE_CASES)/dont_touch_unknown.log
+	@! python3 checks/spare_dont_touch.py --tcl $(SPARE_CASES)/dont_touch_unknown.tcl $(DONT_TOUCH_ARGS) \
+	    --loaded $(SPARE_CASES)/dont_touch_unknown_loaded.tsv > $(SPARE_CASES)/dont_touch_unknown.out \
+	    || { echo "check-spare-dont-touch-bad: the check passed a cell that the timer does not hold"; exit 1; }
+	@grep "ERROR cell spare_g999_1 of the file is missing from the timer's dont_touch" $(SPARE_CASES)/dont_touch_unknown.out
+	@echo "check-spare-dont-touch-bad: the check failed on each bad file"
+
 # The DEF before routing without the cells of the plan's first group, with a
 # wide unit that holds no register, and with more tracks for a wide group than
 # its box holds
@@ -820,38 +885,154 @@ spare-tracks-bad: $(FLOW)/4_cts.def
 # ------------------------------------------------------------------------------
 
 # Port slacks of the hand-off netlist under each resolved SDC must equal those
-# under its source SDC. The timing tool here is plain OpenSTA.
+# under its source SDC, and under its top-level form those under the resolved
+# SDC. The timing tool here is plain OpenSTA.
 define port_slacks
-$(HANDOFF)/$(1)_$(2)_resolved.tsv: $(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc checks/port_slacks.tcl
+$(HANDOFF)/$(1)_$(2)_resolved.tsv: $(FLOW)/views/ibiza_gnn_$(1)_$(2).sdc checks/port_slacks.tcl flow/port_facts.tcl
 	@SLACK_CORNER=$(2) VIEWS=$(FLOW)/views SLACK_SDC=$$< SLACK_REPORT=$$@.new \
 	    sta -no_splash -exit checks/port_slacks.tcl > $(HANDOFF)/$(1)_$(2)_resolved.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/$(1)_$(2)_resolved.log; exit 1; }
 	@mv $$@.new $$@
+$(HANDOFF)/$(1)_$(2)_top.tsv: $(FLOW)/views/ibiza_gnn_$(1)_$(2)_top.sdc checks/port_slacks.tcl flow/port_facts.tcl
+	@SLACK_CORNER=$(2) VIEWS=$(FLOW)/views SLACK_SDC=$$< SLACK_REPORT=$$@.new SLEW_REPORT=$(HANDOFF)/$(1)_$(2)_top_slews.tsv \
+	    sta -no_splash -exit checks/port_slacks.tcl > $(HANDOFF)/$(1)_$(2)_top.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/$(1)_$(2)_top.log; exit 1; }
+	@mv $$@.new $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_slacks,$(mode),$(corner)))))
 
-HANDOFF_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner)_resolved.tsv))
+HANDOFF_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                      $(HANDOFF)/$(mode)_$(corner)_resolved.tsv $(HANDOFF)/$(mode)_$(corner)_top.tsv))
+UNTIMED := checks/untimed_ports.tsv
 
 .PHONY: check-handoff check-handoff-bad
 check-handoff: views
 	@$(MAKE) --no-print-directory -j 6 $(HANDOFF_TABLES)
 	@status=0; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    python3 checks/handoff_sdc.py --sdc $(FLOW)/views/ibiza_gnn_$${mode}_$${corner}.sdc \
-	        --source $(HANDOFF)/$${mode}_$${corner}_source.tsv \
-	        --resolved $(HANDOFF)/$${mode}_$${corner}_resolved.tsv || status=1; \
+	    python3 checks/handoff_sdc.py --sdc $(FLOW)/views/ibiza_gnn_$${mode}_$${corner}.sdc --mode $$mode \
+	        --source $(HANDOFF)/$${mode}_$${corner}_source.tsv --resolved $(HANDOFF)/$${mode}_$${corner}_resolved.tsv \
+	        --top $(HANDOFF)/$${mode}_$${corner}_top.tsv --untimed $(UNTIMED) || status=1; \
 	done; done; exit $$status
 
-# Budgets counted from the clock port instead of the reference register
+# Budgets counted from the clock port instead of the reference register, and
+# the reset's hold missing from the list of untimed port checks
 check-handoff-bad: $(FLOW)/views/ibiza_gnn_func_ss.sdc
 	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(HANDOFF)/func_ss_bad.sdc
 	@SLACK_CORNER=ss VIEWS=$(FLOW)/views SLACK_SDC=$(HANDOFF)/func_ss_bad.sdc SLACK_REPORT=$(HANDOFF)/func_ss_bad.tsv \
 	    sta -no_splash -exit checks/port_slacks.tcl > $(HANDOFF)/func_ss_bad.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/func_ss_bad.log; exit 1; }
-	@! python3 checks/handoff_sdc.py --sdc $(HANDOFF)/func_ss_bad.sdc --source $(HANDOFF)/func_ss_source.tsv \
-	    --resolved $(HANDOFF)/func_ss_bad.tsv > $(HANDOFF)/func_ss_bad.out
+	@! python3 checks/handoff_sdc.py --sdc $(HANDOFF)/func_ss_bad.sdc --mode func --source $(HANDOFF)/func_ss_source.tsv \
+	    --resolved $(HANDOFF)/func_ss_bad.tsv --untimed $(UNTIMED) > $(HANDOFF)/func_ss_bad.out
 	@tail -n 1 $(HANDOFF)/func_ss_bad.out
 	@echo "check-handoff-bad: the check failed on constraints without the reference pin"
+	@grep -v -P "^func\trst_n\thold" $(UNTIMED) > $(HANDOFF)/untimed_bad.tsv
+	@! python3 checks/handoff_sdc.py --sdc $(FLOW)/views/ibiza_gnn_func_ss.sdc --mode func \
+	    --source $(HANDOFF)/func_ss_source.tsv --resolved $(HANDOFF)/func_ss_resolved.tsv \
+	    --untimed $(HANDOFF)/untimed_bad.tsv > $(HANDOFF)/untimed_bad.out
+	@grep "rst_n hold: .*not listed as untimed" $(HANDOFF)/untimed_bad.out
+	@echo "check-handoff-bad: the check failed on a port without slack that is not listed"
+
+# ------------------------------------------------------------------------------
+# Timing model check
+# ------------------------------------------------------------------------------
+
+# The model of each corner, instantiated in a top netlist, against the flat
+# netlist and SPEF, both under the top-level form of the functional
+# constraints. The tolerance of each port is derived in the integration notes.
+MODEL        := build/verify/model
+MODEL_DRIVER := $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*/\1/p' constraints/func.sdc)
+NLDM         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(MODEL)/top.v: $(FLOW)/views/ibiza_gnn_ss.lib checks/model_top.py
+	@mkdir -p $(MODEL)
+	@python3 checks/model_top.py --netlist $(FLOW)/views/ibiza_gnn.v --out $@
+
+define model_runs
+$(MODEL)/func_$(1)_model.tsv: $(FLOW)/views/ibiza_gnn_func_$(1)_top.sdc $(FLOW)/views/ibiza_gnn_$(1).lib $(MODEL)/top.v \
+    checks/model_slacks.tcl flow/port_facts.tcl
+	@SLACK_CORNER=$(1) VIEWS=$(FLOW)/views MODEL_LIB=$(FLOW)/views/ibiza_gnn_$(1).lib TOP_NETLIST=$(MODEL)/top.v \
+	    SLACK_SDC=$$< SLACK_REPORT=$$@.new SLEW_REPORT=$(MODEL)/func_$(1)_model_slews.tsv \
+	    sta -no_splash -exit checks/model_slacks.tcl > $(MODEL)/func_$(1)_model.log 2>&1 \
+	    || { tail -n 20 $(MODEL)/func_$(1)_model.log; exit 1; }
+	@mv $$@.new $$@
+$(MODEL)/func_$(1)_facts.tsv: $(FLOW)/views/ibiza_gnn_func_$(1).sdc checks/model_facts.tcl flow/port_facts.tcl
+	@mkdir -p $(MODEL)
+	@grep -v '^set_driving_cell' $$< > $(MODEL)/func_$(1)_views.sdc
+	@SLACK_CORNER=$(1) VIEWS=$(FLOW)/views SLACK_SDC=$(MODEL)/func_$(1)_views.sdc FACT_REPORT=$$@.new \
+	    CLOCK_DRIVER=$(MODEL_DRIVER) sta -no_splash -exit checks/model_facts.tcl > $(MODEL)/func_$(1)_facts.log 2>&1 \
+	    || { tail -n 20 $(MODEL)/func_$(1)_facts.log; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_runs,$(corner))))
+
+MODEL_TABLES := $(foreach corner,$(VIEW_CORNERS),$(MODEL)/func_$(corner)_model.tsv $(MODEL)/func_$(corner)_facts.tsv)
+
+.PHONY: check-model check-model-bad
+check-model: views
+	@$(MAKE) --no-print-directory -j 6 $(MODEL_TABLES) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/func_$(corner)_top.tsv)
+	@status=0; \
+	for corner in SS TT FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    python3 checks/model_check.py --mode func --corner $$corner --lib $(FLOW)/views/ibiza_gnn_$$lower.lib \
+	        --driver-lib $$(ls $(NLDM)/asap7sc7p5t_INVBUF_LVT_$${corner}_nldm_*.lib.gz | head -n 1) \
+	        $$(for lib in $(NLDM)/asap7sc7p5t_INVBUF_*VT_$${corner}_nldm_*.lib.gz; do printf -- '--cell-lib %s ' $$lib; done) \
+	        --sdc $(FLOW)/views/ibiza_gnn_func_$${lower}_top.sdc \
+	        --flat $(HANDOFF)/func_$${lower}_top.tsv --flat-slews $(HANDOFF)/func_$${lower}_top_slews.tsv \
+	        --model $(MODEL)/func_$${lower}_model.tsv --model-slews $(MODEL)/func_$${lower}_model_slews.tsv \
+	        --facts $(MODEL)/func_$${lower}_facts.tsv --untimed $(UNTIMED) --detail $(MODEL)/func_$${lower}_detail.tsv \
+	        || status=1; \
+	done; exit $$status
+
+# A copy of the SS model with one output's late clock-to-output arc moved by
+# 2.5 times that port's tolerance, and the original models without their
+# output load limits
+MODEL_BAD     := $(MODEL)/bad
+MODEL_BAD_PIN := m_axis_tdata[0]
+
+check-model-bad: check-model
+	@mkdir -p $(MODEL_BAD)
+	@python3 checks/model_shift.py --lib $(FLOW)/views/ibiza_gnn_ss.lib --pin '$(MODEL_BAD_PIN)' \
+	    --detail $(MODEL)/func_ss_detail.tsv --out $(MODEL_BAD)/ibiza_gnn_ss.lib
+	@SLACK_CORNER=ss VIEWS=$(FLOW)/views MODEL_LIB=$(MODEL_BAD)/ibiza_gnn_ss.lib TOP_NETLIST=$(MODEL)/top.v \
+	    SLACK_SDC=$(FLOW)/views/ibiza_gnn_func_ss_top.sdc SLACK_REPORT=$(MODEL_BAD)/func_ss_model.tsv \
+	    SLEW_REPORT=$(MODEL_BAD)/func_ss_model_slews.tsv sta -no_splash -exit checks/model_slacks.tcl \
+	    > $(MODEL_BAD)/func_ss_model.log 2>&1 || { tail -n 20 $(MODEL_BAD)/func_ss_model.log; exit 1; }
+	@! python3 checks/model_check.py --mode func --corner SS --lib $(MODEL_BAD)/ibiza_gnn_ss.lib \
+	    --driver-lib $$(ls $(NLDM)/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib.gz | head -n 1) \
+	    $$(for lib in $(NLDM)/asap7sc7p5t_INVBUF_*VT_SS_nldm_*.lib.gz; do printf -- '--cell-lib %s ' $$lib; done) \
+	    --sdc $(FLOW)/views/ibiza_gnn_func_ss_top.sdc --flat $(HANDOFF)/func_ss_top.tsv \
+	    --flat-slews $(HANDOFF)/func_ss_top_slews.tsv --model $(MODEL_BAD)/func_ss_model.tsv \
+	    --model-slews $(MODEL_BAD)/func_ss_model_slews.tsv --facts $(MODEL)/func_ss_facts.tsv --untimed $(UNTIMED) \
+	    > $(MODEL_BAD)/shifted.out
+	@grep -F 'ERROR $(MODEL_BAD_PIN) setup' $(MODEL_BAD)/shifted.out
+	@echo "check-model-bad: the model check failed on the moved arc of $(MODEL_BAD_PIN)"
+
+# ------------------------------------------------------------------------------
+# Shift mode on the hand-off netlist
+# ------------------------------------------------------------------------------
+
+# Every endpoint that sign-off times in shift must be timed by plain OpenSTA
+# under the top-level form of the shift constraints, and scan_en must reach
+# every scan flop's and clock gate's test enable.
+SHIFT_SIGNOFF ?= $(SIGNOFF_OUT)/ibiza_gnn/timing/shift
+
+.PHONY: check-shift
+check-shift: views
+	@mkdir -p $(HANDOFF)
+	@$(MAKE) --no-print-directory -j 3 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/shift_$(corner)_timing.tsv)
+	@status=0; \
+	for corner in SS TT FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    python3 checks/shift_check.py --corner $$corner --timing $(HANDOFF)/shift_$${lower}_timing.tsv \
+	        --signoff $(SHIFT_SIGNOFF)/$$corner/sta.tsv || status=1; \
+	done; exit $$status
+
+$(HANDOFF)/shift_%_timing.tsv: $(FLOW)/views/ibiza_gnn_shift_%_top.sdc checks/shift_timing.tcl
+	@SLACK_CORNER=$* VIEWS=$(FLOW)/views SLACK_SDC=$< FACT_REPORT=$@.new \
+	    sta -no_splash -exit checks/shift_timing.tcl > $(HANDOFF)/shift_$*_timing.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/shift_$*_timing.log; exit 1; }
+	@mv $@.new $@
 
 # Each own check must fail on its bad case.
 check-cases:
@@ -897,7 +1078,8 @@ signoff: final final-verified views release-3.1
 
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad \
     check-clock check-clock-bad check-cases check-wiring check-wiring-bad headroom headroom-bad \
-    equiv equiv-planted-bad scan-sim
+    equiv equiv-planted-bad scan-sim check-handoff check-handoff-bad check-model check-model-bad check-shift \
+    check-spare-dont-touch check-spare-dont-touch-bad
 
 # The own checks of an outline that has only its placed database
 .PHONY: signoff-own-placed

@@ -141,3 +141,48 @@ def netlist_cells(path):
     if not cells:
         raise CheckError(f"{path} holds no ASAP7 cell")
     return cells
+
+
+def netlist_pins(path):
+    """Master and pin nets of every instance in a flat gate netlist, escapes removed"""
+    if not os.path.isfile(path):
+        raise CheckError(f"no netlist at {path}")
+    text = open(path).read()
+    name = r"(?:\\\S+\s|\w+)"
+    instances = {}
+    for match in re.finditer(rf"^\s*(\w+)\s+({name})\s*\((.*?)\);", text, re.M | re.S):
+        master, instance, body = match.groups()
+        if master in ("module", "input", "output", "inout", "wire"):
+            continue
+        pins = {}
+        for pin, net in re.findall(rf"\.(\w+)\s*\(\s*({name}(?:\[\d+\])?)?\s*\)", body):
+            if net:
+                pins[pin] = net.strip().lstrip("\\")
+        instances[instance.strip().lstrip("\\")] = (master, pins)
+    if not instances:
+        raise CheckError(f"{path} holds no cell instance")
+    return instances
+
+
+SPARE_VIEW_COLUMNS = ["group", "unit", "group_x_um", "group_y_um", "instance", "role", "cell", "threshold",
+                      "x_um", "y_um", "orient", "drives"]
+
+
+def read_spare_view(path):
+    """Rows of the hand-off spare table, with the DEF escapes taken out of the names"""
+    if not os.path.isfile(path):
+        raise CheckError(f"no spare view at {path}")
+    lines = [line for line in open(path).read().splitlines() if not line.startswith("#")]
+    if not lines or lines[0].split("\t") != SPARE_VIEW_COLUMNS:
+        raise CheckError(f"{path}: unexpected header")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_VIEW_COLUMNS):
+            raise CheckError(f"{path}: unparsed line: {line}")
+        row = dict(zip(SPARE_VIEW_COLUMNS, fields))
+        row["instance"] = row["instance"].replace("\\", "")
+        rows.append(row)
+    if not rows:
+        raise CheckError(f"{path} lists no spare cell")
+    return rows
