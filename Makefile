@@ -1028,6 +1028,23 @@ check-shift: views
 	        --signoff $(SHIFT_SIGNOFF)/$$corner/sta.tsv || status=1; \
 	done; exit $$status
 
+# One test enable that scan_en does not reach, and sign-off's facts without
+# one timed endpoint
+.PHONY: check-shift-bad
+check-shift-bad: check-shift
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "scan_en" && $$2 == "reached" { $$3 = $$3 - 1 } { print }' \
+	    $(HANDOFF)/shift_ss_timing.tsv > $(HANDOFF)/shift_ss_bad.tsv
+	@printf 'unreached\tu_none/SE\t1\n' >> $(HANDOFF)/shift_ss_bad.tsv
+	@! python3 checks/shift_check.py --corner SS --timing $(HANDOFF)/shift_ss_bad.tsv --signoff $(SHIFT_SIGNOFF)/SS/sta.tsv \
+	    > $(HANDOFF)/shift_ss_bad.out
+	@grep "ERROR scan_en reaches" $(HANDOFF)/shift_ss_bad.out
+	@awk -F '\t' '$$1 == "slack" && $$2 == "max" && !dropped { dropped = 1; next } { print }' \
+	    $(SHIFT_SIGNOFF)/SS/sta.tsv > $(HANDOFF)/shift_ss_signoff_bad.tsv
+	@! python3 checks/shift_check.py --corner SS --timing $(HANDOFF)/shift_ss_timing.tsv \
+	    --signoff $(HANDOFF)/shift_ss_signoff_bad.tsv > $(HANDOFF)/shift_ss_signoff_bad.out
+	@grep "ERROR .* setup endpoints timed against" $(HANDOFF)/shift_ss_signoff_bad.out
+	@echo "check-shift-bad: the shift check failed on an unreached test enable and on a missing endpoint"
+
 $(HANDOFF)/shift_%_timing.tsv: $(FLOW)/views/ibiza_gnn_shift_%_top.sdc checks/shift_timing.tcl
 	@SLACK_CORNER=$* VIEWS=$(FLOW)/views SLACK_SDC=$< FACT_REPORT=$@.new \
 	    sta -no_splash -exit checks/shift_timing.tcl > $(HANDOFF)/shift_$*_timing.log 2>&1 \
@@ -1078,7 +1095,7 @@ signoff: final final-verified views release-3.1
 
 signoff-own: check-floorplan check-slvt check-slots check-final check-spares check-spares-bad spare-tracks-bad \
     check-clock check-clock-bad check-cases check-wiring check-wiring-bad headroom headroom-bad \
-    equiv equiv-planted-bad scan-sim check-handoff check-handoff-bad check-model check-model-bad check-shift \
+    equiv equiv-planted-bad scan-sim check-handoff check-handoff-bad check-model check-model-bad check-shift check-shift-bad \
     check-spare-dont-touch check-spare-dont-touch-bad
 
 # The own checks of an outline that has only its placed database

@@ -5,11 +5,11 @@
 
 CI := build/ci
 
-.PHONY: ci ci-rtl ci-flow ci-early ci-gate ci-checks ci-own-cases ci-compact
+.PHONY: ci ci-rtl ci-flow ci-early ci-gate ci-checks ci-own-cases ci-handoff ci-compact
 
 # Order matters: the RTL checks are quickest and fail first. The rebuilds of
 # earlier releases run in make signoff only.
-ci: ci-rtl sim-checks ci-flow ci-early ci-gate ci-checks equiv scan-sim ci-compact
+ci: ci-rtl sim-checks ci-flow ci-early ci-gate ci-checks ci-handoff equiv scan-sim ci-compact
 
 # ------------------------------------------------------------------------------
 # RTL, testbench, coverage and mutants
@@ -49,6 +49,15 @@ ci-own-cases:
 	@grep -q "FAIL router_violations: 1" $(CI)/route_gate_bad.txt
 	@grep -q "FAIL setup_slack_ss_ps" $(CI)/route_gate_bad.txt
 	@echo "ci-own-cases: the route gate failed on its bad case"
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The views, their constraints and the timing model check. Their bad cases,
+# the shift check (it needs sign-off's shift timing) and the dont_touch check
+# run in make signoff only, for the time they take.
+ci-handoff: check-handoff check-model
 
 # ------------------------------------------------------------------------------
 # Compact outline
