@@ -82,6 +82,12 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, synchronized by two flops before its fan-out"
 
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "the same two-flop synchronizer in the shift mode, whose constraints no longer hold scan_en"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
