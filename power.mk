@@ -6,7 +6,7 @@
 include tools/power_sim.mk
 
 POWER_OUT         := build/power
-SIGNOFF_POWER_DIR ?= build/signoff/power
+SIGNOFF_POWER_DIR ?= build/signoff/ibiza_gnn/power
 REPORT            ?= $(SIGNOFF_POWER_DIR)/../report.json
 POWER_NETLIST     ?= build/flow/6_final.v
 POWER_SPEF        ?= $(SIGNOFF_POWER_DIR)/../parasitics/TT.spef
