@@ -582,7 +582,7 @@ V1    A 2:1 core under a die of 49,145 um2 is   high    The compact outline is a
       at most 306.72 x 153.36 um, so the same           derivative with its own starting utilization
       cells and macros take 69 to 71% of it.            (specification 9.2, setting 0.71 in its
       A floorplan check held to 63 +/- 1%               outline file). ``checks/floorplan.py`` reads
-      would fail, or move its target silently          the target of the outline it checks, and its
+      would fail, or move its target silently           the target of the outline it checks, and its
                                                         bad case fails with either outline's settings
 V2    The core size and pin places live in      high    The outline is a setting (``flow/outlines/``)   covered by the DEF hash check in
       the flow's settings and pin table, so             before the layout of the frozen outline. Its    ``make signoff`` and the run record of
@@ -642,3 +642,60 @@ places against the specification's tables, their pins on the ``M4`` tracks,
 the zones, the pin edges, order and gaps, the 15 um bank channel against the
 slot widths, the slot stripes, the east zone's load, the arrangement's rerun
 of the floorplan, and the held-track checks sound.
+
+14 Release 4.1 plan
+===================
+
+Release 4.1 completes the hand-off of layout F14 without laying it out again.
+The plan was reviewed once, before the work began, by one reviewer who read
+the requirements, the plan, the integration notes, the run records of release
+4.0, the Makefile's view, hand-off and sign-off targets, the view and
+constraint scripts, the hand-off constraint check, both mode constraints, the
+sign-off configuration and the sign-off help on timing, closing and levels.
+Nothing was run for the review. Its findings X1 to X4, and the weaknesses X5
+to X10 found while the work was done, are given in the following table. The
+runs are those of the run records, section 17.
+
+====  ========================================  ======  ==============================================  ======================================
+ID    Finding                                   Class   Covered by                                      Status
+====  ========================================  ======  ==============================================  ======================================
+X1    A model check against the resolved        high    The model and the flat netlist with SPEF are    covered: the top-level form equals
+      constraints' slacks, which count from a           timed under one top-level file per corner       the resolved slacks to 0.00 ps, and
+      reference register that the model does            (clock at ``clk``, budgets as numbers from      every port agrees within its
+      not have, differs on every port before            the reference register's early and late         tolerance at SS, TT and FF (H1, H2,
+      any modelling error                               arrival), and ``make check-handoff`` shows      and R39 in ``make signoff``)
+                                                        that this form gives the resolved slacks
+X2    Clock tree arcs compared with an          medium  The arcs are compared with a flat run under     covered: within 0.06 ps at every
+      insertion taken with a driver on                  the views' own conditions, and the derate and   corner, derate and driver terms given
+      ``clk`` and the derates                           ``clk`` driver terms are given separately       (integration notes, section 2.3; H2)
+X3    A spare dont_touch in the functional      medium  ``views/ibiza_gnn_spares_dont_touch.tcl``,      covered: 855 spare and 114 tie cells
+      constraints rebuilds F14, and in the              written by ``make views`` from the spare        and 57 tie nets, loaded by the timer,
+      resolved constraints stops plain                  view, with its count check and bad case         bad case fails (H4)
+      OpenSTA
+X4    A shift hand-off that passes with         high    ``scan_en`` is a timed input of the shift       covered: 51,368 setup and 51,367 hold
+      ``scan_en`` untimed and the registers             mode, every port check with no slack fails      endpoints at each corner, equal to
+      behind the 50 clock gates untimed in              unless listed with its reason, and              sign-off's, ``scan_en`` reaches all
+      plain STA                                         ``make check-shift`` counts the shift           16,084 test enables (H5 against Q11)
+                                                        endpoints against sign-off's
+X5    The models' clock-to-output and clock     medium  The top-level files derate the model's          covered: the model check applies the
+      tree arcs carry no derate, while their            instance like any cell, and the integration     derates and agrees (H2)
+      setup and hold arcs carry the block's             notes say so (section 2.2)
+X6    The models gave each output the           medium  ``flow/view_limits.py`` sets each output's      covered: the unmodified SS view fails
+      ``max_capacitance`` of its driving                ``max_capacitance`` to the driver's limit less  on all 83 outputs (H0), the written
+      buffer, without the port net's wire               the port net's wire, in ``make views``          views pass (H2)
+X7    The timer gives a port held by case       medium  A port on no timed path is written with an      covered: ``scan_en`` in func now
+      analysis a slack of 0, so the hand-off            infinite slack, and must be listed in           stands in the list, and a list
+      check compared ``scan_en`` as equal               ``checks/untimed_ports.tsv``                    without the reset's hold fails (H3)
+X8    The reset's bound ignores clock           low     The top-level form shortens the bound by the    covered: the reset's setup agrees
+      latency, which a model cannot express             synchronizer's early clock and gives back the   within 0.23 ps in the model check and
+                                                        setup uncertainty                               0.00 ps in the top-level form (H1, H2)
+X9    The model check's tolerance is wide on    low     The tolerance is derived per port from the      open: a modelling error smaller than
+      the two inputs with the longest port              slew difference that the lumped pin             about 7 ps on those two ports at SS
+      nets (7.3 and 6.6 ps at SS), and                  capacitance causes, and is not narrowed         would pass. At FF s_axis_tvalid setup
+      s_axis_tvalid setup at FF uses 92% of                                                             stands at 3.53 of 3.83 ps
+      its tolerance
+X10   The flow reads FF hold about 5.5 ps       medium  The cause is recorded with the fix for the      open: F14 is not laid out again, and
+      above sign-off at the input ports, from           next layout (run records, section 17.4)         the ECO stage keeps its 14 ps hold
+      a different budget reference and its own                                                          margin
+      extraction
+====  ========================================  ======  ==============================================  ======================================

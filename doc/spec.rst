@@ -867,7 +867,7 @@ result queue, for the trigger rule of section 2.4. Each queue entry took an
 inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
 trigger's next state. Release 2.0 synthesizes that rule with the rest of the
 logic. Release 3.1 used 13 spare cells of F13 in three groups, and four gates
-that the change freed, listed in the integration notes, section 9.3. Release
+that the change freed, listed in the release history, section 5.1. Release
 4.0 synthesizes that logic as well, so every spare of F14 is free, and the
 spare view lists the pool of each group.
 
