@@ -705,8 +705,9 @@ database, which a repair must respect. A flow that reads only the DEF or the
 netlist does not see that mark, so ``make views`` writes it from the spare view
 into ``views/ibiza_gnn_spares_dont_touch.tcl``. The file sets
 ``set_dont_touch`` on every ``spare_`` and ``sparetie_`` cell and on the tie
-nets, and its counts are checked against the spare view (855 spare and 114 tie
-cells in F14). A top-level flow that optimizes around the block's netlist must
+nets, and ``make check-spare-dont-touch`` counts it against the spare view and
+the netlist and loads it into a timer (855 spare and 114 tie cells and 57 tie
+nets in F14, H4). A top-level flow that optimizes around the block's netlist must
 source it after linking.
 
 9.1 Procedure
