@@ -663,7 +663,7 @@ X1    A model check against the resolved        high    The model and the flat n
       constraints' slacks, which count from a           timed under one top-level file per corner       the resolved slacks to 0.00 ps, and
       reference register that the model does            (clock at ``clk``, budgets as numbers from      every port agrees within its
       not have, differs on every port before            the reference register's early and late         tolerance at SS, TT and FF (H1, H2,
-      any modelling error                               arrival), and ``make check-handoff`` shows      and R39 in ``make signoff``)
+      any modelling error                               arrival), and ``make check-handoff`` shows      R39, R40 in ``make signoff``)
                                                         that this form gives the resolved slacks
 X2    Clock tree arcs compared with an          medium  The arcs are compared with a flat run under     covered: within 0.06 ps at every
       insertion taken with a driver on                  the views' own conditions, and the derate and   corner, derate and driver terms given

@@ -17,8 +17,9 @@ in the block specification. This is release 4.1 of the block.
 
 Release 4.1 delivers F14, the layout of release 4.0 (trial T28), as its whole
 sign-off R36 passed it, with 29 checks passed, DRC, LVS, equivalence and the
-gate simulation among them. R37 rebuilt F14 byte for byte in a fresh clone,
-and the block is not laid out again. Release 4.1 adds the timing arcs, pin
+gate simulation among them. The block is not laid out again. R39 rebuilt F14
+byte for byte in a fresh clone of the release 4.1 code and signed it off
+again, with the shift constraints of section 7.2. Release 4.1 adds the timing arcs, pin
 figures and power split of F14, constraints for a top-level timer and a Tcl
 file that keeps the spare cells (sections 2 and 9).
 
@@ -69,7 +70,7 @@ Release  Layout  Commit       Date of code      Change at the pins
 3.0      F13     ``6605c74``  2026-12-25 21:40  none, clock from 709 to 666 ps, budgets kept in ps
 3.1      E8      ``b13a979``  2026-12-26 03:13  compare in decision beat 1, bit 34
 4.0      F14     ``a96e3d7``  2026-12-26 07:37  none, every view new
-4.1      F14     release      release           none, hand-off views and notes completed
+4.1      F14     ``7c7f389``  2026-12-26 12:11  none, hand-off views and notes completed
 =======  ======  ===========  ================  ====================================================
 
 Every release keeps the pin places of release 1.0, and the supply stripes
@@ -311,8 +312,8 @@ Pins                          Edge   Input delay                Output delay
                                      shift                      shift
 ``clk``                       south  clock
 ``rst_n``                     south  asynchronous
-``scan_en``                   south  held at 0 in func, 3 ns in
-                                     shift
+``scan_en``                   south  held at 0 in func,
+                                     3 ns in shift
 ============================  =====  =========================  ========================
 
 4.2 Slacks

@@ -27,12 +27,15 @@ Release  Commit       Layout  Change                                            
 3.0      ``6605c74``  F13     1.50 GHz grade at 666 ps, laid out anew             R29 to R31
 3.1      ``b13a979``  E8      compare bit, a metal-only ECO on F13                R32 to R35
 4.0      ``a96e3d7``  F14     compare bit in the RTL, laid out anew               R36, R37
-4.1      release      F14     hand-off of F14 completed, no new layout            R36
+4.1      ``7c7f389``  F14     hand-off of F14 completed, no new layout            R38 to R40
 =======  ===========  ======  ==================================================  ===========
 
 The commit of release 4.0 is the code that R36 signed off. R37 ran
 ``make signoff`` in a fresh clone of ``2bc8d5d``, whose later commits change
-documents and records only (run records, sections 16.4 and 16.5).
+documents and records only (run records, sections 16.4 and 16.5). Release
+4.1 keeps the layout of release 4.0, and its commit ``7c7f389`` holds the
+code that R39 ran ``make signoff`` on in a fresh clone (run records,
+section 17).
 
 Each release is rebuilt from its release commit by the Makefile and scripts of
 that commit. The DEFs of releases 1.0 to 1.3 were checked byte for byte

@@ -11,18 +11,35 @@ closed at 666 ps (1.50 GHz) at SS.
 
 ![Routed layout of release 4.0, run F14](runs/images/6_final_small.png)
 
-**Release 4.0.** The compare bit of release 3.1 (decision beat 1, bit 34) is
-part of the RTL, and the block is laid out anew at the frozen outline, pin
-shapes and pin order (layout F14). Its whole sign-off R36 ends in SIGNOFF PASS.
-The same netlist was also tried on a compact outline, `ibiza_gnn_compact`, at
-a die 10% smaller. That outline is **not signed off**: its global route
-overflows in each of the three macro arrangements tried (runs C1 to C3), and
-it has no routed layout. `make signoff` in a fresh clone of `2bc8d5d` with an
-empty `build/` (R37) rebuilt F14 byte for byte and ends in SIGNOFF PASS for
-`ibiza_gnn` with the release bars, SIGNOFF OPEN for the compact outline, and
-every own check passing, in 49.8 minutes. The figures below come from R36 and
-the own checks on F14, built from the code of commit `a96e3d7`, which R37
-repeats; the commits after `2bc8d5d` change documents and records only.
+**Release 4.1.** The hand-off of layout F14, signed off in release 4.0, is
+completed. F14 is not laid out again: its DEF hash in the Makefile is
+unchanged, and `make final-verified` matches it. The release adds
+constraints for a top level (clock at `clk`, budgets as numbers from the
+reference register's early and late arrival per corner), a check of the
+SS, TT and FF timing models against flat timing of the hand-off netlist and
+SPEF under those constraints, a shift mode that a plain timer can time
+completely (`scan_en` is now a timed input there), the spares' dont_touch as a
+hand-off Tcl file, output load limits in the models that count the block's own
+wire, integration notes written for F14, and a record of where the flow's
+timing differs from sign-off's. The compact outline `ibiza_gnn_compact` stays
+**not signed off**, as release 4.0 left it: its global route overflows in each
+of the three macro arrangements tried (runs C1 to C3).
+
+`make signoff` in a fresh clone of `7c7f389` with an empty `build/` (R39)
+rebuilt F14 byte for byte and release 3.1 for the frozen check, and ends in
+SIGNOFF PASS for `ibiza_gnn` with the release bars, SIGNOFF OPEN for the
+compact outline, and every own and hand-off check with its bad case passing,
+in 57.3 minutes. That clone stood outside the folder of the locked files, so
+sign-off's lock check had nothing to compare. R40 repeated `make signoff` in a
+fresh clone of `25cb46b` (records only on top) beside them, with the same
+results, the lock compared and passed, and 30 checks, in 55.8 minutes.
+
+The sign-off figures below come from R38, the whole recorded run on F14 with
+the code of `acf0e83`, which R39 and R40 repeat. R38's one failure, the reset
+crossing in the shift mode, was listed in `e8a594d` and passes in Q12, R39
+and R40. Release 4.0's run R36 gave the same functional figures. The hand-off
+figures come from runs H0 to H6 on F14's views (run records, section 17). The
+commits after `7c7f389` change documents and records only.
 
 ## Targets and results
 
@@ -30,7 +47,7 @@ The targets of both outlines are given in the following table. The 63%
 starting utilization belongs to `ibiza_gnn`; the compact outline is an
 area-recovery derivative set to 71%.
 
-| Target | Limit | `ibiza_gnn` (F14, R36) | `ibiza_gnn_compact` | Status |
+| Target | Limit | `ibiza_gnn` (F14, R38) | `ibiza_gnn_compact` | Status |
 |---|---|---|---|---|
 | Clock at SS, 0.63 V, 100 C | 666 ps | setup +15.5 ps (release 3.0: +8.4) | no routed layout | met; compact open |
 | Hold at FF | 0 ps | +9.2 ps (release 3.0: +8.7) | no routed layout | met; compact open |
@@ -56,6 +73,11 @@ area-recovery derivative set to 71%.
 | Spare groups | every logic cell within 25 um | 57 groups, farthest 23.72 um | not routed | met |
 | Held spare tracks | free after routing, or the cause listed | M2 58 of 58, M3 71 of 71, M4 16 of 16 free; 13 groups hold no M2 track (12 over macros, one released by the router) | not routed | met |
 | Wide spare groups by the queue and output stream | 8 free tracks on M2, M3, M4 | g053 8/14/10, g057 8/8/8 | not routed | met |
+| Hand-off constraints, resolved and top-level form | equal to the source's port slacks within 0.5 ps | 0.00 ps, every port in both modes at SS, TT, FF; 3 port checks listed untimed with reasons (H1) | no views | met |
+| Timing models against flat timing | within each port's derived tolerance | every port at SS, TT, FF; largest +4.11 ps against 5.31 ps (TT), largest share 92% (FF) (H2) | no views | met |
+| Model clock tree arcs, pin capacitance, limits | flat figures | arcs within 0.06 ps derated, pin capacitance within 0.0001 fF, limits met (H2) | no views | met |
+| Shift mode in plain STA | every endpoint that sign-off times | 51,368 setup and 51,367 hold endpoints at each corner, `scan_en` to all 16,084 test enables (H5) | no views | met |
+| Spares' dont_touch file | every spare and tie cell and tie net | 855 spare, 114 tie cells, 57 tie nets (H4) | no views | met |
 
 ## Use
 
@@ -68,9 +90,12 @@ project's simulations (four-state, random start, port trace against release
 3.1 and their bad cases), the layout of `ibiza_gnn` through detailed routing
 with the early sign-off on its placed database, a gate on the final database,
 the own floorplan, SLVT, slot, spare, track, wiring and clock checks with their
-bad cases, equivalence and the scan shift simulation, and then the compact
-outline through its clock tree with its early sign-off and placement checks.
-In a fresh clone of `75e4dd2` with an empty HOME, `.ci/run` passed in 21.2
+bad cases, the hand-off views with the hand-off constraint check and the
+timing model check, equivalence and the scan shift simulation, and then the
+compact outline through its clock tree with its early sign-off and placement
+checks. The bad cases of the hand-off checks, the shift check (it needs
+sign-off's shift timing) and the dont_touch check run in `make signoff` only.
+In a fresh clone of `8a4aeed` with an empty HOME, `.ci/run` passed in 26.9
 minutes at eight threads.
 
 `make signoff` builds F14 from the checkout and checks its DEF by hash,
@@ -78,14 +103,15 @@ rebuilds release 3.1 (`make release-3.1`) for the frozen check, builds the
 compact outline to its placed database, runs the sign-off command on
 `ibiza_gnn` with the release bars and on `ibiza_gnn_compact` without them
 (SIGNOFF OPEN, with the rows of `signoff/pending`), and then every own check of
-both. `make views` builds the hand-off views of `ibiza_gnn`, which the
-integration notes list.
+both, the hand-off checks and their bad cases among them. `make views` builds
+the hand-off views of `ibiza_gnn`, which the integration notes list.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Verilator, OpenROAD with
-OpenSTA (`sta`), and ImageMagick for `make images`. The synthesis,
-place-and-route, simulation and equivalence tools, their versions and the step
-each runs are given in `tools/README.rst`.
+OpenSTA (`sta`), and ImageMagick for `make images`. Only SIGNOFF PASS from
+`signoff` is signed off. The synthesis, place-and-route, simulation and
+equivalence tools, their versions and the step each runs are given in
+`tools/README.rst`.
 
 ## Documents
 
@@ -93,7 +119,7 @@ each runs are given in `tools/README.rst`.
 - `doc/interface.rst`: ports, packets, decisions, ordering and reset.
 - `doc/integration.rst`: releases, hand-off views, pins, budgets, clock, power, scan, spares, the compact outline.
 - `doc/design_review.rst`: review findings and the runs that cover them.
-- `runs/`: run table and records, routing congestion, mutants.
+- `runs/`: run table and records, release history (`runs/releases.rst`), routing congestion, mutants.
 
 ## Open
 
@@ -101,27 +127,31 @@ each runs are given in `tools/README.rst`.
   best A (C1), 50% of the die over capacity and 185% at the lane band's west
   mouth, with 4,338 nets across the west area's edge against 3,791 tracks.
   The band between two full bank rows is 55 um tall in a 153.36 um core. It
-  stays in `signoff/pending`; its prediction of 150% was far off.
+  stays in `signoff/pending`; its prediction of 150% was far off. It has no
+  hand-off views.
+- **Flow against sign-off.** The flow reads FF hold about 5.5 ps above
+  sign-off at the input ports, from its budget reference (picked before the
+  parasitics are read) and its own extraction, which clocks `u_pool` 4.4 to
+  4.9 ps early. The fix for the next layout is recorded (run records,
+  section 17.4); F14 keeps the ECO's 14 ps hold margin.
+- The model check's tolerance is wide on the two inputs with the longest port
+  nets (7.3 and 6.6 ps at SS), and `s_axis_tvalid` setup at FF uses 92% of its
+  3.83 ps. No shift model is built; a top level times shift flat.
 - Sign-off's DRC deck checks a draw of 113 of the die's 561 windows. Seven
   more draws (seeds 11 to 17, runs D46 to D52) pass on F14; the windows that
   no draw took were not checked.
-- Hand-off views exist for `ibiza_gnn` only. Their constraints pick other
-  reference registers than sign-off does, so their port slacks equal the
-  source constraints' under the hand-off SPEF only (`make check-handoff`).
 - One held `M2` track (`g020`) was released by the router, since a pin there
   can be reached only across it; twelve groups hold no `M2` track because every
   track within 3 um crosses a macro.
 - A cell of a family without `M2` pin shapes on a closed row can still be moved
   by legalization, and a new cell could take its site; `make headroom` fails
   if a held track ends blocked.
-- The `m_axis_tlast` output slack is +27.2 ps at SS (release 3.1: +48.2 ps),
-  since the east output registers are clocked about 22 ps later.
 - The SRAM views are typical only, so the paths through the macros, power and
   IR drop are estimates.
 - The queue-order and macro clock assertions and the port traces run in the
   project's own simulations only, since sign-off's bench may not look inside
   the design.
 - The scan shift is simulated without cell delays; shift-mode timing is
-  covered by sign-off's shift mode.
-- The spares' dont_touch mark lives in the database only; a flow that reads
-  the DEF or the netlist must keep the `spare_` and `sparetie_` cells by name.
+  covered by sign-off's shift mode and the hand-off's shift check.
+- The spare tracks stage depends on the Makefile, so an edit of the Makefile
+  reruns it; its output and the later stages are unchanged by that.
