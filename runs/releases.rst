@@ -335,7 +335,9 @@ its track took 0.94 s and left none (F14).
 7 Release 4.1
 =============
 
-Release 4.1 hands off F14 as R36 signed it off, with no new layout. The runs
+Release 4.1 hands off F14 as R36 signed it off, with no new layout. Its
+hand-off checks and sign-off runs are recorded in the run records, section
+17. The runs
 taken on F14's sign-off and views for its integration notes are given in the
 following table. Each takes F14 from the files that R36 and ``make views``
 wrote, and none writes under ``build/flow``.
@@ -349,9 +351,10 @@ P43   port slacks under the resolved func SDC     222 s   equal to ``make check-
 P44   bad case of the hand-off check on F14       68 s    fails, 334 differences, as it must
 ====  ==========================================  ======  ==================================================
 
-The defaults of ``power.mk`` point at ``build/signoff/power``, but sign-off
-now writes each outline under a folder of its own, so P41 and P42 were given
-``SIGNOFF_POWER_DIR=build/signoff/ibiza_gnn/power`` on the command line. The
+The defaults of ``power.mk`` pointed at ``build/signoff/power``, but sign-off
+writes each outline under a folder of its own, so P41 and P42 were given
+``SIGNOFF_POWER_DIR=build/signoff/ibiza_gnn/power`` on the command line.
+Commit ``7609a86`` made that folder the default. The
 table, the report and the TT parasitics then come from R36, and the netlist
 is F14's ``build/flow/6_final.v``, whose DEF has the SHA-256 of section 1.
 The access run of P41 ended in BENCH PASS with 81,798 cycles. The macro line
