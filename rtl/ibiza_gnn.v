@@ -50,13 +50,15 @@ module ibiza_gnn #(
     localparam RESET_OUTPUT  = 5;
 
     wire [5:0] reset;
+    wire       port_reset;
 
     reset_sync #(
         .COPIES (6)
     ) u_reset (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .reset (reset)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .reset      (reset),
+        .port_reset (port_reset)
     );
 
     // ------------------------------------------------------------------------------
@@ -150,6 +152,7 @@ module ibiza_gnn #(
     stream_in u_stream_in (
         .clk           (clk),
         .reset         (reset[RESET_INPUT]),
+        .port_reset    (port_reset),
         .s_axis_tvalid (s_axis_tvalid),
         .s_axis_tready (s_axis_tready),
         .s_axis_tdata  (s_axis_tdata),
@@ -420,6 +423,7 @@ module ibiza_gnn #(
     stream_out u_stream_out (
         .clk           (clk),
         .reset         (reset[RESET_OUTPUT]),
+        .port_reset    (port_reset),
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
         .m_axis_tdata  (m_axis_tdata),

@@ -8,7 +8,8 @@ module reset_sync #(
 ) (
     input                   clk,
     input                   rst_n,
-    output reg [COPIES-1:0] reset
+    output reg [COPIES-1:0] reset,
+    output                  port_reset
 );
 
     reg meta;
@@ -24,5 +25,10 @@ module reset_sync #(
     always @(posedge clk) begin
         reset <= {COPIES{~sync}};
     end
+
+    // The port handshake registers clear from the synchronizer's last stage,
+    // one edge ahead of the fan-out stage, so that the ports are quiet in the
+    // cycle in which the internal reset asserts.
+    assign port_reset = ~sync;
 
 endmodule

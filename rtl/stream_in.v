@@ -6,6 +6,7 @@
 module stream_in (
     input             clk,
     input             reset,
+    input             port_reset,
 
     input             s_axis_tvalid,
     output reg        s_axis_tready,
@@ -141,8 +142,10 @@ module stream_in (
     wire first_admit = beat_user ? ~config_hold : header_admit;
     wire ready_next = stays_in_packet | opens_packet | (waiting_first & first_admit);
 
+    // The port reset clears s_axis_tready one edge ahead of the unit's reset,
+    // so that no beat transfers while the logic behind the port is in reset.
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset | port_reset) begin
             s_axis_tready <= 1'b0;
         end else begin
             s_axis_tready <= ready_next & ~s_axis_tready;

@@ -6,6 +6,7 @@
 module stream_out (
     input              clk,
     input              reset,
+    input              port_reset,
 
     output reg         m_axis_tvalid,
     input              m_axis_tready,
@@ -42,24 +43,54 @@ module stream_out (
     wire        taken_last  = ~m_axis_tlast;
     wire [63:0] taken_data  = ~m_axis_tlast ? scores_now : (ready_next ? head_after : 64'd0);
 
+    // A beat 1 owed across a reset has no entry left behind it, so the next
+    // beat is offered from the head entry as at idle.
+    reg         closing;
+
     wire [65:0] idle_beat  = {idle_valid, 1'b0, idle_data};
     wire [65:0] taken_beat = {taken_valid, taken_last, taken_data};
-    wire [65:0] offer      = m_axis_tvalid ? taken_beat : idle_beat;
+    wire [65:0] offer      = (m_axis_tvalid & ~closing) ? taken_beat : idle_beat;
 
     // ------------------------------------------------------------------------------
     // Output registers
     // ------------------------------------------------------------------------------
 
     // m_axis_tready arrives late in the cycle, so it only enables the output
-    // registers, which load a beat prepared without it.
+    // registers and decides whether a beat is owed. Every beat is prepared
+    // without it.
     wire        load_output = ~m_axis_tvalid | m_axis_tready;
     wire        leaving     = m_axis_tvalid & m_axis_tlast & m_axis_tready;
 
+    // Reset at the port
+    //
+    // From the port reset on, the output is quiet except for the beat 1 of a
+    // decision whose beat 0 has transferred, which stays presented until it
+    // transfers. No decision is presented within LATENCY (at least 7,200)
+    // cycles of a reset, so a beat seen before the age counter fills at 4,095
+    // is the random state of power-up and is owed nothing.
+    localparam AGE_BITS = 12;
+
+    reg  [AGE_BITS-1:0] age;
+
+    wire        aged        = &age;
+    wire        clear       = reset | port_reset;
+    wire        beat0_out   = m_axis_tvalid & ~m_axis_tlast;
+    wire        beat1_out   = m_axis_tvalid & m_axis_tlast;
+    wire        owed        = aged & (m_axis_tready ? beat0_out : beat1_out);
+
     always @(posedge clk) begin
-        if (reset) begin
-            m_axis_tvalid <= 1'b0;
-            m_axis_tlast <= 1'b0;
-            m_axis_tdata <= 64'd0;
+        if (clear) begin
+            if (owed) begin
+                if (load_output) begin
+                    m_axis_tvalid <= offer[65];
+                    m_axis_tlast <= offer[64];
+                    m_axis_tdata <= offer[63:0];
+                end
+            end else begin
+                m_axis_tvalid <= 1'b0;
+                m_axis_tlast <= 1'b0;
+                m_axis_tdata <= 64'd0;
+            end
         end else if (load_output) begin
             m_axis_tvalid <= offer[65];
             m_axis_tlast <= offer[64];
@@ -68,14 +99,39 @@ module stream_out (
     end
 
     always @(posedge clk) begin
+        if (clear) begin
+            if (owed) begin
+                age <= age;
+            end else begin
+                age <= {AGE_BITS{1'b0}};
+            end
+        end else if (!aged) begin
+            age <= age + 1'b1;
+        end
+    end
+
+    // The owed beat 1 leaves without a pop, since the queue has been reset.
+    always @(posedge clk) begin
+        if (clear) begin
+            if (owed) begin
+                closing <= 1'b1;
+            end else begin
+                closing <= 1'b0;
+            end
+        end else if (leaving) begin
+            closing <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
         if (reset) begin
             head <= 2'd0;
             pop <= 1'b0;
         end else begin
-            if (leaving) begin
+            if (leaving & ~closing) begin
                 head <= head_next;
             end
-            pop <= leaving;
+            pop <= leaving & ~closing;
         end
     end
 

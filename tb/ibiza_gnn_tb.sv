@@ -182,13 +182,19 @@ module ibiza_gnn_tb;
   bit  reset_pending = 1'b0;
   bit  checking = 1'b0;
 
+  // A decision whose beat 0 transferred before the internal reset asserted
+  bit           closing = 1'b0;
+  int           closing_index = 0;
+  logic [143:0] closing_entry;
+
   function automatic bit in_reset_window(int at);
     return reset_fall >= 0 && at >= reset_fall &&
            at <= reset_rise + RESET_DELAY + MAP_CLEAR - 1 - CLEAR_MARGIN;
   endfunction
 
+  // The ports are quiet from the cycle in which the internal reset asserts.
   function automatic bit quiet(int at);
-    return reset_fall >= 0 && at >= reset_fall + RESET_DELAY + 1 &&
+    return reset_fall >= 0 && at >= reset_fall + RESET_DELAY &&
            at <= reset_rise + RESET_DELAY + MAP_CLEAR - 1 - CLEAR_MARGIN;
   endfunction
 
@@ -307,12 +313,18 @@ module ibiza_gnn_tb;
   endtask
 
   // Scoreboard state is dropped once the internal reset has acted. A
-  // decision left presented by a wait before the reset is lost with it.
+  // decision whose beat 0 has transferred is completed across the reset,
+  // and one left presented by a wait before the reset is lost with it.
   task automatic reset_scoreboard();
-    if (expected_index < expected_count &&
-        ((output_phase == 1 && expected[expected_index][128 + KIND_PARTIAL]) ||
-         (presented && expected[expected_index][128 + KIND_HELD])))
+    if (expected_index < expected_count && output_phase == 1) begin
+      closing = 1'b1;
+      closing_index = expected_index;
+      closing_entry = expected[expected_index];
       expected_index++;
+    end else if (expected_index < expected_count && presented &&
+                 expected[expected_index][128 + KIND_HELD]) begin
+      expected_index++;
+    end
     if (checking && expected_index != reset_count_due)
       fail($sformatf("%0d decisions had arrived at the reset, %0d expected",
                      expected_index, reset_count_due));
@@ -817,11 +829,29 @@ module ibiza_gnn_tb;
   // Reset window
   // ----------------------------------------------------------------------------
 
-  task automatic check_quiet();
-    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0 ||
-        m_axis_tdata !== 64'h0)
+  task automatic check_quiet(input bit beat1_owed);
+    if (s_axis_tready !== 1'b0 ||
+        (!beat1_owed && (m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0 || m_axis_tdata !== 64'h0)))
       fail($sformatf("port active in reset or map clear: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b m_axis_tdata %h",
                      s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdata));
+  endtask
+
+  // The beat 1 owed at a reset stays presented until it transfers, and the
+  // output is quiet after it.
+  task automatic check_closing();
+    if (m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("decision %0d lost its beat 1 at the reset after its beat 0 transferred",
+                     closing_index));
+      closing = 1'b0;
+      return;
+    end
+    if (m_axis_tlast !== 1'b1 || (m_axis_tdata & ~CYCLES) !== (closing_entry[127:64] & ~CYCLES))
+      fail($sformatf("decision %0d beat 1 across the reset is %h/%b, expected %h in bits 47:0",
+                     closing_index, m_axis_tdata, m_axis_tlast, closing_entry[127:64]));
+    if (m_axis_tready === 1'b1) begin
+      closing = 1'b0;
+      last_progress = cycle;
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -866,6 +896,8 @@ module ibiza_gnn_tb;
     if (errors < MAX_ERRORS) begin
       if (expected_index != expected_count)
         fail($sformatf("%0d of %0d decisions arrived", expected_index, expected_count));
+      if (closing)
+        fail($sformatf("decision %0d never completed its beat 1 after the reset", closing_index));
       if (release_queue.size() != 0)
         fail($sformatf("%0d events ended without a decision", release_queue.size()));
       report_figures();
@@ -1002,6 +1034,7 @@ module ibiza_gnn_tb;
     string in_file;
     string expected_file;
     string then_name;
+    bit    beat1_owed;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1044,11 +1077,13 @@ module ibiza_gnn_tb;
       drive_source();
       drive_sink();
 
-      if (reset_pending && cycle == reset_fall + RESET_DELAY + 1) reset_scoreboard();
+      if (reset_pending && cycle == reset_fall + RESET_DELAY) reset_scoreboard();
+      beat1_owed = closing;
+      if (closing) check_closing();
       if (quiet(cycle)) begin
-        check_quiet();
+        check_quiet(beat1_owed);
       end else if (checking) begin
-        check_output();
+        if (!beat1_owed) check_output();
         check_input();
       end
 
