@@ -63,7 +63,8 @@
       "+test=reset",
       "+test=review",
       "+test=smoke +then=compare",
-      "+test=prescale"
+      "+test=prescale",
+      "+test=reset_owed"
     ]
   },
   "spec": "doc/spec.rst",

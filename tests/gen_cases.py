@@ -18,6 +18,7 @@ CASES_DIR = os.path.join(HERE, "cases")
 LANES = 3
 LATENCY = 36000 // LANES
 RESET_MIN = 8
+MAP_CLEAR = 256
 GATHER_START = 19
 MESSAGE_FIRST = 34
 GATHER_LATENCY = 5
@@ -444,8 +445,8 @@ class Case:
     def beat(self, tuser, tlast, data, flags=0, kind=0, cycles=None):
         self.items.append(["beat", tuser, tlast, data, flags, kind, cycles])
 
-    def reset(self, cycles=RESET_MIN, running=False):
-        self.items.append(["reset", cycles, running])
+    def reset(self, cycles=RESET_MIN, running=False, owed=False):
+        self.items.append(["reset", cycles, running, owed])
         self.cycles += cycles + 300
         self.headers = 0
 
@@ -625,6 +626,8 @@ class Case:
                 if wait_armed is not None and lost:
                     lost[0].kind |= KIND_PARTIAL if wait_armed else KIND_HELD
                     expected.append(lost[0])
+                elif item[3] and lost:
+                    expected.append(lost[0])
                 wait_armed = None
                 synced = decision_index
                 lines.append((OP_RESET, 0, item[1] | (1 << 16 if item[2] else 0)
@@ -672,6 +675,51 @@ class Case:
 def sample_event(rng, count=48):
     return pixels_of([pixel_word(rng, *random_pixel_values(rng), q, r)
                       for q, r in cluster_positions(rng, count)])
+
+
+# Cycles from the transfer of an event's last beat to the cycle in which
+# rst_n falls, for a reset that follows it after idle(0)
+RELEASE_LEAD = 1
+
+
+def case_reset_owed():
+    case = Case("reset_owed", 53, "resets at the release of a decision, and a beat 1 stalled past "
+                "the map clear")
+    rng = case.rng
+    always = lively_set(rng, sample_event(rng))
+
+    def small_event():
+        case.event(random_event_pixels(rng, rng.randint(1, 10)))
+
+    case.reset()
+    case.clean_start()
+    case.source(0)
+    case.sink(SINK_READY)
+
+    # m_axis_tready always high and the release 1, 2 and 3 cycles after rst_n
+    # falls: beat 0 transfers before the port reset acts in the first two, and
+    # the third is lost unseen
+    for offset in (1, 2, 3):
+        case.configure(always)
+        small_event()
+        case.idle(LATENCY - RELEASE_LEAD - offset)
+        case.reset(RESET_MIN, owed=offset < 3)
+        case.clean_start()
+
+    # Beat 1 owed at a reset and stalled past the reset and the map clear,
+    # then a decision of the new epoch behind it
+    case.configure(always)
+    case.sink(SINK_LOW)
+    small_event()
+    case.wait_output(partial=True)
+    case.reset(RESET_MIN)
+    case.idle(MAP_CLEAR + 64)
+    case.sink(SINK_READY)
+    case.clean_start()
+    case.configure(always)
+    small_event()
+    case.sync()
+    return case
 
 
 def case_smoke():
@@ -1795,7 +1843,8 @@ def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     cases = [case_smoke(), case_workload(), case_random(1), case_random(2),
              case_random(3), case_mixed(1), case_mixed(2), case_config(), case_output(),
-             case_reset(), case_review(), case_prescale(), case_compare(), case_forced()]
+             case_reset(), case_review(), case_prescale(), case_compare(), case_forced(),
+             case_reset_owed()]
     for case in cases:
         decisions, expected = case.write()
         flags = sum(1 for d in expected if d.overflow or d.dropped or d.config_error)
