@@ -18,7 +18,7 @@ bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
 .PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order
 sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order sim-macro-clock sim-macro-clock-bad \
-    sim-bench-bad sim-port-trace sim-port-trace-bad \
+    sim-bench-bad sim-port-trace sim-port-trace-bad sim-reset-owed sim-reset-owed-bad \
     unit unit-bad-expected
 
 # ------------------------------------------------------------------------------
@@ -189,14 +189,83 @@ sim-bench-bad:
 	@echo "sim-bench-bad: pass (the bench failed on the late mark and on the missing case)"
 
 # ------------------------------------------------------------------------------
+# Output transfers at the start of a reset
+# ------------------------------------------------------------------------------
+
+# The reset_owed case releases a decision 1, 2 and 3 cycles after rst_n falls
+# with m_axis_tready high throughout, and stalls an owed beat 1 past the map
+# clear. The check prints each transfer by its cycle from the fall, and the
+# run must show beat 0 and beat 1 at +1 and +2, at +2 and +3, no transfer for
+# the release at +3, and a beat 1 after the map clear.
+SIM_OWED_OUT    := $(SIM_OUT)/reset_owed
+SIM_OWED_CHECK  := tests/xcheck/reset_owed_check.sv
+RELEASE_4_1     := 2abf47d
+OWED_4_1_FILES  := rtl/reset_sync.v rtl/stream_in.v rtl/stream_out.v rtl/ibiza_gnn.v
+
+# owed_report LOG: the transfers and releases of the run on one line
+OWED_EXPECTED := releases at +1 beat 0 transferred at +1 beat 1 transferred at +2 releases at +2 beat 0 transferred at +2 \
+                 beat 1 transferred at +3 releases at +3 releases at
+owed_report = sed -n 's/^reset owed: reset at [0-9]*, \(beat [01] transferred at [-+0-9]*\).*/\1/p; \
+	s/^reset owed: reset at [0-9]* for [0-9]* cycles, last input beat \(releases at [-+0-9]*\)/\1/p' $(1) | tr '\n' ' '
+
+.PHONY: sim-reset-owed sim-reset-owed-bad
+sim-reset-owed:
+	@mkdir -p $(SIM_OWED_OUT)
+	@$(SIM) -f $(SIM_LIST) $(SIM_OWED_CHECK) --top $(SIM_TOP) +test=reset_owed $(SIM_PERIOD) \
+	    > $(SIM_OWED_OUT)/run.log 2>&1; \
+	  $(call owed_report,$(SIM_OWED_OUT)/run.log) > $(SIM_OWED_OUT)/report.txt; \
+	  late=$$(sed -n 's/^reset owed: .*beat 1 transferred at +\([0-9]*\), map clear ends at +\([0-9]*\)$$/\1 \2/p' \
+	      $(SIM_OWED_OUT)/run.log | awk '$$1 > $$2' | wc -l); \
+	  if $(call bench_passes,$(SIM_OWED_OUT)/run.log) \
+	      && grep -qF "$(OWED_EXPECTED) " $(SIM_OWED_OUT)/report.txt \
+	      && [ "$$(grep -c 'm_axis_tready low at times' $(SIM_OWED_OUT)/run.log)" -eq 1 ] && [ "$$late" -eq 1 ]; then \
+	    echo "sim-reset-owed: pass (releases at +1 and +2 completed, +3 lost, beat 1 stalled past the map clear completed)"; \
+	  else \
+	    cat $(SIM_OWED_OUT)/report.txt; echo; grep -m 5 "BENCH" $(SIM_OWED_OUT)/run.log; \
+	    echo "sim-reset-owed: FAIL"; exit 1; \
+	  fi
+
+# Release 4.1's reset path, which clears the ports one edge after the
+# internal reset asserts and drops an owed beat 1, must fail the case on both,
+# and its transfers must not match the report above.
+sim-reset-owed-bad:
+	@rm -rf $(SIM_OWED_OUT)/release_4_1 && mkdir -p $(SIM_OWED_OUT)/release_4_1
+	@for file in $(OWED_4_1_FILES); do \
+	    git show $(RELEASE_4_1):$$file > $(SIM_OWED_OUT)/release_4_1/$$(basename $$file) \
+	      || { echo "sim-reset-owed-bad: FAIL, $$file of $(RELEASE_4_1) missing"; exit 1; }; \
+	  done
+	@sed -e '/^\/\//d' $(foreach file,$(OWED_4_1_FILES),-e 's|^$(file)$$|$(SIM_OWED_OUT)/release_4_1/$(notdir $(file))|') \
+	    rtl/files.f > $(SIM_OWED_OUT)/release_4_1/files.f
+	@test "$$(grep -c '^$(SIM_OWED_OUT)/release_4_1/' $(SIM_OWED_OUT)/release_4_1/files.f)" -eq 4 \
+	  || { echo "sim-reset-owed-bad: FAIL, release 4.1 files not all in the list"; exit 1; }
+	@sed -e '/^\/\//d' -e 's|^-f rtl/files.f$$|-f $(SIM_OWED_OUT)/release_4_1/files.f|' $(SIM_LIST) \
+	    > $(SIM_OWED_OUT)/release_4_1/bench.f
+	@$(SIM) -f $(SIM_OWED_OUT)/release_4_1/bench.f $(SIM_OWED_CHECK) --top $(SIM_TOP) +test=reset_owed $(SIM_PERIOD) \
+	    > $(SIM_OWED_OUT)/release_4_1/run.log 2>&1; \
+	  log=$(SIM_OWED_OUT)/release_4_1/run.log; \
+	  $(call owed_report,$$log) > $(SIM_OWED_OUT)/release_4_1/report.txt; \
+	  if ! $(call bench_passes,$$log) && grep -q "^BENCH FAIL: .*port active in reset or map clear: .*m_axis_tvalid 1" $$log \
+	      && grep -q "^BENCH FAIL: .*lost its beat 1 at the reset after its beat 0 transferred" $$log \
+	      && grep -q "releases at +3 beat 0 transferred at +3" $(SIM_OWED_OUT)/release_4_1/report.txt \
+	      && ! grep -qF "$(OWED_EXPECTED) " $(SIM_OWED_OUT)/release_4_1/report.txt; then \
+	    echo "sim-reset-owed-bad: pass (release 4.1 failed on a live port and on a lost beat 1, and its transfers differ)"; \
+	  else \
+	    grep -m 5 "BENCH" $$log; cat $(SIM_OWED_OUT)/release_4_1/report.txt; echo; echo "sim-reset-owed-bad: FAIL"; exit 1; \
+	  fi
+
+# ------------------------------------------------------------------------------
 # Port traces against release 3.1
 # ------------------------------------------------------------------------------
 
-# Release 4.0 takes the patches of release 3.1 into the sources, so its ports
-# must match release 3.1 on every cycle of every run of design.json, the
-# +then runs included. Release 3.1's RTL is the rtl/ of its release commit
-# with that commit's eco/rtl.patch applied, extracted into a tree of its own.
-# Both trees run the working tree's bench and cases.
+# The ports must match release 3.1 on every cycle of every run of
+# design.json, the +then runs included, but where the reset path of release
+# 4.2 differs on purpose: at the first cycle of the internal reset, and while
+# a beat 1 owed at a reset stays presented (checks/trace_compare.py,
+# --reset-window). Release 3.1's RTL is the rtl/ of its release commit with
+# that commit's eco/rtl.patch applied, extracted into a tree of its own. Both
+# trees run the working tree's bench and cases. Release 3.1 fails that bench
+# at those cycles, so its runs must end and fail on nothing else.
+TRACE_3_1_FAILS := port active in reset or map clear|lost its beat 1 at the reset after its beat 0 transferred|[0-9]+ errors in test
 TRACE_OUT     := build/trace
 TRACE_CHECK   := tests/xcheck/port_trace.sv
 TRACE_COMPARE := python3 checks/trace_compare.py
@@ -249,14 +318,19 @@ sim-port-trace:
 	  { status=0; runs=0; while read -r args; do \
 	      runs=$$((runs + 1)); \
 	      name=$(TRACE_OUT)/runs/$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
-	      for release in release_3_1 current; do \
-	        $(call trace_run,$(TRACE_OUT)/$$release/list/bench.f,$$args,$$name.$$release); \
-	        if [ $$? -ne 0 ] || ! grep -q "^BENCH PASS$$" $$name.$$release.log; then \
-	          grep -m 3 "BENCH\|rror" $$name.$$release.log; \
-	          echo "  $$args: $$release did not pass the bench"; status=1; \
-	        fi; \
-	      done; \
-	      $(TRACE_COMPARE) --run "  $$args" --labels 3.1 4.0 $$name.release_3_1.trace $$name.current.trace || status=1; \
+	      $(call trace_run,$(TRACE_OUT)/current/list/bench.f,$$args,$$name.current); \
+	      if [ $$? -ne 0 ] || ! grep -q "^BENCH PASS$$" $$name.current.log; then \
+	        grep -m 3 "BENCH\|rror" $$name.current.log; \
+	        echo "  $$args: the working tree did not pass the bench"; status=1; \
+	      fi; \
+	      $(call trace_run,$(TRACE_OUT)/release_3_1/list/bench.f,$$args,$$name.release_3_1); \
+	      if ! grep -qE "^BENCH (PASS$$|FAIL: [0-9]+ errors in test)" $$name.release_3_1.log \
+	          || grep "^BENCH FAIL" $$name.release_3_1.log | grep -qvE "$(TRACE_3_1_FAILS)"; then \
+	        grep -m 3 "BENCH\|rror" $$name.release_3_1.log; \
+	        echo "  $$args: release 3.1 failed the bench on more than its reset path"; status=1; \
+	      fi; \
+	      $(TRACE_COMPARE) --reset-window --run "  $$args" --labels 3.1 4.2 $$name.release_3_1.trace $$name.current.trace \
+	        || status=1; \
 	    done; \
 	    test $$runs -gt 0 || { echo "  design.json lists no bench runs"; status=1; }; \
 	    test $$status -eq 0 && echo "sim-port-trace: pass ($$runs runs against release 3.1)" || { echo "sim-port-trace: FAIL"; exit 1; }; }
@@ -264,7 +338,8 @@ sim-port-trace:
 # One flipped bit of m_axis_tvalid on one cycle must fail the comparison, and
 # release 3.0, which leaves the compare bit at 0, must differ from the working
 # tree on the smoke run, whose decisions 1 and 3 compare 1, in bit 34 of
-# m_axis_tdata alone.
+# m_axis_tdata alone. The reset window must leave out s_axis_tready at the
+# first cycle of the internal reset (edge 4 of the smoke run) and no later.
 TRACE_BAD_OUT  := $(TRACE_OUT)/bad
 TRACE_BAD_EDGE := 1000
 TRACE_BAD_RUN  := smoke
@@ -286,6 +361,19 @@ sim-port-trace-bad:
 	  else \
 	    cat $(TRACE_BAD_OUT)/flipped.log; echo "sim-port-trace-bad: FAIL, flipped bit not found"; exit 1; \
 	  fi
+	@for edge in 4 5; do \
+	    awk -v edge=$$edge '$$1 == edge && !/^#/ { if ($$8 !~ /^[01]$$/) exit 1; $$8 = 1 - $$8; done = 1 } \
+	        { print } END { exit !done }' $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).trace > $(TRACE_BAD_OUT)/window_$$edge.trace \
+	      || { echo "sim-port-trace-bad: FAIL, s_axis_tready of cycle $$edge not flipped"; exit 1; }; \
+	    $(TRACE_COMPARE) --reset-window --run $(TRACE_BAD_RUN) --labels flipped traced $(TRACE_BAD_OUT)/window_$$edge.trace \
+	        $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).trace > $(TRACE_BAD_OUT)/window_$$edge.log; echo "$$edge $$?"; \
+	  done > $(TRACE_BAD_OUT)/window.status; \
+	  if [ "$$(tr '\n' ' ' < $(TRACE_BAD_OUT)/window.status)" = "4 0 5 1 " ] \
+	      && grep -q "^$(TRACE_BAD_RUN): cycle 5: s_axis_tready " $(TRACE_BAD_OUT)/window_5.log; then \
+	    echo "  reset window: s_axis_tready flipped at cycle 4 left out, at cycle 5 found"; \
+	  else \
+	    cat $(TRACE_BAD_OUT)/window.status $(TRACE_BAD_OUT)/window_*.log; echo "sim-port-trace-bad: FAIL, reset window"; exit 1; \
+	  fi
 	@$(call trace_tree,$(RELEASE_3_0),$(TRACE_BAD_OUT)/release_3_0)
 	@$(call trace_list,$(TRACE_BAD_OUT)/release_3_0,$(TRACE_BAD_OUT)/release_3_0/list)
 	@ones=$$(python3 -c 'import sys; print(sum(1 for line in open(sys.argv[1]) \
@@ -293,7 +381,7 @@ sim-port-trace-bad:
 	  test "$$ones" -gt 0 2>/dev/null \
 	    || { echo "sim-port-trace-bad: FAIL, no decision of $(TRACE_BAD_RUN) compares 1"; exit 1; }; \
 	  $(call trace_run,$(TRACE_BAD_OUT)/release_3_0/list/bench.f,+test=$(TRACE_BAD_RUN),$(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).3_0); \
-	  $(TRACE_COMPARE) --run $(TRACE_BAD_RUN) --labels 3.0 4.0 --shown 1000000 $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).3_0.trace \
+	  $(TRACE_COMPARE) --reset-window --run $(TRACE_BAD_RUN) --labels 3.0 4.2 --shown 1000000 $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).3_0.trace \
 	    $(TRACE_BAD_OUT)/$(TRACE_BAD_RUN).trace > $(TRACE_BAD_OUT)/release_3_0.log; status=$$?; \
 	  others=0; lines=0; \
 	  while read -r _ _ _ port _ first _ second; do \
@@ -309,4 +397,4 @@ sim-port-trace-bad:
 	    echo "  $$lines differing ports, $$others not bit 34 of m_axis_tdata alone"; \
 	    echo "sim-port-trace-bad: FAIL, release 3.0 not told apart on bit 34 alone"; exit 1; \
 	  fi
-	@echo "sim-port-trace-bad: pass (the comparison failed on a flipped bit and on release 3.0's bit 34)"
+	@echo "sim-port-trace-bad: pass (the comparison failed on a flipped bit, past the reset window and on release 3.0's bit 34)"
