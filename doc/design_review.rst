@@ -331,10 +331,17 @@ S3    The skew bar kept at 35 ps on late          high          The own clock ch
       period (33.3 ps) on midpoint arrivals                     and FF with a limit of 33.3 ps
                                                                 (``flow/settings.tcl``), and fails on a
                                                                 register moved 40 ps after the mean
-                                                                (``make check-clock-bad``). No register is
-                                                                clocked apart on purpose, so
-                                                                no ``[[timing.offset]]`` is listed; sign-off's
-                                                                ``clocks`` check passes
+                                                                (``make check-clock-bad``). The 66 east output
+                                                                registers (``u_stream_out.m_axis_*``) are
+                                                                clocked later on purpose, because the 355 ps
+                                                                budget of ``m_axis_tready`` counts from the
+                                                                mean arrival and the input reaches them
+                                                                through its buffer tree and their load
+                                                                enables. They are listed under
+                                                                ``[[timing.offset]]`` in
+                                                                ``signoff/ibiza_gnn.toml`` and stay within the
+                                                                limit (21.7 ps after the mean at SS in F14).
+                                                                Sign-off's ``clocks`` check passes
 ====  ==========================================  ============  ==============================================  ============================
 
 The lesser remarks of the review were taken into the plan as follows. The

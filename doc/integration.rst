@@ -25,10 +25,11 @@ file that keeps the spare cells (sections 2 and 9).
 
 The ports behave as in release 3.1, cycle for cycle, on all 12 bench runs
 (1,931,923 cycles, ``make sim-port-trace``). A readout counts an event as
-rejected by the classifier when bits 51 and 34 of decision beat 1 are both 0
-(interface specification, section 5). A decision leaves the block 12,000
-cycles after the last beat of its event, 7.99 us at 666 ps, and a readout that
-keeps each event's waveforms until then must be deep enough for it.
+rejected by the classifier when bit 51 of decision beat 0 and bit 34 of beat 1
+are both 0 (interface specification, section 5). A decision leaves the block
+12,000 cycles after the last beat of its event, 7.99 us at 666 ps, and a
+readout that keeps each event's waveforms until then must be deep enough for
+it.
 
 Figures are those of F14 and of R36 unless another run is named. Runs P41 to
 P44 were taken on F14's sign-off and views for release 4.1 (release history,
@@ -491,15 +492,15 @@ FF      182.6 ps       167.6 to 200.2 ps   32.6 ps  17.6 ps
 ======  =============  ==================  =======  ==================
 
 Sign-off finds the 104 port registers within 10.8 ps of its mean at SS
-(R36). The largest clock slew is 54.7 ps at SS, 44.3 ps at TT and 41.8 ps at
-FF against a limit of 60 ps. The register farthest from the mean is one of the
-66 east output registers (``u_stream_out.m_axis_*``), which are clocked later
-on purpose, because ``m_axis_tready`` reaches them through its buffer tree and
-their load enables. The clock tree stage moves their clock pins behind one
-more ``BUFx8_ASAP7_75t_SL`` on each of their 12 leaf nets, which puts their
-late arrival 22.1 ps after the registers' mean at SS, 17.5 ps at TT and
-15.3 ps at FF on average. The offset is declared to sign-off under
-``[[timing.offset]]`` in ``signoff/ibiza_gnn.toml``.
+(R36). The largest clock slew is 54.7 ps at SS, 40.2 ps at TT (R36) and
+41.8 ps at FF against a limit of 60 ps. The register farthest from the mean is
+one of the 66 east output registers (``u_stream_out.m_axis_*``), which are
+clocked later on purpose, because ``m_axis_tready`` reaches them through its
+buffer tree and their load enables. The clock tree stage moves their clock
+pins behind one more ``BUFx8_ASAP7_75t_SL`` on each of their 12 leaf nets,
+which puts their late arrival 22.1 ps after the registers' mean at SS,
+17.5 ps at TT and 15.3 ps at FF on average. The offset is declared to
+sign-off under ``[[timing.offset]]`` in ``signoff/ibiza_gnn.toml``.
 
 5.2 Reset
 ---------

@@ -200,7 +200,8 @@ Beat   Bits     Field
 ``m_axis_tlast`` is high on beat 1 and low on beat 0. The release cycle of an
 event is ``t + LATENCY``, where ``t`` is the cycle in which its last beat
 transferred on the input. Beat 0 is presented from its release cycle if the
-output is free then. Beat 1 is presented in the cycle after beat 0 transfers.
+output is free then, and otherwise in the cycle after the previous decision's
+beat 1 transfers. Beat 1 is presented in the cycle after beat 0 transfers.
 
 The trigger is the classifier's compare (specification, section 2.4), except
 in the cases given in the following table. The first row that applies sets it.
@@ -226,10 +227,11 @@ threshold nor the set to know it. An unconfigured event has bit 34 at 0. The
 compare of an event without nodes and of an overflow event is given in the
 specification, section 2.4.
 
-An event was rejected by the classifier when bit 51 is 0 and bit 34 is 0,
-whatever bit 32 says. An overflow or sampled event with compare 0 therefore
-counts as rejected although it triggers, and an unconfigured event never
-counts. In release 3.0 bit 34 is always 0, so this rule does not apply to it.
+An event was rejected by the classifier when bit 51 of beat 0 and bit 34 of
+beat 1 are both 0, whatever bit 32 says. An overflow or sampled event with
+compare 0 therefore counts as rejected although it triggers, and an
+unconfigured event never counts. In release 3.0 bit 34 is always 0, so this
+rule does not apply to it.
 
 6 Requests on one resource
 ==========================
@@ -287,9 +289,9 @@ Port                  During the internal reset and the map clear after it (256 
 ``scan_out``          scan state, not defined in operation
 ====================  ===================================================================
 
-A reset clears the configuration and the sample count: no set is committed
-afterwards, and the shadow set counts as unwritten. Events are then
-unconfigured and neither counted nor sampled until the next accepted commit,
+A reset clears the configuration, the configuration error flag and the
+sample count: no set is committed afterwards, and the shadow set counts as
+unwritten. Events are then unconfigured and neither counted nor sampled until the next accepted commit,
 and the first header after that commit is sample number 1. The first input beats after reset are
 discarded through the first ``s_axis_tlast``, as section 2 says. A beat that
 a source presents in the first cycle after the internal reset releases waits

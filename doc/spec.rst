@@ -295,7 +295,8 @@ B + 32 + k         ``W_u[o][k]`` in byte o, k = 0 to 31
 195 + 4 (l - 1)    ``b_u[o]``, o = 8 to 15
 204 + k            ``W_o[0][k]`` in byte 0, ``W_o[1][k]`` in byte 1,
                    k = 0 to 31, other bytes ignored
-236                ``b_o[0]`` in bits 15:0, ``b_o[1]`` in bits 31:16
+236                ``b_o[0]`` in bits 15:0, ``b_o[1]`` in bits 31:16,
+                   other bits ignored
 =================  ==================================================
 
 Words 0 to 236 make one complete set (``WEIGHT_WORDS`` = 237). Words 237 to
@@ -424,7 +425,8 @@ Unit                    Function
 The lanes run in lockstep. Group ``g`` holds nodes ``g LANES`` to
 ``g LANES + LANES - 1``, and lane ``k`` takes node ``g LANES + k``. An event
 with ``N`` nodes has ``ceil(N / LANES)`` groups. A lane whose node index is
-``N`` or above computes nothing that is written or pooled.
+``N`` or above computes nothing that is written or pooled, and presents no
+gather request.
 
 The weight memory delivers one column per cycle. It is registered at the west
 end of the broadcast and again in one register per channel column at the edge
@@ -490,8 +492,7 @@ so the gather latency is ``G = stall + 2`` for that group.
 The worst case compute (``CMAX``) is derived in the following table for 128
 nodes in 43 groups at three lanes, with every group stalling 6 cycles in every
 layer and the neighbor build (6 cycles a node plus 32) delaying layer 1's
-phase B. The same terms give ``CMAX`` for any lane count in
-``ibiza_gnn_defs.vh``.
+phase B.
 
 ==============================================  ======
 Item                                            Cycles
@@ -504,16 +505,21 @@ Drains, prefetch, readout, queue write, margin    224
 Total (``CMAX``)                                9,624
 ==============================================  ======
 
+With ``G = ceil(128 / LANES)`` groups, the same terms give
+``CMAX = max(0, 800 - 16 G) + 3 G (16 + 50 + 6 LANES - 12) + 224`` for any
+lane count. Section 7.5 lists its values over the range 2 to 5.
+
 7.4 Compute cycles
 ------------------
 
 The sequencer counts the cycles from the start of an event's compute (its
 first column issue, or its readout where it computes no layer) to the cycle
-in which its scores enter the result queue. The count, saturated at 65,535, is
-returned with the decision (interface, section 5). Two events with the same
-node count and the same number of non-empty neighbor slots per node differ in
-this count only by their gather stalls, which lets the testbench measure the
-gather latency from the ports.
+in which its scores enter the result queue. An unconfigured event counts from
+the cycle in which the core takes it and returns 3. The count, saturated at
+65,535, is returned with the decision (interface, section 5). Two events with
+the same node count and the same number of non-empty neighbor slots per node
+differ in this count only by their gather stalls, which lets the testbench
+measure the gather latency from the ports.
 
 7.5 Fixed latency and admission
 -------------------------------
@@ -530,11 +536,6 @@ this, an event header is accepted only when all of the following hold.
   has been read in and its neighbor lists are built.
 - The compute is idle, or the event in compute has run at least
   ``ADMIT_AFTER = 2 CMAX + 40 - LATENCY`` = 7,288 cycles.
-
-An admitted event starts its compute by ``CMAX`` cycles after its last beat
-plus the remaining time of the event ahead of it, and the last rule bounds
-that sum by ``LATENCY - 40`` cycles. The 40 cycles cover the result queue
-write and the output register.
 
 Each condition comes to hold in a fixed cycle, and a held header is accepted
 (``s_axis_tready`` high) in the cycle after the first cycle in which it is
@@ -568,6 +569,32 @@ Compute idle or past ``ADMIT_AFTER``     ``min(R_k + 1, S_k + ADMIT_AFTER)``
 Memory copy of event ``k - 1`` free      ``E_k-1 + 1``
 Result queue entry free                  ``D_k-3 + 2``
 =======================================  ====================================
+
+The last rule keeps the scores of every event ahead of its release. The core
+takes event ``k + 1`` in cycle ``max(t_k+1 + 6, R_k + 1)``, and its scores
+enter the result queue at most ``LANES + 3 + CMAX`` cycles later. The first
+term bounds them by ``t_k+1 + CMAX + LANES + 9``. The second applies only when
+event ``k`` is still in compute as the header is accepted. The header is then
+accepted from cycle ``S_k + ADMIT_AFTER + 1`` and ``R_k`` is at most
+``S_k + CMAX``, so the scores enter by
+``t_k+1 + 2 CMAX + LANES + 3 - ADMIT_AFTER``, which is
+``t_k+1 + LATENCY - 37 + LANES``. The margin between the scores and the
+release is therefore the smaller of ``37 - LANES`` and
+``LATENCY - CMAX - LANES - 9`` cycles, which is 34 at three lanes. The result
+queue needs the scores at least two cycles before the release, because the
+release match is registered and the output register loads beat 0 in the
+following cycle.
+
+The schedule figures for each lane count are given in the following table.
+
+=========  ===========  ========  ===============  ==============
+``LANES``  ``LATENCY``  ``CMAX``  ``ADMIT_AFTER``  Margin, cycles
+=========  ===========  ========  ===============  ==============
+2          18,000       12,896    7,832            35
+3          12,000       9,624     7,288            34
+4          9,000        8,000     7,040            33
+5          7,200        7,160     7,160            26
+=========  ===========  ========  ===============  ==============
 
 The sustained rate of back-to-back 128-pixel events is set by the compute,
 about 8,600 cycles an event with no stalls, against 23,500 cycles for 60,000
