@@ -23,8 +23,10 @@ again, with the shift constraints of section 7.2. Release 4.1 adds the timing ar
 figures and power split of F14, constraints for a top-level timer and a Tcl
 file that keeps the spare cells (sections 2 and 9).
 
-The ports behave as in release 3.1, cycle for cycle, on all 12 bench runs
-(1,931,923 cycles, ``make sim-port-trace``). A readout counts an event as
+The ports behave as in release 3.1, cycle for cycle, on all 13 bench runs
+(1,998,612 cycles, ``make sim-port-trace``), except where the reset path
+differs on purpose (section 5.2): in the first cycle of the internal reset,
+and while a beat 1 owed at a reset stays presented. A readout counts an event as
 rejected by the classifier when bit 51 of decision beat 0 and bit 34 of beat 1
 are both 0 (interface specification, section 5). A decision leaves the block
 12,000 cycles after the last beat of its event, 7.99 us at 666 ps, and a
@@ -508,9 +510,15 @@ sign-off under ``[[timing.offset]]`` in ``signoff/ibiza_gnn.toml``.
 ``rst_n`` may be asserted and released at any time, because it enters a
 two-flop synchronizer inside. It is timed only by a maximum delay of one period
 from the pin to the first stage, with no hold check. It must be held low for at
-least 8 clock cycles. The block accepts no input beat and presents no decision
-from 3 cycles after ``rst_n`` falls until 256 cycles after the internal reset
-releases.
+least 8 clock cycles. From 3 cycles after ``rst_n`` is first sampled low
+until 256 cycles after the internal reset releases, the block accepts no input
+beat and presents no new decision. A decision whose beat 0 has transferred
+keeps its beat 1 presented until the readout takes it, inside that window or
+after it, and the output stream is 0 after it. The readout therefore needs no
+reset of its own to stay in step with the block. At power-up the ports are
+random until the first reset has acted, so the neighbors must be held in reset
+with the block, and the interface specification, section 7, gives the rule
+for a beat 1 that the random state presents.
 
 5.3 Macro clock gates
 ---------------------

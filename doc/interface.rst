@@ -275,24 +275,46 @@ Events ending one cycle apart                      impossible: ``s_axis_tready``
 =======
 
 Reset acts on the whole block, which has one clock domain. ``rst_n`` must be
-low for at least 8 clock cycles. Its effects on the ports are given in the
-following table, counting the internal reset from 3 cycles after ``rst_n``
-falls to 3 cycles after it rises.
+low for at least 8 clock cycles. Cycle f is the cycle whose closing edge
+first samples ``rst_n`` low. The internal reset asserts in cycle f + 3 and
+releases 3 cycles after ``rst_n`` rises. The ports are given in the following
+table from cycle f + 3 to the end of the map clear after the internal reset
+(256 cycles).
 
-====================  ===================================================================
-Port                  During the internal reset and the map clear after it (256 cycles)
-====================  ===================================================================
+====================  =====================================================================
+Port                  From cycle f + 3 to the end of the map clear
+====================  =====================================================================
 ``s_axis_tready``     0; no beat is accepted
-``m_axis_tvalid``     0; decisions waiting are lost
-``m_axis_tdata``      0
-``m_axis_tlast``      0
+``m_axis_tvalid``     1 while an owed beat 1 is presented, then 0; decisions waiting are lost
+``m_axis_tdata``      the owed beat 1, then 0
+``m_axis_tlast``      1 while an owed beat 1 is presented, then 0
 ``scan_out``          scan state, not defined in operation
-====================  ===================================================================
+====================  =====================================================================
 
-A reset clears the configuration, the configuration error flag and the
-sample count: no set is committed afterwards, and the shadow set counts as
-unwritten. Events are then unconfigured and neither counted nor sampled until the next accepted commit,
-and the first header after that commit is sample number 1. The first input beats after reset are
-discarded through the first ``s_axis_tlast``, as section 2 says. A beat that
-a source presents in the first cycle after the internal reset releases waits
-for the map clear and is then accepted and discarded.
+A decision whose beat 0 has transferred by cycle f + 2 owes its beat 1. That
+beat, with its own data, is presented from the cycle after beat 0 transfers
+and stays presented until it transfers, through the reset and the map clear
+and after them for as long as ``m_axis_tready`` stays low. The output stream
+is 0 after it, so a readout that was not reset with the block receives only
+whole decisions. A beat 0 that has not transferred by cycle f + 2 is withdrawn
+and its decision is lost.
+
+A reset clears the configuration, the configuration error flag and the sample
+count: no set is committed afterwards, and the shadow set counts as
+unwritten. Events are then unconfigured and neither counted nor sampled until
+the next accepted commit, and the first header after that commit is sample
+number 1. The first input beats after reset are discarded through the first
+``s_axis_tlast``, as section 2 says. A beat that a source presents in the
+first cycle after the internal reset releases waits for the map clear and is
+then accepted and discarded.
+
+At power-up the registers hold random values until the reset acts, so the
+ports are not defined before cycle f + 3 of the first reset, and
+``s_axis_tready`` or ``m_axis_tvalid`` may be high then. A source must
+present no beat and a readout must take no beat before that cycle, which a
+power-on reset common to the block and its neighbors gives. A beat 1 is owed
+only after the block has been out of reset for 4,095 cycles, which no decision
+precedes. A random power-up state passes for an owed beat 1 only when that
+count is also full, a chance of at most 3 in 4,096, and the state shows a
+transferred beat 0. A readout that frames by ``m_axis_tlast`` should therefore
+drop a beat 1 that it receives before any beat 0 after its own reset.

@@ -687,7 +687,19 @@ the reset clears.
 internal reset asserts 3 cycles after ``rst_n`` falls and releases 3 cycles
 after it rises, so 8 cycles hold the internal reset for at least 5 cycles,
 enough for the clock-gate latch and for every pipeline register. SRAM contents
-are not reset. After the internal reset releases, both pixel maps are cleared
+are not reset.
+
+The registers behind the ports clear one edge earlier, from the
+synchronizer's second stage, so the ports are quiet in the first cycle of the
+internal reset. These are ``s_axis_tready`` and the 66 output stream
+registers. The output stream completes a decision whose beat 0 has
+transferred. Its beat 1 is loaded or kept as in operation until it transfers,
+and the output is cleared after it. Its transfer pops no result queue entry,
+since the queue has been reset. A 12-bit counter in ``stream_out`` counts the
+cycles since the last reset and stops at 4,095, below the 7,200 cycles of
+``LATENCY`` at five lanes. A beat 1 is owed only with the counter full, so
+the random state of power-up rarely passes for one. An owed beat holds the
+counter full. After the internal reset releases, both pixel maps are cleared
 (256 cycles), and only then may ``s_axis_tready`` rise. The effect of reset on
 each port is given in the interface specification, section 7.
 
