@@ -8,7 +8,7 @@ SIM_LIST       := tests/xcheck/bench.f
 SIM_TOP        := ibiza_gnn_tb
 SIM_PERIOD     := +period_ns=0.666
 SIM_OUT        := build/tb/sim
-SIM_START_SEED ?= 7
+SIM_START_SEEDS ?= 7 4 14 67 176
 
 # Unit testbenches
 include tools/unit.mk
@@ -16,8 +16,8 @@ include tools/unit.mk
 # bench_passes LOG: the run passed only if its last line is BENCH PASS
 bench_passes = test "$$(tail -n 1 $(1))" = "BENCH PASS"
 
-.PHONY: sim-checks sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order
-sim-checks: sim-xcheck sim-random-start sim-bad-expected sim-spacing-bad sim-queue-order sim-macro-clock sim-macro-clock-bad \
+.PHONY: sim-checks sim-xcheck sim-random-start sim-random-start-bad sim-bad-expected sim-spacing-bad sim-queue-order
+sim-checks: sim-xcheck sim-random-start sim-random-start-bad sim-bad-expected sim-spacing-bad sim-queue-order sim-macro-clock sim-macro-clock-bad \
     sim-bench-bad sim-port-trace sim-port-trace-bad sim-reset-owed sim-reset-owed-bad \
     unit unit-bad-expected
 
@@ -36,14 +36,36 @@ sim-xcheck:
 # Random two-state start of the design
 # ------------------------------------------------------------------------------
 
+# Seeds 4, 14, 67 and 176 start with a beat 0 presented and taken as the
+# port reset acts, which the age counter in stream_out must not take for an
+# owed beat. With the counter forced full, seed 4 must fail.
+SIM_START_OUT := $(SIM_OUT)/random_start
+
 sim-random-start:
-	@mkdir -p $(SIM_OUT)
-	@$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=smoke $(SIM_PERIOD) \
-	    --two-state=random:$(SIM_START_SEED) --two-state-module ibiza_gnn \
-	    > $(SIM_OUT)/random_start.log 2>&1; \
-	  $(call bench_passes,$(SIM_OUT)/random_start.log) \
-	  && echo "sim-random-start: pass" \
-	  || { tail -n 20 $(SIM_OUT)/random_start.log; echo "sim-random-start: FAIL"; exit 1; }
+	@mkdir -p $(SIM_START_OUT)
+	@status=0; for seed in $(SIM_START_SEEDS); do \
+	    $(SIM) -f $(SIM_LIST) --top $(SIM_TOP) +test=smoke $(SIM_PERIOD) \
+	        --two-state=random:$$seed --two-state-module ibiza_gnn > $(SIM_START_OUT)/seed_$$seed.log 2>&1; \
+	    $(call bench_passes,$(SIM_START_OUT)/seed_$$seed.log) \
+	      || { tail -n 5 $(SIM_START_OUT)/seed_$$seed.log; echo "  seed $$seed failed"; status=1; }; \
+	  done; \
+	  test $$status -eq 0 && echo "sim-random-start: pass (seeds $(SIM_START_SEEDS))" || { echo "sim-random-start: FAIL"; exit 1; }
+
+sim-random-start-bad:
+	@mkdir -p $(SIM_START_OUT)/aged
+	@sed 's/^\( *wire *aged *= \)&age;/\11'"'"'b1;/' rtl/stream_out.v > $(SIM_START_OUT)/aged/stream_out.v
+	@grep -q "aged *= 1'b1;" $(SIM_START_OUT)/aged/stream_out.v || { echo "sim-random-start-bad: FAIL, counter not forced"; exit 1; }
+	@sed -e '/^\/\//d' -e 's|^rtl/stream_out.v$$|$(SIM_START_OUT)/aged/stream_out.v|' rtl/files.f > $(SIM_START_OUT)/aged/files.f
+	@sed -e '/^\/\//d' -e 's|^-f rtl/files.f$$|-f $(SIM_START_OUT)/aged/files.f|' $(SIM_LIST) > $(SIM_START_OUT)/aged/bench.f
+	@grep -q "^$(SIM_START_OUT)/aged/stream_out.v$$" $(SIM_START_OUT)/aged/files.f || { echo "sim-random-start-bad: FAIL, list"; exit 1; }
+	@$(SIM) -f $(SIM_START_OUT)/aged/bench.f --top $(SIM_TOP) +test=smoke $(SIM_PERIOD) \
+	    --two-state=random:4 --two-state-module ibiza_gnn > $(SIM_START_OUT)/aged/seed_4.log 2>&1; \
+	  if grep -q "^BENCH FAIL: cycle 3: port active in reset or map clear" $(SIM_START_OUT)/aged/seed_4.log \
+	      && ! $(call bench_passes,$(SIM_START_OUT)/aged/seed_4.log); then \
+	    echo "sim-random-start-bad: pass (seed 4 failed at cycle 3 with the age counter forced full)"; \
+	  else \
+	    tail -n 5 $(SIM_START_OUT)/aged/seed_4.log; echo "sim-random-start-bad: FAIL"; exit 1; \
+	  fi
 
 # ------------------------------------------------------------------------------
 # Wrong expected decisions must fail the bench
