@@ -60,11 +60,10 @@
       "+test=mixed +seed=2",
       "+test=config",
       "+test=output +then=forced",
-      "+test=reset",
+      "+test=reset +then=reset_owed",
       "+test=review",
       "+test=smoke +then=compare",
-      "+test=prescale",
-      "+test=reset_owed"
+      "+test=prescale"
     ]
   },
   "spec": "doc/spec.rst",
