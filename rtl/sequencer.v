@@ -128,8 +128,8 @@ module sequencer #(
     localparam [5:0]  DRAIN_A_LAST  = 6'd8;
     localparam [5:0]  DRAIN_B_LAST  = LANE_COUNT[5:0] + 6'd8;
 
-    // The admission limit goes below one cycle only at LANES = 2, where the
-    // latency leaves room for any compute.
+    // ADMIT_AFTER is 7,040 or more for LANES 2 to 5, and the limit is held at
+    // one cycle or more for any other lane count.
     localparam integer ADMIT_WIDE   = (ADMIT_AFTER < 1) ? 1 : ADMIT_AFTER;
     localparam [15:0] ADMIT_LIMIT   = ADMIT_WIDE[15:0];
 

@@ -55,10 +55,6 @@ module stream_out (
     // Output registers
     // ------------------------------------------------------------------------------
 
-    // m_axis_tready arrives late in the cycle, so it only enables the output
-    // registers and decides whether a beat is owed. Every beat is prepared
-    // without it.
-    wire        load_output = ~m_axis_tvalid | m_axis_tready;
     wire        leaving     = m_axis_tvalid & m_axis_tlast & m_axis_tready;
 
     // Reset at the port
@@ -71,30 +67,41 @@ module stream_out (
     localparam AGE_BITS = 12;
 
     reg  [AGE_BITS-1:0] age;
+    reg  [65:0]         next_taken;
+    reg  [65:0]         next_held;
 
     wire        aged        = &age;
     wire        clear       = reset | port_reset;
     wire        beat0_out   = m_axis_tvalid & ~m_axis_tlast;
     wire        beat1_out   = m_axis_tvalid & m_axis_tlast;
     wire        owed        = aged & (m_axis_tready ? beat0_out : beat1_out);
+    wire [65:0] current     = {m_axis_tvalid, m_axis_tlast, m_axis_tdata};
+
+    // m_axis_tready arrives late in the cycle, so the next beat is prepared
+    // both for a transfer and for a stall, and it only picks one of them.
+    always @(*) begin
+        if (clear) begin
+            if (aged & beat0_out) begin
+                next_taken = offer;
+            end else begin
+                next_taken = 66'd0;
+            end
+            if (aged & beat1_out) begin
+                next_held = current;
+            end else begin
+                next_held = 66'd0;
+            end
+        end else begin
+            next_taken = offer;
+            next_held = m_axis_tvalid ? current : offer;
+        end
+    end
 
     always @(posedge clk) begin
-        if (clear) begin
-            if (owed) begin
-                if (load_output) begin
-                    m_axis_tvalid <= offer[65];
-                    m_axis_tlast <= offer[64];
-                    m_axis_tdata <= offer[63:0];
-                end
-            end else begin
-                m_axis_tvalid <= 1'b0;
-                m_axis_tlast <= 1'b0;
-                m_axis_tdata <= 64'd0;
-            end
-        end else if (load_output) begin
-            m_axis_tvalid <= offer[65];
-            m_axis_tlast <= offer[64];
-            m_axis_tdata <= offer[63:0];
+        if (m_axis_tready) begin
+            {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= next_taken;
+        end else begin
+            {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= next_held;
         end
     end
 
