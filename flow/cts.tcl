@@ -177,7 +177,7 @@ detailed_placement
 # read again once it stands.
 set ::clock_tree_built 1
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 
 # Clock gate drivers

@@ -49,13 +49,21 @@ proc read_views {{corners {SS FF}}} {
 
 # Scan enable is held low by the functional constraints. The layout stages
 # free it again, so that its buffer tree is repaired for slew and the shift
-# paths for hold, which sign-off times in the shift mode.
+# paths for hold, which sign-off times in the shift mode. Freed, it takes the
+# shift mode's early budget (0 ps after the mean clock arrival), or its paths
+# to the scan flops' SE pins would go unrepaired for hold. Its late budget of
+# 3 ns is timed against the 10 ns shift clock and is left out here.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+}
+
 proc load_stage {name {corners {SS FF}} {scan_free 1}} {
     read_views $corners
     read_db $::build/$name.odb
     read_sdc $::sdc_func
     if {$scan_free} {
-        unset_case_analysis [get_ports scan_en]
+        free_scan_enable
     }
     source $::platform/setRC.tcl
 }
