@@ -67,41 +67,33 @@ module stream_out (
     localparam AGE_BITS = 12;
 
     reg  [AGE_BITS-1:0] age;
-    reg  [65:0]         next_taken;
-    reg  [65:0]         next_held;
 
     wire        aged        = &age;
     wire        clear       = reset | port_reset;
     wire        beat0_out   = m_axis_tvalid & ~m_axis_tlast;
     wire        beat1_out   = m_axis_tvalid & m_axis_tlast;
     wire        owed        = aged & (m_axis_tready ? beat0_out : beat1_out);
-    wire [65:0] current     = {m_axis_tvalid, m_axis_tlast, m_axis_tdata};
 
-    // m_axis_tready arrives late in the cycle, so the next beat is prepared
-    // both for a transfer and for a stall, and it only picks one of them.
-    always @(*) begin
-        if (clear) begin
-            if (aged & beat0_out) begin
-                next_taken = offer;
-            end else begin
-                next_taken = 66'd0;
-            end
-            if (aged & beat1_out) begin
-                next_held = current;
-            end else begin
-                next_held = 66'd0;
-            end
-        end else begin
-            next_taken = offer;
-            next_held = m_axis_tvalid ? current : offer;
-        end
-    end
+    // m_axis_tready arrives late in the cycle, so it only selects between the
+    // offered and the present beat, each already cleared where the port reset
+    // drops it.
+    wire        load_output = m_axis_tready | (~clear & ~m_axis_tvalid);
+    wire        keep_taken  = ~clear | (aged & beat0_out);
+    wire        keep_held   = ~clear | (aged & beat1_out);
 
     always @(posedge clk) begin
-        if (m_axis_tready) begin
-            {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= next_taken;
+        if (load_output) begin
+            if (keep_taken) begin
+                {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= offer;
+            end else begin
+                {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= 66'd0;
+            end
         end else begin
-            {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= next_held;
+            if (keep_held) begin
+                {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= {m_axis_tvalid, m_axis_tlast, m_axis_tdata};
+            end else begin
+                {m_axis_tvalid, m_axis_tlast, m_axis_tdata} <= 66'd0;
+            end
         end
     end
 
