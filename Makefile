@@ -450,16 +450,16 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	@klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
 	    > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/merge_gds.log; exit 1; }
 
-# The layout of release 4.0 at the frozen outline (F14) must rebuild byte for
+# The layout of release 4.2 at the frozen outline (F15) must rebuild byte for
 # byte, so that a change made for the compact outline cannot move it unseen.
-FROZEN_DEF_SHA := c5be327595a71596a7389c1687eb438a6090d98aa97b469d62efca13e7373670
+FROZEN_DEF_SHA := eb9ad82f3bdbe6d616a651f88dccfe783e44d988e3c53d24210e9da5c2f5f03d
 
 .PHONY: final-verified
 final-verified: $(SYNTH_FLOW)/6_final.verified
 
 $(SYNTH_FLOW)/6_final.verified: $(SYNTH_FLOW)/6_final.def
 	@echo "$(FROZEN_DEF_SHA)  $<" | sha256sum --check --quiet \
-	    || { echo "final-verified: the frozen outline's DEF differs from F14, which release 4.0 was signed off on"; exit 1; }
+	    || { echo "final-verified: the frozen outline's DEF differs from F15, which release 4.2 was signed off on"; exit 1; }
 	@touch $@
 
 # ------------------------------------------------------------------------------
