@@ -701,8 +701,67 @@ X9    The model check's tolerance is wide on    low     The tolerance is derived
       nets (7.3 and 6.6 ps at SS), and                  capacitance causes, and is not narrowed         would pass. At FF s_axis_tvalid setup
       s_axis_tvalid setup at FF uses 92% of                                                             stands at 3.53 of 3.83 ps
       its tolerance
-X10   The flow reads FF hold about 5.5 ps       medium  The cause is recorded with the fix for the      open: F14 is not laid out again, and
-      above sign-off at the input ports, from           next layout (run records, section 17.4)         the ECO stage keeps its 14 ps hold
-      a different budget reference and its own                                                          margin
-      extraction
+X10   The flow reads FF hold about 5.5 ps       medium  The cause is recorded with the fix for the      open: release 4.2 lays out F15 with
+      above sign-off at the input ports, from           next layout (run records, section 17.4)         the ECO stage's 14 ps hold margin and
+      a different budget reference and its own                                                          without the fix, since it changes only
+      extraction                                                                                        what the reset repair needs
+====  ========================================  ======  ==============================================  ======================================
+
+15 Release 4.2 reset repair
+===========================
+
+Release 4.2 repairs the reset path at the ports, and lays the block out again
+as F15. The faults were found in simulation of release 4.1 at three and five
+lanes, against a testbench that checks every port quiet from the first cycle
+of the internal reset and the beat 1 owed by a decision whose beat 0 has
+transferred. The findings, and the weaknesses found while the repair was made
+and laid out, are given in the following table. The runs are those of the run
+records, section 18.
+
+====  ========================================  ======  ==============================================  ======================================
+ID    Finding                                   Class   Covered by                                      Status
+====  ========================================  ======  ==============================================  ======================================
+Y1    Both streams stay live in the first       high    ``s_axis_tready`` and the output stream         covered: every bench run checks the
+      cycle of the internal reset (f + 3), so           registers clear from the synchronizer's         ports quiet from f + 3, the release at
+      a beat taken then is lost with the                second stage, one edge ahead of the fan-out     f + 3 of ``reset_owed`` is lost with
+      logic behind the port                             stage (specification, section 8.2)              no transfer, and release 4.1 fails
+                                                                                                        (``make sim-reset-owed-bad``)
+Y2    A reset between a decision's two beats    high    ``stream_out`` keeps or loads the owed beat 1   covered: the reset run and
+      cuts its packet, and the readout takes            until it transfers, and is 0 after it           ``reset_owed`` (releases at f + 1 and
+      the next decision's beat 0 as beat 1                                                              f + 2, a beat 1 stalled 331 cycles)
+                                                                                                        check the beat 1 and its data;
+                                                                                                        release 4.1 fails
+Y3    The owed beat 1's transfer after the      medium  The beat leaves without a pop and without       covered: with the pop left in a copy
+      reset pops an empty queue of the new              moving the head (``closing``)                   of the RTL, the reset and
+      epoch                                                                                             ``reset_owed`` runs fail (trial, not
+                                                                                                        kept as a target)
+Y4    A random power-up state passes for an     medium  A beat is owed only once a 12-bit age counter   covered: seeds 4, 14, 67 and 176
+      owed beat 1 (4 of 240 random starts of            is full, 4,095 cycles after a reset, which no   pass, and fail with the counter forced
+      the smoke run without a guard)                    decision precedes                               full (``make sim-random-start-bad``).
+                                                                                                        Open: a chance of at most 3 in 4,096
+                                                                                                        for the counter remains, and the
+                                                                                                        interface specification, section 7,
+                                                                                                        gives the readout's rule
+Y5    Four-state simulation takes an unknown    low     The port reset's clears sit in ``if``           open: the four-state runs show 0 at
+      owed state at power-up to the quiet               statements of the clocked process, and the      f + 3 of the first reset where a gate
+      branch of an ``if``, so it cannot show            random starts stand for the gates' behavior     netlist from unknown values would not
+      what a power-up state of unknown                                                                  resolve; two-state random starts of
+      values gives                                                                                      RTL and of sign-off's netlists cover
+                                                                                                        it
+Y6    The owed beat's choice put                high    ``m_axis_tready`` selects only between the      covered: T32 (F15) ends repair at
+      ``m_axis_tready`` ahead of the clear and          offered and the present beat, each cleared      +4.8 ps, and sign-off passes (R41)
+      the load enable, nine gates to                    before the select (T29 to T32)
+      ``m_axis_tdata`` (T29: -6.4 ps after
+      repair, -12.3 ps in sign-off, Q13)
+Y7    The layout stages freed ``scan_en`` with  high    ``free_scan_enable`` gives ``scan_en`` the      covered: shift hold at FF passes in
+      no input delay, so its hold paths to the          shift mode's early budget in every layout       R41
+      SE pins went unrepaired (T29: -2.1 ps             stage
+      shift hold at FF, Q13)
+Y8    The port trace against release 3.1        medium  ``checks/trace_compare.py --reset-window``      covered: 12 runs equal but in the
+      differs in the reset window                       leaves out f + 3 and the owed beat 1, and       window, and a flipped ``s_axis_tready``
+                                                        release 3.1 may fail the bench on its reset     is left out at f + 3 and found one
+                                                        path alone                                      cycle later (``make
+                                                                                                        sim-port-trace-bad``)
+Y9    Sign-off's design check allows 12 bench   low     ``reset_owed`` follows the reset run with       covered: the design check passes
+      runs, and a thirteenth failed it                  ``+then``
 ====  ========================================  ======  ==============================================  ======================================
