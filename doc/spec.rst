@@ -24,19 +24,22 @@ section 3; LHCb technical note "Timing and Fast Control", section 2). The
 decision to its buffered waveforms.
 
 The block is one flat ASAP7 level, ``ibiza_gnn``, with one clock ``clk`` at
-1.50 GHz (666 ps) at the SS corner and 16 SRAM macros. Releases 3.0 to 4.0
+1.50 GHz (666 ps) at the SS corner and 16 SRAM macros. Releases 3.0 to 4.2
 are this 1.50 GHz grade, and releases 1.0 to 2.0 were closed at 1.41 GHz
 (709 ps). Its
 size parameter is ``LANES``, the number of node lanes, in the range 2 to 5.
 The chosen value is 3, chosen from the cell counts of trial synthesis
 (section 9), and every figure below is for 3 unless stated.
 
-This specification describes release 4.0 at the same 666 ps grade. Release
-4.0 carries the compare of the decision (section 2.4) in its RTL, as release
-3.1 did with a metal-only fix of the release 3.0 layout, and is laid out anew
-at the outline, pin shapes and pin order of release 3.1. Its ports behave
-exactly as in release 3.1. At the ports, release 3.0 differs only in that bit
-34 of decision beat 1 is always 0.
+This specification describes release 4.2 at the same 666 ps grade. Release
+4.0 carried the compare of the decision (section 2.4) into its RTL, as release
+3.1 did with a metal-only fix of the release 3.0 layout, and release 4.2
+repairs the reset at the ports (section 8.2). Release 4.2 is laid out anew at
+the outline, pin shapes and pin order of release 3.1. Its ports behave as in
+release 3.1 but at a reset, where they are quiet from the first cycle of the
+internal reset and complete a decision whose beat 0 has transferred. At the
+ports, release 3.0 differs further in that bit 34 of decision beat 1 is
+always 0.
 
 The main figures are given in the following table.
 
@@ -662,14 +665,17 @@ from the registers' mean midpoint arrival, and ``m_axis_tready`` reaches these
 registers through its buffer tree and their load enables, which made it the
 worst setup class of releases 3.0 and 3.1. After the tree is evened, the clock
 tree stage puts one more ``BUFx8_ASAP7_75t_SL`` on each of the 12 leaf nets
-that clock them, between the leaf buffer and the registers. In F14 their late
-arrival lies 22.1 ps after the registers' mean at SS, and their midpoint
-arrivals 18.4 to 21.7 ps after the mean midpoint arrival, within the port
-register skew limit of 33.3 ps. Sign-off is told of the offset under
-``[[timing.offset]]`` of the block's configuration. The offset took sign-off
-setup at SS from +8.6 ps on the ``m_axis_tready`` class (trial T26, run Q9)
-to +14.9 ps on a lane MAC path (T27, Q10), and F14 holds +15.5 ps with
-``m_axis_tready`` at +19.8 ps (R36).
+that clock them, between the leaf buffer and the registers. In F15 their late
+arrival lies 23.4 ps after the registers' mean at SS on average, and their
+midpoint arrivals 19.3 to 26.8 ps after the mean midpoint arrival, within the
+port register skew limit of 33.3 ps (F15's clock table at SS).
+Sign-off is told of the offset under ``[[timing.offset]]`` of the block's
+configuration. The offset took sign-off setup at SS from +8.6 ps on the
+``m_axis_tready`` class (trial T26, run Q9) to +14.9 ps on a lane MAC path
+(T27, Q10), and F14 held +15.5 ps with ``m_axis_tready`` at +19.8 ps (R36).
+F15 holds +13.4 ps, from the sequencer's ``round_u`` to a start register of
+the weight broadcast, with ``m_axis_tready`` at +14.9 ps into
+``m_axis_tdata[53]`` (R41).
 
 8.2 Reset
 ---------
@@ -757,13 +763,13 @@ Each lane's accumulator and operand registers are placed in bit slices by a
 script, in columns ordered by channel, and every scripted register must end
 within 2 um of its slot after the final optimization.
 
-The placement of run F14, the layout of release 4.0, is shown in the
+The placement of run F15, the layout of release 4.2, is shown in the
 following figure, with every cell in the colour of its unit.
 
 .. figure:: ../runs/images/placement_units.png
    :width: 100%
 
-   Placement by unit, run F14
+   Placement by unit, run F15
 
 The data enters at the west edge, where the pixel maps, neighbor lists,
 feature and weight memories and the graph builder lie, and leaves through the
@@ -780,16 +786,16 @@ between them and along both edges of the band.
 Groups of spare cells let a later change of function be made in the metal
 layers alone. Release 1.2 added them to the final layout of release 1.1. From
 release 2.0 they are planned on the legal placement and placed with the logic
-(``flow/spares.tcl``), ahead of the clock tree and routing, and F14, the
-layout of release 4.0, holds 57 groups with the farthest logic cell 23.72 um
-from a group's centre (22.60 um in F13, release 3.0, and 22.96 um in F12,
-release 2.0). A group
-holds 15 spare cells and two tie cells on free sites. Every input of a spare,
-the clock of a spare flop included, is tied to the group's own low tie cell,
-and every output is open. The high tie cell drives nothing and serves a fix
-as a constant. Spares, tie cells and tie nets are marked dont_touch, so that
-no repair sizes or removes them. Spares are named ``spare_gNNN_K`` and tie
-cells ``sparetie_gNNN_lo`` and ``sparetie_gNNN_hi``.
+(``flow/spares.tcl``), ahead of the clock tree and routing, and F15, the
+layout of release 4.2, holds 57 groups with the farthest logic cell 23.86 um
+from a group's centre (23.72 um in F14, release 4.0, 22.60 um in F13, release
+3.0, and 22.96 um in F12, release 2.0). A group holds 15 spare cells and two
+tie cells on free sites. Every input of a spare, the clock of a spare flop
+included, is tied to the group's own low tie cell, and every output is open.
+The high tie cell drives nothing and serves a fix as a constant. Spares, tie
+cells and tie nets are marked dont_touch, so that no repair sizes or removes
+them. Spares are named ``spare_gNNN_K`` and tie cells ``sparetie_gNNN_lo``
+and ``sparetie_gNNN_hi``.
 
 The mix of a group follows what the functional ECO of release 1.1 needed. Its
 patch and repair added 512 cells, and the 57 groups together hold at least as
@@ -849,14 +855,14 @@ Clock tree, repair buffers             23,612  10.0          22.1
 
 Every logic cell lies within 25 um of a group, and the farthest lies 22.63 um
 from one (``checks/spare_reach.py``, run E4), 22.96 um in F12, 22.60 um in
-F13 and 23.72 um in F14. From release 4.0 the plan counts each macro's clock
-gate at the macro's clock pin, where the clock tree stage places it, because
-a map macro's gate and its hold buffers ended 25.4 um from the nearest group
-when the gate was counted where placement had left it. The spares and tie
-cells are 969 cells, 0.90% of the placed cells and 0.71% of the cell area in
-F14 (run R36). In
-release 1.2 the five gates of release 1.0 that drove nothing since the 1.1 ECO
-were spares too. Release 2.0 has no such gates.
+F13, 23.72 um in F14 and 23.86 um in F15. From release 4.0 the plan counts
+each macro's clock gate at the macro's clock pin, where the clock tree stage
+places it, because a map macro's gate and its hold buffers ended 25.4 um from
+the nearest group when the gate was counted where placement had left it. The
+spares and tie cells are 969 cells, 0.88% of the placed cells and 0.70% of
+the cell area in F15 (``checks/spare_reach.py`` on the final DEF). In release
+1.2 the five gates of release 1.0 that drove nothing since the 1.1 ECO were
+spares too. Release 2.0 has no such gates.
 
 The router holds one ``M2`` and one ``M3`` track across the box of every
 group under obstructions, which the final stage removes, so that a fix can
@@ -888,27 +894,27 @@ Release 4.0 adds three rules, drawn from the fix of release 3.1.
   the design is routed again, and the release is written to the routed track
   table, which the later checks read.
 
-F14 has two wide groups, ``g053`` and ``g057``, beside the result queue and
+F15 has two wide groups, ``g054`` and ``g057``, beside the result queue and
 the output stream. The rows closed before the repair on global routes are 59
-segments in 53 rows, with 170 cells marked and 68.1 um2 of blockages. The
-held ``M2`` track of ``g020`` was released, because a pin at
-(114.367, 86.274) um could be reached only across it, and the second route
-left no violation. Every held track of F14 is free after routing, 58 on
-``M2``, 71 on ``M3`` and 16 on ``M4``. Thirteen groups hold no ``M2`` track:
-``g020``, whose track was released, and twelve in which every ``M2`` track
-within 3 um crosses a macro. The wide groups keep 8, 14 and 10 free tracks
-(``g053``) and 8, 8 and 8 (``g057``, whose box slid 1.512 um) on ``M2``,
-``M3`` and ``M4`` across their boxes. The integration notes, section 9.2,
-give the free tracks and their cause for every group.
+segments in 49 rows, with 135 cells marked and 72.6 um2 of blockages. The
+held ``M2`` track of ``g032`` was released, because a pin at
+(183.991, 50.634) um could be reached only across it, and the second route
+left no violation. Every held track of F15 is free after routing, 59 on
+``M2``, 71 on ``M3`` and 16 on ``M4``. Twelve groups hold no ``M2`` track:
+``g032``, whose track was released, and eleven in which every ``M2`` track
+within 3 um crosses a macro. The wide groups keep 8, 8 and 8 free tracks
+(``g054``) and 9, 10 and 8 (``g057``, whose ``M2`` and ``M4`` boxes slid
+3.132 um) on ``M2``, ``M3`` and ``M4`` across their boxes. The integration
+notes, section 9.2, give the free tracks and their cause for every group.
 
 Release 1.3 used eight spares of release 1.2, in the two groups nearest the
 result queue, for the trigger rule of section 2.4. Each queue entry took an
 inverter for its overflow flag and an AO21 or AO32 that adds the flag to the
 trigger's next state. Release 2.0 synthesizes that rule with the rest of the
 logic. Release 3.1 used 13 spare cells of F13 in three groups, and four gates
-that the change freed, listed in the release history, section 5.1. Release
-4.0 synthesizes that logic as well, so every spare of F14 is free, and the
-spare view lists the pool of each group.
+that the change freed, listed in the release history, section 5.1. Releases
+4.0 to 4.2 synthesize that logic as well, so every spare of F15 is free, and
+the spare view lists the pool of each group.
 
 9.2 Compact outline
 -------------------
