@@ -340,7 +340,7 @@ S3    The skew bar kept at 35 ps on late          high          The own clock ch
                                                                 enables. They are listed under
                                                                 ``[[timing.offset]]`` in
                                                                 ``signoff/ibiza_gnn.toml`` and stay within the
-                                                                limit (21.7 ps after the mean at SS in F14).
+                                                                limit (26.8 ps after the mean at SS in F15).
                                                                 Sign-off's ``clocks`` check passes
 ====  ==========================================  ============  ==============================================  ============================
 
