@@ -207,7 +207,9 @@ def place_group(sites, point, cells, sizes):
     for master in sorted(cells, key=lambda name: -sizes[name][0]):
         width = math.ceil(round(sizes[master][0] * units) / sites.site)
         best = None
-        for span in (10, 25, 60):
+        # The widest window serves the compact outline, whose east area can
+        # fill every site within 60 rows of a group's point.
+        for span in (10, 25, 60, 150):
             row0 = max(0, int(point_row) - span)
             row1 = min(sites.valid.shape[0], int(point_row) + span + 1)
             column0 = max(0, int(point_column) - 8 * span)
