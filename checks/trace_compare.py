@@ -54,7 +54,9 @@ class ResetWindow:
     second trace changes on purpose. At the fourth edge that samples rst_n
     low, the outputs are not compared. From there on, while the second trace
     presents a beat 1 and the first is quiet, the output stream is not
-    compared, up to and including the edge at which that beat transfers."""
+    compared, up to and including the edge at which that beat transfers.
+    Before the first reset has acted, the ports are not defined, and an
+    output that the first trace shows unknown there is not compared."""
 
     def __init__(self, names):
         missing = [name for name in WINDOW_PORTS if name not in names]
@@ -63,6 +65,7 @@ class ResetWindow:
         self.index = {name: names.index(name) for name in WINDOW_PORTS}
         self.previous_rst_n = "1"
         self.fall = None
+        self.started = False
         self.owed = False
         self.masked = 0
 
@@ -76,6 +79,11 @@ class ResetWindow:
             self.fall = edge
         self.previous_rst_n = rst_n
         ports = ()
+        if not self.started:
+            self.started = self.fall is not None and edge >= self.fall + 3
+        if not self.started:
+            ports = tuple(name for name in ("s_axis_tready",) + STREAM_OUTPUTS
+                          if "x" in self.value(first, name).lower())
         if self.fall is not None and edge == self.fall + 3:
             ports = ("s_axis_tready",) + STREAM_OUTPUTS
             self.owed = True
