@@ -281,8 +281,9 @@ sim-reset-owed-bad:
 
 # The ports must match release 3.1 on every cycle of every run of
 # design.json, the +then runs included, but where the reset path of release
-# 4.2 differs on purpose: at the first cycle of the internal reset, and while
-# a beat 1 owed at a reset stays presented (checks/trace_compare.py,
+# 4.2 differs on purpose: at the first cycle of the internal reset, while a
+# beat 1 owed at a reset stays presented, and before the first reset has
+# acted where release 3.1 is unknown (checks/trace_compare.py,
 # --reset-window). Release 3.1's RTL is the rtl/ of its release commit with
 # that commit's eco/rtl.patch applied, extracted into a tree of its own. Both
 # trees run the working tree's bench and cases. Release 3.1 fails that bench
