@@ -25,9 +25,10 @@ among them, and every hand-off view and constraint file is written again from
 F15 (sections 2 and 9).
 
 The ports behave as in release 3.1, cycle for cycle, on all 12 bench runs
-(1,998,612 cycles, ``make sim-port-trace``), except where the reset path
+(1,998,413 cycles, ``make sim-port-trace``), except where the reset path
 differs on purpose (section 5.2): in the first cycle of the internal reset,
-and while a beat 1 owed at a reset stays presented. A readout counts an event as
+while a beat 1 owed at a reset stays presented, and before the first reset
+has acted, where release 3.1's outputs are unknown in four-state simulation. A readout counts an event as
 rejected by the classifier when bit 51 of decision beat 0 and bit 34 of beat 1
 are both 0 (interface specification, section 5). A decision leaves the block
 12,000 cycles after the last beat of its event, 7.99 us at 666 ps, and a
@@ -77,7 +78,7 @@ Release  Layout  Commit       Date of code      Change at the pins
 3.1      E8      ``b13a979``  2026-12-26 03:13  compare in decision beat 1, bit 34
 4.0      F14     ``a96e3d7``  2026-12-26 07:37  none, every view new
 4.1      F14     ``7c7f389``  2026-12-26 12:11  none, hand-off views and notes completed
-4.2      F15     ``6cf31fb``  2026-12-26 22:30  ports quiet from the first cycle of the internal
+4.2      F15     ``74298e1``  2026-12-26 23:33  ports quiet from the first cycle of the internal
                                                 reset, a decision whose beat 0 transferred
                                                 completes its beat 1 across a reset
 =======  ======  ===========  ================  ====================================================

@@ -13,7 +13,8 @@ Ibiza-GNN: release history
 Release 1.0 laid out ``ibiza_gnn`` for the first time (F9). Releases 1.1 to
 1.3 changed that layout by ECOs, releases 2.0, 3.0 and 4.0 were laid out anew,
 and release 3.1 was a metal-only fix of the layout of release 3.0. Release 4.1
-hands off the layout of release 4.0 unchanged. The releases are given in the
+hands off the layout of release 4.0 unchanged, and release 4.2 repairs the
+reset path at the ports and is laid out anew. The releases are given in the
 following table, with the sign-off runs recorded for each in the run records.
 
 =======  ===========  ======  ==================================================  ===========
@@ -28,6 +29,7 @@ Release  Commit       Layout  Change                                            
 3.1      ``b13a979``  E8      compare bit, a metal-only ECO on F13                R32 to R35
 4.0      ``a96e3d7``  F14     compare bit in the RTL, laid out anew               R36, R37
 4.1      ``7c7f389``  F14     hand-off of F14 completed, no new layout            R38 to R40
+4.2      ``74298e1``  F15     reset at the ports repaired, laid out anew          R41 to R43
 =======  ===========  ======  ==================================================  ===========
 
 The commit of release 4.0 is the code that R36 signed off. R37 ran
@@ -35,7 +37,12 @@ The commit of release 4.0 is the code that R36 signed off. R37 ran
 documents and records only (run records, sections 16.4 and 16.5). Release
 4.1 keeps the layout of release 4.0, and its commit ``7c7f389`` holds the
 code that R39 ran ``make signoff`` on in a fresh clone (run records,
-section 17).
+section 17). Release 4.2's commit ``74298e1`` holds the code of F15, the
+figures that R41 recorded, the spare plan's wider window that the compact
+outline needed after R42 and the port trace's power-up rule, and R43 ran
+``make signoff`` on it in a fresh clone (run records, section 18). Release 4.1's RTL stays in the history only:
+``make sim-reset-owed-bad`` reads its reset path from ``2abf47d`` as the bad
+case of the reset check.
 
 Each release is rebuilt from its release commit by the Makefile and scripts of
 that commit. The DEFs of releases 1.0 to 1.3 were checked byte for byte
