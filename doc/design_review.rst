@@ -742,12 +742,18 @@ Y4    A random power-up state passes for an     medium  A beat is owed only once
                                                                                                         for the counter remains, and the
                                                                                                         interface specification, section 7,
                                                                                                         gives the readout's rule
-Y5    Four-state simulation takes an unknown    low     The port reset's clears sit in ``if``           open: the four-state runs show 0 at
-      owed state at power-up to the quiet               statements of the clocked process, and the      f + 3 of the first reset where a gate
-      branch of an ``if``, so it cannot show            random starts stand for the gates' behavior     netlist from unknown values would not
-      what a power-up state of unknown                                                                  resolve; two-state random starts of
-      values gives                                                                                      RTL and of sign-off's netlists cover
-                                                                                                        it
+Y5    Four-state simulation takes an unknown    low     The port reset's clears sit in ``if``           open: the RTL's four-state runs show 0
+      owed state at power-up to the quiet               statements of the clocked process, and the      after every reset, but a four-state run
+      branch of an ``if``, so it cannot show            random starts stand for the gates' behavior     of a gate netlist from unknown register
+      what a power-up state of unknown                                                                  values resolves after no reset, and the
+      values gives                                                                                      output stream and ``s_axis_tready``
+                                                                                                        stay unknown (run records, section
+                                                                                                        18.6). Such a run must start its
+                                                                                                        registers at 0 or at random values
+                                                                                                        (integration notes, section 5.2).
+                                                                                                        Two-state random starts of the RTL and
+                                                                                                        of sign-off's netlists cover the
+                                                                                                        behavior
 Y6    The owed beat's choice put                high    ``m_axis_tready`` selects only between the      covered: T32 (F15) ends repair at
       ``m_axis_tready`` ahead of the clear and          offered and the present beat, each cleared      +4.8 ps, and sign-off passes (R41)
       the load enable, nine gates to                    before the select (T29 to T32)

@@ -533,7 +533,11 @@ after it, and the output stream is 0 after it. The readout therefore needs no
 reset of its own to stay in step with the block. At power-up the ports are
 random until the first reset has acted, so the neighbors must be held in reset
 with the block, and the interface specification, section 7, gives the rule
-for a beat 1 that the random state presents.
+for a beat 1 that the random state presents. A four-state simulation of the
+netlist that starts from unknown register values keeps the output stream and
+``s_axis_tready`` unknown after reset, because ``stream_out`` keeps the state
+of an owed beat 1 across a reset. Such a simulation must start the registers
+at 0 or at random values.
 
 5.3 Macro clock gates
 ---------------------

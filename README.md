@@ -57,7 +57,7 @@ area-recovery derivative set to 71%.
 | Outline, pins against release 3.1 | unchanged | ports, pins, pin order, outline unchanged (frozen check) | same edges and pin order, pins placed anew | met |
 | Ports against release 3.1 | equal on every cycle, but for the reset repair | 1,998,413 cycles of 12 runs equal, 1,199 port values of reset windows and of power-up before the reset left out (`make sim-port-trace`) | same RTL | met |
 | Ports in reset | quiet from f + 3, an owed beat 1 completed | every bench run; `reset_owed` releases at f + 1, f + 2, f + 3 and a 331-cycle stall (`make sim-reset-owed`), release 4.1 fails | same RTL | met |
-| Power-up from random and unknown states | no unknown port after reset, no beat owed by random state | four-state runs pass; sign-off's gate runs from three random starts and all ones pass (R41); 5 random-start seeds pass and fail with the age counter forced full | same RTL | met, residual chance listed in Open |
+| Power-up from random and unknown states | no unknown port after reset, no beat owed by random state | only the RTL's four-state runs show no unknown port after reset; a four-state netlist simulation from unknown register values stays unknown at the stream ports (integration notes, section 5.2); sign-off's gate runs from three random starts and all ones pass (R41); 5 random-start seeds pass and fail with the age counter forced full | same RTL | met for the RTL and from zeros and ones; not met by a netlist from unknown values; residual chance listed in Open |
 | Starting utilization | 63% / 71% | 63.7% | 71.1% | met |
 | Port register skew | 33.3 ps from the mean | 10.3 ps at SS, 117 port registers | not measured | met |
 | Own clock skew, all registers and macros | 33.3 ps from the mean midpoint | at most 26.8 ps at SS (269.5 to 309.7 ps, mean 282.9 ps) | not measured | met |
@@ -135,9 +135,11 @@ equivalence tools, their versions and the step each runs are given in
   owed beat 1 when the counter also starts full, a chance of at most 3 in
   4,096 times that of a taken beat 0 in the random state, and a readout should
   drop a beat 1 received before any beat 0 after its own reset (interface
-  specification, section 7). Four-state simulation takes an unknown owed state
-  to the quiet branch of an `if` and cannot show that case (design review,
-  Y4 and Y5).
+  specification, section 7). Four-state simulation of the RTL takes an
+  unknown owed state to the quiet branch of an `if` and cannot show that
+  case, and that of the netlist from unknown register values stays unknown
+  at the stream ports after reset (integration notes, section 5.2; design
+  review, Y4 and Y5).
 - **Flow against sign-off.** On F14 the flow read FF hold about 5.5 ps above
   sign-off at the input ports, from its budget reference (picked before the
   parasitics are read) and its own extraction (run records, section 17.4).
